@@ -1,0 +1,20 @@
+// History buffer data half: 256 x 128, single port
+module lsu_sram_256x128 (
+  input  wire         clk,
+  input  wire         enable,
+  input  wire         write,
+  input  wire [7:0]   addr,
+  input  wire [127:0] wr_data,
+  output wire [127:0] rd_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(addr),
+    .wd_in(wr_data),
+    .rd_out(rd_data)
+  );
+
+endmodule
