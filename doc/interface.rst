@@ -51,13 +51,19 @@ outstanding survives on those links. While ``rst_n`` is low, ``issue_ready``,
 ``tlb_req_valid``, every ``l1_<n>_req_valid``, ``l1_<n>_rsp_ready``,
 ``rf_rd_valid``, ``rf_wr_valid`` and ``refetch_valid`` are low, and
 ``awready``, ``wready`` and ``arready`` of the AXI4-Lite slave are low too.
-The first transfer can be taken at the first rising edge after the one at which
-``rst_n`` was last sampled low.
+Ready outputs come from registers, so they rise one cycle after the reset ends.
+The first transfer can be taken at the second rising edge after the last one at
+which the reset was sampled low. An access offered in the first cycle after the
+reset is held by its master, as the valid/ready rules require, and taken then.
 
 ``aresetn`` resets only the AXI4-Lite slave and its own register ``CTRL``. It
 does not disturb traffic, the fault record or the counters. While ``aresetn``
-is low the slave's ready and valid outputs are low. An AXI4-Lite transfer in
-progress when either reset is asserted is dropped without a response.
+is low the slave's ready and valid outputs are low, and a transfer in progress
+is dropped, since its master is reset with it. While ``rst_n`` alone is low the
+slave takes no new address or write data, but a transfer it has already taken
+is completed and answered, so that its master, which is not in reset, is never
+left waiting. A write that completes during ``rst_n`` to a register of the
+``clk`` domain is lost.
 
 After ``rst_n`` the first operation accepted gets sequence number 0.
 
