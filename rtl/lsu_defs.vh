@@ -1,7 +1,8 @@
 // Shared sizes of both levels
 
-// load-queue and store-queue depth of a bank, accepted range 16 to 32
-localparam integer LSU_ENTRIES = 24;
+// load-queue and store-queue depth of a bank, accepted range 16 to 32; 16 comes
+// nearest the planned 107,000 cells (trial synthesis in the runs table)
+localparam integer LSU_ENTRIES = 16;
 
 localparam integer SEQ_BITS = 8;
 localparam integer REG_BITS = 5;

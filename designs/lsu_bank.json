@@ -1,0 +1,98 @@
+{
+  "top": "lsu_bank",
+  "files": [
+    "rtl/lsu_bank.v",
+    "rtl/bank_drain.v",
+    "rtl/bank_first_one.v",
+    "rtl/bank_forward.v",
+    "rtl/bank_input.v",
+    "rtl/bank_l1_port.v",
+    "rtl/bank_load_queue.v",
+    "rtl/bank_merge.v",
+    "rtl/bank_order.v",
+    "rtl/bank_pick_min.v",
+    "rtl/bank_pipeline.v",
+    "rtl/bank_return.v",
+    "rtl/bank_sdb.v",
+    "rtl/bank_select.v",
+    "rtl/bank_squash.v",
+    "rtl/bank_store_queue.v",
+    "rtl/lsu_sram_128x64.v",
+    "rtl/lsu_clock_gate.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lsu_tb",
+    "files": [
+      "rtl/lsu_csr.v",
+      "rtl/lsu_dispatch.v",
+      "rtl/lsu_history.v",
+      "rtl/lsu_return.v",
+      "rtl/lsu_squash.v",
+      "rtl/lsu_squash_highest.v",
+      "rtl/lsu_sram_256x128.v",
+      "rtl/lsu_sram_256x32.v",
+      "rtl/lsu_sram_64x25.v",
+      "rtl/lsu_steer.v",
+      "rtl/lsu_tlb_port.v",
+      "rtl/lsu_top.v",
+      "tb/lsu_ref_pkg.sv",
+      "tb/lsu_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=strided",
+      "+test=forward",
+      "+test=order",
+      "+test=queue_full",
+      "+test=squash",
+      "+test=nested",
+      "+test=history",
+      "+test=werr",
+      "+test=resets",
+      "+test=axi",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/lsu_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lsu_bank/setup.tcl",
+    "sdc": [
+      "sdc/lsu_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,458 @@
+// Issue stage of the LSU top: takes operations, numbers them and splits them
+// into translation entries.
+//
+// Operations land in the issue register I, or in the skid register K while I
+// is stalled, so issue_ready can stay a register. In I an operation takes one
+// step per cycle: a unit-stride operation needs one step (two when it crosses
+// a page), a strided one one step per element. Each step reserves bank entry
+// credits for the lines it opens and creates or extends a translation entry.
+module lsu_dispatch (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         issue_valid,
+  output wire         issue_ready,
+  input  wire         issue_store,
+  input  wire         issue_strided,
+  input  wire [4:0]   issue_vreg,
+  input  wire [47:0]  issue_base,
+  input  wire [31:0]  issue_stride,
+  input  wire [47:0]  issue_pc,
+  output wire [7:0]   issue_seq,
+
+  output reg          op_valid,
+  output reg  [7:0]   op_seq,
+  output reg          op_store,
+  output reg  [4:0]   op_reg,
+  output reg          op_splat,
+  output reg  [7:0]   next_seq,
+
+  input  wire         squash_valid,
+  input  wire [7:0]   squash_seq,
+  input  wire         refetch_fire,
+  input  wire [7:0]   base_seq,
+  input  wire         ret_ready,
+  input  wire         wb_issued_valid,
+  input  wire [7:0]   wb_issued_seq,
+  input  wire [4:0]   wb_issued_reg,
+
+  input  wire         pc_rd_valid,
+  input  wire [5:0]   pc_rd_slot,
+  output reg          pc_rd_done,
+  output reg  [47:0]  pc_rd_data,
+
+  input  wire [3:0]   credit_load,
+  input  wire [3:0]   credit_store,
+  input  wire [11:0]  refund_load,
+  input  wire [11:0]  refund_store,
+
+  output wire         entry_alloc,
+  output wire         entry_extend,
+  output wire [3:0]   entry_extend_tag,
+  output wire [7:0]   entry_seq,
+  output wire         entry_store,
+  output wire [4:0]   entry_regslot,
+  output wire [2:0]   entry_lo,
+  output wire [2:0]   entry_hi,
+  output wire [9:0]   entry_offset,
+  output wire [9:0]   entry_stride,
+  output wire         entry_strided,
+  output wire         entry_complete,
+  output wire [35:0]  entry_vpn,
+  input  wire         entry_ready,
+  input  wire [3:0]   entry_tag,
+  input  wire [9:0]   tag_slot_held,
+  input  wire [9:0]   queue_slot_held,
+
+  output wire         store_write,
+  output reg  [3:0]   store_slot,
+
+  input  wire [7:0]   sent_seq,
+  output wire [1:0]   dispatch_holds_sent
+);
+
+  /* verilator lint_off UNUSEDPARAM */
+  `include "lsu_defs.vh"
+  /* verilator lint_on UNUSEDPARAM */
+
+  localparam integer CREDIT_BITS = 6;
+
+  // address bits 1:0 are ignored, and a WAW bit is cleared by register alone
+  wire unused_inputs = ^{issue_base[1:0], issue_stride[1:0], wb_issued_seq};
+
+  // -------------------------------------------------------------------------
+  // Issue handshake
+
+  reg ready_q;
+
+  assign issue_ready = ready_q & ~squash_valid;
+  assign issue_seq = next_seq;
+
+  wire handshake = issue_valid & issue_ready;
+  assign store_write = handshake & issue_store;
+
+  // -------------------------------------------------------------------------
+  // Issue register I and skid register K
+
+  reg         i_valid;
+  reg         i_store;
+  reg         i_strided;
+  reg  [4:0]  i_vreg;
+  reg  [47:2] i_base;
+  reg  [31:2] i_stride;
+  reg  [47:0] i_pc;
+  reg  [7:0]  i_seq;
+  reg  [3:0]  i_slot;
+
+  reg         k_valid;
+  reg         k_store;
+  reg         k_strided;
+  reg  [4:0]  k_vreg;
+  reg  [47:2] k_base;
+  reg  [31:2] k_stride;
+  reg  [47:0] k_pc;
+  reg  [7:0]  k_seq;
+  reg  [3:0]  k_slot;
+
+  // walk state of the operation in I
+  reg         i_first;
+  reg         i_pc_written;
+  reg  [2:0]  i_cur;
+  reg  [47:2] i_va;
+  reg         i_new_page;
+  reg         i_new_line;
+  reg  [3:0]  i_open_tag;
+
+  wire i_step;
+  wire i_last_step;
+  wire i_done = i_step & i_last_step;
+  wire i_free = ~i_valid | i_done;
+
+  wire load_i = i_free & (k_valid | handshake);
+  wire load_k = handshake & ~(i_free & ~k_valid);
+
+  wire i_valid_next = squash_valid ? 1'b0 : (i_free ? (k_valid | handshake) : 1'b1);
+  wire k_valid_next = squash_valid ? 1'b0 : (k_valid ? (~i_free | handshake) : load_k);
+
+  wire i_clk;
+  wire k_clk;
+
+  lsu_clock_gate u_gate_i (
+    .clk(clk),
+    .enable(load_i),
+    .test_enable(scan_en),
+    .gated_clk(i_clk)
+  );
+
+  lsu_clock_gate u_gate_k (
+    .clk(clk),
+    .enable(load_k),
+    .test_enable(scan_en),
+    .gated_clk(k_clk)
+  );
+
+  always @(posedge i_clk) begin
+    if (k_valid) begin
+      i_store <= k_store;
+      i_strided <= k_strided;
+      i_vreg <= k_vreg;
+      i_base <= k_base;
+      i_stride <= k_stride;
+      i_pc <= k_pc;
+      i_seq <= k_seq;
+      i_slot <= k_slot;
+    end else begin
+      i_store <= issue_store;
+      i_strided <= issue_strided;
+      i_vreg <= issue_vreg;
+      i_base <= issue_base[47:2];
+      i_stride <= issue_stride[31:2];
+      i_pc <= issue_pc;
+      i_seq <= next_seq;
+      i_slot <= store_slot;
+    end
+  end
+
+  always @(posedge k_clk) begin
+    k_store <= issue_store;
+    k_strided <= issue_strided;
+    k_vreg <= issue_vreg;
+    k_base <= issue_base[47:2];
+    k_stride <= issue_stride[31:2];
+    k_pc <= issue_pc;
+    k_seq <= next_seq;
+    k_slot <= store_slot;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      i_valid <= 1'b0;
+      k_valid <= 1'b0;
+    end else begin
+      i_valid <= i_valid_next;
+      k_valid <= k_valid_next;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Sequence numbers and the operation announcement
+
+  wire [7:0] next_seq_next = refetch_fire ? squash_seq : next_seq + {7'd0, handshake};
+  wire [7:0] span_next = next_seq_next - base_seq;
+  wire span_full = |span_next[7:6];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      next_seq <= 8'd0;
+      op_valid <= 1'b0;
+    end else begin
+      next_seq <= next_seq_next;
+      op_valid <= handshake;
+    end
+  end
+
+  always @(posedge clk) begin
+    op_seq <= next_seq;
+    op_store <= issue_store;
+    op_reg <= issue_vreg;
+    op_splat <= ~issue_store & issue_strided & ~|issue_stride[31:2];
+  end
+
+  // -------------------------------------------------------------------------
+  // Store data slots
+
+  wire [9:0] i_slot_mask = (i_valid & i_store) ? (10'd1 << i_slot) : 10'd0;
+  wire [9:0] k_slot_mask = (k_valid & k_store) ? (10'd1 << k_slot) : 10'd0;
+  wire [9:0] slot_taken_now = store_write ? (10'd1 << store_slot) : 10'd0;
+  wire [9:0] slot_free = ~(tag_slot_held | queue_slot_held | i_slot_mask | k_slot_mask | slot_taken_now);
+
+  reg [3:0] slot_pick;
+  integer s;
+
+  always @(*) begin
+    slot_pick = 4'd0;
+    for (s = 9; s >= 0; s = s - 1) begin
+      if (slot_free[s])
+        slot_pick = s[3:0];
+    end
+  end
+
+  // issue_ready is a register, so every check below looks one edge ahead
+  wire ready_next = ~k_valid_next & ~span_full & ret_ready & |slot_free & ~squash_valid & ~refetch_fire;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      store_slot <= 4'd0;
+    end else begin
+      ready_q <= ready_next;
+      store_slot <= slot_pick;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Split of the operation in I
+
+  wire [47:2] va = i_first ? i_base : i_va;
+  wire stride_zero = ~|i_stride;
+  wire single = i_strided & stride_zero;
+  wire contiguous = ~i_strided | stride_zero;
+
+  wire [2:0] lo = i_first ? ((single & i_store) ? 3'd7 : 3'd0) : i_cur;
+
+  wire page_cross = contiguous & ~single & i_first & (&va[11:5]) & (|va[4:2]);
+  wire line_cross = contiguous & ~single & i_first & ~page_cross & (va[5:2] > 4'd8);
+  wire [2:0] hi_contiguous = single ? lo : (page_cross ? ~va[4:2] : 3'd7);
+
+  wire [47:2] va_next = va + {{16{i_stride[31]}}, i_stride};
+  wire same_page_next = va_next[47:12] == va[47:12];
+  wire same_line_next = va_next[47:6] == va[47:6];
+
+  wire new_page = i_first | i_new_page;
+  wire new_line = i_first | i_new_line;
+
+  wire need_entry = contiguous | new_page;
+  wire need_line0 = contiguous | new_line;
+  wire need_line1 = line_cross;
+  wire [1:0] bank0 = va[7:6];
+  wire [1:0] bank1 = va[7:6] + 2'd1;
+
+  assign i_last_step = contiguous ? ~page_cross : (lo == 3'd7);
+
+  // credits
+  reg [CREDIT_BITS-1:0] load_credit [0:3];
+  reg [CREDIT_BITS-1:0] store_credit [0:3];
+  reg [3:0] has_credit;
+  integer b;
+
+  always @(*) begin
+    for (b = 0; b < 4; b = b + 1)
+      has_credit[b] = i_store ? |store_credit[b] : |load_credit[b];
+  end
+
+  wire credit_ok = (~need_line0 | has_credit[bank0]) & (~need_line1 | has_credit[bank1]);
+
+  // WAW interlock
+  reg [31:0] reg_busy;
+  wire waw_ok = i_store | ~i_first | ~reg_busy[i_vreg];
+
+  wire pc_ok = i_pc_written | ~pc_rd_valid;
+  wire entry_ok = ~need_entry | entry_ready;
+
+  assign i_step = i_valid & ~squash_valid & pc_ok & waw_ok & credit_ok & entry_ok;
+
+  always @(posedge clk) begin
+    if (load_i) begin
+      i_first <= 1'b1;
+      i_pc_written <= 1'b0;
+    end else begin
+      if (i_step)
+        i_first <= 1'b0;
+      if (i_valid & ~pc_rd_valid)
+        i_pc_written <= 1'b1;
+    end
+    if (i_step) begin
+      i_cur <= contiguous ? hi_contiguous + 3'd1 : lo + 3'd1;
+      i_va <= contiguous ? {va[47:12] + 36'd1, 10'd0} : va_next;
+      i_new_page <= ~same_page_next;
+      i_new_line <= ~same_line_next;
+      if (need_entry)
+        i_open_tag <= entry_tag;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Translation entries
+
+  assign entry_alloc = i_step & need_entry;
+  assign entry_extend = i_step & ~need_entry;
+  assign entry_extend_tag = i_open_tag;
+  assign entry_seq = i_seq;
+  assign entry_store = i_store;
+  assign entry_regslot = i_store ? {1'd0, i_slot} : i_vreg;
+  assign entry_lo = lo;
+  assign entry_hi = contiguous ? hi_contiguous : lo;
+  assign entry_offset = va[11:2];
+  assign entry_stride = i_stride[11:2];
+  assign entry_strided = ~contiguous;
+  assign entry_complete = contiguous | (lo == 3'd7) | ~same_page_next;
+  assign entry_vpn = va[47:12];
+
+  // -------------------------------------------------------------------------
+  // Bank entry credits
+
+  reg [CREDIT_BITS-1:0] load_taken [0:3];
+  reg [CREDIT_BITS-1:0] store_taken [0:3];
+
+  always @(*) begin
+    for (b = 0; b < 4; b = b + 1) begin
+      load_taken[b] = 0;
+      store_taken[b] = 0;
+      if (i_step & ~i_store) begin
+        if (need_line0 & (bank0 == b[1:0]))
+          load_taken[b] = 1;
+        if (need_line1 & (bank1 == b[1:0]))
+          load_taken[b] = 1;
+      end
+      if (i_step & i_store) begin
+        if (need_line0 & (bank0 == b[1:0]))
+          store_taken[b] = 1;
+        if (need_line1 & (bank1 == b[1:0]))
+          store_taken[b] = 1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (b = 0; b < 4; b = b + 1) begin
+      if (!rst_n) begin
+        load_credit[b] <= LSU_ENTRIES[CREDIT_BITS-1:0];
+        store_credit[b] <= LSU_ENTRIES[CREDIT_BITS-1:0];
+      end else begin
+        load_credit[b] <= load_credit[b] - load_taken[b] + {{(CREDIT_BITS-1){1'b0}}, credit_load[b]} + {{(CREDIT_BITS-3){1'b0}}, refund_load[b*3 +: 3]};
+        store_credit[b] <= store_credit[b] - store_taken[b] + {{(CREDIT_BITS-1){1'b0}}, credit_store[b]} + {{(CREDIT_BITS-3){1'b0}}, refund_store[b*3 +: 3]};
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // WAW busy bits
+
+  // Every older load has issued its write by the refetch and no squashed load
+  // will, so clearing all bits there covers the squashed loads.
+  always @(posedge clk) begin
+    if (!rst_n | refetch_fire) begin
+      reg_busy <= 32'd0;
+    end else begin
+      if (wb_issued_valid)
+        reg_busy[wb_issued_reg] <= 1'b0;
+      if (i_step & i_first & ~i_store)
+        reg_busy[i_vreg] <= 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // PC table
+
+  wire pc_write = i_valid & ~i_pc_written & ~pc_rd_valid;
+  wire pc_enable = pc_rd_valid | pc_write;
+  wire [5:0] pc_addr = pc_rd_valid ? pc_rd_slot : i_seq[5:0];
+  wire [24:0] pc_low;
+  wire [24:0] pc_high;
+
+  lsu_sram_64x25 u_pc_low (
+    .clk(clk),
+    .enable(pc_enable),
+    .write(pc_write),
+    .addr(pc_addr),
+    .wr_data(i_pc[24:0]),
+    .rd_data(pc_low)
+  );
+
+  lsu_sram_64x25 u_pc_high (
+    .clk(clk),
+    .enable(pc_enable),
+    .write(pc_write),
+    .addr(pc_addr),
+    .wr_data({2'd0, i_pc[47:25]}),
+    .rd_data(pc_high)
+  );
+
+  reg pc_read_out;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pc_read_out <= 1'b0;
+      pc_rd_done <= 1'b0;
+    end else begin
+      pc_read_out <= pc_rd_valid;
+      pc_rd_done <= pc_read_out;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pc_read_out)
+      pc_rd_data <= {pc_high[22:0], pc_low};
+  end
+
+  wire unused_pc_high = ^pc_high[24:23];
+
+  // -------------------------------------------------------------------------
+  // sent_seq holders
+
+  wire [7:0] sent_seq_plus = sent_seq + 8'd1;
+
+  assign dispatch_holds_sent[0] = (i_valid & (i_seq == sent_seq)) | (k_valid & (k_seq == sent_seq));
+  assign dispatch_holds_sent[1] = (i_valid & (i_seq == sent_seq_plus)) | (k_valid & (k_seq == sent_seq_plus));
+
+  // -------------------------------------------------------------------------
+  // Checks
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(handshake & k_valid & ~i_free));
+    end
+  end
+
+endmodule

@@ -1,0 +1,425 @@
+// Translation entries and the TLB port of the LSU top.
+//
+// Each of the 16 entries is one TLB tag: an operation's elements in one 4 KB
+// page. Requests leave in allocation order through a two-deep queue, and
+// responses come back in any order. A translated entry waits until the
+// expansion in lsu_steer takes it, picked round robin over the tags, and its
+// tag is free again once expansion is done with it.
+module lsu_tlb_port (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  output reg          tlb_req_valid,
+  input  wire         tlb_req_ready,
+  output reg  [35:0]  tlb_req_vpn,
+  output reg  [3:0]   tlb_req_tag,
+  output reg          tlb_req_store,
+  input  wire         tlb_rsp_valid,
+  input  wire [3:0]   tlb_rsp_tag,
+  input  wire [27:0]  tlb_rsp_ppn,
+  input  wire         tlb_rsp_fault,
+
+  output reg          tlb_fault_valid,
+  output reg  [7:0]   tlb_fault_seq,
+  output reg  [35:0]  tlb_fault_vpn,
+
+  input  wire         squash_valid,
+  input  wire [7:0]   squash_seq,
+
+  input  wire         entry_alloc,
+  input  wire         entry_extend,
+  input  wire [3:0]   entry_extend_tag,
+  input  wire [7:0]   entry_seq,
+  input  wire         entry_store,
+  input  wire [4:0]   entry_regslot,
+  input  wire [2:0]   entry_lo,
+  input  wire [2:0]   entry_hi,
+  input  wire [9:0]   entry_offset,
+  input  wire [9:0]   entry_stride,
+  input  wire         entry_strided,
+  input  wire         entry_complete,
+  input  wire [35:0]  entry_vpn,
+  output wire         entry_ready,
+  output reg  [3:0]   entry_tag,
+  output reg  [9:0]   tag_slot_held,
+
+  output wire         expand_valid,
+  output wire [3:0]   expand_tag,
+  output wire [7:0]   expand_seq,
+  output wire         expand_store,
+  output wire [4:0]   expand_regslot,
+  output wire [2:0]   expand_lo,
+  output wire [2:0]   expand_hi,
+  output wire [9:0]   expand_offset,
+  output wire [9:0]   expand_stride,
+  output wire         expand_strided,
+  output wire         expand_squashed,
+  output wire [27:0]  expand_ppn,
+  input  wire         expand_take,
+  input  wire         expand_done,
+  input  wire [3:0]   expand_done_tag,
+
+  input  wire [7:0]   sent_seq,
+  output reg  [1:0]   tag_holds_sent
+);
+
+  localparam integer TAGS = 16;
+
+  integer t;
+
+  // a is at or after b; both live, so within 64 of each other
+  function automatic at_or_after;
+    input [7:0] a;
+    input [7:0] b;
+    reg [7:0] difference;
+    begin
+      difference = a - b;
+      at_or_after = ~difference[7];
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Entry state
+
+  reg [TAGS-1:0] busy;
+  reg [TAGS-1:0] translated;
+  reg [TAGS-1:0] complete;
+  reg [TAGS-1:0] taken;
+  reg [TAGS-1:0] squashed;
+  reg [TAGS-1:0] faulted;
+
+  wire [7:0]  seq     [0:TAGS-1];
+  wire        store   [0:TAGS-1];
+  wire [4:0]  regslot [0:TAGS-1];
+  wire [2:0]  lo      [0:TAGS-1];
+  wire [2:0]  hi      [0:TAGS-1];
+  wire [9:0]  offset  [0:TAGS-1];
+  wire [9:0]  stride  [0:TAGS-1];
+  wire        strided [0:TAGS-1];
+  wire [35:0] page    [0:TAGS-1];
+
+  // -------------------------------------------------------------------------
+  // Allocation
+
+  reg skid_valid;
+  reg any_free;
+
+  always @(*) begin
+    entry_tag = 4'd0;
+    any_free = 1'b0;
+    for (t = TAGS - 1; t >= 0; t = t - 1) begin
+      if (!busy[t]) begin
+        entry_tag = t[3:0];
+        any_free = 1'b1;
+      end
+    end
+  end
+
+  assign entry_ready = any_free & ~skid_valid;
+
+  // -------------------------------------------------------------------------
+  // Responses
+
+  reg        response_valid;
+  reg [3:0]  response_tag;
+  reg [27:0] response_ppn;
+  reg        response_fault;
+
+  reg [7:0]  response_entry_seq;
+  reg [35:0] response_entry_page;
+  reg        response_entry_live;
+
+  always @(*) begin
+    response_entry_seq = 8'd0;
+    response_entry_page = 36'd0;
+    response_entry_live = 1'b0;
+    for (t = 0; t < TAGS; t = t + 1) begin
+      if (tlb_rsp_tag == t[3:0]) begin
+        response_entry_seq = response_entry_seq | seq[t];
+        response_entry_page = response_entry_page | page[t];
+        response_entry_live = response_entry_live | (busy[t] & ~squashed[t]);
+      end
+    end
+  end
+
+  wire response_live = response_entry_live & ~(squash_valid & at_or_after(response_entry_seq, squash_seq));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      tlb_fault_valid <= 1'b0;
+    end else begin
+      response_valid <= tlb_rsp_valid;
+      tlb_fault_valid <= tlb_rsp_valid & tlb_rsp_fault & response_live;
+    end
+  end
+
+  always @(posedge clk) begin
+    response_tag <= tlb_rsp_tag;
+    response_ppn <= tlb_rsp_ppn;
+    response_fault <= tlb_rsp_fault;
+    tlb_fault_seq <= response_entry_seq;
+    tlb_fault_vpn <= response_entry_page;
+  end
+
+  // -------------------------------------------------------------------------
+  // Entry fields, clock gated per tag
+
+  genvar g;
+
+  generate
+    for (g = 0; g < TAGS; g = g + 1) begin : gen_entry
+      wire alloc_here = entry_alloc & (entry_tag == g);
+      wire response_here = response_valid & (response_tag == g);
+      wire fields_clk;
+      wire page_clk;
+      reg [7:0]  seq_q;
+      reg        store_q;
+      reg [4:0]  regslot_q;
+      reg [2:0]  lo_q;
+      reg [2:0]  hi_q;
+      reg [9:0]  offset_q;
+      reg [9:0]  stride_q;
+      reg        strided_q;
+      reg [35:0] page_q;
+
+      assign seq[g] = seq_q;
+      assign store[g] = store_q;
+      assign regslot[g] = regslot_q;
+      assign lo[g] = lo_q;
+      assign hi[g] = hi_q;
+      assign offset[g] = offset_q;
+      assign stride[g] = stride_q;
+      assign strided[g] = strided_q;
+      assign page[g] = page_q;
+
+      lsu_clock_gate u_gate_fields (
+        .clk(clk),
+        .enable(alloc_here),
+        .test_enable(scan_en),
+        .gated_clk(fields_clk)
+      );
+
+      lsu_clock_gate u_gate_page (
+        .clk(clk),
+        .enable(alloc_here | response_here),
+        .test_enable(scan_en),
+        .gated_clk(page_clk)
+      );
+
+      always @(posedge fields_clk) begin
+        seq_q <= entry_seq;
+        store_q <= entry_store;
+        regslot_q <= entry_regslot;
+        lo_q <= entry_lo;
+        offset_q <= entry_offset;
+        stride_q <= entry_stride;
+        strided_q <= entry_strided;
+      end
+
+      // the VPN stays until the response, which the fault register reads first
+      always @(posedge page_clk) begin
+        if (alloc_here)
+          page_q <= entry_vpn;
+        else
+          page_q <= {8'd0, response_ppn};
+      end
+
+      always @(posedge clk) begin
+        if (alloc_here | (entry_extend & (entry_extend_tag == g)))
+          hi_q <= entry_hi;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          busy[g] <= 1'b0;
+          translated[g] <= 1'b0;
+          complete[g] <= 1'b0;
+          taken[g] <= 1'b0;
+          squashed[g] <= 1'b0;
+          faulted[g] <= 1'b0;
+        end else if (alloc_here) begin
+          busy[g] <= 1'b1;
+          translated[g] <= 1'b0;
+          complete[g] <= entry_complete;
+          taken[g] <= 1'b0;
+          squashed[g] <= 1'b0;
+          faulted[g] <= 1'b0;
+        end else begin
+          if (expand_done & (expand_done_tag == g))
+            busy[g] <= 1'b0;
+          if (response_here) begin
+            translated[g] <= 1'b1;
+            faulted[g] <= response_fault;
+          end
+          if (entry_extend & (entry_extend_tag == g))
+            complete[g] <= entry_complete;
+          if (expand_take & (expand_tag == g))
+            taken[g] <= 1'b1;
+          if (squash_valid & busy[g] & at_or_after(seq[g], squash_seq))
+            squashed[g] <= 1'b1;
+        end
+      end
+    end
+  endgenerate
+
+  // -------------------------------------------------------------------------
+  // Request queue
+
+  wire request_pop = tlb_req_valid & tlb_req_ready;
+
+  reg [35:0] skid_vpn;
+  reg [3:0]  skid_tag;
+  reg        skid_store;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tlb_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!tlb_req_valid | request_pop) begin
+      tlb_req_valid <= skid_valid | entry_alloc;
+      skid_valid <= 1'b0;
+    end else if (entry_alloc) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!tlb_req_valid | request_pop) begin
+      if (skid_valid) begin
+        tlb_req_vpn <= skid_vpn;
+        tlb_req_tag <= skid_tag;
+        tlb_req_store <= skid_store;
+      end else begin
+        tlb_req_vpn <= entry_vpn;
+        tlb_req_tag <= entry_tag;
+        tlb_req_store <= entry_store;
+      end
+    end
+    if (entry_alloc) begin
+      skid_vpn <= entry_vpn;
+      skid_tag <= entry_tag;
+      skid_store <= entry_store;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Expansion pick, round robin from the tag after the last one taken
+
+  reg [3:0] pointer;
+  reg [TAGS-1:0] eligible;
+  reg [TAGS-1:0] pick_onehot;
+  reg [3:0] pick;
+  reg pick_found;
+  reg [3:0] candidate;
+  integer i;
+
+  // The response register counts as translated already, so an entry can be
+  // taken in the cycle its PPN is written. A faulted entry still waits for
+  // complete or squashed, because the walk may extend it until the squash.
+  reg [TAGS-1:0] arriving;
+
+  always @(*) begin
+    for (t = 0; t < TAGS; t = t + 1) begin
+      arriving[t] = response_valid & (response_tag == t[3:0]);
+      eligible[t] = busy[t] & (translated[t] | arriving[t]) & ~taken[t] & (complete[t] | squashed[t]);
+    end
+    pick = 4'd0;
+    pick_found = 1'b0;
+    for (i = TAGS - 1; i >= 0; i = i - 1) begin
+      candidate = pointer + i[3:0];
+      if (eligible[candidate]) begin
+        pick = candidate;
+        pick_found = 1'b1;
+      end
+    end
+    pick_onehot = {{(TAGS-1){1'b0}}, pick_found} << pick;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      pointer <= 4'd0;
+    else if (expand_take)
+      pointer <= pick + 4'd1;
+  end
+
+  // fields of the picked entry, one-hot AND-OR
+  reg [7:0]  pick_seq;
+  reg        pick_store;
+  reg [4:0]  pick_regslot;
+  reg [2:0]  pick_lo;
+  reg [2:0]  pick_hi;
+  reg [9:0]  pick_offset;
+  reg [9:0]  pick_stride;
+  reg        pick_strided;
+  reg [27:0] pick_ppn;
+  reg        pick_dropped;
+
+  always @(*) begin
+    pick_seq = 8'd0;
+    pick_store = 1'b0;
+    pick_regslot = 5'd0;
+    pick_lo = 3'd0;
+    pick_hi = 3'd0;
+    pick_offset = 10'd0;
+    pick_stride = 10'd0;
+    pick_strided = 1'b0;
+    pick_ppn = 28'd0;
+    pick_dropped = 1'b0;
+    for (t = 0; t < TAGS; t = t + 1) begin
+      pick_seq = pick_seq | ({8{pick_onehot[t]}} & seq[t]);
+      pick_store = pick_store | (pick_onehot[t] & store[t]);
+      pick_regslot = pick_regslot | ({5{pick_onehot[t]}} & regslot[t]);
+      pick_lo = pick_lo | ({3{pick_onehot[t]}} & lo[t]);
+      pick_hi = pick_hi | ({3{pick_onehot[t]}} & hi[t]);
+      pick_offset = pick_offset | ({10{pick_onehot[t]}} & offset[t]);
+      pick_stride = pick_stride | ({10{pick_onehot[t]}} & stride[t]);
+      pick_strided = pick_strided | (pick_onehot[t] & strided[t]);
+      pick_ppn = pick_ppn | ({28{pick_onehot[t] & ~arriving[t]}} & page[t][27:0]) | ({28{pick_onehot[t] & arriving[t]}} & response_ppn);
+      pick_dropped = pick_dropped | (pick_onehot[t] & (squashed[t] | faulted[t] | (arriving[t] & response_fault)));
+    end
+  end
+
+  assign expand_valid = pick_found;
+  assign expand_tag = pick;
+  assign expand_seq = pick_seq;
+  assign expand_store = pick_store;
+  assign expand_regslot = pick_regslot;
+  assign expand_lo = pick_lo;
+  assign expand_hi = pick_hi;
+  assign expand_offset = pick_offset;
+  assign expand_stride = pick_stride;
+  assign expand_strided = pick_strided;
+  assign expand_ppn = pick_ppn;
+  assign expand_squashed = pick_dropped | (squash_valid & at_or_after(pick_seq, squash_seq));
+
+  // -------------------------------------------------------------------------
+  // Store slots and sent_seq holders
+
+  wire [7:0] sent_seq_plus = sent_seq + 8'd1;
+
+  always @(*) begin
+    tag_slot_held = 10'd0;
+    tag_holds_sent = 2'd0;
+    for (t = 0; t < TAGS; t = t + 1) begin
+      if (busy[t] & ~squashed[t] & store[t])
+        tag_slot_held[regslot[t][3:0]] = 1'b1;
+      if (busy[t] & ~squashed[t] & (seq[t] == sent_seq))
+        tag_holds_sent[0] = 1'b1;
+      if (busy[t] & ~squashed[t] & (seq[t] == sent_seq_plus))
+        tag_holds_sent[1] = 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Checks
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(entry_alloc & ~entry_ready));
+      assert (!(tlb_rsp_valid & ~busy[tlb_rsp_tag]));
+    end
+  end
+
+endmodule
