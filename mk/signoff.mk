@@ -15,3 +15,8 @@ signoff-early-bank: build/lsu_bank/3_place.odb
 
 signoff-early-top: build/lsu_top/synth.v
 	signoff run signoff/lsu_top.toml --early build/lsu_top/synth.v
+
+# Mutants join once the bench passes at both levels.
+CI_MUTANTS ?= 1
+ci:
+	CI_MUTANTS=$(CI_MUTANTS) ./scripts/ci.sh

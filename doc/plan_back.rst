@@ -1,0 +1,426 @@
+Return, squash, history and registers of the top
+=================================================
+
+The back half of ``lsu_top`` turns returned load beats into register writes,
+keeps the old value of every speculatively written register, and undoes them
+when a fault rolls the LSU back. It is built from four units: ``lsu_return``
+assembles beats into register images and owns the register-file port,
+``lsu_squash`` selects the oldest fault, keeps the ``head_seq`` and ``base_seq``
+pointers and runs the restore and the refetch, ``lsu_history`` holds the
+history buffer macros and their read pipeline, and ``lsu_csr`` is the
+AXI4-Lite slave with the fault records and counters. Ports and registers seen
+from outside are given in the interface document, and the signals exchanged
+with dispatch are listed with the front's module ports.
+
+Every unit runs on ``clk`` and is reset by ``rst_n``, except the AXI4-Lite side
+of ``lsu_csr``, which runs on ``aclk``. Edge numbers below count rising edges of
+``clk``. A signal "at edge n" is the output of a register loaded at edge n.
+
+Load return
+-----------
+
+Image slots
+~~~~~~~~~~~
+
+A load gets a return image slot when dispatch reports it on ``op_valid``. The
+slot holds the sequence number, the destination register, the stride-zero flag,
+a received mask of eight elements and the 256-bit image. There are 16 slots
+(``SLOTS`` in ``lsu_return``). A slot is held from dispatch to the register
+write: about 10 cycles in dispatch and translation, 18 in the bank and L1 for a
+hit, and 6 in the return, so 35 to 45 cycles once queues fill. At the target
+rate of 0.68 operations per cycle with half of them loads, 12 to 15 slots are
+busy, and the lag of ``ret_ready`` keeps up to 3 more in reserve. A stream with
+a larger share of loads is limited by the slots to about 16 / 40 = 0.4 loads per
+cycle. Each slot costs about 850 cells in trial synthesis, so this is the place
+to trade area against load throughput.
+
+``ret_ready`` is a register. It is high when at least three slots are free after
+the allocations and frees of the edge that loaded it. Dispatch samples it a
+cycle before the issue register that it gates, so up to three loads can be
+taken before the first of them appears on ``op_valid``.
+
+.. list-table:: Image slot
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``valid``
+     - 1
+     - Allocated to a load.
+   * - ``seq``
+     - 8
+     - Sequence number of the load.
+   * - ``reg``
+     - 5
+     - Destination register.
+   * - ``splat``
+     - 1
+     - Stride zero. The single returned word is copied to all elements.
+   * - ``received``
+     - 8
+     - Elements written so far.
+   * - ``busy``
+     - 1
+     - Its writeback has been started.
+   * - ``image``
+     - 256
+     - Element ``i`` in bits ``32*i+31 : 32*i``.
+
+A slot is complete when all eight elements have been received, or, for a
+stride-zero load, when any element has. A stride-zero beat writes its one word
+into the element named by ``ret_elem``. The word is copied to all eight
+elements on its way to ``rf_wr_data``, selected by the one bit of ``received``.
+
+Beat path
+~~~~~~~~~
+
+Every bank has a return buffer of four places in the top, one for each credit
+the bank starts with. A beat on ``ret_`` at edge r is loaded into the buffer at
+edge r+1, straight from the bank's output registers. The slot is found at the
+same edge by comparing ``ret_seq`` with the sequence number of every valid
+slot, and only the slot number is kept. ``ret_credit`` pulses for one cycle
+whenever a beat leaves a buffer.
+
+Two merge ports move beats from the buffer heads into the slots, one beat per
+port per cycle. Port 0 writes only the even slots and port 1 only the odd
+slots, and allocation alternates between the two groups. A slot element
+therefore has a single source and needs no input multiplexer, only a clock gate
+enabled when its port writes it. Each port picks, in turn over the banks, a
+bank whose head beat belongs to its group, and aligns the beat: word ``w`` goes
+to element ``ret_elem[3w+2:3w]``. The beat is in its slot at edge r+2 when its
+port is free. Two ports match the two beats per cycle that dispatch hands out.
+A port per bank would need no buffers but a 4-way multiplexer in front of every
+image bit, which costs more than the buffers from 7 slots up.
+
+A beat whose sequence number is at or after ``squash_seq`` while a squash is
+held enters the buffer dead. A buffered beat turns dead when its slot is freed
+by a squash. Dead beats leave the head without a port and still return their
+credit. An assertion checks that every other beat finds its slot.
+
+Writeback pipeline
+~~~~~~~~~~~~~~~~~~
+
+One writeback starts per cycle. The pick is the lowest-numbered complete slot
+that is not busy. Any order is correct, because two loads to one register are
+never in flight together (the WAW interlock of dispatch).
+
+.. list-table:: Writeback of a load whose last beat is on ``ret_`` at edge r, with its port free
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Registers loaded
+   * - r+1
+     - Return buffer
+     - Buffer place, slot number
+   * - r+2
+     - Beat merged
+     - Slot element, ``received``, ``ret_credit``
+   * - a = r+3
+     - Pick
+     - ``rf_rd_valid``, ``rf_rd_reg``, slot number, slot ``busy``
+   * - a+1
+     - Capture
+     - Capture stage: slot number, sequence number, register. The old value is
+       on ``rf_rd_data`` during the following cycle.
+   * - a+2
+     - Capture and write
+     - History macros written from ``rf_rd_data``, captured flag set,
+       ``rf_wr_*`` with ``rf_wr_restore`` low, ``wb_issued_*``, slot freed
+
+The old value goes from the ``rf_rd_data`` pins straight to the data pins of
+the history macros, which are the first registers on that path. The 470 ps
+input budget leaves 671 ps for the wire from the west edge to the macros beside
+it, and no 256-bit staging register is spent. ``rf_wr_data`` is loaded from the
+slot image. A load is resolved only after ``wb_issued_valid``, so every captured
+load is at or after ``head_seq`` when it is written.
+
+A pick is held back in any cycle in which:
+
+* a fault is on a fault input (``tlb_fault_valid`` or any bank
+  ``fault_valid``), because the squash that may follow is only registered at
+  the next edge;
+* a squash is held and a restore is due;
+* the history address register or macro stage holds a restore read.
+
+The first condition keeps a capture off the history macros at edge 4 of a
+squash, where the first restore read takes place. The third keeps the
+writeback's ``rf_wr`` slot (a+2) clear of the last restore (pick + 3).
+
+Dropping squashed writebacks. At edge a+2 a writeback whose sequence number is
+at or after ``squash_seq`` of a held squash is dropped: ``rf_wr_valid``,
+``wb_issued_valid`` and the captured flag stay low and the slot is freed. With
+the squash registered at edge 2, a squashed load writes no register from edge 3
+on. Slots of squashed loads are freed in every cycle of a held squash. The WAW
+busy bits of squashed loads are cleared by dispatch at the refetch.
+
+History buffer
+--------------
+
+The history buffer is addressed by the full 8-bit sequence number.
+
+.. list-table:: History buffer storage
+   :header-rows: 1
+
+   * - Instance
+     - Wrapper
+     - Contents
+   * - ``u_data_low``
+     - ``lsu_sram_256x128``
+     - Old value, bits 127:0
+   * - ``u_data_high``
+     - ``lsu_sram_256x128``
+     - Old value, bits 255:128
+   * - ``u_meta``
+     - ``lsu_sram_256x32``
+     - Bits 4:0 register, bits 12:5 sequence number, bit 13 written, rest zero
+
+The three macros share one address, enable and write strobe. A capture writes
+at edge a+2 with its control from the capture stage. A restore read goes
+through four registers, one restore per cycle with no gap:
+
+.. list-table:: Restore read picked at edge t
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - t
+     - Address register (in ``lsu_history``), captured flag cleared
+   * - t+1
+     - Macro access, data on the macro outputs
+   * - t+2
+     - Output register (256 data bits, register number)
+   * - t+3
+     - Restore register, which is the ``rf_wr_*`` output register with
+       ``rf_wr_restore`` high
+
+The address register is loaded at edge 3 after a fault, so the first restore is
+on ``rf_wr_*`` at edge 6, one edge inside the bound of edge 7. An assertion in
+``lsu_history`` stamps each read in the address register and checks at the
+output register that it is at most three cycles old, which puts the restore
+register at most four cycles after the address register. A second assertion
+checks that a capture and a restore read never present to the macros in one
+cycle, and a third that the sequence number read back from ``u_meta`` is the
+one addressed.
+
+Captured flags
+~~~~~~~~~~~~~~
+
+``lsu_squash`` keeps one captured flag per live sequence number in flops. Live
+numbers span fewer than 64 values from ``base_seq``, so their low six bits are
+unique and the flags are indexed by ``seq[5:0]``: 64 flops instead of 256.
+
+.. list-table:: Captured flag of index k
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - Capture kept at edge a+2
+     - Set
+   * - Restore pick of k
+     - Cleared at the pick edge
+   * - ``head_seq`` has passed it (k in ``[base_seq, head_seq)``, low six bits)
+     - Cleared at the next edge
+
+The age of index k is ``(k - base_seq[5:0]) mod 64``. Every cycle a squash is
+held, the restore candidates are the set flags whose age is at least that of
+``squash_seq``. The pick is the youngest candidate: the highest index below
+``base_seq[5:0]`` if any candidate lies there, otherwise the highest index. The
+full sequence number is rebuilt from ``base_seq``. A restore is due while any
+candidate is set.
+
+Squash and restore
+------------------
+
+Oldest select
+~~~~~~~~~~~~~
+
+Five fault inputs meet in the oldest-select register: ``tlb_fault_valid``
+(pulse, cause 0, address ``{tlb_fault_vpn, 12'h000}``) and ``fault_valid`` of
+each bank (level, its ``fault_cause``, address ``{fault_line, 6'h00}``). An
+input counts when it is valid, its age is at least that of ``head_seq``, and, if
+a squash is held, its age is below that of ``squash_seq``. The oldest counting
+input by age from ``base_seq`` is loaded into ``squash_seq`` with its cause and
+address, and ``squash_valid`` is set. Between two inputs of one sequence number
+the lower-numbered source wins (TLB first, then bank 0 to 3). An assertion
+checks that no valid input is older than ``head_seq``.
+
+``squash_valid`` and ``squash_seq`` come straight from this register to the
+four banks and to dispatch, with no repeater. They are held until the refetch.
+
+.. list-table:: Rollback of a fault at edge 0, with one restore
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - Bank fault register or TLB fault register. Writeback picks stop.
+   * - 2
+     - Oldest-select register: ``squash_valid``, ``squash_seq`` = F.
+       ``pc_rd`` request pending.
+   * - 3
+     - Bank squash input. First restore pick into the address register.
+       ``pc_rd_valid`` raised.
+   * - 4
+     - Bank entries invalid. Macro read.
+   * - 5
+     - Output register.
+   * - 6
+     - First restore on ``rf_wr_*``.
+   * - 7 or later
+     - Refetch, once its conditions below hold.
+
+Nested faults. A counting input older than F reloads the register with the new
+F. The restore goes on, now down to the new F. It stays youngest first, because
+any flag still set at or after the old F is younger than every flag between the
+new F and the old one. Inputs younger than F are dropped.
+
+Refetch
+~~~~~~~
+
+The refetch is raised at the edge when all of these hold in the cycle before:
+
+* a squash is held and no restore is due;
+* the history address, macro and output stages are empty, so the last restore
+  has been written;
+* ``head_seq`` equals F;
+* F has been held for at least three edges, so the refetch is at edge 6 at the
+  earliest and every squashed beat is already dropped;
+* the PC of F has been read.
+
+``refetch_valid`` (``refetch_fire`` to dispatch) pulses for one cycle with
+``refetch_pc``, ``refetch_seq`` = F and ``refetch_cause``. ``squash_valid``
+falls at the same edge. The fault record in ``lsu_csr`` is written at the same
+edge. Because ``head_seq`` has reached F, no older operation can fault any more,
+so F is final and exactly one refetch is raised.
+
+PC reads. A PC read is requested for F as soon as F is loaded or replaced
+(``pc_rd_valid`` at edge 3). The answer comes two cycles later, so the PC is
+held from edge 6 and the earliest refetch is at edge 7. Only one read is
+outstanding. An answer for an F that has since been replaced is discarded and a
+new read is sent. A write error uses the same port with lower priority.
+
+Resolution and pointers
+-----------------------
+
+``lsu_squash`` keeps a load flag and a written flag for each of the 64 table
+slots (``seq[5:0]``). ``op_valid`` sets the load flag for a load and clears the
+written flag. ``wb_issued_valid`` sets the written flag.
+
+The operation at ``head_seq`` is resolved when all of these hold:
+
+* ``head_seq`` differs from ``next_seq``;
+* ``sent_seq`` and the ``checked_seq`` of every bank are younger than it (ages
+  from ``base_seq``), which is the same as the older of each pair being
+  younger;
+* no bank has ``fault_valid`` with ``fault_seq`` equal to it;
+* no squash is held with ``squash_seq`` at or before it;
+* it is a store, or its written flag is set.
+
+``head_seq`` moves by one whenever its operation is resolved, which matches the
+dispatch rate of one operation per cycle. It never moves back: after a rollback
+it waits at F, and dispatch restarts numbering at F. ``refetch_head_seq`` is a
+copy of the ``head_seq`` register, loaded with the same value.
+
+``base_seq`` is loaded every cycle with the oldest of ``head_seq``, the
+``drain_seq`` of every bank with ``drain_valid``, a ``werr_seq`` on the inputs
+this cycle and a write error still waiting for its PC. Holding ``base_seq`` at a
+write error keeps the store's PC table slot from being reused before its PC is
+read.
+
+Write errors
+------------
+
+A ``werr_valid`` pulse of bank n (the lowest bank if several pulse together) is
+loaded into a pending register with its sequence number and bank. Its PC is read
+on ``pc_rd_*`` when no refetch read needs the port, and the record is then
+written into ``WERR_INFO`` and ``WERR_PC_*`` and ``STATUS.WERR`` is set. A
+newer write error replaces a pending one, since the later record overwrites the
+earlier one anyway.
+
+Registers
+---------
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave runs on ``aclk`` and uses only registers on ``aclk`` for its
+handshake. It raises ``axi_awready`` and ``axi_wready`` together for one cycle
+when both valids are high and no write response is pending, then raises
+``axi_bvalid``. It raises ``axi_arready`` for one cycle when ``axi_arvalid`` is
+high and no read response is pending, and loads ``axi_rdata`` at the handshake.
+So a write takes at least three ``aclk`` cycles and a read two. Decoding follows
+the register map of the interface document.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+``aclk`` is ``clk`` divided by two with aligned rising edges, so every crossing
+is a synchronous path of one ``clk`` period and there are no synchronizers.
+
+* ``clk`` to ``aclk``. ``axi_rdata`` is loaded at the handshake from the fault
+  record, status and counter registers in the ``clk`` domain. ``COUNT_EN`` is
+  read in the other direction in the same way.
+* ``aclk`` to ``clk``. A write to ``STATUS``, ``OPS`` or ``ROLLBACKS`` loads an
+  ``aclk`` request register with the register's code, data and strobes. The
+  request stays high for exactly one ``aclk`` cycle, two ``clk`` cycles, and the
+  next write cannot raise it again for at least two more. The ``clk`` side acts
+  on its rising edge only, so each write takes effect exactly once, one ``clk``
+  edge after the handshake.
+
+A write to ``OPS`` or ``ROLLBACKS`` in the cycle of a count replaces the count.
+A W1C write to ``STATUS`` in the cycle of a new record leaves the bit set.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` (``clk`` edge)
+     - Slots, flags, pointers, squash, history pipeline, PC reads, write
+       error, fault and write-error records, ``STATUS``, counters, every
+       ``rf_``, ``refetch_`` and ``ret_credit`` output
+     - History macro contents (never read before a capture)
+   * - ``aresetn`` (``aclk`` edge)
+     - AXI4-Lite ready, response and request registers, ``CTRL`` (``COUNT_EN``
+       back to 1)
+     - Everything in the ``clk`` domain
+   * - ``rst_n`` seen at an ``aclk`` edge
+     - Nothing. No ready is raised at that edge, and no request to the
+       ``clk`` domain is raised.
+     - Responses already owed, ``CTRL``
+
+The slave samples the ``rst_n`` port at its own edges. ``rst_n`` is timed to
+``clk`` and every ``aclk`` edge is a ``clk`` edge, so this is an ordinary
+synchronous path. While ``rst_n`` is low the slave raises no ready, but a
+transfer it has already taken is answered, because its master is not in reset.
+A write taken at an edge where ``rst_n`` is low raises no request, so a write to
+``STATUS``, ``OPS`` or ``ROLLBACKS`` is lost, while a write to ``CTRL`` takes
+effect. The ready registers rise at the first ``aclk`` edge at which both resets
+are high and a transfer is offered, so the first transfer is taken at the
+second ``aclk`` edge after the last reset sample. ``request_seen`` follows the
+request through a ``clk`` reset too, so a request that spans the reset is not
+acted on after it.
+
+Top level
+---------
+
+``lsu_top`` has exactly the ports of the interface document. It instantiates
+``lsu_dispatch``, ``lsu_tlb_port``, ``lsu_steer``, the four back units and
+``u_bank0`` to ``u_bank3`` (``lsu_bank`` with no parameter overrides,
+``scan_in`` tied low, ``scan_out`` open). ``l1_<n>_*`` pass straight between
+the top ports and ``u_bank<n>``. The top's ``scan_out`` is tied low.
+
+Every bank input on the west side is driven from a register in the top, and
+every bank output enters a register in the top. The register-file and refetch
+outputs come straight from registers, and ``rf_rd_data`` goes to the history
+macros with no logic in front of them.
+
+Clock gates (``lsu_clock_gate`` with ``test_enable`` on ``scan_en``) are used
+on the 128 image slot elements, the 16 return buffer places, ``rf_wr_data`` and
+the history output register.
