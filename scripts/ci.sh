@@ -37,6 +37,8 @@ export THREADS
 
 step platform make -s platform
 step withdrawn-check-rejects-bad-input make -s test-check-withdrawn
+step four-state make -s four-state
+step four-state-rejects-bad-input make -s test-four-state
 step bank-function signoff_step bank-function signoff/lsu_bank.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
 step top-function signoff_step top-function signoff/lsu_top.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
 step bank-flow-global-place make -s ci-flow-bank
