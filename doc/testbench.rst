@@ -1,0 +1,310 @@
+Testbench
+=========
+
+The top testbench ``lsu_tb`` (``tb/lsu_tb.sv``) drives ``lsu_top`` at its ports
+and at nothing else. Around the design it places models of the core, the
+register file, the TLB, the four L1 fabric ports and an AXI4-Lite master, and it
+checks every port against a transaction-level reference model
+(``tb/lsu_ref_pkg.sv``). Both were written from "Funicular-LSU interface" and
+the plan, not from the RTL. The bench uses no DPI, writes no files, overrides no
+parameter and never looks inside the design, so the same bench runs on the
+synthesized and final netlists.
+
+Running
+-------
+
+``make sim`` builds the bench with Verilator and runs all twelve runs, printing
+one line per run with its result, time and figures. ``make sim-one TEST=order``
+runs one, and ``SEED=3`` selects another seed (``+seed=N``, 1 by default). The
+build and the logs go to ``build/sim/``. A run passes when its last line is
+``BENCH PASS`` and no line says ``BENCH FAIL``. A failed check prints one
+``BENCH FAIL`` line with the cycle number, counted in rising edges of ``clk``
+from time 0, and a run stops after 30 of them. A watchdog ends a run after
+60,000 cycles, and a run also fails when no operation resolves for 3,000 cycles.
+
+On the RTL the twelve runs take 5 to 8 s together on one thread, and the build
+about 3 minutes. Loop bounds in the bench are kept in variables because
+Verilator unrolls loops with constant bounds, which made the build take more
+than ten minutes.
+
+Clocks and resets
+-----------------
+
+``clk`` takes its period from ``+period_ns`` (1.176 ns by default). ``aclk`` is
+toggled in the same simulation step as every rising edge of ``clk``, so its
+rising edges fall exactly on every other ``clk`` edge and both domains sample the
+same values. Both resets are held low for 10 cycles at the start. The bench
+judges no output before a reset has acted. Outputs of a domain are checked low
+from the second edge at which its reset is sampled low, and nothing else is
+checked before the first reset. Every bench variable is set explicitly and the
+stimulus comes from the bench's own generator, so random initial values and a
+reseeded ``$urandom`` in a netlist simulation change nothing.
+
+Partner models
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Partner
+     - Model
+   * - Core
+     - Issues the run's program in order, one operation per offer, holding
+       ``issue_valid`` and the payload until the operation is taken. PCs
+       step by 4 from ``0xA5C3_0040_0000``, so PC bits 47:32 are not zero. An
+       operation can wait for all older ones to resolve, or also for every
+       store to drain. At ``refetch_valid`` the core drops its offer and starts
+       again from the operation with ``refetch_pc``, after a handler has removed
+       the fault (the faulting pages of F become valid, the erroring beats of F
+       answer normally). Payload bits are random while ``issue_valid`` is low.
+   * - Register file
+     - 32 registers of 256 bits. ``rf_rd_data`` is the register one cycle after
+       ``rf_rd_valid``, after the writes taken at the same edge. It is random
+       in other cycles.
+   * - TLB
+     - 16 tags, random ``tlb_req_ready``, a latency drawn per request with an
+       optional share of long misses, and one response per cycle chosen at
+       random among those due, so responses come back in any order. The map
+       from VPN to PPN is fixed. A fault is injected per page and decided when
+       the request is taken. A run can hold the response to a given page and
+       store bit until it releases it.
+   * - L1 fabric
+     - One memory for the four banks, a sparse array of words whose initial
+       contents are a hash of the address. A read returns memory as it is at
+       the edge the request is taken, and a write changes memory at that edge.
+       Each bank has random ``req_ready`` (or a stall until a given cycle),
+       random response delays and one response per cycle picked among those
+       due, so the beats of one line return in any order. Read and write
+       errors are injected per beat. A write that answers with an error leaves
+       memory unchanged. A run can hold the responses to a beat.
+   * - AXI4-Lite master
+     - On ``aclk``, one read and one write at a time, which may overlap. Address
+       and data are offered together unless a run delays the data, and
+       ``bready`` and ``rready`` are random.
+
+Reference model and checks
+--------------------------
+
+The scoreboard keeps one slot per sequence number. An operation taken on the
+issue link fills the slot of ``issue_seq`` with its program index, pages, beats
+and words. When ``refetch_head_seq`` moves, the operations it passes are
+resolved in order, and the reference model executes each of them on its own
+register file and memory. A resolved load's register write must equal the
+reference value, and a resolved store's words join the list of words still to be
+written to L1. A refetch squashes F and every younger slot. Because only
+resolved operations reach the reference model, ordering violations, restores and
+re-executed operations are invisible to it, and any stale or lost data shows up
+as a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Checks
+   * - Issue link
+     - ``issue_seq`` is the next number, starting at 0 after ``rst_n`` and at F
+       after a refetch, and it names that number whenever ``issue_ready`` is
+       high. No number is given while its slot is held. No operation
+       is taken 64 or more numbers after the oldest store still waiting for a
+       write response. No operation is taken at the edge of ``refetch_valid``.
+       After a load to a register that an older load has not yet written, no
+       further operation is taken until that write is issued.
+   * - Resolution
+     - ``refetch_head_seq`` never passes an operation that was not taken, and
+       operations resolve in program order. A resolved operation has every page
+       translated and touches no faulting page. A resolved load has written its
+       register with the reference value and read no erroring beat.
+   * - TLB port
+     - Valid held with a stable payload until ready. Each request belongs to the
+       oldest live operation of the same kind that still needs that page (or
+       to one squashed at the last refetch), and
+       all older live operations have all their requests out, so requests come
+       in sequence order and a line-crossing operation asks once per page. A
+       tag is not reused before its response.
+   * - L1 ports
+     - Valid held with a stable payload until ready. ``req_addr[3:2]`` is the
+       bank, masks are whole words, the tag's top bit is the write bit and a tag
+       is not reused before its response. Every newly raised read is of a beat
+       that a live load touches. Every written word belongs to the oldest
+       resolved store still waiting for that word, with its data, so only
+       resolved stores are written, every store word is written once, and two
+       stores to one word reach L1 in sequence order.
+   * - Register file
+     - A load write maps to the oldest live load to that register that has not
+       written, and every load writes once. The old value was read at an
+       earlier edge, after the load was taken and after the last write to the
+       register. A restore must be the youngest load write not yet undone, with
+       the register's value from before that write.
+   * - Refetch
+     - ``refetch_head_seq`` equals F, F is live, ``refetch_pc`` is its PC, its
+       cause is possible (a faulting page, an erroring read beat, or an older
+       store to one of its words), no fault seen at the pins is older than F,
+       every load write of F or younger has been restored, and the register
+       file equals the reference.
+   * - AXI4-Lite
+     - Ready signals low during either reset, ``bvalid`` and ``rvalid`` low
+       during ``aresetn``, ``awready`` and ``wready`` together and never for an
+       address without data, no response without an accepted request, and
+       responses held with stable data until taken. Register values as listed
+       for each run.
+   * - End of run
+     - Once every operation has resolved and every store has its write
+       response, the register file and every word of memory equal the
+       reference, apart from words whose write answered with an error. No
+       port moves in the 20 cycles that follow.
+
+Rollback timing
+---------------
+
+Edge 0 is the edge at which a TLB fault response, or an L1 read error response
+of a live load, is taken at the pins. A signal raised at edge k comes from a
+register loaded at that edge, so the bench first samples it at edge k+1. From
+the first such fault of a rollback the bench checks:
+
+* ``issue_ready`` is low at every edge from edge 3 until the refetch;
+* no newly raised L1 read is for a squashed operation, and no load write is of a
+  squashed operation, at edge 6 or later;
+* the first restore is sampled at edge 8 at the latest (raised at edge 7) when
+  there is a write to restore;
+* restores follow one per cycle with no gap while writes of loads at or after
+  the fault are still to be restored.
+
+A read is taken to belong to the youngest live load that touches its beat, and a
+fault to the operation that the read or translation was matched to when it was
+taken. Ordering violations are not seen at the pins, so these timing checks do
+not apply to them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Run
+     - Stimulus
+     - Checks and figures beyond the common ones
+   * - ``workload``
+     - 3,000 unit-stride operations, 70% loads over all 32 registers and 30%
+       stores, four streams with bases aligned to 32 and at 16 mod 32,
+       ``tlb_req_ready`` high 94% of cycles, L1 always ready with 2 to 5 cycles
+       of latency. It is the activity run for power.
+     - ``FIGURE cycles`` and ``FIGURE beats_per_cycle``: beats touched divided
+       by cycles from the first operation taken to the last resolved.
+   * - ``strided``
+     - Unaligned unit-stride operations of three beats, across lines and pages.
+       Stride-zero loads and stores (strides 0 to 3). Strides of plus and minus
+       8, 64, 256, 4096, 4100, 2052, 16 MB and 2 GB. A random mix over four
+       pages, so that loads meet stores.
+     - Stride-zero stores write element 7 only, through the per-word check.
+   * - ``forward``
+     - A store, then a load of its words (whole, half, unaligned, gathered, and
+       stride zero) after it resolves, with its bank's ``req_ready`` held low
+       from the store until 0 to 10 cycles after it resolves. A TLB fault
+       while a resolved store waits at a stalled bank. Bank 2 stalled for 300
+       cycles behind a resolved store while 320 operations go to the other
+       banks.
+     - The waiting store is not squashed and drains after the stall. Fewer than
+       64 operations are taken behind it. Sequence numbers wrap past 256.
+   * - ``order``
+     - 17 store and load pairs on one line. The store's translation and the
+       load's data are held, then released with the translation 3 to 19
+       cycles after the data, which puts it from about 9 cycles before to 8
+       cycles after the load's write.
+     - A load that first wrote stale data gets exactly one refetch, at its PC
+       with cause 2, and the store none. Each pair prints the offset.
+   * - ``queue_full``
+     - A store, then a load, whose translation is held for 300 cycles, followed
+       by 12 strided stores and 6 strided loads with a 256-byte stride and 20
+       more operations, all in bank 3.
+     - Everything resolves within 2,000 cycles of the translation.
+   * - ``squash``
+     - 760 random operations with random ready signals on every link, 10% long
+       TLB and L1 delays (up to 60 cycles) and 20 injected faults: 16 L1 read
+       errors, 4 in each bank, and 4 TLB faults. Then strided stores that need
+       every queue entry of each bank.
+     - A squash from every bank and from the TLB port. Prints the latest edge of
+       a read or write of a squashed operation.
+   * - ``nested``
+     - Eight rollbacks: an older fault 1, 5, 20 or 120 cycles after a younger
+       one, L1 error before TLB fault and the reverse, with a still older load
+       held until 10 cycles after the older fault.
+     - Exactly one refetch at the older operation, and it comes after the held
+       load has written its register.
+   * - ``history``
+     - 320 random operations, then four rollbacks, each after 56 younger loads
+       have written, with 200 random operations between them, so the history
+       rows are reused.
+     - At least 150 restores. Prints the latest edge of a first restore.
+   * - ``werr``
+     - A TLB fault to fill the fault record, then twice a store whose writes
+       answer with an error, held until 24 younger loads have resolved.
+     - No refetch, ``STATUS.WERR`` set, ``WERR_INFO`` and ``WERR_PC_*`` of the
+       store and bank, fault record and ``ROLLBACKS`` unchanged, W1C of each
+       bit alone.
+   * - ``resets``
+     - ``rst_n`` for 12 cycles in the middle of 300 random operations, with an
+       operation offered in the first cycle after it and an AXI4-Lite write
+       offered during it. ``aresetn`` for 8 cycles in the middle of more
+       traffic, with a read offered during it.
+     - Outputs low and AXI4-Lite ready low during each reset. The write is
+       taken after ``rst_n`` and ``ROLLBACKS`` holds it. ``STATUS.FAULT``
+       cleared by ``rst_n``. After ``aresetn``, ``CTRL`` reads 1, the fault
+       record and ``STATUS`` are unchanged, and ``OPS`` counts from the reset.
+   * - ``axi``
+     - Every register, byte strobes, unmapped addresses, address bits 1:0, a
+       write with its data three cycles late, a read and a write together, and
+       a TLB fault and a bank fault.
+     - ``ID``, ``CTRL`` and its strobe, W1C, read-only registers ignore writes,
+       ``SLVERR`` with zero data, ``STATUS.ROLLBACK`` during a rollback,
+       ``FAULT_*`` after each refetch (page VA for a TLB fault, line PA for a
+       bank fault), ``OPS`` and ``ROLLBACKS``, nothing counted with ``COUNT_EN``
+       low.
+   * - ``random``
+     - 600 random operations in 8 KB with random ready signals on every link,
+       TLB latency of 1 to 30 cycles, occasional long L1 delays and 6 injected
+       faults. Then 240 unit-stride loads rotating over 8 registers.
+     - ``FIGURE waw_beats_per_cycle`` of the second stream, for the record.
+
+Readings of the specification
+-----------------------------
+
+Where "Funicular-LSU interface" leaves a choice, the bench takes these readings:
+
+* ``issue_ready`` may not depend on ``issue_vreg``, so a load that meets the WAW
+  interlock may itself be taken, and the interlock then holds every later
+  operation until the older write is issued.
+* The bounds on squashed operations do not name the TLB port, so a translation
+  that a squashed operation still had to send may be taken up to 32 cycles
+  after the refetch. Its tag stays busy until its response.
+* The register file applies a write taken at the same edge as a read before
+  returning the read data.
+* ``refetch_head_seq`` equals F at the refetch, and no operation is taken in
+  that cycle.
+* Every word of every store is written to L1, even when a younger store to the
+  same word follows.
+* A write that answers with an error leaves memory unchanged.
+* ``rst_n`` leaves memory and the register file as they are. Operations not
+  resolved before it are issued again, and the reference restarts from what
+  memory and the register file hold, since resolved stores still waiting to
+  drain are lost.
+* The first operation after ``rst_n`` is offered in the first cycle after it.
+  The run prints when it is taken but does not require the first edge.
+* An AXI4-Lite response raised in the cycle of its handshake is an error.
+
+What the testbench does not check
+---------------------------------
+
+Scan shift is not exercised, and ``scan_out`` is not checked, because it carries
+the chains once they are stitched. ``base_seq`` is bounded from one side only, through the
+oldest store still waiting for a write response. The tag's entry and beat
+fields, and read masks beyond whole words, are not checked. A response to a
+squashed read is not marked, so its reuse is caught only by the tag check.
+Ordering violations are judged by their outcome and by the presence of an older
+store to the load's words, not by their timing, and ``FAULT_ADDR`` after one is
+not checked. Restore gaps are not checked once a nested fault has extended a
+restore. The bits of ``CTRL`` other than ``COUNT_EN`` are not checked. The
+throughput figures are printed, not judged: the goal of 1.7 beats per cycle is
+judged by the sign-off tool.
