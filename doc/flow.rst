@@ -1,0 +1,363 @@
+Physical flow
+=============
+
+Funicular-LSU is built in two levels. The bank (``lsu_bank``) is hardened once
+and placed four times in the top (``lsu_top``), which sees it only through a
+LEF abstract and a Liberty timing view. Both levels run through the same small
+Tcl library in ``flow/lib``, one script per stage, with the block's own
+settings, floorplan, grid, clock and ECO files in ``flow/lsu_bank`` and
+``flow/lsu_top``. Make drives it (``mk/flow.mk``), and every stage leaves one
+database under ``build/<block>/``. Yosys synthesizes, OpenROAD does the rest.
+The flow currently ends at placement. Clock tree, routing and the hand-off
+views come next.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make platform``
+     - ``build/platform/asap7``, the run-time kit without ``fakeram7_256x256``
+   * - ``make synth-bank``, ``make synth-top``
+     - ``build/<block>/synth.v`` with a cell, area and Vt report
+   * - ``make floorplan-bank``
+     - ``2_floorplan.odb``: outline, macros, pins, taps and grid
+   * - ``make place-bank``
+     - ``3_1_global_place.odb`` and ``3_place.odb``
+   * - ``make report-bank``
+     - ``reports/3_place_slow.rpt``: worst path of each class, Vt shares
+   * - ``make views-bank``
+     - ``views/lsu_bank.lef`` and ``lsu_bank_{slow,typical,fast}.lib``
+   * - ``make floorplan-top``, ``place-top``, ``report-top``
+     - the same stages for the top, on the bank's views
+   * - ``make ci-flow-bank``
+     - the bank through global placement, with the flow checks below
+   * - ``make check-floorplan-bank``
+     - the placed bank against the floorplan and scan targets
+   * - ``make check-floorplan-bank-scan``
+     - the same on the stitched bank (``3_scan.odb``), every chain walked
+   * - ``make check-withdrawn``
+     - no netlist, DEF, LEF, Liberty, GDS or database under ``build/``
+       names ``fakeram7_256x256``
+   * - ``make test-check-withdrawn``, ``make test-check-floorplan``
+     - the two checks, each seen to reject a bad input
+   * - ``make picture PICTURE_BLOCK=lsu_bank``
+     - ``reports/3_place.png``: macros, flops and logic cells of a database
+
+Runs use 4 threads (``THREADS``) and the slow corner unless a stage asks for
+another. Synthesis needs ``TMPDIR=/tmp``, which the make rule sets.
+
+Technology set-up
+-----------------
+
+``scripts/platform.sh`` copies ``$FLOW_HOME/platforms/asap7`` to
+``build/platform/asap7``, deletes every view of the withdrawn
+``fakeram7_256x256`` (LEF, Liberty, Verilog and SystemVerilog), removes any
+line that names it from the platform's lists, and unzips the Liberty files. It
+fails if the name is still found anywhere in the copy. Every stage reads its
+views from there (``flow/lib/platform.tcl``), never from the installed kit.
+
+``scripts/check_withdrawn.sh`` greps every netlist, DEF, LEF, Liberty, GDS and
+database under ``build/`` (or the files named on its command line) and fails
+on the first reference. ``make test-check-withdrawn`` runs it on
+``tests/cases/withdrawn_shape.v``, a small netlist that instantiates the shape,
+and passes only if the check rejects it.
+
+Stages
+------
+
+Synthesis (``flow/lib/synth.tcl``). Yosys reads the RTL with ``read_slang``,
+removes the assertions, flattens the bank, and keeps ``lsu_bank`` as a black
+box at the top. SRAMs come in as black boxes from their Liberty. Flops are
+legalized to plain rising-edge flops, mapped to ``DFFHQNx1`` in RVT and then
+swapped one for one to ``SDFHx1``, which has the same ``D``, ``CLK`` and
+``QN``. ``SE`` is tied to ``scan_en`` and ``SI`` low until stitching. Each flop
+is named after its register (``u_forward.read_same_high_reg``). ABC maps the
+logic for delay at 1176 ps onto LVT, RVT and SLVT cells at the slow corner,
+without the platform's weak ``x1p`` and ``xp`` cells.
+``scripts/count_cells.sh`` counts cells by flavour and fails when SLVT passes
+35% of them.
+
+Floorplan (``flow/lib/floorplan.tcl``). The netlist is linked and the
+functional SDC read with every warning fatal, so a name that matches nothing
+stops the run. The core is sized from the synthesized area (cells and macros)
+at 56%, at the top only the strip beside the bank column. The block's own script places macros and pins, then taps go in every
+25 um with rows cut 2 um around the macros, and the grid is built. The stage
+ends with the flow checks.
+
+Placement (``flow/lib/place.tcl``). Global placement, timing driven in the
+bank, then the flow checks again. Timing-driven placement keeps the resizer's
+buffers, and those chained ``scan_en`` through 60 stages (run 2 in ``runs/``),
+so they are removed and ``flow/lib/fanout.tcl`` builds a tree for every signal
+net of more than 64 loads, 32 loads a buffer, tiled by location. The tied
+``SI`` pins get one tie cell for each 32 flops. Then come port buffers,
+``repair_design``, ``repair_timing -setup``, and detailed placement with one
+site of padding. At the top, timing-driven placement spent over 15 minutes in
+its first repair pass without finishing, so the top is placed for wire length
+and repaired after the trees.
+
+Flow checks (``flow/lib/checks.tcl``). ``check_setup`` must be silent
+(unconstrained endpoints, unclocked registers, loops, multiple clocks), every
+macro must be fixed inside the core, on the manufacturing grid, clear of the
+other macros and in an allowed orientation, and every supply pin must be on its
+net. Once cells sit in rows, ``check_power_grid`` must find every instance
+reached by the grid.
+
+Views (``flow/lib/abstract.tcl``). ``write_abstract_lef`` gives the LEF, and
+``write_timing_model`` gives one Liberty file per corner, each in its own
+session so that the fast view keeps the fast clock-to-output. The views are
+written without a driving cell on ``clk`` (see Clock balance). Until the bank
+is routed they come from ``3_place.odb``, so every top figure that rests on
+them is an estimate.
+
+Constraints
+-----------
+
+The SDC is in ps and fF. ``sdc/lsu_common.sdc`` holds what both levels share:
+the sign-off helper for port budgets, uncertainty, derates, drivers and loads,
+and a small procedure that sets each budget as ``-max`` with ``-min 0``, from
+the mean clock arrival (``at_mean_arrival``). Each level has one file per mode.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1176 ps
+     - 10 ns
+   * - ``aclk`` (top)
+     - ``aclk``
+     - 2352 ps, waveform 0 to 1176
+     - 10 ns
+
+``aclk`` is ``clk`` divided by two outside the LSU. It is declared as its own
+clock on its port with edges on ``clk``'s, and the two are not grouped, so a
+``clk`` to ``aclk`` crossing is timed over one ``clk`` period as an ordinary
+synchronous path. Uncertainty is 35 ps for setup and 8 ps for hold on every
+clock. Cells and nets carry a 5% derate early and late, and the SRAM macros
+(``fakeram*``, ``fakeregfile*``), which have only a typical view, carry 10% on
+their cell delays. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
+5 fF.
+
+Top budgets
+~~~~~~~~~~~
+
+These are the specification's, exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside (ps)
+     - Inside, input to register (ps)
+   * - issue, register file, refetch, core reset
+     - ``issue_*``, ``rf_*``, ``refetch_*``, ``rst_n``
+     - ``clk``
+     - 470
+     - 671
+   * - TLB
+     - ``tlb_*``
+     - ``clk``
+     - 530
+     - 611
+   * - L1 fabric
+     - ``l1_*``
+     - ``clk``
+     - 590
+     - 551
+   * - AXI4-Lite and its reset
+     - ``axi_*``, ``aresetn``
+     - ``aclk``
+     - 940
+     - 1377
+   * - scan, in ``func``
+     - ``scan_*``
+     - ``clk``
+     - 470
+     - 671
+
+The inside figure is the period less the outside delay and the 35 ps of setup
+uncertainty, before the capturing register's setup time.
+
+Bank budgets
+~~~~~~~~~~~~
+
+The bank's budgets follow from the top's. On the fabric side the top passes
+``l1_<n>_*`` through one port buffer in the 6 um strip east of the column.
+From the die edge to a bank pin is the 2.16 um core margin plus the strip,
+about 10 um of M4 or M6 with the vertical offset, which adds under 2 fF and
+under 1 ps. A ``BUFx4`` at the slow corner driving the bank pin and that wire
+takes about 25 ps, and the sharper edge it leaves costs the bank a few more. We
+take 40 ps for buffer and wire together, so the bank sees 590 + 40 = 630 ps
+outside on ``l1_*``, in both directions. This leaves 1176 - 630 - 35 = 511 ps
+inside the bank.
+
+On the top side every bank port is registered in the bank and driven from, or
+captured into, a register in the top, with the top column strip and up to
+80 um of wire in between. The top gets 60% of the period for its
+clock-to-output, wire and repeaters: 0.6 x 1176 = 705.6, rounded to 706 ps.
+That leaves 435 ps inside the bank, enough for a pin-to-register path.
+``scan_en`` gets the same 706 ps in ``func``, and its tree of about 7,500 loads
+must fit in the rest (see the run records).
+
+Clock balance
+~~~~~~~~~~~~~
+
+Both sets of bank budgets count from the mean clock arrival at the bank's own
+registers, and they hold at the top only if the top's tree clocks the bank's
+registers at the top's mean. So the top's tree balances the banks' registers,
+not their ``clk`` pins: each bank ``clk`` pin is reached early by the bank's
+own insertion delay, read from its Liberty view. Those views are written from
+an SDC without a driving cell on ``clk`` (the global ``lsu_timing_view``
+leaves it out), because ``write_timing_model`` would otherwise count the
+driver's delay into every arc.
+
+Exceptions
+~~~~~~~~~~
+
+There are two, each with its reason in the SDC:
+
+* ``shift``: ``scan_en`` is held at 1 by case analysis. ``func`` leaves it
+  free, so the flow times and repairs the enable tree.
+* top, both modes: ``u_bank*/l1_req_tag[6]`` is held at 0. With
+  ``LSU_ENTRIES`` at 16 the tag's ``entry[4]`` bit is constant, the bank drives
+  it from a tie cell, and its view has no arc to the pin. Without the case the
+  four ports would count as unconstrained endpoints. It goes when the entry
+  count changes.
+
+In ``shift`` every other port gets 4000 ps, 40% of the shift period, for the
+tester and the neighbouring blocks.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank synthesizes to 33,109 cells (7,541 scan flops) and 5,256 um2 of cells
+with ``LSU_ENTRIES`` at 16, plus 562 um2 for the two ``fakeregfile_128x64``.
+At 56% that asks for 10,389 um2 of core. We keep the plan's outline ratio
+(height 0.54 of the width) so that the column of four stays near the plan, and
+round up to whole sites and rows: 138.726 x 75.060 um of core. The core margin
+is 2.16 um on every side, the smallest length that is a whole number of rows
+(0.27 um) and of M4 tracks (0.048 um), so the macros sit exactly on the south
+core edge with their pins on track. The die is 143.046 x 79.380 um.
+
+The store data buffer macros (8.36 x 33.6 um) stand back to back at mid-width
+on the south core edge. The macro of elements 0 and 1 is ``R0`` with its pins
+facing west, the other is ``MY`` with its pins facing east, so each faces half
+of the queue logic. Rows stop 2 um short of them on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - everything towards the top: ``clk``, ``rst_n``, ``scan_*``, ``disp_*``,
+       ``ret_*``, ``fault_*``, ``checked_seq``, ``credit_*``, ``drain_*``,
+       ``werr_*``, ``squash_*``, ``head_seq``, ``base_seq``, ``sent_seq``
+     - M4, M6
+   * - east
+     - ``l1_req_*``, ``l1_rsp_*``
+     - M4, M6
+
+Signals route on M2 to M6.
+
+Top
+~~~
+
+The four banks stand in one column on the east side of the core, ``u_bank0``
+at the south, with a 6 um strip east of the column for the fabric port
+buffers. Each bank's origin is kept on a multiple of 0.192 um, so that its M4
+and M6 pins land on the top's tracks, which makes the channels 5.1 um instead
+of 5. The column is 3 x 84.48 + 79.38 = 332.8 um tall, and the core 333.18 um.
+
+The top synthesizes to 54,440 cells (14,730 scan flops) and 9,661 um2 of
+cells, plus 3,317 um2 of SRAMs. At 56% that is 23,175 um2, and over the
+column's height a strip 69.6 um wide. The core is then 69.6 + 143.0 + 6.0 =
+218.7 um wide and the die 223.0 x 337.5 um.
+
+In the strip the history buffer's three macros stand in one stack 10 um in
+from the west core edge, ``R0`` with their pins facing west to the
+register-file staging registers, centred on the die's height: the two
+``fakeram_256x128`` (data) and the ``fakeram7_256x32`` (metadata), 4 um apart.
+The two ``fakeram7_64x25`` of the PC table sit 20 um east of the stack near
+the north edge, beside dispatch and the issue pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west, north of the history buffer
+     - ``issue_*``
+     - M4, M6
+   * - west, beside the history buffer
+     - ``rf_*``
+     - M4, M6
+   * - west, south of the history buffer
+     - ``refetch_*``
+     - M4, M6
+   * - north, above the strip
+     - ``tlb_*``, ``axi_*``, ``clk``, ``rst_n``, ``aclk``, ``aresetn``
+     - M5, M7
+   * - east, beside bank n
+     - ``l1_<n>_*``
+     - M4, M6
+   * - south, below the strip
+     - ``scan_*``
+     - M5, M7
+
+Signals route on M2 to M7.
+
+Power grid
+----------
+
+The bank has M1 and M2 followpin rails (0.018 um, one per row pair at
+0.54 um), M5 straps of 0.12 um and M6 straps of 0.288 um, both at a 5.4 um
+pitch. The M6 straps are the bank's supply pins. Over the store data buffer the
+M5 straps meet the macros' M4 supply bars. The bank's share of the static drop
+is 1.0%.
+
+The top has the same rails and M5 straps in the strip, then M8 and M9 straps of
+1.6 um at a 21.6 um pitch over the whole die, with M9 as the top's supply
+pins. Horizontal M6 straps in the strip would run into the banks, so the
+strip's M5 straps go straight up to M8. Over the column each M9 strap crosses
+every bank M6 strap, and the two are joined by via stacks. The top's SRAMs
+join the M5 straps over their M4 bars. The top's share of the drop is 1.5%.
+The cut pitches on the stacks (0.078 um from M5 and M6, 0.114 um from M8 to M9)
+keep the vias apart as the kit's deck asks. No drop has been computed yet.
+
+Checks held in CI
+-----------------
+
+``make ci-flow-bank`` runs the bank through global placement and fails on an
+unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
+an unconnected supply. ``make check-floorplan-bank`` runs
+``scripts/check_floorplan.tcl`` on the placed bank. It holds the flow's
+settings to the targets (56% utilization, M2 to M6), the core to the
+synthesized area at 56%, the store data buffer macros to ``R0`` west and
+``MY`` east, back to back on the south core edge, every cell out of the 2 um
+keep-outs, every pin to its edge and to M4 or M6, the supply pins to M6, every
+flop to a scan flop whose ``SE`` comes from ``scan_en``, and, once the chains
+are stitched, each chain from ``scan_in`` through every flop and lockup latch
+to ``scan_out``. On the stitched bank it finds both chains and all 7,541 scan
+flops on them.
+``make test-check-floorplan`` spoils a placed bank (one macro turned to ``R0``,
+one L1 pin moved west, by ``tests/cases/spoil_floorplan.tcl``) and passes only
+if the check rejects it.

@@ -1,0 +1,21 @@
+# Views of a hardened block for the level above: LEF, or Liberty at one corner a session
+
+source flow/lib/open.tcl
+set stage $::env(STAGE)
+read_db $out_dir/$stage.odb
+file mkdir $out_dir/views
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/views/$design.lef
+  exit
+}
+
+# The timing view leaves out the clock port's driving cell (see lsu_electrical), so the
+# level above does not count it twice. One corner is loaded, so each view keeps its own
+# clock-to-output.
+set ::lsu_timing_view 1
+read_constraints $sdc_func
+set_rc
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $out_dir/views/${design}_$corner.lib

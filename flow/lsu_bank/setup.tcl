@@ -1,0 +1,30 @@
+# lsu_bank: block settings read by every stage
+
+set design lsu_bank
+
+# synthesis
+set rtl_files [concat rtl/lsu_bank.v [lsort [glob -nocomplain rtl/bank_*.v]] \
+  rtl/lsu_sram_128x64.v rtl/lsu_clock_gate.v]
+set black_boxes {}
+set macro_masters {fakeregfile_128x64}
+set child_masters {}
+
+# constraints
+set sdc_func sdc/lsu_bank.func.sdc
+set sdc_shift sdc/lsu_bank.shift.sdc
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 0.54
+set core_margin 2.16
+set macro_halo 2.0
+set macro_orientations {R0 MY}
+set sdb_west *u_low*
+
+# placement
+set place_density 0.65
+set place_timing_driven 1
+
+# routing
+set min_route_layer M2
+set max_route_layer M6

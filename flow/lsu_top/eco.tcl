@@ -1,0 +1,3 @@
+# lsu_top ECO edits on the routed database
+#
+# Empty: no ECO has been asked for.

@@ -1,0 +1,31 @@
+# lsu_top power grid: rails and M5 straps in the strip, M8 and M9 over the die, joined to
+# each bank's M6 straps; supply pins on M9
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# standard cell grid and the die-wide straps
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Horizontal M6 straps would cross the banks, so the strip's M5 straps go straight up to M8.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their M6 strap pins meet the M9 straps that cross them, through via stacks
+define_pdn_grid -name banks -macro -cells {lsu_bank} -grid_over_boundary
+add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch 0.078
+
+# SRAMs: their M4 supply bars meet the strip's M5 straps
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x25} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen

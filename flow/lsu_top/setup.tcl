@@ -1,0 +1,31 @@
+# lsu_top: block settings read by every stage
+
+set design lsu_top
+
+# Synthesis. The bank's sources are parsed for its ports only, since it is a black box here.
+set rtl_files [concat [lsort [glob -nocomplain rtl/lsu_*.v]] [lsort [glob -nocomplain rtl/bank_*.v]]]
+set black_boxes {lsu_bank}
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x25}
+set child_masters {fakeregfile_128x64}
+
+# constraints
+set sdc_func sdc/lsu_top.func.sdc
+set sdc_shift sdc/lsu_top.shift.sdc
+
+# floorplan
+set utilization 0.56
+set core_margin 2.16
+set macro_halo 2.0
+set macro_orientations {R0}
+set bank_channel 5.0
+
+# placement
+set place_density 0.65
+# Timing-driven placement spent over 15 minutes in its first repair of the top's
+# 52,700 nets without finishing, so the top is placed for wire length and repaired after
+# the fanout trees.
+set place_timing_driven 0
+
+# routing
+set min_route_layer M2
+set max_route_layer M7

@@ -1,0 +1,118 @@
+# Physical flow: platform, synthesis, floorplan, placement, views and flow checks
+
+PLATFORM_DIR ?= build/platform/asap7
+THREADS ?= 4
+OPENROAD ?= openroad -exit -no_init
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+.PHONY: platform check-withdrawn test-check-withdrawn \
+	synth-bank floorplan-bank place-bank report-bank views-bank \
+	synth-top floorplan-top place-top report-top \
+	ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
+
+# run-time platform without the withdrawn shape
+platform: $(PLATFORM_DIR)/.built
+
+$(PLATFORM_DIR)/.built: scripts/platform.sh
+	./scripts/platform.sh $(PLATFORM_DIR)
+	touch $@
+
+check-withdrawn:
+	./scripts/check_withdrawn.sh
+
+# The check must reject a netlist that names the withdrawn shape.
+test-check-withdrawn:
+	@if ./scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v; then \
+	  echo "test-check-withdrawn: FAIL, the bad netlist passed"; exit 1; \
+	else \
+	  echo "test-check-withdrawn: PASS, the bad netlist was rejected"; \
+	fi
+
+# stages of one block
+LIB_TCL = flow/lib/platform.tcl flow/lib/open.tcl flow/lib/checks.tcl
+BANK_RTL = rtl/lsu_bank.v $(wildcard rtl/bank_*.v) rtl/lsu_sram_128x64.v rtl/lsu_clock_gate.v rtl/lsu_defs.vh
+TOP_RTL = $(wildcard rtl/lsu_*.v) $(wildcard rtl/bank_*.v) rtl/lsu_defs.vh
+
+build/lsu_bank/synth.v: $(BANK_RTL)
+build/lsu_top/synth.v: $(TOP_RTL)
+
+build/%/synth.v: flow/lib/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl $(PLATFORM_DIR)/.built
+	mkdir -p build/$*/logs
+	TMPDIR=/tmp BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
+	  yosys -q -l build/$*/logs/1_synth.log -c flow/lib/synth.tcl
+	./scripts/count_cells.sh build/$*/synth.v > build/$*/reports/synth_cells.txt
+	cat build/$*/reports/synth_cells.txt
+
+build/%/2_floorplan.odb: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/pdn.tcl \
+		flow/%/setup.tcl sdc/%.func.sdc sdc/lsu_common.sdc $(LIB_TCL)
+	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/lib/floorplan.tcl
+
+build/%/3_place.odb: build/%/2_floorplan.odb flow/lib/place.tcl flow/lib/fanout.tcl
+	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/3_place.log flow/lib/place.tcl
+
+build/%/reports/3_place_slow.rpt: build/%/3_place.odb flow/lib/report.tcl
+	BLOCK=$* BUILD_DIR=build/$* STAGE=3_place CORNER=slow $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/3_place_report.log flow/lib/report.tcl
+
+# Views of the placed bank for the top, one corner a session. Until the bank is routed
+# they come from placement, so whatever the top reads from them is an estimate.
+BANK_VIEW_STAGE ?= 3_place
+BANK_VIEWS = build/lsu_bank/views/lsu_bank.lef \
+	$(foreach corner,slow typical fast,build/lsu_bank/views/lsu_bank_$(corner).lib)
+
+build/lsu_bank/views/lsu_bank.lef: build/lsu_bank/$(BANK_VIEW_STAGE).odb flow/lib/abstract.tcl
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STAGE=$(BANK_VIEW_STAGE) CORNER=slow VIEW=lef $(FLOW_ENV) \
+	  $(OPENROAD) -log build/lsu_bank/logs/views_lef.log flow/lib/abstract.tcl
+
+build/lsu_bank/views/lsu_bank_%.lib: build/lsu_bank/$(BANK_VIEW_STAGE).odb flow/lib/abstract.tcl sdc/lsu_bank.func.sdc
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STAGE=$(BANK_VIEW_STAGE) CORNER=$* VIEW=lib $(FLOW_ENV) \
+	  $(OPENROAD) -log build/lsu_bank/logs/views_$*.log flow/lib/abstract.tcl
+
+build/lsu_top/2_floorplan.odb: $(BANK_VIEWS)
+
+synth-bank: build/lsu_bank/synth.v
+floorplan-bank: build/lsu_bank/2_floorplan.odb
+place-bank: build/lsu_bank/3_place.odb
+report-bank: build/lsu_bank/reports/3_place_slow.rpt
+views-bank: $(BANK_VIEWS)
+synth-top: build/lsu_top/synth.v
+floorplan-top: build/lsu_top/2_floorplan.odb
+place-top: build/lsu_top/3_place.odb
+report-top: build/lsu_top/reports/3_place_slow.rpt
+
+# CI: the bank through global placement, stopping on an unconstrained endpoint, an SDC
+# name that matches nothing, an illegal macro or an unconnected supply
+ci-flow-bank: build/lsu_bank/2_floorplan.odb
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STOP_AFTER_GLOBAL_PLACE=1 $(FLOW_ENV) \
+	  $(OPENROAD) -log build/lsu_bank/logs/3_1_global_place.log flow/lib/place.tcl
+
+# CI: the placed bank and the flow's settings against the floorplan and scan targets
+check-floorplan-bank: build/lsu_bank/3_place.odb
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank DATABASE=build/lsu_bank/3_place.odb $(FLOW_ENV) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# the same on the stitched bank, which also walks every chain
+check-floorplan-bank-scan: build/lsu_bank/3_scan.odb
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank DATABASE=build/lsu_bank/3_scan.odb $(FLOW_ENV) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a bank whose macro is turned and whose core is too large.
+test-check-floorplan: build/lsu_bank/3_place.odb
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank DATABASE=build/lsu_bank/3_place.odb $(FLOW_ENV) \
+	  $(OPENROAD) tests/cases/spoil_floorplan.tcl
+	@if BLOCK=lsu_bank BUILD_DIR=build/lsu_bank DATABASE=build/lsu_bank/spoiled.odb $(FLOW_ENV) \
+	    $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "test-check-floorplan: FAIL, the spoiled bank passed"; exit 1; \
+	else \
+	  echo "test-check-floorplan: PASS, the spoiled bank was rejected"; \
+	fi
+
+# small picture of a stage database: make picture PICTURE_BLOCK=lsu_bank PICTURE_STAGE=3_place
+PICTURE_BLOCK ?= lsu_bank
+PICTURE_STAGE ?= 3_place
+PICTURE = build/$(PICTURE_BLOCK)/reports/$(PICTURE_STAGE)
+picture: build/$(PICTURE_BLOCK)/$(PICTURE_STAGE).odb
+	DATABASE=$< BOXES=$(PICTURE).boxes $(FLOW_ENV) $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_png.py -rd boxes=$(PICTURE).boxes -rd out=$(PICTURE).png

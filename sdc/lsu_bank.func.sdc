@@ -1,0 +1,19 @@
+# lsu_bank, functional mode
+source [file join [file dirname [info script]] lsu_common.sdc]
+
+# clk
+create_clock -name clk -period 1176 [get_ports clk]
+
+lsu_margins {fakeregfile_128x64}
+lsu_electrical {clk}
+
+# L1 fabric, east: the top's 590 ps plus its port buffer and the wire across the fabric strip
+lsu_budget clk 630 {l1_*}
+
+# Top side, west: the top spends 60% of the period in its own registers and wires.
+lsu_budget clk 706 {disp_* ret_* fault_* checked_seq credit_* drain_* werr_*}
+lsu_budget clk 706 {squash_* head_seq base_seq sent_seq}
+lsu_budget clk 706 {rst_n}
+
+# scan_en is left free here so that shift paths are timed and repaired in the flow.
+lsu_budget clk 706 {scan_*}
