@@ -500,7 +500,9 @@ load writeback is raised.
 
 Refetch. After the last restore, loads older than F complete and write back.
 ``refetch_valid`` is raised once ``refetch_head_seq`` has reached F, so every
-older operation is resolved and has written its register. The core then
+older operation is resolved and has written its register, and never before
+edge 5 of the fault, so the squash is held until every bank has dropped the
+return beats of squashed loads. The core then
 re-issues from ``refetch_pc``, and the next operation accepted gets F.
 
 Nested faults. A fault older than F that arrives before the refetch replaces F;

@@ -15,5 +15,7 @@ lsu_budget clk 706 {disp_* ret_* fault_* checked_seq credit_* drain_* werr_*}
 lsu_budget clk 706 {squash_* head_seq base_seq sent_seq}
 lsu_budget clk 706 {rst_n}
 
-# scan_en is left free here so that shift paths are timed and repaired in the flow.
-lsu_budget clk 706 {scan_*}
+# Functional mode holds scan_en low. Shift paths are timed in the shift mode's SDC, so the
+# enable's own tree across the die is not held to a functional cycle.
+set_case_analysis 0 [get_ports scan_en]
+lsu_budget clk 706 {scan_in* scan_out*}

@@ -29,5 +29,7 @@ set_case_analysis 0 [get_pins {u_bank*/l1_req_tag[6]}]
 # AXI4-Lite and its reset, north
 lsu_budget aclk 940 {axi_* aresetn}
 
-# scan_en is left free here so that shift paths are timed and repaired in the flow.
-lsu_budget clk 470 {scan_*}
+# Functional mode holds scan_en low. Shift paths are timed in the shift mode's SDC, so the
+# enable's own tree across the die is not held to a functional cycle.
+set_case_analysis 0 [get_ports scan_en]
+lsu_budget clk 470 {scan_in* scan_out*}

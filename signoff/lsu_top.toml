@@ -38,6 +38,36 @@ lef = "build/lsu_bank/views/lsu_bank.lef"
 gds = "build/lsu_bank/final.gds"
 lib = { slow = "build/lsu_bank/views/lsu_bank_slow.lib", typical = "build/lsu_bank/views/lsu_bank_typical.lib", fast = "build/lsu_bank/views/lsu_bank_fast.lib" }
 
+# clocks and the scan ports in functional mode, on the west and south edges
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "aclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan shift: the tester and the neighbours take 40% of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
