@@ -494,8 +494,8 @@ Restore. The history buffer restores every register written by a load of F or
 younger, youngest load first, one register per cycle with no gap, on
 ``rf_wr_*`` with ``rf_wr_restore`` high. The value restored is the one the
 register held before that load wrote it. The history read takes at most four
-cycles from its address register (loaded at edge 3) to the restore register, so
-the first restore is raised at edge 7 at the latest. While restores are due, no
+cycles from its address register to the restore register, and the first
+restore is raised at edge 7 at the latest. While restores are due, no
 load writeback is raised.
 
 Refetch. After the last restore, loads older than F complete and write back.

@@ -22,22 +22,23 @@ Load return
 Image slots
 ~~~~~~~~~~~
 
-A load gets a return image slot when dispatch reports it on ``op_valid``. The
-slot holds the sequence number, the destination register, the stride-zero flag,
-a received mask of eight elements and the 256-bit image. There are 16 slots
-(``SLOTS`` in ``lsu_return``). A slot is held from dispatch to the register
-write: about 10 cycles in dispatch and translation, 18 in the bank and L1 for a
-hit, and 6 in the return, so 35 to 45 cycles once queues fill. At the target
-rate of 0.68 operations per cycle with half of them loads, 12 to 15 slots are
-busy, and the lag of ``ret_ready`` keeps up to 3 more in reserve. A stream with
-a larger share of loads is limited by the slots to about 16 / 40 = 0.4 loads per
-cycle. Each slot costs about 850 cells in trial synthesis, so this is the place
-to trade area against load throughput.
+A load gets a return image slot when expansion in the front takes its first
+translated entry. The front raises ``ret_alloc_valid`` one edge later with
+``ret_alloc_seq``, ``ret_alloc_reg`` and ``ret_alloc_splat``, and the slot is
+allocated at the next edge. The slot holds the sequence number, the
+destination register, the stride-zero flag, a received mask of eight
+elements and the 256-bit image. There are 16 slots (``SLOTS`` in
+``lsu_return``). A slot is held from expansion until its writeback is picked,
+about 20 cycles in the ``workload`` run: 2 to reach the bank, 14 in the bank
+and L1, 2 between the first and last beat and 2 in the return. At 0.63 loads
+a cycle that keeps about 13 slots busy. Taking the slot at dispatch instead
+would add the 10 to 20 cycles of the TLB round trip and cap a load stream
+near 16 / 40 = 0.4 loads a cycle.
 
-``ret_ready`` is a register. It is high when at least three slots are free after
-the allocations and frees of the edge that loaded it. Dispatch samples it a
-cycle before the issue register that it gates, so up to three loads can be
-taken before the first of them appears on ``op_valid``.
+``ret_ready`` and ``ret_spare`` are registers, high when at least one and at
+least two slots are free after the allocations and frees of the edge that
+loads them. The front takes a load on ``ret_spare``, or on ``ret_ready`` in a
+cycle without ``ret_alloc_valid``, since that request is not counted yet.
 
 .. list-table:: Image slot
    :header-rows: 1
@@ -47,7 +48,7 @@ taken before the first of them appears on ``op_valid``.
      - Meaning
    * - ``valid``
      - 1
-     - Allocated to a load.
+     - Allocated to a load, cleared when its writeback is picked.
    * - ``seq``
      - 8
      - Sequence number of the load.
@@ -60,9 +61,6 @@ taken before the first of them appears on ``op_valid``.
    * - ``received``
      - 8
      - Elements written so far.
-   * - ``busy``
-     - 1
-     - Its writeback has been started.
    * - ``image``
      - 256
      - Element ``i`` in bits ``32*i+31 : 32*i``.
@@ -75,35 +73,45 @@ elements on its way to ``rf_wr_data``, selected by the one bit of ``received``.
 Beat path
 ~~~~~~~~~
 
-Every bank has a return buffer of four places in the top, one for each credit
-the bank starts with. A beat on ``ret_`` at edge r is loaded into the buffer at
-edge r+1, straight from the bank's output registers. The slot is found at the
-same edge by comparing ``ret_seq`` with the sequence number of every valid
-slot, and only the slot number is kept. ``ret_credit`` pulses for one cycle
-whenever a beat leaves a buffer.
+Two merge ports move beats into the slots, one beat per port per cycle. Port 0
+writes only the even slots and port 1 only the odd slots, and allocation
+alternates between the two groups. A slot element therefore has a single
+source and needs no input multiplexer, only a clock gate enabled when its port
+writes it. Each port aligns its beat: word ``w`` goes to element
+``ret_elem[3w+2:3w]``.
 
-Two merge ports move beats from the buffer heads into the slots, one beat per
-port per cycle. Port 0 writes only the even slots and port 1 only the odd
-slots, and allocation alternates between the two groups. A slot element
-therefore has a single source and needs no input multiplexer, only a clock gate
-enabled when its port writes it. Each port picks, in turn over the banks, a
-bank whose head beat belongs to its group, and aligns the beat: word ``w`` goes
-to element ``ret_elem[3w+2:3w]``. The beat is in its slot at edge r+2 when its
-port is free. Two ports match the two beats per cycle that dispatch hands out.
-A port per bank would need no buffers but a 4-way multiplexer in front of every
-image bit, which costs more than the buffers from 7 slots up.
+Each bank offers one beat a cycle to the ports: the head of its return buffer,
+or, when the buffer is empty, the beat on its ``ret_`` outputs. The slot of a
+beat on the pins is found by comparing ``ret_seq`` with the sequence number of
+every valid slot. Each port takes, in turn over the banks, a bank whose beat
+belongs to its group. A beat on ``ret_`` at edge r that wins its port is in
+its slot at edge r+1. A beat that loses, or arrives behind a buffered one,
+goes into the bank's buffer of four places, one for each credit the bank
+starts with, and keeps its slot number there. ``ret_credit`` pulses for one
+cycle whenever a beat is merged or dropped, from the pins or from the buffer,
+and only one of them can leave in a cycle. Two ports match the two beats per
+cycle that dispatch hands out. A port per bank would need no buffers but a
+4-way multiplexer in front of every image bit, which costs more than the
+buffers from 7 slots up.
+
+The path from the bank's ``ret_`` registers to the image clock gates (slot
+compare, port choice, element enable) uses the top's share of the bank output
+budget, 60% of the period.
 
 A beat whose sequence number is at or after ``squash_seq`` while a squash is
-held enters the buffer dead. A buffered beat turns dead when its slot is freed
-by a squash. Dead beats leave the head without a port and still return their
-credit. An assertion checks that every other beat finds its slot.
+held is dropped at the pins, or enters the buffer dead when the buffer is not
+empty. A buffered beat turns dead when its slot is freed by a squash. Dead
+beats leave without a port and still return their credit. An assertion checks
+that every other beat finds its slot.
 
 Writeback pipeline
 ~~~~~~~~~~~~~~~~~~
 
-One writeback starts per cycle. The pick is the lowest-numbered complete slot
-that is not busy. Any order is correct, because two loads to one register are
-never in flight together (the WAW interlock of dispatch).
+One writeback starts per cycle. The pick is the lowest-numbered complete slot,
+and the slot is freed at the pick edge: its image is read in the next cycle,
+and a slot allocated then cannot be written before the cycle after. Any order
+of writebacks is correct, because two loads to one register are never in
+flight together (the WAW interlock of dispatch).
 
 .. list-table:: Writeback of a load whose last beat is on ``ret_`` at edge r, with its port free
    :header-rows: 1
@@ -112,29 +120,28 @@ never in flight together (the WAW interlock of dispatch).
      - Stage
      - Registers loaded
    * - r+1
-     - Return buffer
-     - Buffer place, slot number
-   * - r+2
      - Beat merged
      - Slot element, ``received``, ``ret_credit``
-   * - a = r+3
+   * - a = r+2
      - Pick
-     - ``rf_rd_valid``, ``rf_rd_reg``, slot number, slot ``busy``
+     - ``rf_rd_valid``, ``rf_rd_reg``, slot number and sequence number, slot
+       freed
    * - a+1
-     - Capture
-     - Capture stage: slot number, sequence number, register. The old value is
-       on ``rf_rd_data`` during the following cycle.
+     - Write
+     - ``rf_wr_*`` with ``rf_wr_restore`` low, ``wb_issued_*``, capture
+       stage (sequence number, register). The old value is on
+       ``rf_rd_data`` during the following cycle.
    * - a+2
-     - Capture and write
-     - History macros written from ``rf_rd_data``, captured flag set,
-       ``rf_wr_*`` with ``rf_wr_restore`` low, ``wb_issued_*``, slot freed
+     - Capture
+     - History macros written from ``rf_rd_data``, captured flag set
 
-The old value goes from the ``rf_rd_data`` pins straight to the data pins of
-the history macros, which are the first registers on that path. The 470 ps
-input budget leaves 671 ps for the wire from the west edge to the macros beside
-it, and no 256-bit staging register is spent. ``rf_wr_data`` is loaded from the
-slot image. A load is resolved only after ``wb_issued_valid``, so every captured
-load is at or after ``head_seq`` when it is written.
+The write follows the read by one cycle, as the interface requires. The old
+value goes from the ``rf_rd_data`` pins straight to the data pins of the
+history macros, which are the first registers on that path. The 470 ps input
+budget leaves 671 ps for the wire from the west edge to the macros beside it,
+and no 256-bit staging register is spent. ``rf_wr_data`` is loaded from the
+slot image. A load is resolved only after ``wb_issued_valid``, so every
+captured load is at or after ``head_seq`` when it is written.
 
 A pick is held back in any cycle in which:
 
@@ -142,18 +149,15 @@ A pick is held back in any cycle in which:
   ``fault_valid``), because the squash that may follow is only registered at
   the next edge;
 * a squash is held and a restore is due;
-* the history address register or macro stage holds a restore read.
+* the history address register or macro stage holds a restore read, whose
+  ``rf_wr`` slot would meet the writeback.
 
-The first condition keeps a capture off the history macros at edge 4 of a
-squash, where the first restore read takes place. The third keeps the
-writeback's ``rf_wr`` slot (a+2) clear of the last restore (pick + 3).
-
-Dropping squashed writebacks. At edge a+2 a writeback whose sequence number is
-at or after ``squash_seq`` of a held squash is dropped: ``rf_wr_valid``,
-``wb_issued_valid`` and the captured flag stay low and the slot is freed. With
-the squash registered at edge 2, a squashed load writes no register from edge 3
-on. Slots of squashed loads are freed in every cycle of a held squash. The WAW
-busy bits of squashed loads are cleared by dispatch at the refetch.
+Dropping squashed writebacks. In the write stage a writeback whose sequence
+number is at or after ``squash_seq`` of a held squash is dropped:
+``rf_wr_valid``, ``wb_issued_valid`` and the capture stay low. With the squash
+registered at edge 2, a squashed load writes no register from edge 4 on. Slots
+of squashed loads are freed in every cycle of a held squash. The WAW busy bits
+of squashed loads are cleared by dispatch at the refetch.
 
 History buffer
 --------------
@@ -178,7 +182,7 @@ The history buffer is addressed by the full 8-bit sequence number.
 
 The three macros share one address, enable and write strobe. A capture writes
 at edge a+2 with its control from the capture stage. A restore read goes
-through four registers, one restore per cycle with no gap:
+through two registers, one restore per cycle with no gap:
 
 .. list-table:: Restore read picked at edge t
    :header-rows: 1
@@ -190,19 +194,22 @@ through four registers, one restore per cycle with no gap:
    * - t+1
      - Macro access, data on the macro outputs
    * - t+2
-     - Output register (256 data bits, register number)
-   * - t+3
      - Restore register, which is the ``rf_wr_*`` output register with
-       ``rf_wr_restore`` high
+       ``rf_wr_restore`` high, loaded straight from the macro outputs
 
-The address register is loaded at edge 3 after a fault, so the first restore is
-on ``rf_wr_*`` at edge 6, one edge inside the bound of edge 7. An assertion in
-``lsu_history`` stamps each read in the address register and checks at the
-output register that it is at most three cycles old, which puts the restore
-register at most four cycles after the address register. A second assertion
-checks that a capture and a restore read never present to the macros in one
-cycle, and a third that the sequence number read back from ``u_meta`` is the
-one addressed.
+The macros sit beside the register-file pins, so the path from the macro
+outputs to ``rf_wr_data`` is short and no output register is spent. A restore
+pick is not made in the first cycle of a new ``squash_seq``: a writeback
+written at that edge sets its captured flag one edge later, and picking
+without it could break the youngest-first order. A restore pick also waits
+one cycle when a writeback read was issued at the edge before, because that
+writeback's capture would meet the restore read on the macros. The address
+register is therefore loaded at edge 4 after a fault at the earliest, or 5
+when a writeback read was just issued, and the first restore is on
+``rf_wr_*`` at edge 6 or 7, inside the bound of edge 7. An assertion in
+``lsu_history`` checks the read age in the macro stage, a second that a
+capture and a restore read never present to the macros in one cycle, and a
+third that the sequence number read back from ``u_meta`` is the one addressed.
 
 Captured flags
 ~~~~~~~~~~~~~~
@@ -216,7 +223,7 @@ unique and the flags are indexed by ``seq[5:0]``: 64 flops instead of 256.
 
    * - Event
      - Effect
-   * - Capture kept at edge a+2
+   * - Capture at edge a+2 of a write that was made
      - Set
    * - Restore pick of k
      - Cleared at the pick edge
@@ -260,12 +267,11 @@ four banks and to dispatch, with no repeater. They are held until the refetch.
      - Oldest-select register: ``squash_valid``, ``squash_seq`` = F.
        ``pc_rd`` request pending.
    * - 3
-     - Bank squash input. First restore pick into the address register.
-       ``pc_rd_valid`` raised.
+     - Bank squash input. First restore pick. ``pc_rd_valid`` raised.
    * - 4
-     - Bank entries invalid. Macro read.
+     - Bank entries invalid. Address register.
    * - 5
-     - Output register.
+     - Macro read.
    * - 6
      - First restore on ``rf_wr_*``.
    * - 7 or later
@@ -282,7 +288,7 @@ Refetch
 The refetch is raised at the edge when all of these hold in the cycle before:
 
 * a squash is held and no restore is due;
-* the history address, macro and output stages are empty, so the last restore
+* the history address and macro stages are empty, so the last restore
   has been written;
 * ``head_seq`` equals F;
 * F has been held for at least three edges, so the refetch is at edge 6 at the
@@ -318,8 +324,11 @@ The operation at ``head_seq`` is resolved when all of these hold:
 * no squash is held with ``squash_seq`` at or before it;
 * it is a store, or its written flag is set.
 
-``head_seq`` moves by one whenever its operation is resolved, which matches the
-dispatch rate of one operation per cycle. It never moves back: after a rollback
+``head_seq`` moves over up to four resolved operations a cycle, the same test
+made for ``head_seq`` to ``head_seq + 3`` in parallel. One a cycle only
+matches the dispatch rate, so after a long miss at the head it would never
+catch up, and the backlog would hold the 64-operation window and the WAW
+interlock for good. It never moves back: after a rollback
 it waits at F, and dispatch restarts numbering at F. ``refetch_head_seq`` is a
 copy of the ``head_seq`` register, loaded with the same value.
 
@@ -417,10 +426,11 @@ Top level
 the top ports and ``u_bank<n>``. The top's ``scan_out`` is tied low.
 
 Every bank input on the west side is driven from a register in the top, and
-every bank output enters a register in the top. The register-file and refetch
-outputs come straight from registers, and ``rf_rd_data`` goes to the history
-macros with no logic in front of them.
+every bank output enters a register in the top, the ``ret_`` beats through the
+merge ports (see Beat path). The register-file and refetch outputs come
+straight from registers, and ``rf_rd_data`` goes to the history macros with no
+logic in front of them.
 
 Clock gates (``lsu_clock_gate`` with ``test_enable`` on ``scan_en``) are used
-on the 128 image slot elements, the 16 return buffer places, ``rf_wr_data`` and
-the history output register.
+on the 128 image slot elements, the 16 return buffer places and
+``rf_wr_data``.

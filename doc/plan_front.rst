@@ -44,10 +44,11 @@ Signals between the three modules are front-internal and are wired by name in
      - out
      - 8
      - Same register as ``next_seq``.
-   * - ``op_valid``, ``op_seq``, ``op_store``, ``op_reg``, ``op_splat``
+   * - ``op_valid``, ``op_slot``, ``op_store``
      - out
-     - 1, 8, 1, 5, 1
-     - Operation taken at the previous edge.
+     - 1, 6, 1
+     - Operation taken at the previous edge, with its operation-table slot
+       (``seq[5:0]``).
    * - ``next_seq``
      - out
      - 8
@@ -56,9 +57,9 @@ Signals between the three modules are front-internal and are wired by name in
      - in
      - 1, 8, 1
      - From the back.
-   * - ``base_seq``, ``ret_ready``
+   * - ``base_seq``
      - in
-     - 8, 1
+     - 8
      - From the back.
    * - ``wb_issued_valid``, ``wb_issued_seq``, ``wb_issued_reg``
      - in
@@ -104,6 +105,11 @@ Signals between the three modules are front-internal and are wired by name in
      - out comb
      - 10, 1, 1
      - ``stride[11:2]``, strided walk, no more elements will join.
+   * - ``entry_splat``, ``entry_image``
+     - out comb
+     - 1, 1
+     - Load with stride zero. The operation needs no new return image (a
+       store, or a load whose image an earlier entry has taken).
    * - ``entry_vpn``
      - out comb
      - 36
@@ -113,6 +119,11 @@ Signals between the three modules are front-internal and are wired by name in
      - 1, 4
      - From ``lsu_tlb_port``: a tag is free and the request queue has room,
        and the tag the next allocation gets.
+   * - ``image_alloc``, ``image_seq``
+     - in
+     - 1, 8
+     - From ``lsu_tlb_port``: expansion takes the first entry of load
+       ``image_seq`` at this edge and asks for its return image.
    * - ``tag_slot_held``, ``queue_slot_held``
      - in
      - 10, 10
@@ -186,14 +197,25 @@ Signals between the three modules are front-internal and are wired by name in
      - out comb
      - 3, 3, 10, 10
      - Its elements.
-   * - ``expand_strided``, ``expand_squashed``, ``expand_ppn``
+   * - ``expand_strided``, ``expand_splat``, ``expand_squashed``,
+       ``expand_ppn``
      - out comb
-     - 1, 1, 28
-     - Walk mode, squashed flag, ``PA[39:12]``.
+     - 1, 1, 1, 28
+     - Walk mode, stride-zero load, squashed flag, ``PA[39:12]``.
    * - ``expand_take``
      - in
      - 1
      - From ``lsu_steer``: the entry offered is loaded at this edge.
+   * - ``ret_ready``, ``ret_spare``, ``ret_alloc_valid``
+     - in
+     - 1, 1, 1
+     - From the back: at least one and at least two image slots free, and
+       the image request of the previous cycle (see Return images).
+   * - ``image_alloc``
+     - out comb
+     - 1
+     - The entry taken at this edge is the first of its load and takes a
+       return image.
    * - ``expand_done``, ``expand_done_tag``
      - in
      - 1, 4
@@ -229,6 +251,16 @@ Signals between the three modules are front-internal and are wired by name in
      - in, out comb
      - 
      - With ``lsu_tlb_port``, as above.
+   * - ``image_alloc``
+     - in
+     - 1
+     - From ``lsu_tlb_port``.
+   * - ``ret_alloc_valid``, ``ret_alloc_seq``, ``ret_alloc_reg``,
+       ``ret_alloc_splat``
+     - out
+     - 1, 8, 5, 1
+     - To the back: pulse one edge after ``image_alloc``, with the load's
+       number, destination register and stride-zero flag.
    * - ``disp_valid``, ``disp_seq``, ``disp_store``
      - out
      - 4, 32, 4
@@ -294,12 +326,12 @@ whose translation comes back at edge R, with no stalls.
      - Response register, TLB fault register.
    * - R+1
      - PPN written into the entry. The entry is loaded into the expansion
-       register at the same edge, straight from the response register.
+       register at the same edge, straight from the response register, and
+       ``ret_alloc_valid`` asks the back for the load's return image.
    * - R+2
-     - Both beats in their steering queues.
+     - Both beats in the ``disp_`` registers of their banks (``disp_valid``)
+       when their queues are empty, otherwise in the queues.
    * - R+3
-     - Beat in the ``disp_`` register of its bank (``disp_valid``).
-   * - R+4
      - ``sent_seq`` passes the operation.
 
 At one operation per cycle every stage above is used once per cycle. A
@@ -329,8 +361,8 @@ for as long as K is full.
      - Skid.
    * - ``next_seq - base_seq < 64`` after this edge
      - Span.
-   * - ``ret_ready`` high in this cycle
-     - Return image for a load. Applied to every operation.
+   * - no load in I after this edge waits on its WAW bit
+     - WAW interlock (see below).
    * - a store data slot is free after this edge
      - Applied to every operation.
    * - ``squash_valid`` low
@@ -341,9 +373,15 @@ that it is low from the cycle after edge 2 of a rollback. The extra gate is
 the one exception to registered outputs in the front. The first operation can
 be taken at the second edge after ``rst_n`` was last sampled low.
 
-Note that ``ret_ready`` sampled in cycle c allows a load to be taken at edge
-c+2. So ``ret_ready`` computed at edge c must leave room for three more loads
-beyond those announced on ``op_valid`` up to cycle c-1.
+A load that conflicts is taken, since ``issue_ready`` cannot see
+``issue_vreg``, but nothing is taken behind it. The WAW check for the ready
+register looks at the load that will sit in I after the edge (the one staying
+there, or the one coming from K or from the pins) against the busy bits as
+they will be after the edge, so ``issue_ready`` falls in the cycle after a
+conflicting load is taken and rises in the cycle after the older load's
+``wb_issued_valid``. For example, with a load to v3 still waiting on its write,
+a second load to v3 taken at edge e stays in I and ``issue_ready`` is low from
+edge e until the edge after the first load's ``wb_issued_valid``.
 
 An operation in I takes one step per cycle. A step needs all of:
 
@@ -379,7 +417,7 @@ element in a new line reserves one credit in bank ``VA[7:6]``. The entry is
 marked complete at the step of its last element.
 
 A strided operation with stride zero makes one single-element entry: element 0
-for a load (the return splats it, ``op_splat``) and element 7 for a store.
+for a load (the return splats it, ``entry_splat``) and element 7 for a store.
 
 Example: a store based at ``0x..FF8`` is unit stride and crosses a page.
 Step 1 creates an entry for elements 0 and 1 (offset ``0x3FE``, bank 3). Step 2
@@ -414,15 +452,19 @@ Translation entries
    * - ``faulted``
      - 1
      - The response faulted. The entry is expanded without beats.
+   * - ``imaged``
+     - 1
+     - The operation is a store, or a load that already has its return
+       image.
    * - ``seq``, ``store``, ``regslot``
      - 8, 1, 5
      - Operation fields.
    * - ``lo``, ``hi``, ``offset``
      - 3, 3, 10
      - Elements and ``VA[11:2]`` of element ``lo``.
-   * - ``stride``, ``strided``
-     - 10, 1
-     - ``stride[11:2]`` and walk mode.
+   * - ``stride``, ``strided``, ``splat``
+     - 10, 1, 1
+     - ``stride[11:2]``, walk mode and stride-zero load.
    * - ``page``
      - 36
      - The VPN until the response, then the PPN in bits 27:0.
@@ -431,15 +473,31 @@ The page field holds the VPN for the fault register, which reads it at the
 response edge, and is then overwritten with the PPN. A faulting entry needs no
 PPN. The operation fields and the page field are clock gated.
 
-Requests wait in a two-deep queue whose head is the ``tlb_req_*`` register.
-Allocation needs a free tag and an empty second place, so ``tlb_req_ready``
-only moves the queue. Responses are registered at the pins, and the PPN is
+Requests wait in a queue of the ``tlb_req_*`` register and three places
+behind it. Allocation needs a free tag and a free place, so ``tlb_req_ready``
+only moves the queue. The TLB takes at most one request a cycle, so at close
+to one operation a cycle it is the busiest port of the front, and the places
+carry dispatch over cycles in which ``tlb_req_ready`` is low. Responses are registered at the pins, and the PPN is
 written at the next edge. An entry that is translated (or in the response register) and complete, or translated and
 squashed, can be expanded. The next one is picked round robin over the tags,
 so a miss does not hold back later hits. A faulted entry is expanded without
 writing beats, like a squashed one, but it still waits to be complete or
 squashed: the strided walk may extend it, and reserve lines for it, until the
 squash reaches the issue stage.
+
+Return images. A load needs an image slot in the back from the time its
+first beat can leave for a bank until its register write, so the slot is
+taken when expansion takes the load's first entry (``image_alloc``), and the
+back sees ``ret_alloc_valid`` one edge later. An entry of a load that is not
+``imaged`` is passed over by the pick while no slot is free. Free means
+``ret_spare``, or ``ret_ready`` in a cycle without ``ret_alloc_valid``,
+because the back has not yet counted the request of the cycle before. When
+the image is taken, every busy entry with the same ``seq`` is marked
+``imaged``, and dispatch remembers it for the operation still in I, so later
+entries of the load are created ``imaged``. This cannot deadlock: every load
+that holds a slot can expand its other entries, its lines then need only bank
+entries, which were reserved at dispatch, and its returned beats need only
+the back's return buffers, which the back empties into existing slots.
 
 The TLB fault register is loaded at the response edge when the response faults
 and its entry is busy, not squashed, and not at or after ``squash_seq`` of a
@@ -477,7 +535,11 @@ the next element lies in another line or the entry ends.
 
 A beat is written only when its queue has room, counting the beat leaving the
 queue in the same cycle. If the second beat does not fit it waits a cycle.
-When the entry is done, ``expand_done`` frees its tag.
+A load beat whose queue is empty and whose bank has a credit skips the queue
+and is loaded straight into the ``disp_`` register, which saves a cycle on
+every load and on the life of its image slot. Store beats always pass the
+queue, because the store data read ports sit at the queue heads. When the
+entry is done, ``expand_done`` frees its tag.
 
 Steering queues and the disp links
 ----------------------------------
@@ -582,8 +644,9 @@ Sizes
      - 4 beats per bank
      - Each bank gets half a beat per cycle, in bursts of two.
    * - Request queue
-     - 2
-     - Keeps ``tlb_req_ready`` off the allocation path.
+     - 4
+     - Keeps ``tlb_req_ready`` off the allocation path and rides out cycles
+       in which the TLB takes nothing.
    * - Store data read ports
      - 2
      - Store beats average up to one per cycle. With one port the queues
@@ -607,8 +670,8 @@ gates. They are counted here because the top's budget is tight.
    * - Store data slots (10 x 256)
      - 2,560
      - per slot
-   * - Translation entries (16 x 81)
-     - 1,296
+   * - Translation entries (16 x 83)
+     - 1,328
      - fields and page per tag
    * - Steering queues (16 x 68)
      - 1,088

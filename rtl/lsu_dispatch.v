@@ -22,17 +22,14 @@ module lsu_dispatch (
   output wire [7:0]   issue_seq,
 
   output reg          op_valid,
-  output reg  [7:0]   op_seq,
+  output reg  [5:0]   op_slot,
   output reg          op_store,
-  output reg  [4:0]   op_reg,
-  output reg          op_splat,
   output reg  [7:0]   next_seq,
 
   input  wire         squash_valid,
   input  wire [7:0]   squash_seq,
   input  wire         refetch_fire,
   input  wire [7:0]   base_seq,
-  input  wire         ret_ready,
   input  wire         wb_issued_valid,
   input  wire [7:0]   wb_issued_seq,
   input  wire [4:0]   wb_issued_reg,
@@ -59,9 +56,13 @@ module lsu_dispatch (
   output wire [9:0]   entry_stride,
   output wire         entry_strided,
   output wire         entry_complete,
+  output wire         entry_splat,
+  output wire         entry_image,
   output wire [35:0]  entry_vpn,
   input  wire         entry_ready,
   input  wire [3:0]   entry_tag,
+  input  wire         image_alloc,
+  input  wire [7:0]   image_seq,
   input  wire [9:0]   tag_slot_held,
   input  wire [9:0]   queue_slot_held,
 
@@ -126,6 +127,7 @@ module lsu_dispatch (
 
   wire i_step;
   wire i_last_step;
+  wire waw_hold_next;
   wire i_done = i_step & i_last_step;
   wire i_free = ~i_valid | i_done;
 
@@ -200,7 +202,7 @@ module lsu_dispatch (
 
   wire [7:0] next_seq_next = refetch_fire ? squash_seq : next_seq + {7'd0, handshake};
   wire [7:0] span_next = next_seq_next - base_seq;
-  wire span_full = |span_next[7:6];
+  wire span_full = span_next >= 8'd64;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -213,10 +215,8 @@ module lsu_dispatch (
   end
 
   always @(posedge clk) begin
-    op_seq <= next_seq;
+    op_slot <= next_seq[5:0];
     op_store <= issue_store;
-    op_reg <= issue_vreg;
-    op_splat <= ~issue_store & issue_strided & ~|issue_stride[31:2];
   end
 
   // -------------------------------------------------------------------------
@@ -239,7 +239,7 @@ module lsu_dispatch (
   end
 
   // issue_ready is a register, so every check below looks one edge ahead
-  wire ready_next = ~k_valid_next & ~span_full & ret_ready & |slot_free & ~squash_valid & ~refetch_fire;
+  wire ready_next = ~k_valid_next & ~waw_hold_next & ~span_full & |slot_free & ~squash_valid & ~refetch_fire;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -295,6 +295,7 @@ module lsu_dispatch (
 
   // WAW interlock
   reg [31:0] reg_busy;
+  reg [31:0] busy_next;
   wire waw_ok = i_store | ~i_first | ~reg_busy[i_vreg];
 
   wire pc_ok = i_pc_written | ~pc_rd_valid;
@@ -337,6 +338,7 @@ module lsu_dispatch (
   assign entry_stride = i_stride[11:2];
   assign entry_strided = ~contiguous;
   assign entry_complete = contiguous | (lo == 3'd7) | ~same_page_next;
+  assign entry_splat = ~i_store & single;
   assign entry_vpn = va[47:12];
 
   // -------------------------------------------------------------------------
@@ -377,20 +379,50 @@ module lsu_dispatch (
   end
 
   // -------------------------------------------------------------------------
+  // Return image of the load in I
+
+  // Expansion gives a load its image when the first of its entries is taken,
+  // so the later entries of the load must be created without asking again.
+  reg i_image;
+  wire image_now = image_alloc & (image_seq == i_seq);
+
+  always @(posedge clk) begin
+    if (load_i)
+      i_image <= 1'b0;
+    else if (image_now)
+      i_image <= 1'b1;
+  end
+
+  assign entry_image = i_store | i_image | image_now;
+
+  // -------------------------------------------------------------------------
   // WAW busy bits
 
   // Every older load has issued its write by the refetch and no squashed load
   // will, so clearing all bits there covers the squashed loads.
-  always @(posedge clk) begin
-    if (!rst_n | refetch_fire) begin
-      reg_busy <= 32'd0;
-    end else begin
-      if (wb_issued_valid)
-        reg_busy[wb_issued_reg] <= 1'b0;
-      if (i_step & i_first & ~i_store)
-        reg_busy[i_vreg] <= 1'b1;
-    end
+  always @(*) begin
+    busy_next = reg_busy;
+    if (wb_issued_valid)
+      busy_next[wb_issued_reg] = 1'b0;
+    if (i_step & i_first & ~i_store)
+      busy_next[i_vreg] = 1'b1;
+    if (refetch_fire)
+      busy_next = 32'd0;
   end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reg_busy <= 32'd0;
+    else
+      reg_busy <= busy_next;
+  end
+
+  // A load that will sit in I after this edge and still conflicts holds
+  // issue_ready low, so nothing is taken behind it until the older write.
+  wire [4:0] held_vreg = ~i_free ? i_vreg : (k_valid ? k_vreg : issue_vreg);
+  wire held_load = ~i_free ? (~i_store & i_first & ~i_step) : (k_valid ? ~k_store : (handshake & ~issue_store));
+
+  assign waw_hold_next = held_load & busy_next[held_vreg];
 
   // -------------------------------------------------------------------------
   // PC table

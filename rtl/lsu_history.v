@@ -1,12 +1,11 @@
 // The history buffer keeps the old value of every captured register at the
 // load's sequence number, in two 256x128 macros beside a 256x32 for the
-// register number. A restore pick loads the address register, the macros are
-// read at the next edge and the output register follows, so the restore
-// register in lsu_return is three edges behind the address register.
+// register number. A restore pick loads the address register and the macros
+// are read at the next edge. Their outputs go straight to the rf_wr register
+// in lsu_return, two edges behind the address register.
 module lsu_history (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         scan_en,
 
   // capture stage, data straight from rf_rd_data
   input  wire         capture_valid,
@@ -19,9 +18,9 @@ module lsu_history (
   input  wire [7:0]   pick_seq,
 
   output wire         read_busy,
-  output reg          restore_valid,
-  output reg  [4:0]   restore_reg,
-  output reg  [255:0] restore_data
+  output wire         restore_valid,
+  output wire [4:0]   restore_reg,
+  output wire [255:0] restore_data
 );
 
   reg         read_valid;
@@ -38,7 +37,6 @@ module lsu_history (
   wire [255:0] data_read;
   wire [31:0] meta_read;
   wire [2:0]  output_age;
-  wire        output_clk;
 
   assign read_busy = read_valid | macro_valid;
 
@@ -96,34 +94,17 @@ module lsu_history (
     end
   end
 
-  // output register
-  lsu_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(macro_valid),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always @(posedge output_clk) begin
-    restore_data <= data_read;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      restore_valid <= 1'b0;
-      restore_reg <= 5'd0;
-    end else begin
-      restore_valid <= macro_valid;
-      if (macro_valid) begin
-        restore_reg <= meta_read[4:0];
-      end
-    end
-  end
+  // The macro outputs hold the read until the next access, and the rf_wr
+  // register takes them at the edge after the access. That path starts at
+  // the macro, which sits beside the register-file pins.
+  assign restore_valid = macro_valid;
+  assign restore_reg = meta_read[4:0];
+  assign restore_data = data_read;
 
   // read latency check
-  // Each read is stamped in the address register. At the output register it
-  // must be at most three cycles old, so the restore register one stage on
-  // is at most four cycles behind the address register.
+  // Each read is stamped when it enters the address register and checked in
+  // the macro stage. The restore register follows one edge later, well
+  // inside the bound of four cycles.
   assign output_age = cycle_count - macro_stamp;
 
   always @(posedge clk) begin
@@ -142,7 +123,7 @@ module lsu_history (
     if (rst_n) begin
       assert (!(read_valid && capture_valid));
       if (macro_valid) begin
-        assert (output_age <= 3'd3);
+        assert (output_age <= 3'd2);
         assert (meta_read[12:5] == macro_seq);
         assert (meta_read[31:13] == 19'd1);
       end

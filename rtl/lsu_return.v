@@ -1,20 +1,21 @@
-// Each load gets a 256-bit image slot at dispatch. Beats from the banks wait in
-// four-place return buffers and two merge ports write them into the slots. A
-// complete image starts a writeback: the old register value is read on rf_rd
-// and goes from the pins into the history buffer, and the image goes out on
-// rf_wr two edges after the read. Restores share the rf_wr register.
+// A load gets a 256-bit image slot when expansion takes its first entry.
+// Beats from the banks are merged into the slots by two ports, straight from
+// the ret_ pins when the port is free and through a four-place buffer per bank
+// when it is not. A complete image reads the old register value on rf_rd and
+// writes the image on rf_wr at the next edge, while the old value goes from
+// the pins into the history buffer. Restores share the rf_wr register.
 module lsu_return (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
 
-  // dispatch
-  input  wire         op_valid,
-  input  wire [7:0]   op_seq,
-  input  wire         op_store,
-  input  wire [4:0]   op_reg,
-  input  wire         op_splat,
+  // image requests from expansion
+  input  wire         ret_alloc_valid,
+  input  wire [7:0]   ret_alloc_seq,
+  input  wire [4:0]   ret_alloc_reg,
+  input  wire         ret_alloc_splat,
   output reg          ret_ready,
+  output reg          ret_spare,
 
   // banks, n at field n
   input  wire [3:0]   ret_valid,
@@ -37,7 +38,6 @@ module lsu_return (
   output reg          capture_valid,
   output reg  [7:0]   capture_seq,
   output reg  [4:0]   capture_reg,
-  output wire         capture_keep,
 
   // register file
   output reg          rf_rd_valid,
@@ -62,18 +62,17 @@ module lsu_return (
   integer k;
 
   reg  [SLOTS-1:0]     slot_valid;
-  reg  [SLOTS-1:0]     slot_busy;
   reg  [SLOTS-1:0]     slot_splat;
   reg  [7:0]           slot_seq [0:SLOTS-1];
   reg  [4:0]           slot_reg [0:SLOTS-1];
   reg  [7:0]           slot_received [0:SLOTS-1];
 
   reg  [SLOT_BITS-1:0] read_slot;
-  reg  [SLOT_BITS-1:0] capture_slot;
+  reg  [7:0]           read_seq;
 
   // Numbers at or after F lie less than 64 above it, because every live
   // number is within 64 of base_seq.
-  wire [3:0]           beat_dropped;
+  wire [3:0]           arrival_dropped;
   wire [SLOTS-1:0]     slot_squashed;
 
   genvar bank;
@@ -82,7 +81,7 @@ module lsu_return (
       wire [7:0] distance;
 
       assign distance = ret_seq[8 * bank +: 8] - squash_seq;
-      assign beat_dropped[bank] = squash_valid && distance < 8'd64;
+      assign arrival_dropped[bank] = squash_valid && distance < 8'd64;
     end
   endgenerate
 
@@ -96,7 +95,7 @@ module lsu_return (
     end
   endgenerate
 
-  // slot lookup of arriving beats
+  // slot of each arriving beat
   reg  [SLOT_BITS-1:0] arrival_slot [0:3];
   reg  [3:0]           arrival_found;
 
@@ -113,9 +112,11 @@ module lsu_return (
     end
   end
 
-  // Return buffers, four places per bank as the bank has four credits. An
-  // entry holds the beat and its slot. It is dead when its load was squashed
-  // and is then dropped at the head without a port.
+  wire [3:0]           arrival_live = ret_valid & arrival_found & ~arrival_dropped;
+
+  // Return buffers, four places per bank as the bank has four credits. A beat
+  // is buffered only when its port is taken or the buffer already holds one.
+  // A buffered beat is dead when its slot has been freed by a squash.
   reg  [15:0]          entry_live;
   reg  [SLOT_BITS-1:0] entry_slot [0:15];
   reg  [1:0]           write_pointer [0:3];
@@ -124,6 +125,7 @@ module lsu_return (
   wire [3:0]           entry_mask [0:15];
   wire [11:0]          entry_elem [0:15];
   wire [127:0]         entry_data [0:15];
+  reg  [3:0]           push;
 
   genvar entry;
   generate
@@ -136,7 +138,7 @@ module lsu_return (
 
         lsu_clock_gate u_gate (
           .clk(clk),
-          .enable(ret_valid[bank] && write_pointer[bank] == entry),
+          .enable(push[bank] && write_pointer[bank] == entry),
           .test_enable(scan_en),
           .gated_clk(entry_clk)
         );
@@ -154,25 +156,36 @@ module lsu_return (
     end
   endgenerate
 
-  // buffer heads
-  reg  [3:0]           head_valid;
-  reg  [3:0]           head_live;
-  reg  [SLOT_BITS-1:0] head_slot [0:3];
-  reg  [3:0]           head_mask [0:3];
-  reg  [11:0]          head_elem [0:3];
-  reg  [127:0]         head_data [0:3];
-
+  // what each bank offers the ports: its buffer head, or else the beat on
+  // the pins
+  reg  [3:0]           buffered;
+  reg  [3:0]           offer_valid;
+  reg  [3:0]           offer_live;
+  reg  [SLOT_BITS-1:0] offer_slot [0:3];
+  reg  [3:0]           offer_mask [0:3];
+  reg  [11:0]          offer_elem [0:3];
+  reg  [127:0]         offer_data [0:3];
   reg  [3:0]           head_index;
 
   always @(*) begin
     for (b = 0; b < 4; b = b + 1) begin
       head_index = {b[1:0], read_pointer[b]};
-      head_valid[b] = entry_count[b] != 3'd0;
-      head_slot[b] = entry_slot[head_index];
-      head_live[b] = head_valid[b] && entry_live[head_index] && slot_valid[head_slot[b]];
-      head_mask[b] = entry_mask[head_index];
-      head_elem[b] = entry_elem[head_index];
-      head_data[b] = entry_data[head_index];
+      buffered[b] = entry_count[b] != 3'd0;
+      if (buffered[b]) begin
+        offer_valid[b] = 1'b1;
+        offer_slot[b] = entry_slot[head_index];
+        offer_live[b] = entry_live[head_index] && slot_valid[entry_slot[head_index]];
+        offer_mask[b] = entry_mask[head_index];
+        offer_elem[b] = entry_elem[head_index];
+        offer_data[b] = entry_data[head_index];
+      end else begin
+        offer_valid[b] = ret_valid[b];
+        offer_slot[b] = arrival_slot[b];
+        offer_live[b] = arrival_live[b];
+        offer_mask[b] = ret_mask[4 * b +: 4];
+        offer_elem[b] = ret_elem[12 * b +: 12];
+        offer_data[b] = ret_data[128 * b +: 128];
+      end
     end
   end
 
@@ -182,29 +195,37 @@ module lsu_return (
   reg  [1:0]           turn [0:1];
   reg  [1:0]           port_bank [0:1];
   reg  [1:0]           port_valid;
-  reg  [3:0]           dequeue;
+  reg  [3:0]           merged;
   reg  [1:0]           candidate_bank;
 
   always @(*) begin
-    dequeue = 4'd0;
+    merged = 4'd0;
     for (k = 0; k < 2; k = k + 1) begin
       port_valid[k] = 1'b0;
       port_bank[k] = 2'd0;
       for (b = 3; b >= 0; b = b - 1) begin
         candidate_bank = turn[k] + b[1:0];
-        if (head_live[candidate_bank] && head_slot[candidate_bank][0] == k[0]) begin
+        if (offer_live[candidate_bank] && offer_slot[candidate_bank][0] == k[0]) begin
           port_valid[k] = 1'b1;
           port_bank[k] = candidate_bank;
         end
       end
       if (port_valid[k]) begin
-        dequeue[port_bank[k]] = 1'b1;
+        merged[port_bank[k]] = 1'b1;
       end
     end
+  end
+
+  // A beat leaves its bank's place when it is merged or dead, and each leave
+  // returns one credit. Only one of head and pins can leave in a cycle.
+  reg  [3:0]           leave;
+  reg  [3:0]           pop;
+
+  always @(*) begin
     for (b = 0; b < 4; b = b + 1) begin
-      if (head_valid[b] && !head_live[b]) begin
-        dequeue[b] = 1'b1;
-      end
+      leave[b] = offer_valid[b] && (merged[b] || !offer_live[b]);
+      pop[b] = buffered[b] && leave[b];
+      push[b] = ret_valid[b] && (buffered[b] || (offer_live[b] && !merged[b]));
     end
   end
 
@@ -220,10 +241,10 @@ module lsu_return (
     aligned = 512'd0;
     element_hit = 16'd0;
     for (k = 0; k < 2; k = k + 1) begin
-      port_slot[k] = head_slot[port_bank[k]];
-      beat_mask = head_mask[port_bank[k]];
-      beat_elem = head_elem[port_bank[k]];
-      beat_data = head_data[port_bank[k]];
+      port_slot[k] = offer_slot[port_bank[k]];
+      beat_mask = offer_mask[port_bank[k]];
+      beat_elem = offer_elem[port_bank[k]];
+      beat_data = offer_data[port_bank[k]];
       for (w = 0; w < 4; w = w + 1) begin
         for (e = 0; e < 8; e = e + 1) begin
           if (port_valid[k] && beat_mask[w] && beat_elem[3 * w +: 3] == e[2:0]) begin
@@ -294,22 +315,22 @@ module lsu_return (
         end
       end
       for (b = 0; b < 4; b = b + 1) begin
-        if (ret_valid[b]) begin
-          entry_live[{b[1:0], write_pointer[b]}] <= arrival_found[b] && !beat_dropped[b];
+        if (push[b]) begin
+          entry_live[{b[1:0], write_pointer[b]}] <= arrival_live[b];
           entry_slot[{b[1:0], write_pointer[b]}] <= arrival_slot[b];
           write_pointer[b] <= write_pointer[b] + 2'd1;
         end
-        if (dequeue[b]) begin
+        if (pop[b]) begin
           read_pointer[b] <= read_pointer[b] + 2'd1;
         end
-        entry_count[b] <= entry_count[b] + {2'd0, ret_valid[b]} - {2'd0, dequeue[b]};
+        entry_count[b] <= entry_count[b] + {2'd0, push[b]} - {2'd0, pop[b]};
       end
       for (k = 0; k < 2; k = k + 1) begin
         if (port_valid[k]) begin
           turn[k] <= port_bank[k] + 2'd1;
         end
       end
-      ret_credit <= dequeue;
+      ret_credit <= leave;
     end
   end
 
@@ -350,7 +371,7 @@ module lsu_return (
 
   always @(*) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
-      complete[s] = slot_valid[s] && !slot_busy[s] &&
+      complete[s] = slot_valid[s] &&
                     (slot_received[s] == 8'hff || (slot_splat[s] && slot_received[s] != 8'h00)) &&
                     !slot_squashed[s];
     end
@@ -364,17 +385,18 @@ module lsu_return (
     end
   end
 
-  // Hold picks while a fault is on the inputs. Its squash is registered only
-  // at the next edge, and a capture two edges later would meet the first
-  // restore read on the history macros.
+  // Hold picks while a fault is on the inputs, while restores are due and
+  // while a restore read is in the history pipeline, whose rf_wr slot
+  // would otherwise meet the writeback.
   assign pick_held = fault_seen || (squash_valid && restore_due) || history_busy;
   assign pick = pick_found && !pick_held;
 
+  // A write is dropped when its load is squashed by then.
+  wire [7:0]           read_distance = read_seq - squash_seq;
+  wire                 write_keep = rf_rd_valid && !(squash_valid && read_distance < 8'd64);
+
   // slot state
   reg  [SLOTS-1:0]     valid_next;
-  wire                 allocate;
-
-  assign allocate = op_valid && !op_store;
 
   always @(*) begin
     valid_next = slot_valid;
@@ -383,16 +405,16 @@ module lsu_return (
         valid_next[s] = 1'b0;
       end
     end
-    if (capture_valid) begin
-      valid_next[capture_slot] = 1'b0;
+    if (pick) begin
+      valid_next[pick_slot] = 1'b0;
     end
-    if (allocate) begin
+    if (ret_alloc_valid) begin
       valid_next[free_slot] = 1'b1;
     end
   end
 
-  // Dispatch samples ret_ready a cycle ahead of the issue register it gates,
-  // so up to three loads can be taken before the first shows on op_valid.
+  // Expansion takes a load on ret_ready or ret_spare in the same cycle, and
+  // that request reaches us a cycle later.
   reg  [SLOT_BITS:0]   free_count;
 
   always @(*) begin
@@ -405,7 +427,6 @@ module lsu_return (
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= {SLOTS{1'b0}};
-      slot_busy <= {SLOTS{1'b0}};
       slot_splat <= {SLOTS{1'b0}};
       allocate_odd <= 1'b0;
       for (s = 0; s < SLOTS; s = s + 1) begin
@@ -414,23 +435,21 @@ module lsu_return (
         slot_received[s] <= 8'd0;
       end
       ret_ready <= 1'b0;
+      ret_spare <= 1'b0;
     end else begin
       slot_valid <= valid_next;
       for (s = 0; s < SLOTS; s = s + 1) begin
         slot_received[s] <= slot_received[s] | element_write[8 * s +: 8];
       end
-      if (pick) begin
-        slot_busy[pick_slot] <= 1'b1;
-      end
-      if (allocate) begin
+      if (ret_alloc_valid) begin
         allocate_odd <= !free_slot[0];
-        slot_seq[free_slot] <= op_seq;
-        slot_reg[free_slot] <= op_reg;
-        slot_splat[free_slot] <= op_splat;
+        slot_seq[free_slot] <= ret_alloc_seq;
+        slot_reg[free_slot] <= ret_alloc_reg;
+        slot_splat[free_slot] <= ret_alloc_splat;
         slot_received[free_slot] <= 8'd0;
-        slot_busy[free_slot] <= 1'b0;
       end
-      ret_ready <= free_count >= 5'd3;
+      ret_ready <= free_count != {SLOT_BITS + 1{1'b0}};
+      ret_spare <= free_count > {{SLOT_BITS{1'b0}}, 1'b1};
     end
   end
 
@@ -440,11 +459,13 @@ module lsu_return (
       rf_rd_valid <= 1'b0;
       rf_rd_reg <= 5'd0;
       read_slot <= {SLOT_BITS{1'b0}};
+      read_seq <= 8'd0;
     end else begin
       rf_rd_valid <= pick;
       if (pick) begin
         rf_rd_reg <= slot_reg[pick_slot];
         read_slot <= pick_slot;
+        read_seq <= slot_seq[pick_slot];
       end
     end
   end
@@ -455,21 +476,14 @@ module lsu_return (
       capture_valid <= 1'b0;
       capture_seq <= 8'd0;
       capture_reg <= 5'd0;
-      capture_slot <= {SLOT_BITS{1'b0}};
     end else begin
-      capture_valid <= rf_rd_valid;
+      capture_valid <= write_keep;
       if (rf_rd_valid) begin
-        capture_seq <= slot_seq[read_slot];
+        capture_seq <= read_seq;
         capture_reg <= rf_rd_reg;
-        capture_slot <= read_slot;
       end
     end
   end
-
-  wire [7:0]           capture_distance;
-
-  assign capture_distance = capture_seq - squash_seq;
-  assign capture_keep = capture_valid && !(squash_valid && capture_distance < 8'd64);
 
   // writeback image, with a stride-zero word copied to every element
   reg  [255:0]         writeback_image;
@@ -481,7 +495,7 @@ module lsu_return (
     writeback_splat = 1'b0;
     splat_word = 32'd0;
     for (s = 0; s < SLOTS; s = s + 1) begin
-      if (capture_slot == s[SLOT_BITS-1:0]) begin
+      if (read_slot == s[SLOT_BITS-1:0]) begin
         writeback_image = writeback_image | image[256 * s +: 256];
         writeback_splat = writeback_splat | slot_splat[s];
         for (e = 0; e < 8; e = e + 1) begin
@@ -496,12 +510,12 @@ module lsu_return (
     end
   end
 
-  // register write
+  // register write, one edge after the read
   wire                 write_clk;
 
   lsu_clock_gate u_write_gate (
     .clk(clk),
-    .enable(restore_valid | capture_keep),
+    .enable(restore_valid | write_keep),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -519,17 +533,17 @@ module lsu_return (
       wb_issued_seq <= 8'd0;
       wb_issued_reg <= 5'd0;
     end else begin
-      rf_wr_valid <= restore_valid | capture_keep;
+      rf_wr_valid <= restore_valid | write_keep;
       rf_wr_restore <= restore_valid;
       if (restore_valid) begin
         rf_wr_reg <= restore_reg;
-      end else if (capture_keep) begin
-        rf_wr_reg <= capture_reg;
+      end else if (write_keep) begin
+        rf_wr_reg <= rf_rd_reg;
       end
-      wb_issued_valid <= capture_keep;
-      if (capture_keep) begin
-        wb_issued_seq <= capture_seq;
-        wb_issued_reg <= capture_reg;
+      wb_issued_valid <= write_keep;
+      if (write_keep) begin
+        wb_issued_seq <= read_seq;
+        wb_issued_reg <= rf_rd_reg;
       end
     end
   end
@@ -537,12 +551,12 @@ module lsu_return (
   // checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(restore_valid && capture_valid));
-      assert (!(allocate && !free_found));
+      assert (!(restore_valid && rf_rd_valid));
+      assert (!(ret_alloc_valid && !free_found));
       for (b = 0; b < 4; b = b + 1) begin
         if (ret_valid[b]) begin
-          assert (entry_count[b] != 3'd4);
-          if (!beat_dropped[b]) begin
+          assert (!(push[b] && entry_count[b] == 3'd4));
+          if (!arrival_dropped[b]) begin
             assert (arrival_found[b]);
             assert (ret_reg[5 * b +: 5] == slot_reg[arrival_slot[b]]);
           end

@@ -35,8 +35,9 @@ module lsu_squash (
   // return and history
   input  wire         wb_issued_valid,
   input  wire [5:0]   wb_issued_slot,
-  input  wire         capture_keep,
+  input  wire         capture_valid,
   input  wire [5:0]   capture_slot,
+  input  wire         writeback_read,
   input  wire         history_busy,
   input  wire         history_output_valid,
   output wire         fault_seen,
@@ -196,8 +197,12 @@ module lsu_squash (
 
   assign pick_index = wrapped_found ? wrapped_index : any_index;
 
+  // A writeback sets its captured flag two edges after its rf_wr decision,
+  // so we skip the first cycle of a new squash_seq, when a write just made
+  // may not have its flag yet. A read right behind a writeback read would
+  // meet that capture on the history macros, so it waits a cycle too.
   assign restore_due = any_found;
-  assign pick_valid = restore_due;
+  assign pick_valid = restore_due && squash_hold != 2'd0 && !writeback_read;
   assign pick_seq = {base_seq[7:6] + {1'b0, pick_index < base_low}, pick_index};
 
   // captured flags
@@ -209,7 +214,7 @@ module lsu_squash (
         if (passed[i] || (pick_valid && pick_index == i[5:0])) begin
           captured[i] <= 1'b0;
         end
-        if (capture_keep && capture_slot == i[5:0]) begin
+        if (capture_valid && capture_slot == i[5:0]) begin
           captured[i] <= 1'b1;
         end
       end
@@ -235,28 +240,55 @@ module lsu_squash (
   // per-bank ages
   wire [7:0]  checked_age [0:3];
   wire [7:0]  drain_age [0:3];
-  wire [3:0]  checked_past;
-  wire [3:0]  named_by_fault;
 
   genvar n;
   generate
     for (n = 0; n < 4; n = n + 1) begin : g_bank_age
       assign checked_age[n] = checked_seq[8 * n +: 8] - base_seq;
       assign drain_age[n] = drain_seq[8 * n +: 8] - base_seq;
-      assign checked_past[n] = checked_age[n] > head_age;
-      assign named_by_fault[n] = fault_valid[n] && fault_seq[8 * n +: 8] == head_seq;
     end
   endgenerate
 
-  // resolution of the operation at head_seq
-  wire        resolved;
-
+  // Resolution of up to four operations from head_seq. One a cycle would let
+  // head_seq fall behind for good after every long miss, since dispatch
+  // keeps adding close to one a cycle.
   wire [7:0]  sent_age;
+  wire [7:0]  pending_age;
+  wire [63:0] load_waiting;
+  wire [3:0]  resolvable;
 
   assign sent_age = sent_seq - base_seq;
-  assign resolved = head_seq != next_seq && sent_age > head_age && (&checked_past) &&
-                    !(|named_by_fault) && !(squash_valid && head_age >= squash_age) &&
-                    (!is_load[head_low] || written[head_low]);
+  assign pending_age = next_seq - base_seq;
+  assign load_waiting = is_load & ~written;
+
+  genvar r;
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : g_resolve
+      wire [7:0] seq;
+      wire [7:0] age;
+      wire [3:0] checked_past;
+      wire [3:0] named_by_fault;
+
+      assign seq = head_seq + r;
+      assign age = head_age + r;
+
+      for (n = 0; n < 4; n = n + 1) begin : g_bank
+        assign checked_past[n] = checked_age[n] > age;
+        assign named_by_fault[n] = fault_valid[n] && fault_seq[8 * n +: 8] == seq;
+      end
+
+      assign resolvable[r] = pending_age > age && sent_age > age && (&checked_past) &&
+                             !(|named_by_fault) && !(squash_valid && age >= squash_age) &&
+                             !load_waiting[seq[5:0]];
+    end
+  endgenerate
+
+  wire [2:0]  resolved_count;
+
+  assign resolved_count = !resolvable[0] ? 3'd0 :
+                          !resolvable[1] ? 3'd1 :
+                          !resolvable[2] ? 3'd2 :
+                          !resolvable[3] ? 3'd3 : 3'd4;
 
   // write error taken this cycle, lowest bank first
   wire        werr_in;
@@ -294,8 +326,8 @@ module lsu_squash (
       refetch_head_seq <= 8'd0;
       base_seq <= 8'd0;
     end else begin
-      head_seq <= head_seq + {7'd0, resolved};
-      refetch_head_seq <= head_seq + {7'd0, resolved};
+      head_seq <= head_seq + {5'd0, resolved_count};
+      refetch_head_seq <= head_seq + {5'd0, resolved_count};
       base_seq <= base_seq + oldest_age;
     end
   end

@@ -2,7 +2,8 @@
 //
 // The expansion register takes one translated entry at a time and turns it
 // into beats, two per cycle for a contiguous entry and one per cycle for a
-// strided one, each written to the 4-beat queue of its bank. A queue hands one
+// strided one, each written to the 4-beat queue of its bank, or for a load
+// straight into the disp register when the queue is empty. A queue hands one
 // beat per cycle to its bank over a credit link. Store data stays in the 10
 // store data slots until its beat leaves the queue, and two read ports pick
 // the words of a store beat on the way into the disp register.
@@ -25,11 +26,18 @@ module lsu_steer (
   input  wire [9:0]    expand_offset,
   input  wire [9:0]    expand_stride,
   input  wire          expand_strided,
+  input  wire          expand_splat,
   input  wire          expand_squashed,
   input  wire [27:0]   expand_ppn,
   output wire          expand_take,
   output wire          expand_done,
   output wire [3:0]    expand_done_tag,
+  input  wire          image_alloc,
+
+  output reg           ret_alloc_valid,
+  output reg  [7:0]    ret_alloc_seq,
+  output reg  [4:0]    ret_alloc_reg,
+  output reg           ret_alloc_splat,
 
   output wire [3:0]    disp_valid,
   output wire [31:0]   disp_seq,
@@ -63,7 +71,7 @@ module lsu_steer (
     reg [7:0] difference;
     begin
       difference = a - b;
-      at_or_after = ~difference[7];
+      at_or_after = difference < 8'd128;
     end
   endfunction
 
@@ -121,6 +129,7 @@ module lsu_steer (
   wire [2:0] element_count = cur_hi - cur_lo;
   wire [3:0] word_span = {2'd0, cur_offset[1:0]} + {1'b0, element_count};
   wire [1:0] last_beat = word_span[3:2];
+  wire unused_word_span = ^word_span[1:0];
 
   reg [1:0]  lane_beat_index [0:1];
   reg        lane_exists     [0:1];
@@ -364,14 +373,27 @@ module lsu_steer (
       room[n] = 3'd4 - count[n] + {2'd0, pop[n]};
   end
 
+  // A load beat whose queue is empty and whose bank has a credit skips the
+  // queue and goes straight into the disp register. Store beats always pass
+  // the queue, whose head has the store data read ports.
+  reg [3:0] open_bank;
+
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1)
+      open_bank[n] = (count[n] == 3'd0) & (send_credit[n] != 3'd0);
+  end
+
   wire drop = cur_squashed | (squash_valid & at_or_after(cur_seq, squash_seq));
-  wire write_a = a_valid & ~drop & (room[a_bank] != 3'd0);
-  wire b_fits = (b_bank == a_bank) ? (room[a_bank] >= 3'd2) : (room[b_bank] != 3'd0);
-  wire write_b = write_a & b_valid & b_fits;
+  wire bypass_a = a_valid & ~drop & ~cur_store & open_bank[a_bank];
+  wire write_a = a_valid & ~drop & ~bypass_a & (room[a_bank] != 3'd0);
+  wire go_a = bypass_a | write_a;
+  wire bypass_b = go_a & b_valid & ~drop & ~cur_store & open_bank[b_bank] & (b_bank != a_bank);
+  wire b_fits = (b_bank == a_bank) ? ((room[a_bank] >= 3'd2) | bypass_a) : (room[b_bank] != 3'd0);
+  wire write_b = go_a & b_valid & ~drop & ~bypass_b & b_fits;
   wire drop_a = a_valid & drop;
   wire drop_b = b_valid & drop;
-  wire emit_a = write_a | drop_a;
-  wire emit_b = write_b | drop_b;
+  wire emit_a = go_a | drop_a;
+  wire emit_b = bypass_b | write_b | drop_b;
   wire finish = cur_strided ? (emit_a & a_final) : ((emit_a & a_final) | (emit_b & (lane_beat_index[1] == last_beat)));
 
   assign expand_take = expand_valid & (~cur_valid | finish);
@@ -417,16 +439,38 @@ module lsu_steer (
       cur_squashed <= expand_squashed;
   end
 
+  // return image of a load, asked for when its first entry is taken
+  always @(posedge clk) begin
+    if (!rst_n)
+      ret_alloc_valid <= 1'b0;
+    else
+      ret_alloc_valid <= image_alloc;
+  end
+
+  always @(posedge clk) begin
+    if (image_alloc) begin
+      ret_alloc_seq <= expand_seq;
+      ret_alloc_reg <= expand_regslot;
+      ret_alloc_splat <= expand_splat;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Queue writes
 
   reg [3:0] write_a_bank;
   reg [3:0] write_b_bank;
+  reg [3:0] bypass_a_bank;
+  reg [3:0] bypass_b_bank;
+  reg [3:0] load_disp;
 
   always @(*) begin
     for (n = 0; n < 4; n = n + 1) begin
       write_a_bank[n] = write_a & (a_bank == n[1:0]);
       write_b_bank[n] = write_b & (b_bank == n[1:0]);
+      bypass_a_bank[n] = bypass_a & (a_bank == n[1:0]);
+      bypass_b_bank[n] = bypass_b & (b_bank == n[1:0]);
+      load_disp[n] = send[n] | bypass_a_bank[n] | bypass_b_bank[n];
     end
   end
 
@@ -515,7 +559,7 @@ module lsu_steer (
         head[n] <= head[n] + {1'b0, pop[n]};
         tail[n] <= tail[n] + {1'b0, write_a_bank[n]} + {1'b0, write_b_bank[n]};
         count[n] <= count[n] + {2'd0, write_a_bank[n]} + {2'd0, write_b_bank[n]} - {2'd0, pop[n]};
-        send_credit[n] <= send_credit[n] - {2'd0, send[n]} + {2'd0, disp_credit[n]};
+        send_credit[n] <= send_credit[n] - {2'd0, load_disp[n]} + {2'd0, disp_credit[n]};
       end
     end
   end
@@ -555,7 +599,7 @@ module lsu_steer (
 
       lsu_clock_gate u_gate_beat (
         .clk(clk),
-        .enable(send[g]),
+        .enable(load_disp[g]),
         .test_enable(scan_en),
         .gated_clk(beat_clk)
       );
@@ -580,15 +624,37 @@ module lsu_steer (
       reg [127:0] data;
 
       always @(posedge beat_clk) begin
-        seq <= h_seq[g];
-        store <= h_store[g];
-        first <= h_first[g];
-        last <= h_last[g];
-        line <= h_line[g];
-        beat <= h_beat[g];
-        mask <= h_mask[g];
-        regslot <= h_regslot[g];
-        elem <= h_elem[g];
+        if (send[g]) begin
+          seq <= h_seq[g];
+          store <= h_store[g];
+          first <= h_first[g];
+          last <= h_last[g];
+          line <= h_line[g];
+          beat <= h_beat[g];
+          mask <= h_mask[g];
+          regslot <= h_regslot[g];
+          elem <= h_elem[g];
+        end else if (bypass_b_bank[g]) begin
+          seq <= cur_seq;
+          store <= 1'b0;
+          first <= lane_first[1];
+          last <= lane_last[1];
+          line <= b_line;
+          beat <= b_address[1:0];
+          mask <= lane_mask[1];
+          regslot <= cur_regslot;
+          elem <= lane_elem[1];
+        end else begin
+          seq <= cur_seq;
+          store <= 1'b0;
+          first <= a_first;
+          last <= a_last;
+          line <= a_line;
+          beat <= a_address[1:0];
+          mask <= a_mask;
+          regslot <= cur_regslot;
+          elem <= a_elem;
+        end
       end
 
       always @(posedge data_clk)
@@ -598,7 +664,7 @@ module lsu_steer (
         if (!rst_n)
           valid <= 1'b0;
         else
-          valid <= send[g];
+          valid <= load_disp[g];
       end
 
       assign disp_valid[g] = valid;

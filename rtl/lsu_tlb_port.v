@@ -39,6 +39,8 @@ module lsu_tlb_port (
   input  wire [9:0]   entry_stride,
   input  wire         entry_strided,
   input  wire         entry_complete,
+  input  wire         entry_splat,
+  input  wire         entry_image,
   input  wire [35:0]  entry_vpn,
   output wire         entry_ready,
   output reg  [3:0]   entry_tag,
@@ -54,9 +56,14 @@ module lsu_tlb_port (
   output wire [9:0]   expand_offset,
   output wire [9:0]   expand_stride,
   output wire         expand_strided,
+  output wire         expand_splat,
   output wire         expand_squashed,
   output wire [27:0]  expand_ppn,
   input  wire         expand_take,
+  input  wire         ret_ready,
+  input  wire         ret_spare,
+  input  wire         ret_alloc_valid,
+  output wire         image_alloc,
   input  wire         expand_done,
   input  wire [3:0]   expand_done_tag,
 
@@ -65,6 +72,9 @@ module lsu_tlb_port (
 );
 
   localparam integer TAGS = 16;
+  localparam integer WAITS = 3;
+  localparam [2:0] WAITS_FULL = 3'd3;
+  localparam [1:0] WAITS_LAST = 2'd2;
 
   integer t;
 
@@ -75,7 +85,7 @@ module lsu_tlb_port (
     reg [7:0] difference;
     begin
       difference = a - b;
-      at_or_after = ~difference[7];
+      at_or_after = difference < 8'd128;
     end
   endfunction
 
@@ -88,6 +98,7 @@ module lsu_tlb_port (
   reg [TAGS-1:0] taken;
   reg [TAGS-1:0] squashed;
   reg [TAGS-1:0] faulted;
+  reg [TAGS-1:0] imaged;
 
   wire [7:0]  seq     [0:TAGS-1];
   wire        store   [0:TAGS-1];
@@ -97,12 +108,13 @@ module lsu_tlb_port (
   wire [9:0]  offset  [0:TAGS-1];
   wire [9:0]  stride  [0:TAGS-1];
   wire        strided [0:TAGS-1];
+  wire        splat   [0:TAGS-1];
   wire [35:0] page    [0:TAGS-1];
 
   // -------------------------------------------------------------------------
   // Allocation
 
-  reg skid_valid;
+  reg [2:0] wait_count;
   reg any_free;
 
   always @(*) begin
@@ -116,7 +128,7 @@ module lsu_tlb_port (
     end
   end
 
-  assign entry_ready = any_free & ~skid_valid;
+  assign entry_ready = any_free & (wait_count != WAITS_FULL);
 
   // -------------------------------------------------------------------------
   // Responses
@@ -182,6 +194,7 @@ module lsu_tlb_port (
       reg [9:0]  offset_q;
       reg [9:0]  stride_q;
       reg        strided_q;
+      reg        splat_q;
       reg [35:0] page_q;
 
       assign seq[g] = seq_q;
@@ -192,6 +205,7 @@ module lsu_tlb_port (
       assign offset[g] = offset_q;
       assign stride[g] = stride_q;
       assign strided[g] = strided_q;
+      assign splat[g] = splat_q;
       assign page[g] = page_q;
 
       lsu_clock_gate u_gate_fields (
@@ -216,6 +230,7 @@ module lsu_tlb_port (
         offset_q <= entry_offset;
         stride_q <= entry_stride;
         strided_q <= entry_strided;
+        splat_q <= entry_splat;
       end
 
       // the VPN stays until the response, which the fault register reads first
@@ -239,6 +254,7 @@ module lsu_tlb_port (
           taken[g] <= 1'b0;
           squashed[g] <= 1'b0;
           faulted[g] <= 1'b0;
+          imaged[g] <= 1'b0;
         end else if (alloc_here) begin
           busy[g] <= 1'b1;
           translated[g] <= 1'b0;
@@ -246,7 +262,10 @@ module lsu_tlb_port (
           taken[g] <= 1'b0;
           squashed[g] <= 1'b0;
           faulted[g] <= 1'b0;
+          imaged[g] <= entry_image;
         end else begin
+          if (image_alloc & (seq_q == expand_seq))
+            imaged[g] <= 1'b1;
           if (expand_done & (expand_done_tag == g))
             busy[g] <= 1'b0;
           if (response_here) begin
@@ -265,43 +284,46 @@ module lsu_tlb_port (
   endgenerate
 
   // -------------------------------------------------------------------------
-  // Request queue
+  // Request queue: the tlb_req register and WAITS places behind it
 
   wire request_pop = tlb_req_valid & tlb_req_ready;
+  wire head_free = ~tlb_req_valid | request_pop;
+  wire waiting = wait_count != 3'd0;
+  wire [40:0] request_new = {entry_store, entry_tag, entry_vpn};
 
-  reg [35:0] skid_vpn;
-  reg [3:0]  skid_tag;
-  reg        skid_store;
+  reg [40:0] wait_place [0:WAITS-1];
+  reg [1:0]  wait_read;
+  reg [1:0]  wait_write;
+
+  wire wait_push = entry_alloc & (waiting | ~head_free);
+  wire wait_pop = head_free & waiting;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       tlb_req_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (!tlb_req_valid | request_pop) begin
-      tlb_req_valid <= skid_valid | entry_alloc;
-      skid_valid <= 1'b0;
-    end else if (entry_alloc) begin
-      skid_valid <= 1'b1;
+      wait_count <= 3'd0;
+      wait_read <= 2'd0;
+      wait_write <= 2'd0;
+    end else begin
+      if (head_free)
+        tlb_req_valid <= waiting | entry_alloc;
+      wait_count <= wait_count + {2'd0, wait_push} - {2'd0, wait_pop};
+      if (wait_push)
+        wait_write <= (wait_write == WAITS_LAST) ? 2'd0 : wait_write + 2'd1;
+      if (wait_pop)
+        wait_read <= (wait_read == WAITS_LAST) ? 2'd0 : wait_read + 2'd1;
     end
   end
 
   always @(posedge clk) begin
-    if (!tlb_req_valid | request_pop) begin
-      if (skid_valid) begin
-        tlb_req_vpn <= skid_vpn;
-        tlb_req_tag <= skid_tag;
-        tlb_req_store <= skid_store;
-      end else begin
-        tlb_req_vpn <= entry_vpn;
-        tlb_req_tag <= entry_tag;
-        tlb_req_store <= entry_store;
-      end
+    if (head_free) begin
+      if (waiting)
+        {tlb_req_store, tlb_req_tag, tlb_req_vpn} <= wait_place[wait_read];
+      else
+        {tlb_req_store, tlb_req_tag, tlb_req_vpn} <= request_new;
     end
-    if (entry_alloc) begin
-      skid_vpn <= entry_vpn;
-      skid_tag <= entry_tag;
-      skid_store <= entry_store;
-    end
+    if (wait_push)
+      wait_place[wait_write] <= request_new;
   end
 
   // -------------------------------------------------------------------------
@@ -318,12 +340,19 @@ module lsu_tlb_port (
   // The response register counts as translated already, so an entry can be
   // taken in the cycle its PPN is written. A faulted entry still waits for
   // complete or squashed, because the walk may extend it until the squash.
+  // A load entry that still needs a return image is passed over while none
+  // is free. Every load holding an image can then finish its other entries,
+  // so the images always come free again. The back has not yet counted the
+  // image taken in the cycle before, so a second free one is needed then.
   reg [TAGS-1:0] arriving;
+  reg [TAGS-1:0] image_needed;
+  wire image_free = ret_spare | (ret_ready & ~ret_alloc_valid);
 
   always @(*) begin
     for (t = 0; t < TAGS; t = t + 1) begin
       arriving[t] = response_valid & (response_tag == t[3:0]);
-      eligible[t] = busy[t] & (translated[t] | arriving[t]) & ~taken[t] & (complete[t] | squashed[t]);
+      image_needed[t] = ~imaged[t] & ~squashed[t] & ~faulted[t];
+      eligible[t] = busy[t] & (translated[t] | arriving[t]) & ~taken[t] & (complete[t] | squashed[t]) & (~image_needed[t] | image_free);
     end
     pick = 4'd0;
     pick_found = 1'b0;
@@ -353,6 +382,8 @@ module lsu_tlb_port (
   reg [9:0]  pick_offset;
   reg [9:0]  pick_stride;
   reg        pick_strided;
+  reg        pick_splat;
+  reg        pick_image;
   reg [27:0] pick_ppn;
   reg        pick_dropped;
 
@@ -365,6 +396,8 @@ module lsu_tlb_port (
     pick_offset = 10'd0;
     pick_stride = 10'd0;
     pick_strided = 1'b0;
+    pick_splat = 1'b0;
+    pick_image = 1'b0;
     pick_ppn = 28'd0;
     pick_dropped = 1'b0;
     for (t = 0; t < TAGS; t = t + 1) begin
@@ -376,6 +409,8 @@ module lsu_tlb_port (
       pick_offset = pick_offset | ({10{pick_onehot[t]}} & offset[t]);
       pick_stride = pick_stride | ({10{pick_onehot[t]}} & stride[t]);
       pick_strided = pick_strided | (pick_onehot[t] & strided[t]);
+      pick_splat = pick_splat | (pick_onehot[t] & splat[t]);
+      pick_image = pick_image | (pick_onehot[t] & image_needed[t]);
       pick_ppn = pick_ppn | ({28{pick_onehot[t] & ~arriving[t]}} & page[t][27:0]) | ({28{pick_onehot[t] & arriving[t]}} & response_ppn);
       pick_dropped = pick_dropped | (pick_onehot[t] & (squashed[t] | faulted[t] | (arriving[t] & response_fault)));
     end
@@ -392,7 +427,9 @@ module lsu_tlb_port (
   assign expand_stride = pick_stride;
   assign expand_strided = pick_strided;
   assign expand_ppn = pick_ppn;
+  assign expand_splat = pick_splat;
   assign expand_squashed = pick_dropped | (squash_valid & at_or_after(pick_seq, squash_seq));
+  assign image_alloc = expand_take & pick_image & ~expand_squashed;
 
   // -------------------------------------------------------------------------
   // Store slots and sent_seq holders

@@ -170,11 +170,14 @@ module lsu_top (
 
   // dispatch to the back
   wire         op_valid;
-  wire [7:0]   op_seq;
+  wire [5:0]   op_slot;
   wire         op_store;
-  wire [4:0]   op_reg;
-  wire         op_splat;
   wire         ret_ready;
+  wire         ret_spare;
+  wire         ret_alloc_valid;
+  wire [7:0]   ret_alloc_seq;
+  wire [4:0]   ret_alloc_reg;
+  wire         ret_alloc_splat;
   wire         tlb_fault_valid;
   wire [7:0]   tlb_fault_seq;
   wire [35:0]  tlb_fault_vpn;
@@ -199,9 +202,12 @@ module lsu_top (
   wire [9:0]   entry_stride;
   wire         entry_strided;
   wire         entry_complete;
+  wire         entry_splat;
+  wire         entry_image;
   wire [35:0]  entry_vpn;
   wire         entry_ready;
   wire [3:0]   entry_tag;
+  wire         image_alloc;
   wire [9:0]   tag_slot_held;
   wire [9:0]   queue_slot_held;
   wire         store_write;
@@ -220,6 +226,7 @@ module lsu_top (
   wire [9:0]   expand_offset;
   wire [9:0]   expand_stride;
   wire         expand_strided;
+  wire         expand_splat;
   wire         expand_squashed;
   wire [27:0]  expand_ppn;
   wire         expand_take;
@@ -238,7 +245,6 @@ module lsu_top (
   wire         capture_valid;
   wire [7:0]   capture_seq;
   wire [4:0]   capture_reg;
-  wire         capture_keep;
 
   // records
   wire         fault_record_valid;
@@ -278,16 +284,13 @@ module lsu_top (
     .issue_ready(issue_ready),
     .issue_seq(issue_seq),
     .op_valid(op_valid),
-    .op_seq(op_seq),
+    .op_slot(op_slot),
     .op_store(op_store),
-    .op_reg(op_reg),
-    .op_splat(op_splat),
     .next_seq(next_seq),
     .squash_valid(squash_valid),
     .squash_seq(squash_seq),
     .refetch_fire(refetch_valid),
     .base_seq(base_seq),
-    .ret_ready(ret_ready),
     .wb_issued_valid(wb_issued_valid),
     .wb_issued_seq(wb_issued_seq),
     .wb_issued_reg(wb_issued_reg),
@@ -311,9 +314,13 @@ module lsu_top (
     .entry_stride(entry_stride),
     .entry_strided(entry_strided),
     .entry_complete(entry_complete),
+    .entry_splat(entry_splat),
+    .entry_image(entry_image),
     .entry_vpn(entry_vpn),
     .entry_ready(entry_ready),
     .entry_tag(entry_tag),
+    .image_alloc(image_alloc),
+    .image_seq(expand_seq),
     .tag_slot_held(tag_slot_held),
     .queue_slot_held(queue_slot_held),
     .store_write(store_write),
@@ -352,6 +359,8 @@ module lsu_top (
     .entry_stride(entry_stride),
     .entry_strided(entry_strided),
     .entry_complete(entry_complete),
+    .entry_splat(entry_splat),
+    .entry_image(entry_image),
     .entry_vpn(entry_vpn),
     .entry_ready(entry_ready),
     .entry_tag(entry_tag),
@@ -366,9 +375,14 @@ module lsu_top (
     .expand_offset(expand_offset),
     .expand_stride(expand_stride),
     .expand_strided(expand_strided),
+    .expand_splat(expand_splat),
     .expand_squashed(expand_squashed),
     .expand_ppn(expand_ppn),
     .expand_take(expand_take),
+    .ret_ready(ret_ready),
+    .ret_spare(ret_spare),
+    .ret_alloc_valid(ret_alloc_valid),
+    .image_alloc(image_alloc),
     .expand_done(expand_done),
     .expand_done_tag(expand_done_tag),
     .sent_seq(sent_seq),
@@ -392,11 +406,17 @@ module lsu_top (
     .expand_offset(expand_offset),
     .expand_stride(expand_stride),
     .expand_strided(expand_strided),
+    .expand_splat(expand_splat),
     .expand_squashed(expand_squashed),
     .expand_ppn(expand_ppn),
     .expand_take(expand_take),
     .expand_done(expand_done),
     .expand_done_tag(expand_done_tag),
+    .image_alloc(image_alloc),
+    .ret_alloc_valid(ret_alloc_valid),
+    .ret_alloc_seq(ret_alloc_seq),
+    .ret_alloc_reg(ret_alloc_reg),
+    .ret_alloc_splat(ret_alloc_splat),
     .disp_valid(disp_valid),
     .disp_seq(disp_seq),
     .disp_store(disp_store),
@@ -426,12 +446,12 @@ module lsu_top (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .op_valid(op_valid),
-    .op_seq(op_seq),
-    .op_store(op_store),
-    .op_reg(op_reg),
-    .op_splat(op_splat),
+    .ret_alloc_valid(ret_alloc_valid),
+    .ret_alloc_seq(ret_alloc_seq),
+    .ret_alloc_reg(ret_alloc_reg),
+    .ret_alloc_splat(ret_alloc_splat),
     .ret_ready(ret_ready),
+    .ret_spare(ret_spare),
     .ret_valid(ret_valid),
     .ret_seq(ret_seq),
     .ret_reg(ret_reg),
@@ -450,7 +470,6 @@ module lsu_top (
     .capture_valid(capture_valid),
     .capture_seq(capture_seq),
     .capture_reg(capture_reg),
-    .capture_keep(capture_keep),
     .rf_rd_valid(rf_rd_valid),
     .rf_rd_reg(rf_rd_reg),
     .rf_wr_valid(rf_wr_valid),
@@ -466,7 +485,7 @@ module lsu_top (
     .clk(clk),
     .rst_n(rst_n),
     .op_valid(op_valid),
-    .op_slot(op_seq[5:0]),
+    .op_slot(op_slot),
     .op_store(op_store),
     .next_seq(next_seq),
     .sent_seq(sent_seq),
@@ -488,8 +507,9 @@ module lsu_top (
     .werr_seq(werr_seq),
     .wb_issued_valid(wb_issued_valid),
     .wb_issued_slot(wb_issued_seq[5:0]),
-    .capture_keep(capture_keep),
+    .capture_valid(capture_valid),
     .capture_slot(capture_seq[5:0]),
+    .writeback_read(rf_rd_valid),
     .history_busy(history_busy),
     .history_output_valid(restore_valid),
     .fault_seen(fault_seen),
@@ -519,7 +539,6 @@ module lsu_top (
   lsu_history u_history (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .capture_valid(capture_valid),
     .capture_seq(capture_seq),
     .capture_reg(capture_reg),
