@@ -4,8 +4,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-NUM_THREADS ?= 4
-export NUM_THREADS
+# runs repeat exactly at a fixed thread count
+THREADS ?= 4
+export THREADS
+
+# installed tools
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -18,6 +18,19 @@ sdc = ["sdc/lsu_bank.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sram/fakeregfile_128x64.v"]
 
+# the top's memories, for the bench that tests the bank where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x25"
+model = ["sram/fakeram7_64x25.v"]
+
 # Port budgets of the bank, derived from the top's (the plan, Timing budgets).
 # They hold only while the top's tree clocks the bank's registers at the top's
 # mean arrival, each bank clk pin reached early by the bank's own insertion delay.
