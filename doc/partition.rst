@@ -156,10 +156,11 @@ returned.
 Stores. Store beats are written to the store data buffer at row
 ``entry * 4 + beat``. A store drains once older than ``head_seq``, oldest
 first, one write per beat. Its entry is freed when the last write response has
-returned and no older store entry of the bank is still live, so store entries
-free in sequence order. Freed out of order, an older store to the same word
-could still forward its data after the younger one had gone, and a younger
-load would read the older value (found by the message model).
+returned. Once every write of a store is queued towards L1, the store no
+longer forwards, and a later read of its words queues behind those writes on
+the same port. Otherwise an older store still waiting for its response could
+forward its data after a younger store to the same word had been freed, and
+the load would read the older value (found by the message model).
 
 Ordering. An arriving store beat is checked against every younger load of the
 same line that has already read (L1 request raised or forwarded) a word that

@@ -20,7 +20,8 @@ Modules
    * - Module
      - Contents
    * - ``bank_input``
-     - ``disp_`` registers, 4-beat input buffer, ``disp_credit``, allocate stage
+     - 4-beat input buffer, whose places are the ``disp_`` registers,
+       ``disp_credit``, allocate stage
    * - ``bank_pipeline``
      - Match and select stage registers, global stall, L1 read and merge slot
        requests
@@ -129,8 +130,18 @@ that arrives after the load has returned would find no entry to hit, and the
 violation would be lost. A store entry is freed when it is ``drained`` and no
 write is outstanding, and also not while a load in the match, select or read
 stage refers to it (see Forwarding). Cleared entries are freed when no read is
-outstanding. One entry of each queue is freed per cycle, the lowest-numbered
-one, and each free pulses ``credit_load`` or ``credit_store``.
+outstanding. Every entry that can be freed is freed at the next edge, and its
+credit is added to a count of owed credits. ``credit_load`` or ``credit_store``
+pulses once per cycle while its count is not zero.
+
+The entry is freed at once, and only its credit waits, so that a finished load
+never outlives its resolution. The top moves ``base_seq`` past a load as soon
+as the load is resolved, which can be the cycle after ``checked_seq`` passes
+it. An entry that waited for its turn behind lower-numbered ones would stay
+live behind ``base_seq`` with an age that wraps (255 for one number behind),
+and a steady stream through the low entries could keep it waiting until its
+number aliased. For example, a strided load whose eight lines all land in one
+bank makes eight entries freeable in one cycle.
 
 Other buffers
 ~~~~~~~~~~~~~
@@ -144,6 +155,8 @@ Other buffers
    * - Input buffer
      - 4 beats
      - Covers the ``disp_credit`` loop, so the top can send one beat per cycle.
+       A place is loaded straight from the ``disp_`` pins, so the places are
+       the port registers.
    * - Merge slots
      - 4 x 128 bits
      - Hold forwarded words until the L1 words of the same beat return.
@@ -169,36 +182,33 @@ of them.
      - Register loaded
      - Work in the following cycle
    * - 0
-     - ``disp_`` register, with the ``sent_seq`` seen one edge before
+     - Input buffer place, with the ``sent_seq`` seen one edge before
      - Drop check against a held squash
    * - 1
-     - Input buffer
-     -
-   * - 2
      - Allocate (A)
      - First beat: lowest free entry, else the open entry of its kind
-   * - 3
+   * - 2
      - Entry fields and ``mask``. Store data buffer write. Match (M).
      - Load: every store entry against the beat. Store: every load entry.
-   * - 4
+   * - 3
      - Select-high (SH): candidates and distances
      - Elimination on distance bits 5 to 3. Load: L1 read request, merge slot.
-   * - 5
+   * - 4
      - Select-low (SL). L1 request queue. Merge slot.
      - Elimination on bits 2 to 0. Load: one-hot per word, entry numbers.
-   * - 6
+   * - 5
      - Load: read (R). Store: violation sum (V1). ``l1_req_valid``.
      - R: buffer read addresses. V1: load sequence number.
-   * - 7
+   * - 6
      - Load: buffer read. Store: violation register (V2).
      - Macro data out. V2 against the fault register.
-   * - 8
+   * - 7
      - Load: merge slot words. Store: fault register.
      - ``checked_seq`` may pass the store.
-   * - 9
+   * - 8
      - Return queue
      -
-   * - 10
+   * - 9
      - ``ret_`` register
      -
 
@@ -206,7 +216,7 @@ A load beat with no forwarded word leaves the pipeline after select-high. Its
 L1 response is taken at edge t, checked and decoded in the next cycle, written
 into the return queue at t+1, and sent on ``ret_`` from edge t+2. A beat with
 forwarded words also holds a merge slot, which is complete when its forwarded
-words (edge 8) and, if any word was read, its L1 words are in.
+words (edge 7) and, if any word was read, its L1 words are in.
 
 Distances
 ~~~~~~~~~
@@ -224,14 +234,23 @@ itself, which the ordering check adds to the store's number to get the load's.
 Forwarding
 ~~~~~~~~~~
 
-Match compares the beat's line with every live store entry, computes ``d``,
-and for each word ``w`` of the beat marks the stores that are older and have
-word ``w`` of that beat in ``mask``. Select-high computes, per word, whether
+Match compares the beat's line with every live store entry that is not yet
+``drained``, computes ``d``, and for each word ``w`` of the beat marks the
+stores that are older and have word ``w`` of that beat in ``mask``.
+
+A drained store is left out because its writes are already in the request
+queue or beyond, and a load that reads L1 later queues behind them. Forwarding
+from it would be wrong in one case. Stores A and B (younger) write one word,
+both drain, B's write response returns first and frees B, and A still waits
+for its response. A load that matched A would then return A's data, while L1
+already holds B's. Select-high computes, per word, whether
 any store matched. Words with no match go to L1 as one read for the beat, with
 the byte mask of those words and tag ``{0, entry, beat}``. If any word matched,
 a merge slot is taken at the same edge. A beat needs both a place in the L1
 request queue (if it reads) and a free slot (if it forwards), or it stalls.
-Select-low ends with one store per word and its entry number.
+Select-low ends with one store per word, as a one-hot vector and an entry
+number. Whether two words come from one store is found from the one-hot
+vectors, not the numbers.
 
 The two macros have separate read addresses, so each half of the beat reads on
 its own. Words 0 and 1 need one read if they come from one store and two if
@@ -257,7 +276,7 @@ the word from a store younger than this one still counts as a violation, and
 the rollback only repeats it.
 
 A load beat marks its words as read when it is written into its entry at edge
-3. A store that reaches match later sees the load, and a load that reaches
+2. A store that reaches match later sees the load, and a load that reaches
 match later sees the store's ``mask``, so no pair can pass each other
 unchecked.
 
@@ -267,9 +286,9 @@ unchecked.
 Each beat carries the ``sent_seq`` value that the bank held one edge before
 the beat arrived, which covers only earlier beats. ``checked_seq`` is loaded
 every cycle with the value carried by the oldest beat not yet past the ordering
-check (the ``disp_`` register, the input buffer, A, M, SH, SL, V1 and V2, in
-age order), or with the current ``sent_seq`` when there is none. A store leaves
-V2 at the edge at which the fault register takes its violation, so
+check (the input buffer, A, M, SH, SL, V1 and V2, in age order), or with the
+current ``sent_seq`` when there is none. A store leaves V2 at the edge at which
+the fault register takes its violation, so
 ``checked_seq`` passes the load one edge after the fault is visible.
 
 A squash clamps every carried value and the held ``sent_seq`` to F when they
@@ -311,14 +330,17 @@ Store drain
 ~~~~~~~~~~~
 
 A store may drain when it is live, complete, not started, and older than
-``head_seq``. The store queue finds the oldest such entry over three stages
-(ages from ``base_seq``, elimination on bits 5 to 3, then 2 to 0 with the
-lowest entry number among equals). The drain engine takes the pick, rechecks
-that it has not been started, and marks it started. It then reads one present
-beat per cycle from the store data buffer, when the forwarding read does not
-use the port and the request queue will have a place, and pushes the write in
-the next cycle with data from the macros and the byte mask of the beat's
-words. The last read sets ``drained``. Stores leave in age order because a
+``head_seq``. Because both numbers lie within 64 of ``base_seq``, the store is
+older when ``head_seq`` minus its number, modulo 256, is between 1 and 64, and
+no age needs to be formed for this test. The store queue finds the oldest such
+entry over three stages (ages from ``base_seq``, elimination on bits 5 to 3,
+then 2 to 0 with the lowest entry number among equals), and the pick is kept
+one-hot until the drain engine uses it. The drain engine takes the pick,
+rechecks that it has not been started, and marks it started. It then reads one
+present beat per cycle from the store data buffer, when the forwarding read
+does not use the port and the request queue will have a place, and pushes the
+write in the next cycle with data from the macros and the byte mask of the
+beat's words. The last read sets ``drained``. Stores leave in age order because a
 store older than ``head_seq`` has all its lines in the bank already, so no
 older store can appear behind the pick.
 
@@ -358,9 +380,18 @@ Stalls and bypasses
    * - Request register presented and ``l1_req_ready`` low
      - Register and queue hold
 
+The stall does not look at the squash. A load that dies in its kill cycle in
+SH, SL or the read stage can still hold the stages for that cycle, and one
+that dies in the read stage still reads the store data buffer. Its side
+effects are dropped: no L1 read is pushed, no merge slot is taken, and nothing
+is written into a slot. A read that dies in its push cycle still counts
+against the drain engine's place in the request queue. This keeps the
+squash compare out of every stage enable, at the cost of a cycle now and then
+at a squash.
+
 There is no bypass. Every request goes through the request queue, every return
 through the return queue, and a store's words are forwarded only from the
-store data buffer, never from the beat in flight, because the write at edge 3
+store data buffer, never from the beat in flight, because the write at edge 2
 is always ahead of any read.
 
 Credits
@@ -390,21 +421,22 @@ Squash and faults
        changed.
    * - 4
      - Every entry at or after F is marked ``cleared`` and is freed once no
-       read of it is outstanding, one per cycle. Every beat in the input
-       buffer, stages A to V2, the merge slots and the return queue at or after
-       F is killed. The fault register is cleared if it holds F or younger.
-       Carried ``sent_seq`` values are clamped to F.
+       read of it is outstanding. Every beat in the input buffer, stages A to
+       V2, the merge slots and the return queue at or after F is killed. The
+       fault register is cleared if it holds F or younger. Carried
+       ``sent_seq`` values are clamped to F.
    * - 5 on
      - No new L1 request or ``ret_`` beat of a squashed operation.
 
 An entry is at or after F when ``seq - F`` modulo 256 is below 64, which by the
 span rule is the same as comparing ages from ``base_seq`` and needs one
 subtractor per entry instead of two. While the squash is held, a beat arriving
-at or after F is marked killed as it enters the input buffer. A killed beat
-leaves the input buffer in turn, returns its ``disp_credit``, and at allocate a
-killed first beat returns its entry credit. A request or ``ret_`` beat loaded at
-edge 4 is still allowed. A read already in the request register completes, and
-its response is dropped.
+at or after F is marked killed in the input buffer in the cycle after it
+arrives, because each place compares its beat with F in every cycle of the
+hold. A killed beat leaves the input buffer in turn, returns its
+``disp_credit``, and at allocate a killed first beat returns its entry credit. A
+request or ``ret_`` beat loaded at edge 4 is still allowed. A read already in
+the request register completes, and its response is dropped.
 
 The fault register holds the oldest fault in the bank. Each cycle it keeps its
 fault unless a squash at or before it arrives, and takes a violation from V2
@@ -425,13 +457,14 @@ What meets in one place
      - Whichever reaches match second sees the other. Store first: forwarded.
        Load first: violation at the load.
    * - Two older stores wrote one word
-     - The younger one is forwarded.
+     - The younger one is forwarded. Once both are drained the load reads L1,
+       which holds the younger one's data.
    * - Words of one beat from different stores
      - One read per store in each half, at most two cycles.
    * - A store freed while a load in M to R refers to it
      - Held until the load has read it.
    * - Store write and load read of one row in one cycle
-     - Cannot happen. The row is written at edge 3 and read from edge 6.
+     - Cannot happen. The row is written at edge 2 and read from edge 5.
    * - A violation and a read error in one cycle
      - The older one is taken. Equal numbers cannot occur.
    * - Squash at the edge where a beat allocates
@@ -443,7 +476,7 @@ What meets in one place
    * - Read error on a beat with a merge slot
      - The slot is freed. Nothing is returned.
    * - Two free entries of one queue in one cycle
-     - The lower-numbered one is freed first.
+     - Both are freed. Their credits go out on successive cycles.
 
 Timing
 ------
@@ -466,6 +499,11 @@ The hard paths are split as follows.
        straight into the merge slots or a request queue place.
    * - Read error to fault register
      - The per-entry compare runs from registers before the response arrives.
+   * - Stall
+     - Built from stage valid bits, the request queue and the merge slots,
+       without the squash compare (see Stalls and bypasses).
+   * - Drain pick
+     - Stage 3 registers the one-hot pick, and it is encoded where it is used.
    * - ``l1_req_ready``
      - Only loads the request register and pops the queue.
 
@@ -488,6 +526,7 @@ The RTL checks, in simulation:
 * Entries are invalidated exactly at the edge after the squash-input register
   takes a new F, so no live entry at or after F remains after it.
 * No live entry has an age of 64 or more.
+* The count of owed entry credits stays below 64.
 * The fault register is never loaded with a fault older than ``head_seq``.
 * A first beat always finds a free entry, and a later beat an open one.
 * A squash never clears a store that has started to drain.

@@ -33,7 +33,7 @@ module bank_forward #(
   input  wire [7:0]             low_seq,
   input  wire [1:0]             low_beat,
   input  wire [1:0]             low_slot,
-  output wire                   read_busy_next,
+  output wire                   read_hold,
 
   output wire                   read_a,
   output wire [6:0]             read_a_row,
@@ -82,12 +82,13 @@ module bank_forward #(
     end
   endgenerate
 
-  // select stages move only when not stalled
+  // Select stages move only when not stalled. The candidates have no reset:
+  // once the valid bits are reset the stages run and load zeros.
   wire stage_clk;
 
   lsu_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(!stall || !rst_n),
+    .enable(!stall),
     .test_enable(scan_en),
     .gated_clk(stage_clk)
   );
@@ -96,17 +97,10 @@ module bank_forward #(
   reg [ENTRIES*6-1:0] high_distance;
 
   always @(posedge stage_clk) begin
-    if (!rst_n) begin
-      high_candidate[0] <= {ENTRIES{1'b0}};
-      high_candidate[1] <= {ENTRIES{1'b0}};
-      high_candidate[2] <= {ENTRIES{1'b0}};
-      high_candidate[3] <= {ENTRIES{1'b0}};
-    end else begin
-      high_candidate[0] <= candidate[0];
-      high_candidate[1] <= candidate[1];
-      high_candidate[2] <= candidate[2];
-      high_candidate[3] <= candidate[3];
-    end
+    high_candidate[0] <= candidate[0];
+    high_candidate[1] <= candidate[1];
+    high_candidate[2] <= candidate[2];
+    high_candidate[3] <= candidate[3];
     high_distance <= distance_flat;
   end
 
@@ -143,17 +137,10 @@ module bank_forward #(
   reg [ENTRIES*3-1:0] low_distance;
 
   always @(posedge stage_clk) begin
-    if (!rst_n) begin
-      low_candidate[0] <= {ENTRIES{1'b0}};
-      low_candidate[1] <= {ENTRIES{1'b0}};
-      low_candidate[2] <= {ENTRIES{1'b0}};
-      low_candidate[3] <= {ENTRIES{1'b0}};
-    end else begin
-      low_candidate[0] <= high_alive[0];
-      low_candidate[1] <= high_alive[1];
-      low_candidate[2] <= high_alive[2];
-      low_candidate[3] <= high_alive[3];
-    end
+    low_candidate[0] <= high_alive[0];
+    low_candidate[1] <= high_alive[1];
+    low_candidate[2] <= high_alive[2];
+    low_candidate[3] <= high_alive[3];
     low_distance <= distance_low;
   end
 
@@ -200,10 +187,14 @@ module bank_forward #(
   wire read_double = second_low || second_high;
   wire read_active = read_valid && !read_dead;
 
-  assign read_busy_next = read_active && !read_phase && read_double;
+  wire read_busy_next = read_active && !read_phase && read_double;
 
-  assign read_a = read_active && (read_phase ? second_low : (read_forward[0] || read_forward[1]));
-  assign read_b = read_active && (read_phase ? second_high : (read_forward[2] || read_forward[3]));
+  // A beat that dies in the read stage still reads the macros and holds
+  // select-low, because the squash compare is too late for the port enables
+  // and the stall. Only its merge write is dropped.
+  assign read_hold = read_valid && !read_phase && read_double;
+  assign read_a = read_valid && (read_phase ? second_low : (read_forward[0] || read_forward[1]));
+  assign read_b = read_valid && (read_phase ? second_high : (read_forward[2] || read_forward[3]));
   assign read_a_row = {(read_phase || !read_forward[0]) ? read_index[1] : read_index[0], read_beat};
   assign read_b_row = {(read_phase || !read_forward[2]) ? read_index[3] : read_index[2], read_beat};
 
@@ -229,8 +220,8 @@ module bank_forward #(
       read_index[1] <= low_index[1];
       read_index[2] <= low_index[2];
       read_index[3] <= low_index[3];
-      read_same_low <= low_index[0] == low_index[1];
-      read_same_high <= low_index[2] == low_index[3];
+      read_same_low <= |(low_grant[0] & low_grant[1]);
+      read_same_high <= |(low_grant[2] & low_grant[3]);
       read_slot <= low_slot;
       read_beat <= low_beat;
       read_seq <= low_seq;

@@ -1,7 +1,7 @@
-// Bank input: disp_ registers, 4-beat input buffer and the allocate stage.
-// Beats of a held squash are marked killed as they enter the buffer and still
-// leave it in turn, so disp_credit has a single source. A killed first beat
-// returns its entry credit at allocate.
+// Bank input: the 4-beat input buffer, whose places are the disp_ registers,
+// and the allocate stage. Beats of a held squash are marked killed in the
+// buffer and still leave it in turn, so disp_credit has a single source. A
+// killed first beat returns its entry credit at allocate.
 module bank_input (
   input  wire         clk,
   input  wire         rst_n,
@@ -75,34 +75,19 @@ module bank_input (
     end
   endfunction
 
-  // disp_ registers
-  reg                   in_valid;
-  reg [BEAT_FIELDS-1:0] in_beat;
-  reg [7:0]             in_snap;
-
-  always @(posedge clk) begin
-    in_beat <= {disp_seq, disp_store, disp_first, disp_last, disp_line, disp_beat, disp_mask, disp_data, disp_reg, disp_elem};
-    in_snap <= sent_view;
-    if (!rst_n)
-      in_valid <= 1'b0;
-    else
-      in_valid <= disp_valid;
-  end
-
-  wire [7:0] in_seq = in_beat[BEAT_FIELDS-1 -: 8];
-  wire       in_killed = squash_hold && at_or_after(in_seq, squash_first);
-
   // input buffer
   wire [PLACES*BEAT_FIELDS-1:0] place_flat;
   reg [7:0]             place_snap [0:PLACES-1];
   reg [PLACES-1:0]      place_killed;
+  wire [PLACES-1:0]     place_dead;
   reg [1:0]             write_pointer;
   reg [1:0]             read_pointer;
   reg [2:0]             count;
 
   wire buffer_ready = count != 3'd0;
   wire pop = buffer_ready && (!alloc_valid || !stall);
-  wire push = in_valid;
+  wire push = disp_valid;
+  wire [BEAT_FIELDS-1:0] disp_fields = {disp_seq, disp_store, disp_first, disp_last, disp_line, disp_beat, disp_mask, disp_data, disp_reg, disp_elem};
 
   genvar place;
   generate
@@ -119,17 +104,22 @@ module bank_input (
       reg [BEAT_FIELDS-1:0] held_beat;
 
       always @(posedge place_clk)
-        held_beat <= in_beat;
+        held_beat <= disp_fields;
 
       assign place_flat[place*BEAT_FIELDS +: BEAT_FIELDS] = held_beat;
 
       wire [7:0] held_seq = held_beat[BEAT_FIELDS-1 -: 8];
 
+      // Every beat is checked against F for as long as the squash is held,
+      // which covers the beats already here at edge 3 and those that arrive
+      // later.
+      assign place_dead[place] = squash_hold && at_or_after(held_seq, squash_first);
+
       // Clamp the carried sent_seq at a squash, so a killed beat cannot hold
       // checked_seq above F for the re-dispatched operations.
       always @(posedge clk) begin
         if (push && write_pointer == place)
-          place_snap[place] <= in_snap;
+          place_snap[place] <= sent_view;
         else if (squash_kill && younger(place_snap[place], squash_first))
           place_snap[place] <= squash_first;
       end
@@ -138,8 +128,8 @@ module bank_input (
         if (!rst_n)
           place_killed[place] <= 1'b0;
         else if (push && write_pointer == place)
-          place_killed[place] <= in_killed;
-        else if (squash_kill && at_or_after(held_seq, squash_first))
+          place_killed[place] <= 1'b0;
+        else if (place_dead[place])
           place_killed[place] <= 1'b1;
       end
     end
@@ -162,11 +152,10 @@ module bank_input (
   end
 
   wire [BEAT_FIELDS-1:0] head_beat = place_flat[read_pointer*BEAT_FIELDS +: BEAT_FIELDS];
-  wire [7:0]             head_seq = head_beat[BEAT_FIELDS-1 -: 8];
-  wire                   head_killed = place_killed[read_pointer] || (squash_kill && at_or_after(head_seq, squash_first));
+  wire                   head_killed = place_killed[read_pointer] || place_dead[read_pointer];
 
-  assign input_snap_valid = buffer_ready || in_valid;
-  assign input_snap = buffer_ready ? place_snap[read_pointer] : in_snap;
+  assign input_snap_valid = buffer_ready;
+  assign input_snap = place_snap[read_pointer];
 
   // allocate stage
   reg  alloc_killed;

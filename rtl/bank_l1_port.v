@@ -10,6 +10,7 @@ module bank_l1_port #(
   input  wire               scan_en,
 
   input  wire               read_push_valid,
+  input  wire               read_push_space,
   input  wire [35:0]        read_push_addr,
   input  wire [15:0]        read_push_mask,
   input  wire [7:0]         read_push_tag,
@@ -51,6 +52,7 @@ module bank_l1_port #(
 );
 
   localparam integer PLACES = 2;
+  localparam integer INDEX_BITS = $clog2(ENTRIES);
   localparam integer REQUEST_BITS = 1 + 36 + 16 + 8;
 
   // request queue
@@ -64,9 +66,11 @@ module bank_l1_port #(
   wire [REQUEST_BITS-1:0] push_request = write_push_valid ? {1'b1, write_push_addr, write_push_mask, write_push_tag} : {1'b0, read_push_addr, read_push_mask, read_push_tag};
 
   // Writes own the push in their cycle, and a drain read reserves its place
-  // one cycle ahead. Neither looks at l1_req_ready.
+  // one cycle ahead. Neither looks at l1_req_ready. A read that dies in its
+  // push cycle still counts against the drain, which keeps the squash compare
+  // off this path.
   assign read_push_ok = !write_push_valid && count != 2'd2;
-  assign write_space = ({1'b0, count} + {2'd0, write_push_valid} + {2'd0, read_push_valid}) < 3'd2;
+  assign write_space = ({1'b0, count} + {2'd0, write_push_valid} + {2'd0, read_push_space}) < 3'd2;
 
   genvar place;
   generate
@@ -98,7 +102,7 @@ module bank_l1_port #(
   wire                    head_present = count != 2'd0;
   wire                    head_write = head[REQUEST_BITS-1];
   wire [6:0]              head_tag = head[6:0];
-  wire                    head_drop = head_present && !head_write && load_cleared[head_tag[6:2]];
+  wire                    head_drop = head_present && !head_write && load_cleared[head_tag[2 +: INDEX_BITS]];
   wire                    request_free = !l1_req_valid || l1_req_ready;
   wire                    present = head_present && !head_drop && request_free;
   wire                    pop = head_drop || present;

@@ -1,7 +1,8 @@
 // Load queue: one entry per load line, payload behind a clock gate per entry.
 // An entry is freed once its beats are all returned, no read is out and
 // checked_seq has passed it, so a late older store still finds it. Cleared
-// entries wait only for their reads. One entry is freed per cycle.
+// entries wait only for their reads. Every freeable entry is freed at once,
+// and a count of owed credits pulses credit_load once per cycle.
 module bank_load_queue #(
   parameter integer ENTRIES = 24
 ) (
@@ -36,8 +37,6 @@ module bank_load_queue #(
   input  wire                        return_valid,
   input  wire [4:0]                  return_entry,
   input  wire [1:0]                  return_beat,
-  input  wire [4:0]                  lookup_entry,
-  input  wire [1:0]                  lookup_beat,
   output wire [4:0]                  lookup_reg,
   output wire [11:0]                 lookup_elem,
   output wire [3:0]                  lookup_mask,
@@ -55,6 +54,8 @@ module bank_load_queue #(
   output wire [ENTRIES*16-1:0]   mask_flat
 );
 
+  localparam integer INDEX_BITS = $clog2(ENTRIES);
+
   wire [ENTRIES*5-1:0]  register_flat;
   wire [ENTRIES*48-1:0] elem_flat;
 
@@ -65,10 +66,6 @@ module bank_load_queue #(
   reg [3:0]             returned [0:ENTRIES-1];
 
   wire [ENTRIES-1:0] freeable;
-  wire [ENTRIES-1:0] free_grant;
-  wire                   free_any;
-  wire                   free_fire = free_any && !hold_credit;
-  wire [4:0]         unused_free_index;
   wire [ENTRIES-1:0] unused_alloc_grant;
 
   wire [15:0] placed_mask = {12'd0, write_mask} << {write_beat, 2'b00};
@@ -128,7 +125,7 @@ module bank_load_queue #(
           reading[entry] <= 4'd0;
           returned[entry] <= 4'd0;
         end else begin
-          if (free_fire && free_grant[entry])
+          if (freeable[entry])
             valid[entry] <= 1'b0;
           if (valid[entry] && invalidate[entry])
             clear[entry] <= 1'b1;
@@ -164,13 +161,6 @@ module bank_load_queue #(
   assign live = valid & ~clear;
   assign cleared = valid & clear;
 
-  bank_first_one #(.COUNT(ENTRIES), .INDEX_BITS(5)) u_free_pick (
-    .request(freeable),
-    .found(free_any),
-    .grant(free_grant),
-    .index(unused_free_index)
-  );
-
   bank_first_one #(.COUNT(ENTRIES), .INDEX_BITS(5)) u_alloc_pick (
     .request(~valid),
     .found(free_found),
@@ -178,11 +168,33 @@ module bank_load_queue #(
     .index(free_index)
   );
 
+  // owed credits
+  reg [5:0] owed;
+  reg [5:0] freed_count;
+  integer   index;
+
+  always @* begin
+    freed_count = 6'd0;
+    for (index = 0; index < ENTRIES; index = index + 1)
+      freed_count = freed_count + {5'd0, freeable[index]};
+  end
+
+  wire       credit_due = owed != 6'd0 || freeable != {ENTRIES{1'b0}} || hold_credit;
+  wire [6:0] owed_total = {1'b0, owed} + {1'b0, freed_count} + {6'd0, hold_credit};
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      owed <= 6'd0;
       credit_load <= 1'b0;
-    else
-      credit_load <= free_fire || hold_credit;
+    end else begin
+      owed <= owed_total[5:0] - {5'd0, credit_due};
+      credit_load <= credit_due;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (owed_total < 7'd64);
   end
 
   // return lookup
@@ -192,21 +204,21 @@ module bank_load_queue #(
   assign elem_by_beat = elem_flat;
   assign mask_by_beat = mask_flat;
 
-  bank_select #(.COUNT(ENTRIES), .WIDTH(5), .INDEX_BITS(5)) u_lookup_reg (
+  bank_select #(.COUNT(ENTRIES), .WIDTH(5), .INDEX_BITS(INDEX_BITS)) u_lookup_reg (
     .value(register_flat),
-    .index(lookup_entry),
+    .index(return_entry[INDEX_BITS-1:0]),
     .chosen(lookup_reg)
   );
 
-  bank_select #(.COUNT(ENTRIES*4), .WIDTH(12), .INDEX_BITS(7)) u_lookup_elem (
+  bank_select #(.COUNT(ENTRIES*4), .WIDTH(12), .INDEX_BITS(INDEX_BITS+2)) u_lookup_elem (
     .value(elem_by_beat),
-    .index({lookup_entry, lookup_beat}),
+    .index({return_entry[INDEX_BITS-1:0], return_beat}),
     .chosen(lookup_elem)
   );
 
-  bank_select #(.COUNT(ENTRIES*4), .WIDTH(4), .INDEX_BITS(7)) u_lookup_mask (
+  bank_select #(.COUNT(ENTRIES*4), .WIDTH(4), .INDEX_BITS(INDEX_BITS+2)) u_lookup_mask (
     .value(mask_by_beat),
-    .index({lookup_entry, lookup_beat}),
+    .index({return_entry[INDEX_BITS-1:0], return_beat}),
     .chosen(lookup_mask)
   );
 

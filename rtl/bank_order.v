@@ -89,12 +89,13 @@ module bank_order #(
     end
   endgenerate
 
-  // select stages move only when not stalled
+  // Select stages move only when not stalled. The candidates have no reset:
+  // once the valid bits are reset the stages run and load zeros.
   wire stage_clk;
 
   lsu_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(!stall || !rst_n),
+    .enable(!stall),
     .test_enable(scan_en),
     .gated_clk(stage_clk)
   );
@@ -104,10 +105,7 @@ module bank_order #(
   reg [ENTRIES*6-1:0] high_distance;
 
   always @(posedge stage_clk) begin
-    if (!rst_n)
-      high_candidate <= {ENTRIES{1'b0}};
-    else
-      high_candidate <= candidate;
+    high_candidate <= candidate;
     high_distance <= distance_flat;
   end
 
@@ -136,10 +134,7 @@ module bank_order #(
   reg [2:0]           low_high_minimum;
 
   always @(posedge stage_clk) begin
-    if (!rst_n)
-      low_candidate <= {ENTRIES{1'b0}};
-    else
-      low_candidate <= high_alive;
+    low_candidate <= high_alive;
     low_distance <= distance_low;
     low_high_minimum <= high_minimum;
   end

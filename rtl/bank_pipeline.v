@@ -41,9 +41,10 @@ module bank_pipeline (
   output reg  [7:0]   low_snap,
   output reg  [1:0]   low_slot,
   output wire         low_go,
-  input  wire         read_busy_next,
+  input  wire         read_hold,
 
   output wire         read_push_valid,
+  output wire         read_push_space,
   output wire [35:0]  read_push_addr,
   output wire [15:0]  read_push_mask,
   output wire [7:0]   read_push_tag,
@@ -104,22 +105,27 @@ module bank_pipeline (
   wire low_dead = squash_kill && at_or_after(low_seq, squash_first);
 
   // select-high decisions
-  wire       high_load = high_valid && !high_store && !high_dead;
+  wire       high_load = high_valid && !high_store;
+  wire       high_live = high_load && !high_dead;
   wire [3:0] high_read_words = high_mask & ~high_forward;
   wire [3:0] high_slot_words = high_mask & high_forward;
   wire       high_needs_read = |high_read_words;
   wire       high_needs_slot = |high_slot_words;
+
+  // The stall ignores a squash in its kill cycle and may hold the stages one
+  // cycle for a beat that dies. This keeps squash_first off every stage enable.
   wire       high_block = high_load && ((high_needs_read && !read_push_ok) || (high_needs_slot && !slot_free_found));
-  wire       low_block = low_valid && !low_store && low_forwards && !low_dead && read_busy_next;
+  wire       low_block = low_valid && !low_store && low_forwards && read_hold;
 
   assign stall = high_block || low_block;
 
-  assign read_push_valid = high_load && high_needs_read && !stall;
+  assign read_push_valid = high_live && high_needs_read && !stall;
+  assign read_push_space = high_load && high_needs_read && !stall;
   assign read_push_addr = {high_line, high_beat};
   assign read_push_mask = bytes_of(high_read_words);
   assign read_push_tag = {1'b0, high_entry, high_beat};
 
-  assign slot_alloc_valid = high_load && high_needs_slot && !stall;
+  assign slot_alloc_valid = high_live && high_needs_slot && !stall;
   assign slot_read_words = high_read_words;
 
   assign low_go = low_valid && !low_store && low_forwards && !low_dead && !stall;

@@ -50,6 +50,7 @@ module bank_return #(
 );
 
   localparam integer PLACES = 4;
+  localparam integer INDEX_BITS = $clog2(ENTRIES);
 
   function automatic at_or_after;
     input [7:0] seq;
@@ -64,19 +65,20 @@ module bank_return #(
   // L1 read responses that go straight to the queue
   wire [7:0] response_seq;
 
-  bank_select #(.COUNT(ENTRIES), .WIDTH(8), .INDEX_BITS(5)) u_response_seq (
+  bank_select #(.COUNT(ENTRIES), .WIDTH(8), .INDEX_BITS(INDEX_BITS)) u_response_seq (
     .value(load_seq),
-    .index(response_entry),
+    .index(response_entry[INDEX_BITS-1:0]),
     .chosen(response_seq)
   );
 
-  wire       response_live = load_live[response_entry];
+  wire       response_live = load_live[response_entry[INDEX_BITS-1:0]];
   wire       direct = response_valid && !response_write && !response_error && response_live && !response_hit
                       && !(squash_kill && at_or_after(response_seq, squash_first));
 
   // queue
   reg [PLACES-1:0] valid;
   reg [PLACES-1:0] killed;
+  wire [PLACES-1:0] dead;
   wire [PLACES*8-1:0]   seq_flat;
   wire [PLACES*5-1:0]   entry_flat;
   wire [PLACES*2-1:0]   beat_flat;
@@ -96,7 +98,7 @@ module bank_return #(
 
   wire head_present = count != 3'd0;
   wire [7:0] head_seq = seq_flat[read_pointer*8 +: 8];
-  wire head_killed = killed[read_pointer] || (squash_kill && at_or_after(head_seq, squash_first));
+  wire head_killed = killed[read_pointer] || dead[read_pointer];
   wire credit_ready = credits != 3'd0 || credit_in;
   wire send = head_present && !head_killed && credit_ready;
   wire pop = head_present && (head_killed || credit_ready);
@@ -129,6 +131,7 @@ module bank_return #(
       end
 
       assign seq_flat[place*8 +: 8] = held_seq;
+      assign dead[place] = valid[place] && squash_kill && at_or_after(held_seq, squash_first);
       assign entry_flat[place*5 +: 5] = held_entry;
       assign beat_flat[place*2 +: 2] = held_beat;
       assign data_flat[place*128 +: 128] = held_data;
@@ -138,7 +141,7 @@ module bank_return #(
           killed[place] <= 1'b0;
         else if (push_here)
           killed[place] <= 1'b0;
-        else if (valid[place] && squash_kill && at_or_after(held_seq, squash_first))
+        else if (dead[place])
           killed[place] <= 1'b1;
       end
 

@@ -35,7 +35,7 @@ module bank_squash #(
   input  wire                   l1_rsp_valid,
   input  wire                   l1_rsp_ready,
   input  wire                   l1_rsp_write,
-  input  wire [4:0]             l1_rsp_entry,
+  input  wire [$clog2(ENTRIES)-1:0] l1_rsp_entry,
   input  wire                   l1_rsp_error,
 
   output reg                    fault_valid,
@@ -64,6 +64,8 @@ module bank_squash #(
   /* verilator lint_off UNUSEDPARAM */
   `include "lsu_defs.vh"
   /* verilator lint_on UNUSEDPARAM */
+
+  localparam integer INDEX_BITS = $clog2(ENTRIES);
 
   function automatic at_or_after;
     input [7:0] seq;
@@ -134,8 +136,8 @@ module bank_squash #(
     end
   endgenerate
 
-  wire [4:0] error_entry = l1_rsp_entry;
-  wire       error_take = l1_rsp_valid && l1_rsp_ready && l1_rsp_error && !l1_rsp_write && error_wins[error_entry];
+  wire [INDEX_BITS-1:0] error_entry = l1_rsp_entry;
+  wire                  error_take = l1_rsp_valid && l1_rsp_ready && l1_rsp_error && !l1_rsp_write && error_wins[error_entry];
   wire [7:0] error_seq;
   wire [33:0] error_line;
   wire [ENTRIES*42-1:0] error_payload;
@@ -146,7 +148,7 @@ module bank_squash #(
     end
   endgenerate
 
-  bank_select #(.COUNT(ENTRIES), .WIDTH(42), .INDEX_BITS(5)) u_error_payload (
+  bank_select #(.COUNT(ENTRIES), .WIDTH(42), .INDEX_BITS(INDEX_BITS)) u_error_payload (
     .value(error_payload),
     .index(error_entry),
     .chosen({error_seq, error_line})

@@ -2,7 +2,8 @@
 // Three stages find the oldest store that may drain and the oldest live store
 // (ages from base_seq, elimination on bits 5-3, then 2-0), and a fourth adds
 // base_seq back for drain_seq. An entry is freed after its last write response,
-// never while a load in the forwarding stages may still read it.
+// never while a load in the forwarding stages may still read it, and its
+// credit joins a count that pulses credit_store once per cycle.
 module bank_store_queue #(
   parameter integer ENTRIES = 24
 ) (
@@ -35,7 +36,7 @@ module bank_store_queue #(
   input  wire                     write_done_valid,
   input  wire [4:0]               write_done_entry,
   input  wire [1:0]               write_done_beat,
-  input  wire [4:0]               lookup_entry,
+  input  wire [$clog2(ENTRIES)-1:0] lookup_entry,
   output wire [7:0]               lookup_seq,
 
   input  wire [ENTRIES-1:0]       referenced,
@@ -48,6 +49,7 @@ module bank_store_queue #(
   output reg  [7:0]               drain_seq,
 
   output wire [ENTRIES-1:0]       live,
+  output wire [ENTRIES-1:0]       forwardable,
   output wire [ENTRIES*8-1:0]     seq_flat,
   output wire [ENTRIES*34-1:0]    line_flat,
   output wire [ENTRIES*16-1:0]    mask_flat
@@ -61,14 +63,9 @@ module bank_store_queue #(
   reg [3:0]         writing [0:ENTRIES-1];
 
   wire [ENTRIES-1:0] freeable;
-  wire [ENTRIES-1:0] free_grant;
-  wire               free_any;
-  wire               free_fire = free_any && !hold_credit;
-  wire [4:0]         unused_free_index;
   wire [ENTRIES-1:0] unused_alloc_grant;
 
   wire [15:0] placed_mask = {12'd0, write_mask} << {write_beat, 2'b00};
-  wire [7:0]  head_age = head_seq - base_seq;
 
   wire [ENTRIES-1:0]   may_drain;
   wire [ENTRIES*50-1:0] pick_payload;
@@ -119,7 +116,7 @@ module bank_store_queue #(
           drained[entry] <= 1'b0;
           writing[entry] <= 4'd0;
         end else begin
-          if (free_fire && free_grant[entry])
+          if (freeable[entry])
             valid[entry] <= 1'b0;
           if (valid[entry] && invalidate[entry])
             clear[entry] <= 1'b1;
@@ -138,7 +135,11 @@ module bank_store_queue #(
       wire [7:0] age = seq - base_seq;
 
       assign age_flat[entry*6 +: 6] = age[5:0];
-      assign may_drain[entry] = live[entry] && complete[entry] && !started[entry] && age < head_age;
+      // Older than head_seq. Both lie within 64 of base_seq, so the distance
+      // from the entry to head_seq is between 1 and 64.
+      wire [7:0] head_distance = head_seq - seq;
+
+      assign may_drain[entry] = live[entry] && complete[entry] && !started[entry] && head_distance != 8'd0 && head_distance <= 8'd64;
 
       assign seq_flat[entry*8 +: 8] = seq;
       assign line_flat[entry*34 +: 34] = line;
@@ -156,12 +157,11 @@ module bank_store_queue #(
 
   assign live = valid & ~clear;
 
-  bank_first_one #(.COUNT(ENTRIES), .INDEX_BITS(5)) u_free_pick (
-    .request(freeable),
-    .found(free_any),
-    .grant(free_grant),
-    .index(unused_free_index)
-  );
+  // A drained store has all its writes in the request queue or beyond, so a
+  // load that reads L1 later queues behind them. Forwarding skips it, because
+  // a younger store to the same word may already have been written and freed
+  // while this one still waits for its responses.
+  assign forwardable = live & ~drained;
 
   bank_first_one #(.COUNT(ENTRIES), .INDEX_BITS(5)) u_alloc_pick (
     .request(~valid),
@@ -170,11 +170,33 @@ module bank_store_queue #(
     .index(free_index)
   );
 
+  // owed credits
+  reg [5:0] owed;
+  reg [5:0] freed_count;
+  integer   index;
+
+  always @* begin
+    freed_count = 6'd0;
+    for (index = 0; index < ENTRIES; index = index + 1)
+      freed_count = freed_count + {5'd0, freeable[index]};
+  end
+
+  wire       credit_due = owed != 6'd0 || freeable != {ENTRIES{1'b0}} || hold_credit;
+  wire [6:0] owed_total = {1'b0, owed} + {1'b0, freed_count} + {6'd0, hold_credit};
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      owed <= 6'd0;
       credit_store <= 1'b0;
-    else
-      credit_store <= free_fire || hold_credit;
+    end else begin
+      owed <= owed_total[5:0] - {5'd0, credit_due};
+      credit_store <= credit_due;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (owed_total < 7'd64);
   end
 
   // drain pick, stage 1: candidates and ages
@@ -247,11 +269,11 @@ module bank_store_queue #(
   // stage 3: bits 2 to 0, pick
   wire [ENTRIES-1:0] low_drain_alive;
   wire [ENTRIES-1:0] unused_low_live_alive;
-  wire [ENTRIES-1:0] unused_drain_grant;
+  wire [ENTRIES-1:0] low_grant;
   wire [2:0]         unused_low_drain_min;
   wire [2:0]         low_live_min;
-  wire               low_found;
-  wire [4:0]         low_index;
+  wire               unused_low_found;
+  wire [4:0]         unused_low_index;
 
   bank_pick_min #(.COUNT(ENTRIES), .BITS(3)) u_low_drain (
     .alive_in(high_drain),
@@ -268,29 +290,28 @@ module bank_store_queue #(
   );
 
   // Strided stores can put two lines of one number in the bank, so equal
-  // ages are possible and the lowest entry is taken.
+  // ages are possible and the lowest entry is taken. The pick is kept one-hot
+  // and encoded only where it is used.
   bank_first_one #(.COUNT(ENTRIES), .INDEX_BITS(5)) u_drain_pick (
     .request(low_drain_alive),
-    .found(low_found),
-    .grant(unused_drain_grant),
-    .index(low_index)
+    .found(unused_low_found),
+    .grant(low_grant),
+    .index(unused_low_index)
   );
 
-  reg       pick_found;
-  reg [4:0] pick_index;
-  reg       oldest_found;
-  reg [5:0] oldest_age;
-  reg [7:0] oldest_base;
+  reg [ENTRIES-1:0] pick_grant;
+  reg               oldest_found;
+  reg [5:0]         oldest_age;
+  reg [7:0]         oldest_base;
 
   always @(posedge clk) begin
-    pick_index <= low_index;
     oldest_age <= {high_minimum, low_live_min};
     oldest_base <= high_base;
     if (!rst_n) begin
-      pick_found <= 1'b0;
+      pick_grant <= {ENTRIES{1'b0}};
       oldest_found <= 1'b0;
     end else begin
-      pick_found <= low_found;
+      pick_grant <= low_grant;
       oldest_found <= |high_live;
     end
   end
@@ -306,15 +327,27 @@ module bank_store_queue #(
 
   // The pick is three edges old, so it is checked against the entry as it
   // stands now.
-  assign pick_entry = pick_index;
-  assign pick_valid = pick_found && live[pick_index] && !started[pick_index];
-  bank_select #(.COUNT(ENTRIES), .WIDTH(50), .INDEX_BITS(5)) u_pick_payload (
-    .value(pick_payload),
-    .index(pick_index),
-    .chosen({pick_line, pick_mask})
-  );
+  reg [4:0]  pick_index;
+  reg [49:0] pick_chosen;
 
-  bank_select #(.COUNT(ENTRIES), .WIDTH(8), .INDEX_BITS(5)) u_lookup_seq (
+  integer    position;
+
+  always @* begin
+    pick_index = 5'd0;
+    pick_chosen = 50'd0;
+    for (position = 0; position < ENTRIES; position = position + 1) begin
+      if (pick_grant[position])
+        pick_index = pick_index | position[4:0];
+      pick_chosen = pick_chosen | ({50{pick_grant[position]}} & pick_payload[position*50 +: 50]);
+    end
+  end
+
+  assign pick_entry = pick_index;
+  assign pick_valid = |(pick_grant & live & ~started);
+  assign pick_line = pick_chosen[49:16];
+  assign pick_mask = pick_chosen[15:0];
+
+  bank_select #(.COUNT(ENTRIES), .WIDTH(8), .INDEX_BITS($clog2(ENTRIES))) u_lookup_seq (
     .value(seq_flat),
     .index(lookup_entry),
     .chosen(lookup_seq)

@@ -68,6 +68,7 @@ module lsu_bank (
   /* verilator lint_on UNUSEDPARAM */
 
   localparam integer N = LSU_ENTRIES;
+  localparam integer ENTRY_BITS = $clog2(N);
 
   // scan chains are stitched later
   assign scan_out = 2'b00;
@@ -110,6 +111,7 @@ module lsu_bank (
   wire         store_free_found;
   wire [4:0]   store_free_index;
   wire [N-1:0] store_live;
+  wire [N-1:0] store_forwardable;
   wire [N*8-1:0]  store_seq;
   wire [N*34-1:0] store_line;
   wire [N*16-1:0] store_mask;
@@ -201,8 +203,9 @@ module lsu_bank (
   wire [7:0]   low_snap;
   wire [1:0]   low_slot;
   wire         low_go;
-  wire         read_busy_next;
+  wire         read_hold;
   wire         read_push_valid;
+  wire         read_push_space;
   wire [35:0]  read_push_addr;
   wire [15:0]  read_push_mask;
   wire [7:0]   read_push_tag;
@@ -246,8 +249,9 @@ module lsu_bank (
     .low_snap(low_snap),
     .low_slot(low_slot),
     .low_go(low_go),
-    .read_busy_next(read_busy_next),
+    .read_hold(read_hold),
     .read_push_valid(read_push_valid),
+    .read_push_space(read_push_space),
     .read_push_addr(read_push_addr),
     .read_push_mask(read_push_mask),
     .read_push_tag(read_push_tag),
@@ -303,8 +307,6 @@ module lsu_bank (
     .return_valid(returned_valid),
     .return_entry(return_entry),
     .return_beat(return_beat),
-    .lookup_entry(return_entry),
-    .lookup_beat(return_beat),
     .lookup_reg(lookup_reg),
     .lookup_elem(lookup_elem),
     .lookup_mask(lookup_mask),
@@ -366,7 +368,7 @@ module lsu_bank (
     .write_done_valid(response_valid && response_write),
     .write_done_entry(response_entry),
     .write_done_beat(response_beat),
-    .lookup_entry(response_entry),
+    .lookup_entry(response_entry[ENTRY_BITS-1:0]),
     .lookup_seq(werr_lookup_seq),
     .referenced(store_referenced),
     .invalidate(store_invalidate),
@@ -377,6 +379,7 @@ module lsu_bank (
     .drain_valid(drain_valid),
     .drain_seq(drain_seq),
     .live(store_live),
+    .forwardable(store_forwardable),
     .seq_flat(store_seq),
     .line_flat(store_line),
     .mask_flat(store_mask)
@@ -427,7 +430,7 @@ module lsu_bank (
     .match_beat(match_beat),
     .match_mask(match_mask),
     .match_line(match_line),
-    .store_live(store_live),
+    .store_live(store_forwardable),
     .store_seq(store_seq),
     .store_line(store_line),
     .store_mask(store_mask),
@@ -436,7 +439,7 @@ module lsu_bank (
     .low_seq(low_seq),
     .low_beat(low_beat),
     .low_slot(low_slot),
-    .read_busy_next(read_busy_next),
+    .read_hold(read_hold),
     .read_a(forward_a),
     .read_a_row(forward_a_row),
     .read_b(forward_b),
@@ -536,7 +539,7 @@ module lsu_bank (
     .response_entry(response_entry),
     .response_beat(response_beat),
     .response_hit(response_hit),
-    .response_write(response_read && response_hit && !response_error && load_live[response_entry]),
+    .response_write(response_read && response_hit && !response_error && load_live[response_entry[ENTRY_BITS-1:0]]),
     .response_drop(response_read && response_hit && response_error),
     .response_data(response_data),
     .out_valid(merge_out_valid),
@@ -555,6 +558,7 @@ module lsu_bank (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .read_push_valid(read_push_valid),
+    .read_push_space(read_push_space),
     .read_push_addr(read_push_addr),
     .read_push_mask(read_push_mask),
     .read_push_tag(read_push_tag),
@@ -669,7 +673,7 @@ module lsu_bank (
     .l1_rsp_valid(l1_rsp_valid),
     .l1_rsp_ready(l1_rsp_ready),
     .l1_rsp_write(l1_rsp_tag[7]),
-    .l1_rsp_entry(l1_rsp_tag[6:2]),
+    .l1_rsp_entry(l1_rsp_tag[2 +: ENTRY_BITS]),
     .l1_rsp_error(l1_rsp_error),
     .fault_valid(fault_valid),
     .fault_seq(fault_seq),
