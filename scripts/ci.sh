@@ -41,7 +41,9 @@ step four-state make -s four-state
 step four-state-rejects-bad-input make -s test-four-state
 step bank-function signoff_step bank-function signoff/lsu_bank.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
 step top-function signoff_step top-function signoff/lsu_top.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
-step bank-flow-global-place make -s ci-flow-bank
+# The bank through placement; the flow checks stop it after global placement on an
+# unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an
+# unconnected supply.
 step bank-place make -s place-bank
 step bank-floorplan-targets make -s check-floorplan-bank
 step floorplan-check-rejects-bad-input make -s test-check-floorplan
