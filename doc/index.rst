@@ -15,3 +15,4 @@ ASAP7 at 850 MHz.
    testbench
    model
    flow
+   scan

@@ -68,6 +68,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# the lockup latch between the aclk segment and the clk flops of scan chain 7
+[[allow]]
+what = "latch"
+names = ["scan_lockup_aclk"]
+reason = "a scan chain crosses from aclk to clk flops once, behind a lockup latch"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -39,7 +39,7 @@ proc clock_port {inst} {
     set master [[$gate getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$gate findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match CKINV* $master]} {
+    } elseif {[string match BUF* $master]} {
       set net [[$gate findITerm A] getNet]
     } else {
       break
@@ -167,7 +167,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # stitching
 set old_nets {}
-set new_cells 0
+set new_cells {}
 set report {}
 set order_lines {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -221,7 +221,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm Q] connect $net
       lappend order_lines "$chain $position lockup [$latch getName]"
       incr position
-      incr new_cells
+      lappend new_cells $latch
     }
   }
 
@@ -287,27 +287,36 @@ while {[llength $names]} {
 }
 puts "scan: $removed tie and buffer cells removed"
 
-# new cells on the grid and in rows
+# New cells on the grid and in rows. The rest is locked, so only new cells move.
 global_connect
-if {$new_cells} {
+if {[llength $new_cells]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set_placement_padding -global -left 1 -right 1
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
 # chain report
+set lines [list [format "%-6s %6s %6s %-12s %10s %12s" chain flops aclk block wire_um longest_um]]
+foreach row $report {
+  lappend lines [format "%-6s %6d %6d %-12s %10.1f %12.1f" {*}$row]
+}
+puts [join $lines "\n"]
 file mkdir $out_dir/reports
 set handle [open $out_dir/reports/scan_chains.txt w]
-puts $handle [format "%-6s %6s %6s %-12s %10s %12s" chain flops aclk block wire_um longest_um]
-foreach row $report {
-  puts $handle [format "%-6s %6d %6d %-12s %10.1f %12.1f" {*}$row]
-}
+puts $handle [join $lines "\n"]
 close $handle
 set handle [open $out_dir/reports/scan_order.txt w]
 puts $handle [join $order_lines "\n"]
-close $handle
-set handle [open $out_dir/reports/scan_chains.txt]
-puts [string trim [read $handle]]
 close $handle
 
 write_db $::env(OUTPUT)
