@@ -47,6 +47,7 @@ step top-function signoff_step top-function signoff/lsu_top.toml --only lock,des
 step bank-place make -s place-bank
 step bank-floorplan-targets make -s check-floorplan-bank
 step floorplan-check-rejects-bad-input make -s test-check-floorplan
+step bank-scan-chains make -s check-floorplan-bank-scan
 step bank-early signoff_step bank-early signoff/lsu_bank.toml --early build/lsu_bank/3_place.odb
 step top-synth make -s synth-top
 step top-early signoff_step top-early signoff/lsu_top.toml --early build/lsu_top/synth.v
