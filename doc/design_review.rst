@@ -214,3 +214,55 @@ Verification.
      - A load reads the word once and the return copies it to all eight
        elements. A store writes element 7 only.
      - ``strided``
+
+Cases found later
+-----------------
+
+The Murphi models and the testbench found three more cases after the design
+work had started. They are handled like the review's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix now in the design
+     - Covered by
+   * - M1
+     - Stores A and B (B younger) write one word, B translates first, both
+       drain, and B's write response returns first. B's entry frees while A
+       still waits, and a younger load forwards A's old data although L1
+       already holds B's.
+     - high
+     - A store whose writes are all queued towards L1 no longer forwards, and
+       a later read queues behind those writes on the same port.
+     - message model, ``forward``
+   * - M2
+     - The oldest operation takes a TLB fault with nothing to restore, so the
+       refetch could be raised at edge 3. A squashed load's beat loaded into a
+       bank's ``ret_`` register at edge 3 then reaches the top with no squash
+       held and is taken as live.
+     - high
+     - No refetch is raised before edge 5 of the fault. The top's earliest
+       refetch is at edge 7, after the PC read.
+     - bank pipeline model, ``squash``
+   * - M3
+     - A bank freed one load entry per cycle, lowest number first. Under a
+       steady stream a high entry waited until ``base_seq`` passed its
+       operation, and its age wrapped (the bank's age assertion in the
+       ``squash`` run).
+     - high
+     - Every freeable entry frees at the next edge, and its credit is paid
+       from an owed count, one per cycle.
+     - ``squash`` with the age assertion
+
+Which covering runs have been made
+----------------------------------
+
+Every testbench run named above passes at both levels (runs table, bench
+rows). Both Murphi models pass with the rules above and were seen to fail
+without M1 and M2. The bank and top trial syntheses, the top placement and the
+four-state simulation have been run. Top sign-off timing and the flat-timing
+script have not been run yet, so R8 and R12 are open until they are.
