@@ -47,14 +47,19 @@ Clocks and resets
 ``rst_n`` resets everything in the ``clk`` domain: dispatch, translations,
 banks, the history buffer state, the fault record and the counters. The core's
 issue, register-file, TLB and L1 fabric partners are reset with it, so nothing
-outstanding survives on those links. While ``rst_n`` is low, ``issue_ready``,
-``tlb_req_valid``, every ``l1_<n>_req_valid``, ``l1_<n>_rsp_ready``,
-``rf_rd_valid``, ``rf_wr_valid`` and ``refetch_valid`` are low, and
-``awready``, ``wready`` and ``arready`` of the AXI4-Lite slave are low too.
-Ready outputs come from registers, so they rise one cycle after the reset ends.
-The first transfer can be taken at the second rising edge after the last one at
-which the reset was sampled low. An access offered in the first cycle after the
-reset is held by its master, as the valid/ready rules require, and taken then.
+outstanding survives on those links. The LSU registers ``rst_n`` once at the
+pin and resets its units from that register, because the pin's 470 ps budget
+leaves too little of the cycle to reach every flop of the die. If ``rst_n`` is
+first sampled low at edge e, then from edge e+2 until the reset ends
+``issue_ready``, ``tlb_req_valid``, every ``l1_<n>_req_valid``,
+``l1_<n>_rsp_ready``, ``rf_rd_valid``, ``rf_wr_valid`` and ``refetch_valid``
+are low, and ``awready``, ``wready`` and ``arready`` of the AXI4-Lite slave are
+low too. A transfer in the cycle between is lost with everything else, since
+the partners are reset with the LSU. ``rst_n`` must stay low for at least four
+cycles. Ready outputs come from registers behind the registered reset, so they
+rise two cycles after the reset ends. An access offered in the first cycle
+after the reset is held by its master, as the valid/ready rules require, and
+taken then.
 
 ``aresetn`` resets only the AXI4-Lite slave and its own register ``CTRL``. It
 does not disturb traffic, the fault record or the counters. While ``aresetn``

@@ -57,7 +57,8 @@ cycle without ``ret_alloc_valid``, since that request is not counted yet.
      - Destination register.
    * - ``splat``
      - 1
-     - Stride zero. The single returned word is copied to all elements.
+     - Stride zero. Copied to the buffer place of the returned beat, so that
+       its word is merged into all elements.
    * - ``received``
      - 8
      - Elements written so far.
@@ -65,10 +66,9 @@ cycle without ``ret_alloc_valid``, since that request is not counted yet.
      - 256
      - Element ``i`` in bits ``32*i+31 : 32*i``.
 
-A slot is complete when all eight elements have been received, or, for a
-stride-zero load, when any element has. A stride-zero beat writes its one word
-into the element named by ``ret_elem``. The word is copied to all eight
-elements on its way to ``rf_wr_data``, selected by the one bit of ``received``.
+A slot is complete when all eight elements have been received. The one word
+of a stride-zero load is copied to all eight elements as it is merged, so
+the writeback needs no special case.
 
 Beat path
 ~~~~~~~~~
@@ -80,29 +80,32 @@ source and needs no input multiplexer, only a clock gate enabled when its port
 writes it. Each port aligns its beat: word ``w`` goes to element
 ``ret_elem[3w+2:3w]``.
 
-Each bank offers one beat a cycle to the ports: the head of its return buffer,
-or, when the buffer is empty, the beat on its ``ret_`` outputs. The slot of a
-beat on the pins is found by comparing ``ret_seq`` with the sequence number of
-every valid slot. Each port takes, in turn over the banks, a bank whose beat
-belongs to its group. A beat on ``ret_`` at edge r that wins its port is in
-its slot at edge r+1. A beat that loses, or arrives behind a buffered one,
-goes into the bank's buffer of four places, one for each credit the bank
-starts with, and keeps its slot number there. ``ret_credit`` pulses for one
-cycle whenever a beat is merged or dropped, from the pins or from the buffer,
-and only one of them can leave in a cycle. Two ports match the two beats per
-cycle that dispatch hands out. A port per bank would need no buffers but a
-4-way multiplexer in front of every image bit, which costs more than the
-buffers from 7 slots up.
+Every beat on ``ret_`` is written into its bank's buffer of four places, one
+for each credit the bank starts with, at the next edge. Its slot is found on
+the way in, by comparing ``ret_seq`` with the sequence number of every valid
+slot, and is kept in the place with a live flag and the slot's stride-zero
+flag. Each bank offers the head of its buffer to the ports, and each port
+takes, in turn over the banks, a head whose slot belongs to its group. A beat
+on ``ret_`` at edge r is in the buffer at r+1 and, when it wins its port, in
+its slot at r+2. ``ret_credit`` pulses for one cycle whenever a head leaves,
+merged or dead. Two ports match the two beats per cycle that dispatch hands
+out. A port per bank would need no buffers but a 4-way multiplexer in front of
+every image bit, which costs more than the buffers from 7 slots up.
 
-The path from the bank's ``ret_`` registers to the image clock gates (slot
-compare, port choice, element enable) uses the top's share of the bank output
-budget, 60% of the period.
+The merge starts from registers. The slot and live flag of each head are
+kept in their own registers, and the port grants are registers too, chosen at
+the end of the cycle before from the heads that will be there after the edge,
+together with a one-hot select of the buffer place each port merges. In the
+merge cycle the port takes the data, mask and element numbers of that place
+with one 16-way AND-OR, aligns them and writes the image words, and no read
+pointer is on the path. The extra edge in front of the merge keeps the slot
+compare and the port choice off that path, and costs one cycle of slot life
+per load (0.01 beats per cycle in the ``workload`` run).
 
 A beat whose sequence number is at or after ``squash_seq`` while a squash is
-held is dropped at the pins, or enters the buffer dead when the buffer is not
-empty. A buffered beat turns dead when its slot is freed by a squash. Dead
-beats leave without a port and still return their credit. An assertion checks
-that every other beat finds its slot.
+held enters its place dead. A buffered beat turns dead at the edge after its
+slot is squashed. Dead heads leave without a port and still return their
+credit. An assertion checks that every other beat finds its slot.
 
 Writeback pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -120,9 +123,12 @@ flight together (the WAW interlock of dispatch).
      - Stage
      - Registers loaded
    * - r+1
+     - Beat buffered
+     - Buffer place, its slot and live flag
+   * - r+2
      - Beat merged
      - Slot element, ``received``, ``ret_credit``
-   * - a = r+2
+   * - a = r+3
      - Pick
      - ``rf_rd_valid``, ``rf_rd_reg``, slot number and sequence number, slot
        freed
@@ -246,12 +252,20 @@ Oldest select
 Five fault inputs meet in the oldest-select register: ``tlb_fault_valid``
 (pulse, cause 0, address ``{tlb_fault_vpn, 12'h000}``) and ``fault_valid`` of
 each bank (level, its ``fault_cause``, address ``{fault_line, 6'h00}``). An
-input counts when it is valid, its age is at least that of ``head_seq``, and, if
-a squash is held, its age is below that of ``squash_seq``. The oldest counting
-input by age from ``base_seq`` is loaded into ``squash_seq`` with its cause and
-address, and ``squash_valid`` is set. Between two inputs of one sequence number
-the lower-numbered source wins (TLB first, then bank 0 to 3). An assertion
-checks that no valid input is older than ``head_seq``.
+input counts when it is valid, it is not older than ``head_seq``, and, if a
+squash is held, it is older than ``squash_seq``. The oldest counting input is
+loaded into ``squash_seq`` with its cause and address, and ``squash_valid`` is
+set. Between two inputs of one sequence number the lower-numbered source wins
+(TLB first, then bank 0 to 3). An assertion checks that no valid input is
+older than ``head_seq``.
+
+Every live number lies within 64 of every other, so bit 7 of the 8-bit
+difference of two numbers says which is older, and no age from ``base_seq`` is
+needed. The select compares all ten pairs of inputs at once, and an input wins
+when no counting input is older. For example, with ``head_seq`` = 250, a TLB
+fault at 3 and a bank fault at 252, the difference 252 - 3 = 249 has bit 7
+set, so 252 is the older and wins. The same pairwise form picks ``base_seq``
+below, so neither path waits on a subtraction from ``base_seq``.
 
 ``squash_valid`` and ``squash_seq`` come straight from this register to the
 four banks and to dispatch, with no repeater. They are held until the refetch.
@@ -269,9 +283,10 @@ four banks and to dispatch, with no repeater. They are held until the refetch.
    * - 3
      - Bank squash input. First restore pick. ``pc_rd_valid`` raised.
    * - 4
-     - Bank entries invalid. Address register.
+     - Bank entries invalid. Address register. ``pc_rd_done``, with the PC of F
+       on the PC macro outputs.
    * - 5
-     - Macro read.
+     - Macro read. PC of F held.
    * - 6
      - First restore on ``rf_wr_*``.
    * - 7 or later
@@ -297,15 +312,22 @@ The refetch is raised at the edge when all of these hold in the cycle before:
 
 ``refetch_valid`` (``refetch_fire`` to dispatch) pulses for one cycle with
 ``refetch_pc``, ``refetch_seq`` = F and ``refetch_cause``. ``squash_valid``
-falls at the same edge. The fault record in ``lsu_csr`` is written at the same
-edge. Because ``head_seq`` has reached F, no older operation can fault any more,
-so F is final and exactly one refetch is raised.
+falls at the same edge. Because ``head_seq`` has reached F, no older operation
+can fault any more, so F is final and exactly one refetch is raised.
+
+Fault record. The refetch registers, with ``refetch_addr`` loaded beside them
+from the squash register, are the fault record, since they change only at a
+refetch. ``lsu_csr`` reads them directly and keeps no copy. It sets
+``STATUS.FAULT`` and counts ``ROLLBACKS`` on ``refetch_valid``, one edge after
+the refetch edge, which keeps the refetch decision off the 32-bit counter and
+the record.
 
 PC reads. A PC read is requested for F as soon as F is loaded or replaced
-(``pc_rd_valid`` at edge 3). The answer comes two cycles later, so the PC is
-held from edge 6 and the earliest refetch is at edge 7. Only one read is
-outstanding. An answer for an F that has since been replaced is discarded and a
-new read is sent. A write error uses the same port with lower priority.
+(``pc_rd_valid`` at edge 3). The answer comes one cycle later, so the PC is
+held from edge 5, and the refetch is at edge 6 at the earliest without a
+restore and at edge 7 after one. Only one read is outstanding. An answer for
+an F that has since been replaced is discarded and a new read is sent. A write
+error uses the same port with lower priority.
 
 Resolution and pointers
 -----------------------
@@ -317,24 +339,26 @@ written flag. ``wb_issued_valid`` sets the written flag.
 The operation at ``head_seq`` is resolved when all of these hold:
 
 * ``head_seq`` differs from ``next_seq``;
-* ``sent_seq`` and the ``checked_seq`` of every bank are younger than it (ages
-  from ``base_seq``), which is the same as the older of each pair being
-  younger;
+* ``sent_seq`` and the ``checked_seq`` of every bank are younger than it, which
+  is the same as the older of each pair being younger;
 * no bank has ``fault_valid`` with ``fault_seq`` equal to it;
 * no squash is held with ``squash_seq`` at or before it;
 * it is a store, or its written flag is set.
 
 ``head_seq`` moves over up to four resolved operations a cycle, the same test
-made for ``head_seq`` to ``head_seq + 3`` in parallel. One a cycle only
+made for ``head_seq`` to ``head_seq + 3`` in parallel. Each pointer is taken
+as its 8-bit distance from ``head_seq``, and "younger than ``head_seq + r``" is
+a distance from r+1 to 127. One a cycle only
 matches the dispatch rate, so after a long miss at the head it would never
 catch up, and the backlog would hold the 64-operation window and the WAW
 interlock for good. It never moves back: after a rollback
-it waits at F, and dispatch restarts numbering at F. ``refetch_head_seq`` is a
-copy of the ``head_seq`` register, loaded with the same value.
+it waits at F, and dispatch restarts numbering at F. ``refetch_head_seq`` is
+the ``head_seq`` register itself.
 
 ``base_seq`` is loaded every cycle with the oldest of ``head_seq``, the
 ``drain_seq`` of every bank with ``drain_valid``, a ``werr_seq`` on the inputs
-this cycle and a write error still waiting for its PC. Holding ``base_seq`` at a
+this cycle and a write error still waiting for its PC, chosen by comparing
+all pairs as in the oldest select. Holding ``base_seq`` at a
 write error keeps the store's PC table slot from being reused before its PC is
 read.
 
@@ -384,13 +408,23 @@ A W1C write to ``STATUS`` in the cycle of a new record leaves the bit set.
 Resets
 ~~~~~~
 
+``rst_n`` is registered once in ``lsu_top`` (``core_reset_n``), and every
+unit and all four banks are reset from that register. The pin's 470 ps outside
+leave too little of the cycle for a reset tree across the die, while the
+register has the whole cycle. Everything in the ``clk`` domain therefore
+clears at the second edge at which ``rst_n`` is sampled low and leaves reset
+one edge after the pin. Ready outputs are registers cleared by this reset, so
+none rises before the logic behind it has left reset. Synthesis merges
+copies of one register with one input, so the design has one such register
+and placement buffers its net.
+
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Clears
      - Keeps
-   * - ``rst_n`` (``clk`` edge)
+   * - ``core_reset_n`` (``clk`` edge)
      - Slots, flags, pointers, squash, history pipeline, PC reads, write
        error, fault and write-error records, ``STATUS``, counters, every
        ``rf_``, ``refetch_`` and ``ret_credit`` output
@@ -399,16 +433,16 @@ Resets
      - AXI4-Lite ready, response and request registers, ``CTRL`` (``COUNT_EN``
        back to 1)
      - Everything in the ``clk`` domain
-   * - ``rst_n`` seen at an ``aclk`` edge
+   * - ``core_reset_n`` seen at an ``aclk`` edge
      - Nothing. No ready is raised at that edge, and no request to the
        ``clk`` domain is raised.
      - Responses already owed, ``CTRL``
 
-The slave samples the ``rst_n`` port at its own edges. ``rst_n`` is timed to
+The slave samples ``core_reset_n`` at its own edges. The register is on
 ``clk`` and every ``aclk`` edge is a ``clk`` edge, so this is an ordinary
-synchronous path. While ``rst_n`` is low the slave raises no ready, but a
+synchronous path. While the reset is low the slave raises no ready, but a
 transfer it has already taken is answered, because its master is not in reset.
-A write taken at an edge where ``rst_n`` is low raises no request, so a write to
+A write taken at an edge where the reset is low raises no request, so a write to
 ``STATUS``, ``OPS`` or ``ROLLBACKS`` is lost, while a write to ``CTRL`` takes
 effect. The ready registers rise at the first ``aclk`` edge at which both resets
 are high and a transfer is offered, so the first transfer is taken at the
@@ -425,9 +459,9 @@ Top level
 ``scan_in`` tied low, ``scan_out`` open). ``l1_<n>_*`` pass straight between
 the top ports and ``u_bank<n>``. The top's ``scan_out`` is tied low.
 
-Every bank input on the west side is driven from a register in the top, and
-every bank output enters a register in the top, the ``ret_`` beats through the
-merge ports (see Beat path). The register-file and refetch outputs come
+Every bank input on the west side, ``rst_n`` included, is driven from a
+register in the top, and every bank output enters a register in the top, the
+``ret_`` beats in the return buffers (see Beat path). The register-file and refetch outputs come
 straight from registers, and ``rf_rd_data`` goes to the history macros with no
 logic in front of them.
 

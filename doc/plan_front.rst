@@ -72,7 +72,8 @@ Signals between the three modules are front-internal and are wired by name in
    * - ``pc_rd_done``, ``pc_rd_data``
      - out
      - 1, 48
-     - PC read answer, two cycles after the request.
+     - PC read answer, one cycle after the request. ``pc_rd_data`` comes
+       straight from the macro outputs.
    * - ``credit_load``, ``credit_store``
      - in
      - 4, 4
@@ -81,7 +82,7 @@ Signals between the three modules are front-internal and are wired by name in
      - in
      - 12, 12
      - From ``lsu_steer``: 3-bit count per bank of reserved entries given back
-       (lines flushed or dropped with no beat sent).
+       (lines flushed or dropped with no beat sent in the cycle before).
    * - ``entry_alloc``
      - out comb
      - 1
@@ -122,11 +123,11 @@ Signals between the three modules are front-internal and are wired by name in
    * - ``image_alloc``, ``image_seq``
      - in
      - 1, 8
-     - From ``lsu_tlb_port``: expansion takes the first entry of load
-       ``image_seq`` at this edge and asks for its return image.
+     - ``ret_alloc_valid`` and ``ret_alloc_seq`` of ``lsu_steer``: load
+       ``image_seq`` got its return image at the edge before.
    * - ``tag_slot_held``, ``queue_slot_held``
      - in
-     - 10, 10
+     - 8, 8
      - Store data slots still referenced by translation entries and by
        steering queues.
    * - ``store_write``
@@ -136,7 +137,7 @@ Signals between the three modules are front-internal and are wired by name in
        edge.
    * - ``store_slot``
      - out
-     - 4
+     - 3
      - Slot the next store taken will get.
    * - ``sent_seq``
      - in
@@ -183,7 +184,7 @@ Signals between the three modules are front-internal and are wired by name in
      - From ``lsu_dispatch``.
    * - ``entry_ready``, ``entry_tag``, ``tag_slot_held``
      - out comb
-     - 1, 4, 10
+     - 1, 4, 8
      - To ``lsu_dispatch``.
    * - ``expand_valid``, ``expand_tag``
      - out comb
@@ -206,11 +207,12 @@ Signals between the three modules are front-internal and are wired by name in
      - in
      - 1
      - From ``lsu_steer``: the entry offered is loaded at this edge.
-   * - ``ret_ready``, ``ret_spare``, ``ret_alloc_valid``
+   * - ``ret_ready``, ``ret_spare``, ``ret_alloc_valid``, ``ret_alloc_seq``
      - in
-     - 1, 1, 1
+     - 1, 1, 1, 8
      - From the back: at least one and at least two image slots free, and
-       the image request of the previous cycle (see Return images).
+       from ``lsu_steer`` the image request of the previous cycle (see
+       Return images).
    * - ``image_alloc``
      - out comb
      - 1
@@ -245,7 +247,7 @@ Signals between the three modules are front-internal and are wired by name in
      - Store data from the issue link.
    * - ``store_write``, ``store_slot``
      - in
-     - 1, 4
+     - 1, 3
      - From ``lsu_dispatch``.
    * - ``expand_*``, ``expand_take``, ``expand_done``, ``expand_done_tag``
      - in, out comb
@@ -260,7 +262,9 @@ Signals between the three modules are front-internal and are wired by name in
      - out
      - 1, 8, 5, 1
      - To the back: pulse one edge after ``image_alloc``, with the load's
-       number, destination register and stride-zero flag.
+       number, destination register and stride-zero flag. The three fields
+       are loaded from the expansion pick at every edge and mean something
+       only with the pulse.
    * - ``disp_valid``, ``disp_seq``, ``disp_store``
      - out
      - 4, 32, 4
@@ -295,10 +299,10 @@ Signals between the three modules are front-internal and are wired by name in
      - To the back, the banks, ``lsu_dispatch`` and ``lsu_tlb_port``.
    * - ``queue_slot_held``
      - out comb
-     - 10
+     - 8
      - To ``lsu_dispatch``.
    * - ``refund_load``, ``refund_store``
-     - out comb
+     - out
      - 12, 12
      - To ``lsu_dispatch``.
 
@@ -370,8 +374,9 @@ for as long as K is full.
 
 ``issue_ready`` at the port is this register ANDed with ``~squash_valid``, so
 that it is low from the cycle after edge 2 of a rollback. The extra gate is
-the one exception to registered outputs in the front. The first operation can
-be taken at the second edge after ``rst_n`` was last sampled low.
+the one exception to registered outputs in the front. The front is reset from
+the top's registered copy of ``rst_n``, one edge behind the pin, so the first
+operation can be taken at the third edge after ``rst_n`` was last sampled low.
 
 A load that conflicts is taken, since ``issue_ready`` cannot see
 ``issue_vreg``, but nothing is taken behind it. The WAW check for the ready
@@ -386,6 +391,7 @@ edge e until the edge after the first load's ``wb_issued_valid``.
 An operation in I takes one step per cycle. A step needs all of:
 
 * ``squash_valid`` low;
+* no page step pending (see Split);
 * its PC written or written now (the PC table write is done in the first cycle
   in I without a ``pc_rd_valid``);
 * for the first step of a load, the WAW bit of ``vreg`` clear;
@@ -394,8 +400,10 @@ An operation in I takes one step per cycle. A step needs all of:
 
 The PC table is two ``lsu_sram_64x25`` at slot ``seq[5:0]``, PC bits 24:0 in
 one and 47:25 in the other. A read (``pc_rd_valid``) always wins the macros,
-and a write waits for a cycle without one. The read data is registered, so
-``pc_rd_done`` comes two cycles after ``pc_rd_valid``.
+and a write waits for a cycle without one. ``pc_rd_done`` comes one cycle after
+``pc_rd_valid``, with ``pc_rd_data`` taken straight from the macro outputs. Our
+macro model holds a read until the next read, and only one read is out at a
+time, so the back has the whole cycle to load it.
 
 Split
 -----
@@ -418,6 +426,15 @@ marked complete at the step of its last element.
 
 A strided operation with stride zero makes one single-element entry: element 0
 for a load (the return splats it, ``entry_splat``) and element 7 for a store.
+
+The walk keeps the address of its next element in ``i_va``, which is loaded
+with ``base`` when the operation enters I. Whether the next element stays in
+the page or the line is found from the stride and a 10-bit (4-bit) offset
+compare, without the full 46-bit add. A step moves only the page offset. A
+step into a new page leaves the page number to be stepped in the next cycle
+(``i_page_wait``), and the operation waits that cycle in I. This costs one
+cycle per page change, so a walk with a stride of 4 KB or more takes two
+cycles per element, and a unit-stride page crossing takes three.
 
 Example: a store based at ``0x..FF8`` is unit stride and crosses a page.
 Step 1 creates an entry for elements 0 and 1 (offset ``0x3FE``, bank 3). Step 2
@@ -475,7 +492,9 @@ PPN. The operation fields and the page field are clock gated.
 
 Requests wait in a queue of the ``tlb_req_*`` register and three places
 behind it. Allocation needs a free tag and a free place, so ``tlb_req_ready``
-only moves the queue. The TLB takes at most one request a cycle, so at close
+only moves the queue. Every allocation writes the next free place, which
+counts only when the request cannot go straight to ``tlb_req_*``, so the input
+stays off the enables of the places. The TLB takes at most one request a cycle, so at close
 to one operation a cycle it is the busiest port of the front, and the places
 carry dispatch over cycles in which ``tlb_req_ready`` is low. Responses are registered at the pins, and the PPN is
 written at the next edge. An entry that is translated (or in the response register) and complete, or translated and
@@ -491,10 +510,13 @@ taken when expansion takes the load's first entry (``image_alloc``), and the
 back sees ``ret_alloc_valid`` one edge later. An entry of a load that is not
 ``imaged`` is passed over by the pick while no slot is free. Free means
 ``ret_spare``, or ``ret_ready`` in a cycle without ``ret_alloc_valid``,
-because the back has not yet counted the request of the cycle before. When
-the image is taken, every busy entry with the same ``seq`` is marked
-``imaged``, and dispatch remembers it for the operation still in I, so later
-entries of the load are created ``imaged``. This cannot deadlock: every load
+because the back has not yet counted the request of the cycle before. One
+edge after the image is taken (on ``ret_alloc_valid`` and ``ret_alloc_seq``),
+every busy entry with the same ``seq`` is marked ``imaged``, and dispatch
+remembers it for the operation still in I, so later entries of the load are
+created ``imaged``. In that cycle an entry whose ``seq`` matches
+``ret_alloc_seq`` already counts as imaged. Marking from the registered request
+keeps the pick and its sequence compare off the ``imaged`` flags. This cannot deadlock: every load
 that holds a slot can expand its other entries, its lines then need only bank
 entries, which were reserved at dispatch, and its returned beats need only
 the back's return buffers, which the back empties into existing slots.
@@ -538,25 +560,39 @@ queue in the same cycle. If the second beat does not fit it waits a cycle.
 A load beat whose queue is empty and whose bank has a credit skips the queue
 and is loaded straight into the ``disp_`` register, which saves a cycle on
 every load and on the life of its image slot. Store beats always pass the
-queue, because the store data read ports sit at the queue heads. When the
+queue, because the store data read port works at the queue heads. When the
 entry is done, ``expand_done`` frees its tag.
 
 Steering queues and the disp links
 ----------------------------------
 
 Each bank has a circular queue of 4 beats. A beat leaves the head when the
-bank has a ``disp_`` credit, and a store beat also needs one of two store data
-read ports. The read ports are granted round robin over the banks whose head is
-a store beat. A read port selects the slot and then, per word, the element
-named by ``disp_elem``. The ``disp_`` register is loaded with the beat and
-``disp_valid`` is high for that one cycle. The credit counter of a bank starts
-at 4, falls with every beat sent and rises with every ``disp_credit`` pulse.
+bank has a ``disp_`` credit, and a store beat also needs its data in the read
+register. The ``disp_`` register is loaded with the beat and ``disp_valid`` is
+high for that one cycle. The credit counter of a bank starts at 4, falls with
+every beat sent and rises with every ``disp_credit`` pulse.
 
-Store data slots are 10 registers of 256 bits, written straight from
+Store data is read one cycle ahead of the send by two read ports. A port
+selects the slot and then, per word, the element named by ``disp_elem``, and
+loads its 128-bit read register. Port 0 serves banks 0 and 2 and port 1 banks
+1 and 3, one bank a cycle, taking its two banks in turn when both have a read
+target that is a store beat with a credit waiting for it. The two lines of an
+operation lie in neighbouring banks, so their beats never wait on each other
+for a port. The
+target is the head, or the entry behind the head when the head leaves in this
+cycle (``advance``), in which case the bank needs a second credit, or one
+coming back in this cycle. A store beat read at edge t is sent at edge t+1,
+because nothing else of its queue can take the credit in between. For
+example, two store beats at the head of bank 2 with 3 credits are read at
+edges t and t+1 and sent at t+1 and t+2. The bank for the port is chosen
+without the squash compare, which only decides whether the read counts, so
+the compare stays off the data path.
+
+Store data slots are 8 registers of 256 bits, written straight from
 ``issue_data`` at the issue edge through a clock gate. A slot stays taken as
 long as the issue stage, a translation entry or a steering queue refers to
-it. A beat that leaves its queue in this cycle no longer counts, because its
-data is read in the same cycle. Loads never take one.
+it. A head whose data is in the read register no longer counts. Loads never
+take one.
 
 sent_seq
 --------
@@ -586,9 +622,12 @@ step takes one credit per line it reserves, in sequence order.
    * - ``credit_load[n]`` or ``credit_store[n]``
      - +1
    * - First beat of a line flushed from a steering queue
-     - +1
+     - +1, one edge later
    * - First beat of a line dropped in expansion (squashed entry)
-     - +1
+     - +1, one edge later
+
+The two refunds pass through a register in ``lsu_steer``, which keeps the
+squash compare of the queue entries off the credit counters.
 
 A line whose first beat reached the bank is given back by the bank, so every
 line returns exactly one credit.
@@ -633,13 +672,12 @@ Sizes
      - An operation holds its tag for the TLB round trip plus about 5 cycles,
        so 16 tags carry one operation per cycle up to a round trip of 11.
    * - Store data slots
-     - 10 x 256
-     - A store holds a slot from the issue edge until its last beat leaves
-       its queue, the TLB round trip plus about 6 cycles. At 0.85 operations
-       per cycle, half of them stores, that is about 4 slots on average for a
-       3-cycle round trip. The spread is wide under random ``tlb_req_ready``,
-       and 8 slots run out often enough to hold the stream below 1.7 beats
-       per cycle at an 8-cycle round trip, so we use 10.
+     - 8 x 256
+     - A store holds a slot from the issue edge until its last beat is read,
+       the TLB round trip plus about 6 cycles. At 0.85 operations per cycle,
+       a third of them stores, that is about 2.5 slots on average for a
+       3-cycle round trip. In the ``workload`` run 10 slots give no more
+       than 8.
    * - Steering queue
      - 4 beats per bank
      - Each bank gets half a beat per cycle, in bursts of two.
@@ -649,8 +687,10 @@ Sizes
        in which the TLB takes nothing.
    * - Store data read ports
      - 2
-     - Store beats average up to one per cycle. With one port the queues
-       wait on it, and the slots are held longer.
+     - Store beats average up to one per cycle, in pairs. With one port the
+       ``workload`` run falls from 1.75 to 1.73 beats per cycle, and a
+       round robin of both ports over all four banks gives no more than the
+       split by bank parity.
    * - Credit counters
      - 6 bits
      - Cover ``LSU_ENTRIES`` up to 32.
@@ -658,7 +698,7 @@ Sizes
 Registers
 ---------
 
-The front holds about 6,600 flops, most of them in wide groups behind clock
+The front holds about 6,400 flops, most of them in wide groups behind clock
 gates. They are counted here because the top's budget is tight.
 
 .. list-table::
@@ -667,9 +707,12 @@ gates. They are counted here because the top's budget is tight.
    * - Group
      - Flops
      - Clock gated
-   * - Store data slots (10 x 256)
-     - 2,560
+   * - Store data slots (8 x 256)
+     - 2,048
      - per slot
+   * - Store data read registers (2 x 128)
+     - 256
+     - per port
    * - Translation entries (16 x 83)
      - 1,328
      - fields and page per tag
@@ -679,10 +722,11 @@ gates. They are counted here because the top's budget is tight.
    * - ``disp_`` registers (4 x 197)
      - 788
      - per bank, data separately
-   * - Issue registers I and K (2 x 145) and walk state
-     - 360
+   * - Issue registers I (97) and K (142) and walk state, whose ``i_va``
+       holds the base
+     - 300
      - I and K
    * - Everything else (credits, WAW bits, pointers, request queue, fault
-       register, expansion register, PC read data)
-     - about 500
+       register, expansion register, refunds)
+     - about 480
      - no

@@ -20,10 +20,12 @@ build and the logs go to ``build/sim/``. A run passes when its last line is
 ``BENCH PASS`` and no line says ``BENCH FAIL``. A failed check prints one
 ``BENCH FAIL`` line with the cycle number, counted in rising edges of ``clk``
 from time 0, and a run stops after 30 of them. A watchdog ends a run after
-60,000 cycles, and a run also fails when no operation resolves for 3,000 cycles.
+60,000 cycles. A run also fails, and stops at once, when no operation resolves
+for 1,000 cycles, so that a mutant that hangs the design costs little time. No
+run keeps the design from resolving for more than about 500 cycles on purpose.
 
-On the RTL the twelve runs take 5 to 8 s together on one thread, and the build
-about 3 minutes. Loop bounds in the bench are kept in variables because
+On the RTL the twelve runs take about 6 s together on one thread, and the build
+about 2 minutes. Loop bounds in the bench are kept in variables because
 Verilator unrolls loops with constant bounds, which made the build take more
 than ten minutes.
 
@@ -33,7 +35,10 @@ Clocks and resets
 ``clk`` takes its period from ``+period_ns`` (1.176 ns by default). ``aclk`` is
 toggled in the same simulation step as every rising edge of ``clk``, so its
 rising edges fall exactly on every other ``clk`` edge and both domains sample the
-same values. Both resets are held low for 10 cycles at the start. The bench
+same values. The ``clk`` domain inputs change a quarter period after the rising
+edge, so that a flop behind a clock gate, which sees its edge a few simulation
+steps after ``clk``, cannot race them. The AXI4-Lite master still drives at the
+``aclk`` edge. Both resets are held low for 10 cycles at the start. The bench
 judges no output before a reset has acted. Outputs of a domain are checked low
 from the second edge at which its reset is sampled low, and nothing else is
 checked before the first reset. Every bench variable is set explicitly and the
@@ -57,7 +62,8 @@ Partner models
        store to drain. At ``refetch_valid`` the core drops its offer and starts
        again from the operation with ``refetch_pc``, after a handler has removed
        the fault (the faulting pages of F become valid, the erroring beats of F
-       answer normally). Payload bits are random while ``issue_valid`` is low.
+       answer normally). A run can also hold the core before a given
+       operation. Payload bits are random while ``issue_valid`` is low.
    * - Register file
      - 32 registers of 256 bits. ``rf_rd_data`` is the register one cycle after
        ``rf_rd_valid``, after the writes taken at the same edge. It is random
@@ -67,8 +73,8 @@ Partner models
        optional share of long misses, and one response per cycle chosen at
        random among those due, so responses come back in any order. The map
        from VPN to PPN is fixed. A fault is injected per page and decided when
-       the request is taken. A run can hold the response to a given page and
-       store bit until it releases it.
+       the request is taken. A run can hold the response to the next request
+       for a given page and store bit until it releases it.
    * - L1 fabric
      - One memory for the four banks, a sparse array of words whose initial
        contents are a hash of the address. A read returns memory as it is at
@@ -77,7 +83,8 @@ Partner models
        random response delays and one response per cycle picked among those
        due, so the beats of one line return in any order. Read and write
        errors are injected per beat. A write that answers with an error leaves
-       memory unchanged. A run can hold the responses to a beat.
+       memory unchanged. A run can hold the responses to a beat, or give the
+       next write of a beat a late response.
    * - AXI4-Lite master
      - On ``aclk``, one read and one write at a time, which may overlap. Address
        and data are offered together unless a run delays the data, and
@@ -127,13 +134,17 @@ as a difference.
      - Valid held with a stable payload until ready. ``req_addr[3:2]`` is the
        bank, masks are whole words, the tag's top bit is the write bit and a tag
        is not reused before its response. Every newly raised read is of a beat
-       that a live load touches. Every written word belongs to the oldest
-       resolved store still waiting for that word, with its data, so only
-       resolved stores are written, every store word is written once, and two
-       stores to one word reach L1 in sequence order.
+       that a live load touches and whose page has been translated for it.
+       Every written word belongs to the oldest resolved store still waiting
+       for that word, with its data, so only resolved stores are written, every
+       store word is written once, and two stores to one word reach L1 in
+       sequence order. Within a bank every write belongs to the oldest resolved
+       store that still has words to write there, so a store drains all its
+       beats before the next one starts.
    * - Register file
      - A load write maps to the oldest live load to that register that has not
-       written, and every load writes once. The old value was read at an
+       written, and every load writes once, after all its translations have
+       returned. The old value was read at an
        earlier edge, after the load was taken and after the last write to the
        register. A restore must be the youngest load write not yet undone, with
        the register's value from before that write.
@@ -141,8 +152,9 @@ as a difference.
      - ``refetch_head_seq`` equals F, F is live, ``refetch_pc`` is its PC, its
        cause is possible (a faulting page, an erroring read beat, or an older
        store to one of its words), no fault seen at the pins is older than F,
-       every load write of F or younger has been restored, and the register
-       file equals the reference.
+       every load write of F or younger has been restored, the register file
+       equals the reference, and it is not raised before edge 5 of F's own
+       fault (see Rollback timing).
    * - AXI4-Lite
      - Ready signals low during either reset, ``bvalid`` and ``rvalid`` low
        during ``aresetn``, ``awready`` and ``wready`` together and never for an
@@ -169,7 +181,9 @@ the first such fault of a rollback the bench checks:
 * the first restore is sampled at edge 8 at the latest (raised at edge 7) when
   there is a write to restore;
 * restores follow one per cycle with no gap while writes of loads at or after
-  the fault are still to be restored.
+  the fault are still to be restored;
+* ``refetch_valid`` is first sampled at edge 6 of F's own fault at the earliest
+  (raised at edge 5), when F's cause is a TLB fault or a read error.
 
 A read is taken to belong to the youngest live load that touches its beat, and a
 fault to the operation that the read or translation was matched to when it was
@@ -202,19 +216,33 @@ Runs
    * - ``forward``
      - A store, then a load of its words (whole, half, unaligned, gathered, and
        stride zero) after it resolves, with its bank's ``req_ready`` held low
-       from the store until 0 to 10 cycles after it resolves. A TLB fault
-       while a resolved store waits at a stalled bank. Bank 2 stalled for 300
-       cycles behind a resolved store while 320 operations go to the other
-       banks.
+       from the store until 0 to 15 cycles after it resolves. Some pairs add a
+       second store one word on, so that one half of a beat comes from two
+       stores. A TLB fault while a resolved store waits at a stalled bank.
+       Bank 2 stalled for 300 cycles behind a resolved store while 320
+       operations go to the other banks. Bank 0 waits 200 cycles for the write
+       response of its oldest store, with younger stores of the bank spread
+       over the window. Eight rounds of seven stride-zero stores to one word of
+       bank 0, each followed by a load of it, with 0 to 9 other operations in
+       between, while the bank is stalled. Write responses swapped (see
+       Protocol model cases).
+       Eight rounds of 48 operations on one line, mostly stride-zero stores
+       and loads, first with the bank stalled until its store queue is full,
+       then with a slow, random fabric.
      - The waiting store is not squashed and drains after the stall. Fewer than
-       64 operations are taken behind it. Sequence numbers wrap past 256.
+       64 operations are taken behind a store that waits for its write
+       response. Sequence numbers wrap past 256.
    * - ``order``
-     - 17 store and load pairs on one line. The store's translation and the
-       load's data are held, then released with the translation 3 to 19
-       cycles after the data, which puts it from about 9 cycles before to 8
-       cycles after the load's write.
+     - 19 store and load pairs on one line. The store's translation and the
+       load's data are held, then released with the translation 3 to 19, 30
+       and 45 cycles after the data, which puts it from about 7 cycles before
+       to 33 cycles after the load's write. Eight rounds in which three
+       stride-zero loads, with other operations between them, read words of a
+       late store. The store-during-a-queued-read and re-dispatch cases (see
+       Protocol model cases).
      - A load that first wrote stale data gets exactly one refetch, at its PC
-       with cause 2, and the store none. Each pair prints the offset.
+       with cause 2, and the store none. Each pair prints the offset. Of
+       several loads behind a late store, the oldest gets the one refetch.
    * - ``queue_full``
      - A store, then a load, whose translation is held for 300 cycles, followed
        by 12 strided stores and 6 strided loads with a 256-byte stride and 20
@@ -224,9 +252,14 @@ Runs
      - 760 random operations with random ready signals on every link, 10% long
        TLB and L1 delays (up to 60 cycles) and 20 injected faults: 16 L1 read
        errors, 4 in each bank, and 4 TLB faults. Then strided stores that need
-       every queue entry of each bank.
+       every queue entry of each bank. Then the refetch-with-nothing-to-restore,
+       late-response and split-line cases (see Protocol model cases), and a
+       squash of a full load queue of bank 0 whose reads are all out, with the
+       second beat of each line answered 60 cycles after the first. Each bank
+       is probed for free entries before and after all of this.
      - A squash from every bank and from the TLB port. Prints the latest edge of
-       a read or write of a squashed operation.
+       a read or write of a squashed operation and the earliest refetch edge.
+       Every probe takes as many operations after the faults as before.
    * - ``nested``
      - Eight rollbacks: an older fault 1, 5, 20 or 120 cycles after a younger
        one, L1 error before TLB fault and the reverse, with a still older load
@@ -239,8 +272,8 @@ Runs
        rows are reused.
      - At least 150 restores. Prints the latest edge of a first restore.
    * - ``werr``
-     - A TLB fault to fill the fault record, then twice a store whose writes
-       answer with an error, held until 24 younger loads have resolved.
+     - A TLB fault to fill the fault record, then a store in each bank whose
+       writes answer with an error, held until 24 younger loads have resolved.
      - No refetch, ``STATUS.WERR`` set, ``WERR_INFO`` and ``WERR_PC_*`` of the
        store and bank, fault record and ``ROLLBACKS`` unchanged, W1C of each
        bit alone.
@@ -248,11 +281,14 @@ Runs
      - ``rst_n`` for 12 cycles in the middle of 300 random operations, with an
        operation offered in the first cycle after it and an AXI4-Lite write
        offered during it. ``aresetn`` for 8 cycles in the middle of more
-       traffic, with a read offered during it.
+       traffic, with a read offered during it. Then ``rst_n`` for 4 cycles, 0
+       to 3 cycles after an L1 read error or a TLB fault at the pins, while the
+       fault registers still hold it.
      - Outputs low and AXI4-Lite ready low during each reset. The write is
        taken after ``rst_n`` and ``ROLLBACKS`` holds it. ``STATUS.FAULT``
        cleared by ``rst_n``. After ``aresetn``, ``CTRL`` reads 1, the fault
        record and ``STATUS`` are unchanged, and ``OPS`` counts from the reset.
+       No fault survives ``rst_n`` to cause a refetch of its own.
    * - ``axi``
      - Every register, byte strobes, unmapped addresses, address bits 1:0, a
        write with its data three cycles late, a read and a write together, and
@@ -267,6 +303,103 @@ Runs
        TLB latency of 1 to 30 cycles, occasional long L1 delays and 6 injected
        faults. Then 240 unit-stride loads rotating over 8 registers.
      - ``FIGURE waw_beats_per_cycle`` of the second stream, for the record.
+
+Protocol model cases
+--------------------
+
+Every case that the protocol models gave (see "Protocol models", Testbench
+cases) is built into one of the twelve runs. Cases 4 and 5 hold the two rules
+that the models added: store entries of a bank free in sequence order, and no
+refetch before edge 5 of the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 42 32
+
+   * - Case
+     - Run
+     - How it is built
+     - What shows a failure
+   * - Late store after a returned load
+     - ``order``
+     - The last two store and load pairs release the store's translation 30
+       and 45 cycles after the load's data, 20 and 33 cycles after the load
+       has written its register.
+     - The load gets exactly one refetch, with cause 2, and ends with the
+       store's data. The restore check covers its register.
+   * - Store during a queued read
+     - ``order``
+     - In each bank an older resolved store is presented with ``req_ready``
+       held low, so the younger load's read waits in the bank behind it. The
+       late store's translation is released 8 cycles after the load's, and
+       ``req_ready`` 10 cycles later.
+     - The load resolves with the store's data, after at most one refetch of
+       cause 2, and neither store is refetched.
+   * - Re-dispatch behind a stalled bank
+     - ``order``
+     - Four to eight stride-zero loads stall bank 0, and five stall each other
+       bank, while F's TLB fault is held, so that the beats of F+1 (a store)
+       and F+2 (a load of its word) wait in the bank or in the steering queue
+       behind it. After the fault the re-issued F+1 has its translation held
+       30 cycles.
+     - F gets one TLB refetch, F+2 resolves after F+1's second translation
+       and with its data.
+   * - Write responses swapped
+     - ``forward``
+     - In each bank store A's translation is held until the younger store B to
+       the same words has been translated. A's first write response comes 40
+       cycles late, B's at once. The core is held before load C until B's
+       response is back, so C reaches the bank while A's entry is still live
+       (about 20 cycles ahead of A's response).
+     - C writes B's words, and a word of A's in C's first write is reported as
+       such. Memory holds B's data at the end.
+   * - Refetch with nothing to restore
+     - ``squash``
+     - 16 rounds of a TLB fault on the oldest operation, held, then released 0
+       to 15 cycles after a younger load's translation while it forwards from
+       an older store in the same bank. The TLB answers in exactly 3 cycles.
+       32 more rounds in bank 0 in which the store writes one word, so the
+       load also reads L1, and an older load that forwards too reaches the
+       bank one or two cycles behind it.
+     - ``refetch_valid`` not before edge 5 of the fault response (sampled at
+       edge 6), one refetch, no load write of a squashed load from edge 5 on,
+       each register write after its load's translation, and the older load's
+       data.
+   * - R1, drain held back
+     - ``forward``
+     - The store and load pairs with ``req_ready`` held 0 to 15 cycles.
+     - The load has the store's data.
+   * - R2, late violation
+     - ``order``
+     - The 19 pairs put the store's translation from 7 cycles before to 33
+       cycles after the load's write.
+     - As for the late store.
+   * - R4, queue full behind a miss
+     - ``queue_full``
+     - Unchanged (a 300-cycle miss ahead of strided stores into bank 3).
+     - Progress within 2,000 cycles of the translation, stores in order.
+   * - R5, late responses
+     - ``squash``
+     - Four rounds of one to four loads whose reads are held, and a load whose
+       translation is held, squashed by an older TLB fault and answered 40
+       cycles later. The re-issued stream needs 24 entries of the bank and 20
+       translations.
+     - The tag checks on both ports, and the register and memory checks.
+   * - R6, nested faults
+     - ``nested``
+     - Unchanged (gaps of 1, 5, 20 and 120 cycles).
+     - One refetch, at the older operation.
+   * - Split line
+     - ``squash``
+     - A two-line load with its line in bank 1 sent and the one in bank 2 held
+       behind eight stalled stride-zero loads, squashed by an older TLB fault,
+       then strided stores that need every entry of banks 1 and 2.
+     - Each bank takes as many one-line stores and loads with its fabric
+       blocked at the end of the run as at its start, so no credit is lost.
+   * - Write error
+     - ``werr``
+     - A store in each bank whose writes answer with an error.
+     - Only ``WERR_*`` and ``STATUS.WERR`` change, and there is no refetch.
 
 Readings of the specification
 -----------------------------
@@ -293,6 +426,14 @@ Where "Funicular-LSU interface" leaves a choice, the bench takes these readings:
 * The first operation after ``rst_n`` is offered in the first cycle after it.
   The run prints when it is taken but does not require the first edge.
 * An AXI4-Lite response raised in the cycle of its handshake is an error.
+* ``issue_ready`` cannot look at the address of the offered operation, so an
+  operation may be taken before its bank has an entry for it and wait inside
+  the LSU. The bench does not count entries against ``LSU_ENTRIES``. It probes
+  each bank instead, counting the one-line operations taken while the bank can
+  free none, and requires the same count after the faults as before (18 on the
+  RTL with 16 entries).
+* A store drains all its beats in a bank before a younger store of that bank
+  writes ("oldest first").
 
 What the testbench does not check
 ---------------------------------

@@ -1,6 +1,7 @@
 // AXI4-Lite registers on aclk, with the fault records and counters on clk.
 // The handshake and CTRL live on aclk. Reads load axi_rdata straight from the
-// clk registers, and writes to STATUS, OPS and ROLLBACKS reach clk through a
+// clk registers (the fault record is the refetch register set of lsu_squash),
+// and writes to STATUS, OPS and ROLLBACKS reach clk through a
 // request register that clk acts on at its rising edge, so once per write.
 module lsu_csr (
   input  wire         clk,
@@ -62,10 +63,6 @@ module lsu_csr (
   // clk registers
   reg         fault_flag;
   reg         werr_flag;
-  reg  [7:0]  fault_seq;
-  reg  [1:0]  fault_cause;
-  reg  [47:0] fault_pc;
-  reg  [47:0] fault_addr;
   reg  [7:0]  werr_seq;
   reg  [1:0]  werr_bank;
   reg  [47:0] werr_pc;
@@ -146,11 +143,11 @@ module lsu_csr (
       REG_ID: read_value = 32'h4c53_5501;
       REG_CTRL: read_value = {31'd0, count_enable};
       REG_STATUS: read_value = {28'd0, idle, rollback, werr_flag, fault_flag};
-      REG_FAULT_INFO: read_value = {22'd0, fault_cause, fault_seq};
-      REG_FAULT_PC_LO: read_value = fault_pc[31:0];
-      REG_FAULT_PC_HI: read_value = {16'd0, fault_pc[47:32]};
-      REG_FAULT_ADDR_LO: read_value = fault_addr[31:0];
-      REG_FAULT_ADDR_HI: read_value = {16'd0, fault_addr[47:32]};
+      REG_FAULT_INFO: read_value = {22'd0, fault_record_cause, fault_record_seq};
+      REG_FAULT_PC_LO: read_value = fault_record_pc[31:0];
+      REG_FAULT_PC_HI: read_value = {16'd0, fault_record_pc[47:32]};
+      REG_FAULT_ADDR_LO: read_value = fault_record_addr[31:0];
+      REG_FAULT_ADDR_HI: read_value = {16'd0, fault_record_addr[47:32]};
       REG_WERR_INFO: read_value = {22'd0, werr_bank, werr_seq};
       REG_WERR_PC_LO: read_value = werr_pc[31:0];
       REG_WERR_PC_HI: read_value = {16'd0, werr_pc[47:32]};
@@ -200,10 +197,6 @@ module lsu_csr (
     if (!rst_n) begin
       fault_flag <= 1'b0;
       werr_flag <= 1'b0;
-      fault_seq <= 8'd0;
-      fault_cause <= 2'd0;
-      fault_pc <= 48'd0;
-      fault_addr <= 48'd0;
       werr_seq <= 8'd0;
       werr_bank <= 2'd0;
       werr_pc <= 48'd0;
@@ -216,10 +209,6 @@ module lsu_csr (
       end
       if (fault_record_valid) begin
         fault_flag <= 1'b1;
-        fault_seq <= fault_record_seq;
-        fault_cause <= fault_record_cause;
-        fault_pc <= fault_record_pc;
-        fault_addr <= fault_record_addr;
       end
       if (werr_record_valid) begin
         werr_flag <= 1'b1;
@@ -230,15 +219,32 @@ module lsu_csr (
     end
   end
 
-  // counters, written byte by byte
+  // Counters, written byte by byte. Each increment flips the bits up to the
+  // lowest zero, found by prefix ANDs, which synthesis keeps shallower than
+  // the carry chain of an adder.
   wire [31:0] ops_written;
   wire [31:0] rollbacks_written;
+  wire [31:0] ops_carry;
+  wire [31:0] rollbacks_carry;
 
   genvar byte_index;
   generate
     for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : g_byte
       assign ops_written[8 * byte_index +: 8] = request_strobe[byte_index] ? request_data[8 * byte_index +: 8] : ops_count[8 * byte_index +: 8];
       assign rollbacks_written[8 * byte_index +: 8] = request_strobe[byte_index] ? request_data[8 * byte_index +: 8] : rollback_count[8 * byte_index +: 8];
+    end
+  endgenerate
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_carry
+      if (bit_index == 0) begin : g_first
+        assign ops_carry[bit_index] = 1'b1;
+        assign rollbacks_carry[bit_index] = 1'b1;
+      end else begin : g_rest
+        assign ops_carry[bit_index] = &ops_count[bit_index - 1:0];
+        assign rollbacks_carry[bit_index] = &rollback_count[bit_index - 1:0];
+      end
     end
   endgenerate
 
@@ -250,12 +256,12 @@ module lsu_csr (
       if (ops_write) begin
         ops_count <= ops_written;
       end else if (op_valid && count_enable) begin
-        ops_count <= ops_count + 32'd1;
+        ops_count <= ops_count ^ ops_carry;
       end
       if (rollbacks_write) begin
         rollback_count <= rollbacks_written;
       end else if (fault_record_valid && count_enable) begin
-        rollback_count <= rollback_count + 32'd1;
+        rollback_count <= rollback_count ^ rollbacks_carry;
       end
     end
   end

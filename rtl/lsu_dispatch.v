@@ -37,7 +37,7 @@ module lsu_dispatch (
   input  wire         pc_rd_valid,
   input  wire [5:0]   pc_rd_slot,
   output reg          pc_rd_done,
-  output reg  [47:0]  pc_rd_data,
+  output wire [47:0]  pc_rd_data,
 
   input  wire [3:0]   credit_load,
   input  wire [3:0]   credit_store,
@@ -63,11 +63,11 @@ module lsu_dispatch (
   input  wire [3:0]   entry_tag,
   input  wire         image_alloc,
   input  wire [7:0]   image_seq,
-  input  wire [9:0]   tag_slot_held,
-  input  wire [9:0]   queue_slot_held,
+  input  wire [7:0]   tag_slot_held,
+  input  wire [7:0]   queue_slot_held,
 
   output wire         store_write,
-  output reg  [3:0]   store_slot,
+  output reg  [2:0]   store_slot,
 
   input  wire [7:0]   sent_seq,
   output wire [1:0]   dispatch_holds_sent
@@ -100,11 +100,11 @@ module lsu_dispatch (
   reg         i_store;
   reg         i_strided;
   reg  [4:0]  i_vreg;
-  reg  [47:2] i_base;
   reg  [31:2] i_stride;
+  reg         i_stride_zero;
   reg  [47:0] i_pc;
   reg  [7:0]  i_seq;
-  reg  [3:0]  i_slot;
+  reg  [2:0]  i_slot;
 
   reg         k_valid;
   reg         k_store;
@@ -114,9 +114,9 @@ module lsu_dispatch (
   reg  [31:2] k_stride;
   reg  [47:0] k_pc;
   reg  [7:0]  k_seq;
-  reg  [3:0]  k_slot;
+  reg  [2:0]  k_slot;
 
-  // walk state of the operation in I
+  // walk state of the operation in I, i_va loaded with the base when I is
   reg         i_first;
   reg         i_pc_written;
   reg  [2:0]  i_cur;
@@ -124,6 +124,8 @@ module lsu_dispatch (
   reg         i_new_page;
   reg         i_new_line;
   reg  [3:0]  i_open_tag;
+  reg         i_page_wait;
+  reg         i_page_carry;
 
   wire i_step;
   wire i_last_step;
@@ -159,8 +161,8 @@ module lsu_dispatch (
       i_store <= k_store;
       i_strided <= k_strided;
       i_vreg <= k_vreg;
-      i_base <= k_base;
       i_stride <= k_stride;
+      i_stride_zero <= ~|k_stride;
       i_pc <= k_pc;
       i_seq <= k_seq;
       i_slot <= k_slot;
@@ -168,8 +170,8 @@ module lsu_dispatch (
       i_store <= issue_store;
       i_strided <= issue_strided;
       i_vreg <= issue_vreg;
-      i_base <= issue_base[47:2];
       i_stride <= issue_stride[31:2];
+      i_stride_zero <= ~|issue_stride[31:2];
       i_pc <= issue_pc;
       i_seq <= next_seq;
       i_slot <= store_slot;
@@ -197,6 +199,20 @@ module lsu_dispatch (
     end
   end
 
+  // page step pending, set by a step that leaves the page of i_va
+  wire i_page_leave;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      i_page_wait <= 1'b0;
+    else if (load_i)
+      i_page_wait <= 1'b0;
+    else if (i_step)
+      i_page_wait <= i_page_leave;
+    else
+      i_page_wait <= 1'b0;
+  end
+
   // -------------------------------------------------------------------------
   // Sequence numbers and the operation announcement
 
@@ -222,19 +238,19 @@ module lsu_dispatch (
   // -------------------------------------------------------------------------
   // Store data slots
 
-  wire [9:0] i_slot_mask = (i_valid & i_store) ? (10'd1 << i_slot) : 10'd0;
-  wire [9:0] k_slot_mask = (k_valid & k_store) ? (10'd1 << k_slot) : 10'd0;
-  wire [9:0] slot_taken_now = store_write ? (10'd1 << store_slot) : 10'd0;
-  wire [9:0] slot_free = ~(tag_slot_held | queue_slot_held | i_slot_mask | k_slot_mask | slot_taken_now);
+  wire [7:0] i_slot_mask = (i_valid & i_store) ? (8'd1 << i_slot) : 8'd0;
+  wire [7:0] k_slot_mask = (k_valid & k_store) ? (8'd1 << k_slot) : 8'd0;
+  wire [7:0] slot_taken_now = store_write ? (8'd1 << store_slot) : 8'd0;
+  wire [7:0] slot_free = ~(tag_slot_held | queue_slot_held | i_slot_mask | k_slot_mask | slot_taken_now);
 
-  reg [3:0] slot_pick;
-  integer s;
+  reg [2:0] slot_pick;
+  integer slot_index;
 
   always @(*) begin
-    slot_pick = 4'd0;
-    for (s = 9; s >= 0; s = s - 1) begin
-      if (slot_free[s])
-        slot_pick = s[3:0];
+    slot_pick = 3'd0;
+    for (slot_index = 7; slot_index >= 0; slot_index = slot_index - 1) begin
+      if (slot_free[slot_index])
+        slot_pick = slot_index[2:0];
     end
   end
 
@@ -244,7 +260,7 @@ module lsu_dispatch (
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      store_slot <= 4'd0;
+      store_slot <= 3'd0;
     end else begin
       ready_q <= ready_next;
       store_slot <= slot_pick;
@@ -254,10 +270,9 @@ module lsu_dispatch (
   // -------------------------------------------------------------------------
   // Split of the operation in I
 
-  wire [47:2] va = i_first ? i_base : i_va;
-  wire stride_zero = ~|i_stride;
-  wire single = i_strided & stride_zero;
-  wire contiguous = ~i_strided | stride_zero;
+  wire [47:2] va = i_va;
+  wire single = i_strided & i_stride_zero;
+  wire contiguous = ~i_strided | i_stride_zero;
 
   wire [2:0] lo = i_first ? ((single & i_store) ? 3'd7 : 3'd0) : i_cur;
 
@@ -265,9 +280,19 @@ module lsu_dispatch (
   wire line_cross = contiguous & ~single & i_first & ~page_cross & (va[5:2] > 4'd8);
   wire [2:0] hi_contiguous = single ? lo : (page_cross ? ~va[4:2] : 3'd7);
 
-  wire [47:2] va_next = va + {{16{i_stride[31]}}, i_stride};
-  wire same_page_next = va_next[47:12] == va[47:12];
-  wire same_line_next = va_next[47:6] == va[47:6];
+  // The next element stays in the page (line) when the stride above the page
+  // (line) offset is the sign of the stride and the offset sum carries
+  // exactly when the stride is negative. Only the page offset is stepped at
+  // once. A step into a new page adds the rest of the stride to the page in
+  // the cycle after it (i_page_wait), so no 46-bit add meets the step logic,
+  // and only a walk that changes page takes the extra cycle.
+  wire [11:2] offset_next = va[11:2] + i_stride[11:2];
+  wire [47:12] page_addend = contiguous ? 36'd1 : {{16{i_stride[31]}}, i_stride[31:12]};
+  wire [47:12] page_next = va[47:12] + page_addend + {35'd0, i_page_carry};
+  wire page_carry = i_stride[11:2] > ~va[11:2];
+  wire line_carry = i_stride[5:2] > ~va[5:2];
+  wire same_page_next = i_stride[31] ? ((&i_stride[31:12]) & page_carry) : (~|i_stride[31:12] & ~page_carry);
+  wire same_line_next = i_stride[31] ? ((&i_stride[31:6]) & line_carry) : (~|i_stride[31:6] & ~line_carry);
 
   wire new_page = i_first | i_new_page;
   wire new_line = i_first | i_new_line;
@@ -279,16 +304,17 @@ module lsu_dispatch (
   wire [1:0] bank1 = va[7:6] + 2'd1;
 
   assign i_last_step = contiguous ? ~page_cross : (lo == 3'd7);
+  assign i_page_leave = contiguous ? page_cross : ~same_page_next;
 
   // credits
   reg [CREDIT_BITS-1:0] load_credit [0:3];
   reg [CREDIT_BITS-1:0] store_credit [0:3];
   reg [3:0] has_credit;
-  integer b;
+  integer credit_bank;
 
   always @(*) begin
-    for (b = 0; b < 4; b = b + 1)
-      has_credit[b] = i_store ? |store_credit[b] : |load_credit[b];
+    for (credit_bank = 0; credit_bank < 4; credit_bank = credit_bank + 1)
+      has_credit[credit_bank] = i_store ? |store_credit[credit_bank] : |load_credit[credit_bank];
   end
 
   wire credit_ok = (~need_line0 | has_credit[bank0]) & (~need_line1 | has_credit[bank1]);
@@ -301,21 +327,26 @@ module lsu_dispatch (
   wire pc_ok = i_pc_written | ~pc_rd_valid;
   wire entry_ok = ~need_entry | entry_ready;
 
-  assign i_step = i_valid & ~squash_valid & pc_ok & waw_ok & credit_ok & entry_ok;
+  assign i_step = i_valid & ~i_page_wait & ~squash_valid & pc_ok & waw_ok & credit_ok & entry_ok;
 
   always @(posedge clk) begin
     if (load_i) begin
       i_first <= 1'b1;
       i_pc_written <= 1'b0;
+      i_va <= k_valid ? k_base : issue_base[47:2];
     end else begin
       if (i_step)
         i_first <= 1'b0;
       if (i_valid & ~pc_rd_valid)
         i_pc_written <= 1'b1;
+      if (i_step)
+        i_va[11:2] <= contiguous ? 10'd0 : offset_next;
+      else if (i_page_wait)
+        i_va[47:12] <= page_next;
     end
     if (i_step) begin
+      i_page_carry <= page_carry & ~contiguous;
       i_cur <= contiguous ? hi_contiguous + 3'd1 : lo + 3'd1;
-      i_va <= contiguous ? {va[47:12] + 36'd1, 10'd0} : va_next;
       i_new_page <= ~same_page_next;
       i_new_line <= ~same_line_next;
       if (need_entry)
@@ -331,7 +362,7 @@ module lsu_dispatch (
   assign entry_extend_tag = i_open_tag;
   assign entry_seq = i_seq;
   assign entry_store = i_store;
-  assign entry_regslot = i_store ? {1'd0, i_slot} : i_vreg;
+  assign entry_regslot = i_store ? {2'd0, i_slot} : i_vreg;
   assign entry_lo = lo;
   assign entry_hi = contiguous ? hi_contiguous : lo;
   assign entry_offset = va[11:2];
@@ -347,33 +378,37 @@ module lsu_dispatch (
   reg [CREDIT_BITS-1:0] load_taken [0:3];
   reg [CREDIT_BITS-1:0] store_taken [0:3];
 
+  integer taken_bank;
+
   always @(*) begin
-    for (b = 0; b < 4; b = b + 1) begin
-      load_taken[b] = 0;
-      store_taken[b] = 0;
+    for (taken_bank = 0; taken_bank < 4; taken_bank = taken_bank + 1) begin
+      load_taken[taken_bank] = 0;
+      store_taken[taken_bank] = 0;
       if (i_step & ~i_store) begin
-        if (need_line0 & (bank0 == b[1:0]))
-          load_taken[b] = 1;
-        if (need_line1 & (bank1 == b[1:0]))
-          load_taken[b] = 1;
+        if (need_line0 & (bank0 == taken_bank[1:0]))
+          load_taken[taken_bank] = 1;
+        if (need_line1 & (bank1 == taken_bank[1:0]))
+          load_taken[taken_bank] = 1;
       end
       if (i_step & i_store) begin
-        if (need_line0 & (bank0 == b[1:0]))
-          store_taken[b] = 1;
-        if (need_line1 & (bank1 == b[1:0]))
-          store_taken[b] = 1;
+        if (need_line0 & (bank0 == taken_bank[1:0]))
+          store_taken[taken_bank] = 1;
+        if (need_line1 & (bank1 == taken_bank[1:0]))
+          store_taken[taken_bank] = 1;
       end
     end
   end
 
+  integer update_bank;
+
   always @(posedge clk) begin
-    for (b = 0; b < 4; b = b + 1) begin
+    for (update_bank = 0; update_bank < 4; update_bank = update_bank + 1) begin
       if (!rst_n) begin
-        load_credit[b] <= LSU_ENTRIES[CREDIT_BITS-1:0];
-        store_credit[b] <= LSU_ENTRIES[CREDIT_BITS-1:0];
+        load_credit[update_bank] <= LSU_ENTRIES[CREDIT_BITS-1:0];
+        store_credit[update_bank] <= LSU_ENTRIES[CREDIT_BITS-1:0];
       end else begin
-        load_credit[b] <= load_credit[b] - load_taken[b] + {{(CREDIT_BITS-1){1'b0}}, credit_load[b]} + {{(CREDIT_BITS-3){1'b0}}, refund_load[b*3 +: 3]};
-        store_credit[b] <= store_credit[b] - store_taken[b] + {{(CREDIT_BITS-1){1'b0}}, credit_store[b]} + {{(CREDIT_BITS-3){1'b0}}, refund_store[b*3 +: 3]};
+        load_credit[update_bank] <= load_credit[update_bank] - load_taken[update_bank] + {{(CREDIT_BITS-1){1'b0}}, credit_load[update_bank]} + {{(CREDIT_BITS-3){1'b0}}, refund_load[update_bank*3 +: 3]};
+        store_credit[update_bank] <= store_credit[update_bank] - store_taken[update_bank] + {{(CREDIT_BITS-1){1'b0}}, credit_store[update_bank]} + {{(CREDIT_BITS-3){1'b0}}, refund_store[update_bank*3 +: 3]};
       end
     end
   end
@@ -383,6 +418,8 @@ module lsu_dispatch (
 
   // Expansion gives a load its image when the first of its entries is taken,
   // so the later entries of the load must be created without asking again.
+  // We hear of it one edge later (ret_alloc_valid), when lsu_tlb_port also
+  // marks the entries already made.
   reg i_image;
   wire image_now = image_alloc & (image_seq == i_seq);
 
@@ -451,22 +488,16 @@ module lsu_dispatch (
     .rd_data(pc_high)
   );
 
-  reg pc_read_out;
-
+  // The macros hold a read until their next read, and only one is out at a
+  // time, so the answer is taken from their outputs without a register.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      pc_read_out <= 1'b0;
+    if (!rst_n)
       pc_rd_done <= 1'b0;
-    end else begin
-      pc_read_out <= pc_rd_valid;
-      pc_rd_done <= pc_read_out;
-    end
+    else
+      pc_rd_done <= pc_rd_valid;
   end
 
-  always @(posedge clk) begin
-    if (pc_read_out)
-      pc_rd_data <= {pc_high[22:0], pc_low};
-  end
+  assign pc_rd_data = {pc_high[22:0], pc_low};
 
   wire unused_pc_high = ^pc_high[24:23];
 

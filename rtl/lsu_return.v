@@ -1,9 +1,10 @@
 // A load gets a 256-bit image slot when expansion takes its first entry.
-// Beats from the banks are merged into the slots by two ports, straight from
-// the ret_ pins when the port is free and through a four-place buffer per bank
-// when it is not. A complete image reads the old register value on rf_rd and
-// writes the image on rf_wr at the next edge, while the old value goes from
-// the pins into the history buffer. Restores share the rf_wr register.
+// Every beat from a bank lands in that bank's four-place buffer together with
+// the slot it belongs to, and two merge ports move buffer heads into the
+// slots. The one word of a stride-zero load is copied to every element as it
+// is merged. A complete image reads the old register value on rf_rd and writes the
+// image on rf_wr at the next edge, while the old value goes from the pins into
+// the history buffer. Restores share the rf_wr register.
 module lsu_return (
   input  wire         clk,
   input  wire         rst_n,
@@ -48,18 +49,12 @@ module lsu_return (
   output reg          rf_wr_restore,
 
   output reg          wb_issued_valid,
-  output reg  [7:0]   wb_issued_seq,
-  output reg  [4:0]   wb_issued_reg
+  output wire [7:0]   wb_issued_seq,
+  output wire [4:0]   wb_issued_reg
 );
 
   localparam integer SLOTS = 16;
   localparam integer SLOT_BITS = 4;
-
-  integer s;
-  integer e;
-  integer b;
-  integer w;
-  integer k;
 
   reg  [SLOTS-1:0]     slot_valid;
   reg  [SLOTS-1:0]     slot_splat;
@@ -98,15 +93,17 @@ module lsu_return (
   // slot of each arriving beat
   reg  [SLOT_BITS-1:0] arrival_slot [0:3];
   reg  [3:0]           arrival_found;
+  integer              lookup_bank;
+  integer              lookup_slot;
 
   always @(*) begin
-    for (b = 0; b < 4; b = b + 1) begin
-      arrival_slot[b] = {SLOT_BITS{1'b0}};
-      arrival_found[b] = 1'b0;
-      for (s = 0; s < SLOTS; s = s + 1) begin
-        if (slot_valid[s] && slot_seq[s] == ret_seq[8 * b +: 8]) begin
-          arrival_slot[b] = s[SLOT_BITS-1:0];
-          arrival_found[b] = 1'b1;
+    for (lookup_bank = 0; lookup_bank < 4; lookup_bank = lookup_bank + 1) begin
+      arrival_slot[lookup_bank] = {SLOT_BITS{1'b0}};
+      arrival_found[lookup_bank] = 1'b0;
+      for (lookup_slot = 0; lookup_slot < SLOTS; lookup_slot = lookup_slot + 1) begin
+        if (slot_valid[lookup_slot] && slot_seq[lookup_slot] == ret_seq[8 * lookup_bank +: 8]) begin
+          arrival_slot[lookup_bank] = lookup_slot[SLOT_BITS-1:0];
+          arrival_found[lookup_bank] = 1'b1;
         end
       end
     end
@@ -114,142 +111,127 @@ module lsu_return (
 
   wire [3:0]           arrival_live = ret_valid & arrival_found & ~arrival_dropped;
 
-  // Return buffers, four places per bank as the bank has four credits. A beat
-  // is buffered only when its port is taken or the buffer already holds one.
-  // A buffered beat is dead when its slot has been freed by a squash.
-  reg  [15:0]          entry_live;
-  reg  [SLOT_BITS-1:0] entry_slot [0:15];
+  // Return buffers, four places per bank as the bank has four credits. Every
+  // beat is written at the edge after it is on ret_, with its slot found
+  // already, so the merge starts from registers. A place turns dead when its
+  // slot is freed by a squash, and a dead head leaves without a port.
+  reg  [15:0]          place_live;
+  reg  [15:0]          place_splat;
+  reg  [SLOT_BITS-1:0] place_slot [0:15];
   reg  [1:0]           write_pointer [0:3];
   reg  [1:0]           read_pointer [0:3];
-  reg  [2:0]           entry_count [0:3];
-  wire [3:0]           entry_mask [0:15];
-  wire [11:0]          entry_elem [0:15];
-  wire [127:0]         entry_data [0:15];
-  reg  [3:0]           push;
+  reg  [2:0]           place_count [0:3];
+  wire [3:0]           place_mask [0:15];
+  wire [11:0]          place_elem [0:15];
+  wire [127:0]         place_data [0:15];
 
-  genvar entry;
+  genvar place;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_buffer
-      for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
-        wire          entry_clk;
+      for (place = 0; place < 4; place = place + 1) begin : g_place
+        wire          place_clk;
         reg  [3:0]    mask;
         reg  [11:0]   elem;
         reg  [127:0]  data;
 
         lsu_clock_gate u_gate (
           .clk(clk),
-          .enable(push[bank] && write_pointer[bank] == entry),
+          .enable(ret_valid[bank] && write_pointer[bank] == place),
           .test_enable(scan_en),
-          .gated_clk(entry_clk)
+          .gated_clk(place_clk)
         );
 
-        always @(posedge entry_clk) begin
+        always @(posedge place_clk) begin
           mask <= ret_mask[4 * bank +: 4];
           elem <= ret_elem[12 * bank +: 12];
           data <= ret_data[128 * bank +: 128];
         end
 
-        assign entry_mask[4 * bank + entry] = mask;
-        assign entry_elem[4 * bank + entry] = elem;
-        assign entry_data[4 * bank + entry] = data;
+        assign place_mask[4 * bank + place] = mask;
+        assign place_elem[4 * bank + place] = elem;
+        assign place_data[4 * bank + place] = data;
       end
     end
   endgenerate
 
-  // what each bank offers the ports: its buffer head, or else the beat on
-  // the pins
-  reg  [3:0]           buffered;
-  reg  [3:0]           offer_valid;
-  reg  [3:0]           offer_live;
-  reg  [SLOT_BITS-1:0] offer_slot [0:3];
-  reg  [3:0]           offer_mask [0:3];
-  reg  [11:0]          offer_elem [0:3];
-  reg  [127:0]         offer_data [0:3];
-  reg  [3:0]           head_index;
+  // Buffer heads. The live flag and slot of each head are kept in their own
+  // registers, loaded with those of the place that will be the head after the
+  // edge, so that the port choice does not wait on the read pointers.
+  reg  [3:0]           head_occupied;
+  reg  [3:0]           head_live;
+  reg  [SLOT_BITS-1:0] head_slot [0:3];
+  integer              head_bank;
 
   always @(*) begin
-    for (b = 0; b < 4; b = b + 1) begin
-      head_index = {b[1:0], read_pointer[b]};
-      buffered[b] = entry_count[b] != 3'd0;
-      if (buffered[b]) begin
-        offer_valid[b] = 1'b1;
-        offer_slot[b] = entry_slot[head_index];
-        offer_live[b] = entry_live[head_index] && slot_valid[entry_slot[head_index]];
-        offer_mask[b] = entry_mask[head_index];
-        offer_elem[b] = entry_elem[head_index];
-        offer_data[b] = entry_data[head_index];
-      end else begin
-        offer_valid[b] = ret_valid[b];
-        offer_slot[b] = arrival_slot[b];
-        offer_live[b] = arrival_live[b];
-        offer_mask[b] = ret_mask[4 * b +: 4];
-        offer_elem[b] = ret_elem[12 * b +: 12];
-        offer_data[b] = ret_data[128 * b +: 128];
-      end
+    for (head_bank = 0; head_bank < 4; head_bank = head_bank + 1) begin
+      head_occupied[head_bank] = place_count[head_bank] != 3'd0;
     end
   end
 
   // Two merge ports. Even slots are written only by port 0 and odd slots
   // only by port 1, so a slot element needs no input multiplexer. Each port
-  // takes one beat per cycle, banks in turn.
+  // takes one head per cycle, banks in turn. The grants are registers: they
+  // are chosen at the end of the cycle before, from the heads that will be
+  // there after the edge, so the port choice is off the merge data path.
   reg  [1:0]           turn [0:1];
-  reg  [1:0]           port_bank [0:1];
+  reg  [3:0]           grant [0:1];
   reg  [1:0]           port_valid;
-  reg  [3:0]           merged;
-  reg  [1:0]           candidate_bank;
+  reg  [1:0]           port_bank [0:1];
 
-  always @(*) begin
-    merged = 4'd0;
-    for (k = 0; k < 2; k = k + 1) begin
-      port_valid[k] = 1'b0;
-      port_bank[k] = 2'd0;
-      for (b = 3; b >= 0; b = b - 1) begin
-        candidate_bank = turn[k] + b[1:0];
-        if (offer_live[candidate_bank] && offer_slot[candidate_bank][0] == k[0]) begin
-          port_valid[k] = 1'b1;
-          port_bank[k] = candidate_bank;
-        end
-      end
-      if (port_valid[k]) begin
-        merged[port_bank[k]] = 1'b1;
-      end
-    end
-  end
+  // For each port, the buffer place it merges, one-hot over the sixteen
+  // places and registered with the grant, so no read pointer is on the path.
+  reg  [15:0]          port_place [0:1];
 
-  // A beat leaves its bank's place when it is merged or dead, and each leave
-  // returns one credit. Only one of head and pins can leave in a cycle.
-  reg  [3:0]           leave;
-  reg  [3:0]           pop;
+  // A head leaves when it is merged or dead, and each leave returns one credit.
+  wire [3:0]           merged = grant[0] | grant[1];
+  wire [3:0]           pop = head_occupied & (merged | ~head_live);
 
-  always @(*) begin
-    for (b = 0; b < 4; b = b + 1) begin
-      leave[b] = offer_valid[b] && (merged[b] || !offer_live[b]);
-      pop[b] = buffered[b] && leave[b];
-      push[b] = ret_valid[b] && (buffered[b] || (offer_live[b] && !merged[b]));
-    end
-  end
-
-  // port aligners: word w of the beat goes to element elem[3w+2:3w]
+  // Port aligners. Each port takes the mask, element numbers and data of its
+  // place, and for each image element the word of the beat that carries it.
   reg  [SLOT_BITS-1:0] port_slot [0:1];
+  reg  [3:0]           port_mask [0:1];
+  reg  [11:0]          port_elem [0:1];
+  reg  [1:0]           port_splat;
+  reg  [31:0]          port_route [0:1];
+  reg  [127:0]         port_data [0:1];
   reg  [511:0]         aligned;
   reg  [15:0]          element_hit;
-  reg  [3:0]           beat_mask;
-  reg  [11:0]          beat_elem;
-  reg  [127:0]         beat_data;
+  integer              align_port;
+  integer              align_bank;
+  integer              align_place;
+  integer              align_element;
+  integer              align_word;
 
   always @(*) begin
     aligned = 512'd0;
     element_hit = 16'd0;
-    for (k = 0; k < 2; k = k + 1) begin
-      port_slot[k] = offer_slot[port_bank[k]];
-      beat_mask = offer_mask[port_bank[k]];
-      beat_elem = offer_elem[port_bank[k]];
-      beat_data = offer_data[port_bank[k]];
-      for (w = 0; w < 4; w = w + 1) begin
-        for (e = 0; e < 8; e = e + 1) begin
-          if (port_valid[k] && beat_mask[w] && beat_elem[3 * w +: 3] == e[2:0]) begin
-            aligned[256 * k + 32 * e +: 32] = aligned[256 * k + 32 * e +: 32] | beat_data[32 * w +: 32];
-            element_hit[8 * k + e] = 1'b1;
+    for (align_port = 0; align_port < 2; align_port = align_port + 1) begin
+      port_slot[align_port] = {SLOT_BITS{1'b0}};
+      port_mask[align_port] = 4'd0;
+      port_elem[align_port] = 12'd0;
+      port_splat[align_port] = 1'b0;
+      port_data[align_port] = 128'd0;
+      for (align_bank = 0; align_bank < 4; align_bank = align_bank + 1) begin
+        port_slot[align_port] = port_slot[align_port] | ({SLOT_BITS{grant[align_port][align_bank]}} & head_slot[align_bank]);
+      end
+      for (align_place = 0; align_place < 16; align_place = align_place + 1) begin
+        port_mask[align_port] = port_mask[align_port] | ({4{port_place[align_port][align_place]}} & place_mask[align_place]);
+        port_elem[align_port] = port_elem[align_port] | ({12{port_place[align_port][align_place]}} & place_elem[align_place]);
+        port_splat[align_port] = port_splat[align_port] | (port_place[align_port][align_place] & place_splat[align_place]);
+        port_data[align_port] = port_data[align_port] | ({128{port_place[align_port][align_place]}} & place_data[align_place]);
+      end
+      for (align_element = 0; align_element < 8; align_element = align_element + 1) begin
+        for (align_word = 0; align_word < 4; align_word = align_word + 1) begin
+          port_route[align_port][4 * align_element + align_word] = port_mask[align_port][align_word] &&
+            (port_splat[align_port] || port_elem[align_port][3 * align_word +: 3] == align_element[2:0]);
+        end
+      end
+      for (align_element = 0; align_element < 8; align_element = align_element + 1) begin
+        element_hit[8 * align_port + align_element] = |port_route[align_port][4 * align_element +: 4];
+        for (align_word = 0; align_word < 4; align_word = align_word + 1) begin
+          if (port_route[align_port][4 * align_element + align_word]) begin
+            aligned[256 * align_port + 32 * align_element +: 32] = aligned[256 * align_port + 32 * align_element +: 32] |
+              port_data[align_port][32 * align_word +: 32];
           end
         end
       end
@@ -258,11 +240,14 @@ module lsu_return (
 
   // slot element writes
   reg  [8*SLOTS-1:0]   element_write;
+  integer              write_slot;
+  integer              write_element;
 
   always @(*) begin
-    for (s = 0; s < SLOTS; s = s + 1) begin
-      for (e = 0; e < 8; e = e + 1) begin
-        element_write[8 * s + e] = port_slot[s % 2] == s[SLOT_BITS-1:0] && element_hit[8 * (s % 2) + e];
+    for (write_slot = 0; write_slot < SLOTS; write_slot = write_slot + 1) begin
+      for (write_element = 0; write_element < 8; write_element = write_element + 1) begin
+        element_write[8 * write_slot + write_element] = port_slot[write_slot % 2] == write_slot[SLOT_BITS-1:0] &&
+          element_hit[8 * (write_slot % 2) + write_element];
       end
     end
   end
@@ -293,44 +278,112 @@ module lsu_return (
     end
   endgenerate
 
+  // the place at the head after the edge, or the beat arriving into an
+  // empty buffer
+  reg  [3:0]           next_live;
+  reg  [SLOT_BITS-1:0] next_slot [0:3];
+  reg  [3:0]           next_index;
+  reg  [2:0]           next_count;
+  integer              next_bank;
+
+  always @(*) begin
+    for (next_bank = 0; next_bank < 4; next_bank = next_bank + 1) begin
+      next_count = place_count[next_bank] - {2'd0, pop[next_bank]};
+      next_index = {next_bank[1:0], read_pointer[next_bank] + {1'b0, pop[next_bank]}};
+      if (next_count != 3'd0) begin
+        next_live[next_bank] = place_live[next_index] && !slot_squashed[place_slot[next_index]];
+        next_slot[next_bank] = place_slot[next_index];
+      end else begin
+        next_live[next_bank] = ret_valid[next_bank] && arrival_live[next_bank];
+        next_slot[next_bank] = arrival_slot[next_bank];
+      end
+    end
+  end
+
+  // port choice for the next cycle
+  reg  [1:0]           turn_next [0:1];
+  reg  [3:0]           grant_next [0:1];
+  reg  [1:0]           port_valid_next;
+  reg  [1:0]           port_bank_next [0:1];
+  reg  [15:0]          place_next [0:1];
+  reg  [1:0]           candidate_bank;
+  integer              arbiter_port;
+  integer              arbiter_step;
+
+  always @(*) begin
+    for (arbiter_port = 0; arbiter_port < 2; arbiter_port = arbiter_port + 1) begin
+      turn_next[arbiter_port] = port_valid[arbiter_port] ? port_bank[arbiter_port] + 2'd1 : turn[arbiter_port];
+      port_valid_next[arbiter_port] = 1'b0;
+      port_bank_next[arbiter_port] = 2'd0;
+      for (arbiter_step = 3; arbiter_step >= 0; arbiter_step = arbiter_step - 1) begin
+        candidate_bank = turn_next[arbiter_port] + arbiter_step[1:0];
+        if (next_live[candidate_bank] && next_slot[candidate_bank][0] == arbiter_port[0]) begin
+          port_valid_next[arbiter_port] = 1'b1;
+          port_bank_next[arbiter_port] = candidate_bank;
+        end
+      end
+      grant_next[arbiter_port] = {3'd0, port_valid_next[arbiter_port]} << port_bank_next[arbiter_port];
+      place_next[arbiter_port] = {15'd0, port_valid_next[arbiter_port]} <<
+        {port_bank_next[arbiter_port], read_pointer[port_bank_next[arbiter_port]] + {1'b0, pop[port_bank_next[arbiter_port]]}};
+    end
+  end
+
   // return buffer state
+  integer              buffer_bank;
+  integer              buffer_place;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      entry_live <= 16'd0;
-      for (b = 0; b < 4; b = b + 1) begin
-        write_pointer[b] <= 2'd0;
-        read_pointer[b] <= 2'd0;
-        entry_count[b] <= 3'd0;
+      place_live <= 16'd0;
+      place_splat <= 16'd0;
+      head_live <= 4'd0;
+      for (buffer_bank = 0; buffer_bank < 4; buffer_bank = buffer_bank + 1) begin
+        write_pointer[buffer_bank] <= 2'd0;
+        read_pointer[buffer_bank] <= 2'd0;
+        place_count[buffer_bank] <= 3'd0;
+        head_slot[buffer_bank] <= {SLOT_BITS{1'b0}};
       end
-      for (k = 0; k < 16; k = k + 1) begin
-        entry_slot[k] <= {SLOT_BITS{1'b0}};
+      for (buffer_place = 0; buffer_place < 16; buffer_place = buffer_place + 1) begin
+        place_slot[buffer_place] <= {SLOT_BITS{1'b0}};
       end
       turn[0] <= 2'd0;
       turn[1] <= 2'd0;
+      grant[0] <= 4'd0;
+      grant[1] <= 4'd0;
+      port_place[0] <= 16'd0;
+      port_place[1] <= 16'd0;
+      port_valid <= 2'd0;
+      port_bank[0] <= 2'd0;
+      port_bank[1] <= 2'd0;
       ret_credit <= 4'd0;
     end else begin
-      for (k = 0; k < 16; k = k + 1) begin
-        if (!slot_valid[entry_slot[k]]) begin
-          entry_live[k] <= 1'b0;
+      for (buffer_place = 0; buffer_place < 16; buffer_place = buffer_place + 1) begin
+        if (slot_squashed[place_slot[buffer_place]]) begin
+          place_live[buffer_place] <= 1'b0;
         end
       end
-      for (b = 0; b < 4; b = b + 1) begin
-        if (push[b]) begin
-          entry_live[{b[1:0], write_pointer[b]}] <= arrival_live[b];
-          entry_slot[{b[1:0], write_pointer[b]}] <= arrival_slot[b];
-          write_pointer[b] <= write_pointer[b] + 2'd1;
+      for (buffer_bank = 0; buffer_bank < 4; buffer_bank = buffer_bank + 1) begin
+        if (ret_valid[buffer_bank]) begin
+          place_live[{buffer_bank[1:0], write_pointer[buffer_bank]}] <= arrival_live[buffer_bank];
+          place_slot[{buffer_bank[1:0], write_pointer[buffer_bank]}] <= arrival_slot[buffer_bank];
+          place_splat[{buffer_bank[1:0], write_pointer[buffer_bank]}] <= slot_splat[arrival_slot[buffer_bank]];
+          write_pointer[buffer_bank] <= write_pointer[buffer_bank] + 2'd1;
         end
-        if (pop[b]) begin
-          read_pointer[b] <= read_pointer[b] + 2'd1;
+        if (pop[buffer_bank]) begin
+          read_pointer[buffer_bank] <= read_pointer[buffer_bank] + 2'd1;
         end
-        entry_count[b] <= entry_count[b] + {2'd0, push[b]} - {2'd0, pop[b]};
+        place_count[buffer_bank] <= place_count[buffer_bank] + {2'd0, ret_valid[buffer_bank]} - {2'd0, pop[buffer_bank]};
+        head_live[buffer_bank] <= next_live[buffer_bank];
+        head_slot[buffer_bank] <= next_slot[buffer_bank];
       end
-      for (k = 0; k < 2; k = k + 1) begin
-        if (port_valid[k]) begin
-          turn[k] <= port_bank[k] + 2'd1;
-        end
+      for (buffer_bank = 0; buffer_bank < 2; buffer_bank = buffer_bank + 1) begin
+        turn[buffer_bank] <= turn_next[buffer_bank];
+        grant[buffer_bank] <= grant_next[buffer_bank];
+        port_place[buffer_bank] <= place_next[buffer_bank];
+        port_valid[buffer_bank] <= port_valid_next[buffer_bank];
+        port_bank[buffer_bank] <= port_bank_next[buffer_bank];
       end
-      ret_credit <= leave;
+      ret_credit <= pop;
     end
   end
 
@@ -340,19 +393,20 @@ module lsu_return (
   reg                  free_found;
   reg  [SLOT_BITS-1:0] other_slot;
   reg                  other_found;
+  integer              free_index;
 
   always @(*) begin
     free_slot = {SLOT_BITS{1'b0}};
     free_found = 1'b0;
     other_slot = {SLOT_BITS{1'b0}};
     other_found = 1'b0;
-    for (s = SLOTS - 1; s >= 0; s = s - 1) begin
-      if (!slot_valid[s] && (s % 2 == 1) == allocate_odd) begin
-        free_slot = s[SLOT_BITS-1:0];
+    for (free_index = SLOTS - 1; free_index >= 0; free_index = free_index - 1) begin
+      if (!slot_valid[free_index] && (free_index % 2 == 1) == allocate_odd) begin
+        free_slot = free_index[SLOT_BITS-1:0];
         free_found = 1'b1;
       end
-      if (!slot_valid[s] && (s % 2 == 1) != allocate_odd) begin
-        other_slot = s[SLOT_BITS-1:0];
+      if (!slot_valid[free_index] && (free_index % 2 == 1) != allocate_odd) begin
+        other_slot = free_index[SLOT_BITS-1:0];
         other_found = 1'b1;
       end
     end
@@ -368,18 +422,17 @@ module lsu_return (
   reg                  pick_found;
   wire                 pick_held;
   wire                 pick;
+  integer              pick_index;
 
   always @(*) begin
-    for (s = 0; s < SLOTS; s = s + 1) begin
-      complete[s] = slot_valid[s] &&
-                    (slot_received[s] == 8'hff || (slot_splat[s] && slot_received[s] != 8'h00)) &&
-                    !slot_squashed[s];
+    for (pick_index = 0; pick_index < SLOTS; pick_index = pick_index + 1) begin
+      complete[pick_index] = slot_valid[pick_index] && slot_received[pick_index] == 8'hff && !slot_squashed[pick_index];
     end
     pick_slot = {SLOT_BITS{1'b0}};
     pick_found = 1'b0;
-    for (s = SLOTS - 1; s >= 0; s = s - 1) begin
-      if (complete[s]) begin
-        pick_slot = s[SLOT_BITS-1:0];
+    for (pick_index = SLOTS - 1; pick_index >= 0; pick_index = pick_index - 1) begin
+      if (complete[pick_index]) begin
+        pick_slot = pick_index[SLOT_BITS-1:0];
         pick_found = 1'b1;
       end
     end
@@ -399,12 +452,7 @@ module lsu_return (
   reg  [SLOTS-1:0]     valid_next;
 
   always @(*) begin
-    valid_next = slot_valid;
-    for (s = 0; s < SLOTS; s = s + 1) begin
-      if (slot_squashed[s]) begin
-        valid_next[s] = 1'b0;
-      end
-    end
+    valid_next = slot_valid & ~slot_squashed;
     if (pick) begin
       valid_next[pick_slot] = 1'b0;
     end
@@ -414,32 +462,40 @@ module lsu_return (
   end
 
   // Expansion takes a load on ret_ready or ret_spare in the same cycle, and
-  // that request reaches us a cycle later.
-  reg  [SLOT_BITS:0]   free_count;
+  // that request reaches us a cycle later. The count after the edge is taken
+  // from the slots free now, plus the pick, less the allocation, which always
+  // finds a free slot, so it waits on neither the pick nor the free slot.
+  reg  [SLOT_BITS:0]   free_now;
+  wire [SLOT_BITS+1:0] free_count;
+  integer              free_index_count;
 
   always @(*) begin
-    free_count = {SLOT_BITS + 1{1'b0}};
-    for (s = 0; s < SLOTS; s = s + 1) begin
-      free_count = free_count + {{SLOT_BITS{1'b0}}, !valid_next[s]};
+    free_now = {SLOT_BITS + 1{1'b0}};
+    for (free_index_count = 0; free_index_count < SLOTS; free_index_count = free_index_count + 1) begin
+      free_now = free_now + {{SLOT_BITS{1'b0}}, !slot_valid[free_index_count] || slot_squashed[free_index_count]};
     end
   end
+
+  assign free_count = {1'b0, free_now} + {{SLOT_BITS + 1{1'b0}}, pick} - {{SLOT_BITS + 1{1'b0}}, ret_alloc_valid};
+
+  integer              state_index;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= {SLOTS{1'b0}};
       slot_splat <= {SLOTS{1'b0}};
       allocate_odd <= 1'b0;
-      for (s = 0; s < SLOTS; s = s + 1) begin
-        slot_seq[s] <= 8'd0;
-        slot_reg[s] <= 5'd0;
-        slot_received[s] <= 8'd0;
+      for (state_index = 0; state_index < SLOTS; state_index = state_index + 1) begin
+        slot_seq[state_index] <= 8'd0;
+        slot_reg[state_index] <= 5'd0;
+        slot_received[state_index] <= 8'd0;
       end
       ret_ready <= 1'b0;
       ret_spare <= 1'b0;
     end else begin
       slot_valid <= valid_next;
-      for (s = 0; s < SLOTS; s = s + 1) begin
-        slot_received[s] <= slot_received[s] | element_write[8 * s +: 8];
+      for (state_index = 0; state_index < SLOTS; state_index = state_index + 1) begin
+        slot_received[state_index] <= slot_received[state_index] | element_write[8 * state_index +: 8];
       end
       if (ret_alloc_valid) begin
         allocate_odd <= !free_slot[0];
@@ -448,8 +504,8 @@ module lsu_return (
         slot_splat[free_slot] <= ret_alloc_splat;
         slot_received[free_slot] <= 8'd0;
       end
-      ret_ready <= free_count != {SLOT_BITS + 1{1'b0}};
-      ret_spare <= free_count > {{SLOT_BITS{1'b0}}, 1'b1};
+      ret_ready <= free_count != {SLOT_BITS + 2{1'b0}};
+      ret_spare <= free_count > {{SLOT_BITS + 1{1'b0}}, 1'b1};
     end
   end
 
@@ -485,28 +541,16 @@ module lsu_return (
     end
   end
 
-  // writeback image, with a stride-zero word copied to every element
+  // writeback image
   reg  [255:0]         writeback_image;
-  reg  [31:0]          splat_word;
-  reg                  writeback_splat;
+  integer              read_index;
 
   always @(*) begin
     writeback_image = 256'd0;
-    writeback_splat = 1'b0;
-    splat_word = 32'd0;
-    for (s = 0; s < SLOTS; s = s + 1) begin
-      if (read_slot == s[SLOT_BITS-1:0]) begin
-        writeback_image = writeback_image | image[256 * s +: 256];
-        writeback_splat = writeback_splat | slot_splat[s];
-        for (e = 0; e < 8; e = e + 1) begin
-          if (slot_received[s][e]) begin
-            splat_word = splat_word | image[256 * s + 32 * e +: 32];
-          end
-        end
+    for (read_index = 0; read_index < SLOTS; read_index = read_index + 1) begin
+      if (read_slot == read_index[SLOT_BITS-1:0]) begin
+        writeback_image = writeback_image | image[256 * read_index +: 256];
       end
-    end
-    if (writeback_splat) begin
-      writeback_image = {8{splat_word}};
     end
   end
 
@@ -530,8 +574,6 @@ module lsu_return (
       rf_wr_reg <= 5'd0;
       rf_wr_restore <= 1'b0;
       wb_issued_valid <= 1'b0;
-      wb_issued_seq <= 8'd0;
-      wb_issued_reg <= 5'd0;
     end else begin
       rf_wr_valid <= restore_valid | write_keep;
       rf_wr_restore <= restore_valid;
@@ -541,24 +583,26 @@ module lsu_return (
         rf_wr_reg <= rf_rd_reg;
       end
       wb_issued_valid <= write_keep;
-      if (write_keep) begin
-        wb_issued_seq <= read_seq;
-        wb_issued_reg <= rf_rd_reg;
-      end
     end
   end
 
+  // The capture stage holds the same load in the cycle of wb_issued_valid.
+  assign wb_issued_seq = capture_seq;
+  assign wb_issued_reg = capture_reg;
+
   // checks
+  integer              check_bank;
+
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(restore_valid && rf_rd_valid));
       assert (!(ret_alloc_valid && !free_found));
-      for (b = 0; b < 4; b = b + 1) begin
-        if (ret_valid[b]) begin
-          assert (!(push[b] && entry_count[b] == 3'd4));
-          if (!arrival_dropped[b]) begin
-            assert (arrival_found[b]);
-            assert (ret_reg[5 * b +: 5] == slot_reg[arrival_slot[b]]);
+      for (check_bank = 0; check_bank < 4; check_bank = check_bank + 1) begin
+        if (ret_valid[check_bank]) begin
+          assert (place_count[check_bank] != 3'd4);
+          if (!arrival_dropped[check_bank]) begin
+            assert (arrival_found[check_bank]);
+            assert (ret_reg[5 * check_bank +: 5] == slot_reg[arrival_slot[check_bank]]);
           end
         end
       end

@@ -2,7 +2,9 @@
 // squash register, which is held until the refetch. While it is held we
 // restore every captured load at or after F, youngest first, and raise the
 // refetch once head_seq has reached F. We also keep head_seq and base_seq,
-// and read the PC of a store with a write error.
+// and read the PC of a store with a write error. Every order test compares
+// two live numbers directly: they lie within 64 of each other, so bit 7 of
+// their difference tells which is older, and base_seq stays off these paths.
 module lsu_squash (
   input  wire         clk,
   input  wire         rst_n,
@@ -56,7 +58,7 @@ module lsu_squash (
   output reg  [47:0]  refetch_pc,
   output reg  [7:0]   refetch_seq,
   output reg  [1:0]   refetch_cause,
-  output reg  [7:0]   refetch_head_seq,
+  output wire [7:0]   refetch_head_seq,
 
   // records
   output wire         fault_record_valid,
@@ -70,12 +72,10 @@ module lsu_squash (
   output wire [47:0]  werr_record_pc
 );
 
-  integer i;
-  integer k;
-
   reg  [1:0]  squash_cause;
   reg  [47:0] squash_addr;
   reg  [1:0]  squash_hold;
+  reg  [47:0] refetch_addr;
 
   reg  [63:0] captured;
   reg  [63:0] is_load;
@@ -92,19 +92,13 @@ module lsu_squash (
   reg  [7:0]  werr_pending_seq;
   reg  [1:0]  werr_pending_bank;
 
-  wire [7:0]  head_age;
-  wire [7:0]  squash_age;
-
   // fault candidates: 0 TLB, 1 to 4 banks 0 to 3
   wire [4:0]  candidate_valid;
   wire [7:0]  candidate_seq [0:4];
   wire [1:0]  candidate_cause [0:4];
   wire [47:0] candidate_addr [0:4];
-  wire [7:0]  candidate_age [0:4];
   wire [4:0]  candidate_counts;
-
-  assign head_age = head_seq - base_seq;
-  assign squash_age = squash_seq - base_seq;
+  wire [4:0]  candidate_before_head;
 
   assign candidate_valid[0] = tlb_fault_valid;
   assign candidate_seq[0] = tlb_fault_seq;
@@ -124,31 +118,64 @@ module lsu_squash (
   genvar c;
   generate
     for (c = 0; c < 5; c = c + 1) begin : g_candidate
-      assign candidate_age[c] = candidate_seq[c] - base_seq;
-      assign candidate_counts[c] = candidate_valid[c] && candidate_age[c] >= head_age && (!squash_valid || candidate_age[c] < squash_age);
+      wire [7:0] from_head;
+      wire [7:0] from_squash;
+
+      assign from_head = candidate_seq[c] - head_seq;
+      assign from_squash = candidate_seq[c] - squash_seq;
+      assign candidate_before_head[c] = from_head >= 8'd128;
+      assign candidate_counts[c] = candidate_valid[c] && from_head < 8'd128 && (!squash_valid || from_squash >= 8'd128);
     end
   endgenerate
 
   assign fault_seen = |candidate_valid;
 
-  // oldest select tree, lower source wins a tie
-  wire        pair_a_valid;
-  wire        pair_b_valid;
-  wire        quad_valid;
-  wire        select_valid;
-  wire [2:0]  pair_a_index;
-  wire [2:0]  pair_b_index;
-  wire [2:0]  quad_index;
-  wire [2:0]  select_index;
+  // Oldest select. Every pair is compared at once, and a candidate wins when
+  // no other counting one is older, the lower source winning a tie.
+  wire [4:0]  select_onehot;
 
-  assign pair_a_valid = candidate_counts[0] | candidate_counts[1];
-  assign pair_a_index = (candidate_counts[0] && (!candidate_counts[1] || candidate_age[0] <= candidate_age[1])) ? 3'd0 : 3'd1;
-  assign pair_b_valid = candidate_counts[2] | candidate_counts[3];
-  assign pair_b_index = (candidate_counts[2] && (!candidate_counts[3] || candidate_age[2] <= candidate_age[3])) ? 3'd2 : 3'd3;
-  assign quad_valid = pair_a_valid | pair_b_valid;
-  assign quad_index = (pair_a_valid && (!pair_b_valid || candidate_age[pair_a_index] <= candidate_age[pair_b_index])) ? pair_a_index : pair_b_index;
-  assign select_valid = quad_valid | candidate_counts[4];
-  assign select_index = (quad_valid && (!candidate_counts[4] || candidate_age[quad_index] <= candidate_age[4])) ? quad_index : 3'd4;
+  genvar d;
+  generate
+    for (c = 0; c < 5; c = c + 1) begin : g_select
+      wire [4:0] beaten;
+
+      for (d = 0; d < 5; d = d + 1) begin : g_other
+        if (d == c) begin : g_self
+          assign beaten[d] = 1'b0;
+        end else begin : g_pair
+          wire [7:0] difference;
+
+          assign difference = candidate_seq[d] - candidate_seq[c];
+          if (d < c) begin : g_lower
+            assign beaten[d] = candidate_counts[d] && (difference >= 8'd128 || difference == 8'd0);
+          end else begin : g_higher
+            assign beaten[d] = candidate_counts[d] && difference >= 8'd128;
+          end
+        end
+      end
+
+      assign select_onehot[c] = candidate_counts[c] && !(|beaten);
+    end
+  endgenerate
+
+  wire        select_valid;
+  reg  [7:0]  select_seq;
+  reg  [1:0]  select_cause;
+  reg  [47:0] select_addr;
+  integer     select_index;
+
+  assign select_valid = |candidate_counts;
+
+  always @(*) begin
+    select_seq = 8'd0;
+    select_cause = 2'd0;
+    select_addr = 48'd0;
+    for (select_index = 0; select_index < 5; select_index = select_index + 1) begin
+      select_seq = select_seq | ({8{select_onehot[select_index]}} & candidate_seq[select_index]);
+      select_cause = select_cause | ({2{select_onehot[select_index]}} & candidate_cause[select_index]);
+      select_addr = select_addr | ({48{select_onehot[select_index]}} & candidate_addr[select_index]);
+    end
+  end
 
   // restore pick
   wire [5:0]  base_low;
@@ -171,11 +198,13 @@ module lsu_squash (
   assign head_low = head_seq[5:0];
   assign squash_low = squash_seq[5:0];
 
+  integer     below_index;
+
   always @(*) begin
-    for (k = 0; k < 64; k = k + 1) begin
-      below_base[k] = k < base_low;
-      below_head[k] = k < head_low;
-      below_squash[k] = k < squash_low;
+    for (below_index = 0; below_index < 64; below_index = below_index + 1) begin
+      below_base[below_index] = below_index < base_low;
+      below_head[below_index] = below_index < head_low;
+      below_squash[below_index] = below_index < squash_low;
     end
   end
 
@@ -203,19 +232,21 @@ module lsu_squash (
   // meet that capture on the history macros, so it waits a cycle too.
   assign restore_due = any_found;
   assign pick_valid = restore_due && squash_hold != 2'd0 && !writeback_read;
-  assign pick_seq = {base_seq[7:6] + {1'b0, pick_index < base_low}, pick_index};
+  assign pick_seq = {base_seq[7:6] + {1'b0, wrapped_found}, pick_index};
 
   // captured flags
+  integer     flag_index;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       captured <= 64'd0;
     end else begin
-      for (i = 0; i < 64; i = i + 1) begin
-        if (passed[i] || (pick_valid && pick_index == i[5:0])) begin
-          captured[i] <= 1'b0;
+      for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1) begin
+        if (passed[flag_index] || (pick_valid && pick_index == flag_index[5:0])) begin
+          captured[flag_index] <= 1'b0;
         end
-        if (capture_valid && capture_slot == i[5:0]) begin
-          captured[i] <= 1'b1;
+        if (capture_valid && capture_slot == flag_index[5:0]) begin
+          captured[flag_index] <= 1'b1;
         end
       end
     end
@@ -237,49 +268,53 @@ module lsu_squash (
     end
   end
 
-  // per-bank ages
-  wire [7:0]  checked_age [0:3];
-  wire [7:0]  drain_age [0:3];
+  // Resolution of up to four operations from head_seq. One a cycle would let
+  // head_seq fall behind for good after every long miss, since dispatch
+  // keeps adding close to one a cycle. Each pointer is taken as a distance
+  // from head_seq, and "younger than head_seq + r" is a distance above r.
+  wire [63:0] load_waiting;
+  wire [7:0]  next_distance;
+  wire [7:0]  sent_distance;
+  wire [7:0]  squash_distance;
+  wire [7:0]  checked_distance [0:3];
+  wire [7:0]  fault_distance [0:3];
+  wire [3:0]  resolvable;
+
+  assign load_waiting = is_load & ~written;
+  assign next_distance = next_seq - head_seq;
+  assign sent_distance = sent_seq - head_seq;
+  assign squash_distance = squash_seq - head_seq;
 
   genvar n;
   generate
-    for (n = 0; n < 4; n = n + 1) begin : g_bank_age
-      assign checked_age[n] = checked_seq[8 * n +: 8] - base_seq;
-      assign drain_age[n] = drain_seq[8 * n +: 8] - base_seq;
+    for (n = 0; n < 4; n = n + 1) begin : g_bank_distance
+      assign checked_distance[n] = checked_seq[8 * n +: 8] - head_seq;
+      assign fault_distance[n] = fault_seq[8 * n +: 8] - head_seq;
     end
   endgenerate
-
-  // Resolution of up to four operations from head_seq. One a cycle would let
-  // head_seq fall behind for good after every long miss, since dispatch
-  // keeps adding close to one a cycle.
-  wire [7:0]  sent_age;
-  wire [7:0]  pending_age;
-  wire [63:0] load_waiting;
-  wire [3:0]  resolvable;
-
-  assign sent_age = sent_seq - base_seq;
-  assign pending_age = next_seq - base_seq;
-  assign load_waiting = is_load & ~written;
 
   genvar r;
   generate
     for (r = 0; r < 4; r = r + 1) begin : g_resolve
-      wire [7:0] seq;
-      wire [7:0] age;
+      wire [5:0] slot;
+      wire       next_past;
+      wire       sent_past;
+      wire       squash_past;
       wire [3:0] checked_past;
       wire [3:0] named_by_fault;
 
-      assign seq = head_seq + r;
-      assign age = head_age + r;
+      assign slot = head_seq[5:0] + r;
+      assign next_past = !next_distance[7] && next_distance > r;
+      assign sent_past = !sent_distance[7] && sent_distance > r;
+      assign squash_past = !squash_distance[7] && squash_distance > r;
 
       for (n = 0; n < 4; n = n + 1) begin : g_bank
-        assign checked_past[n] = checked_age[n] > age;
-        assign named_by_fault[n] = fault_valid[n] && fault_seq[8 * n +: 8] == seq;
+        assign checked_past[n] = !checked_distance[n][7] && checked_distance[n] > r;
+        assign named_by_fault[n] = fault_valid[n] && fault_distance[n] == r;
       end
 
-      assign resolvable[r] = pending_age > age && sent_age > age && (&checked_past) &&
-                             !(|named_by_fault) && !(squash_valid && age >= squash_age) &&
-                             !load_waiting[seq[5:0]];
+      assign resolvable[r] = next_past && sent_past && (&checked_past) && !(|named_by_fault) &&
+                             !(squash_valid && !squash_past) && !load_waiting[slot];
     end
   endgenerate
 
@@ -299,38 +334,69 @@ module lsu_squash (
   assign werr_bank_in = werr_valid[0] ? 2'd0 : werr_valid[1] ? 2'd1 : werr_valid[2] ? 2'd2 : 2'd3;
   assign werr_seq_in = werr_valid[0] ? werr_seq[7:0] : werr_valid[1] ? werr_seq[15:8] : werr_valid[2] ? werr_seq[23:16] : werr_seq[31:24];
 
-  // base_seq: oldest of head, drains and write errors
-  wire [7:0]  werr_in_age;
-  wire [7:0]  werr_pending_age;
-  wire [7:0]  pair_low_age;
-  wire [7:0]  pair_high_age;
-  wire [7:0]  drains_age;
-  wire [7:0]  werrs_age;
-  wire [7:0]  others_age;
-  wire [7:0]  oldest_age;
+  // base_seq: oldest of head, drains and write errors, all pairs compared at
+  // once as in the oldest select
+  wire [6:0]  holder_valid;
+  wire [7:0]  holder_seq [0:6];
+  wire [6:0]  holder_onehot;
 
-  assign werr_in_age = werr_in ? werr_seq_in - base_seq : 8'hff;
-  assign werr_pending_age = werr_pending ? werr_pending_seq - base_seq : 8'hff;
-  assign pair_low_age = (drain_valid[0] && (!drain_valid[1] || drain_age[0] < drain_age[1])) ? drain_age[0] :
-                        drain_valid[1] ? drain_age[1] : 8'hff;
-  assign pair_high_age = (drain_valid[2] && (!drain_valid[3] || drain_age[2] < drain_age[3])) ? drain_age[2] :
-                         drain_valid[3] ? drain_age[3] : 8'hff;
-  assign drains_age = pair_low_age < pair_high_age ? pair_low_age : pair_high_age;
-  assign werrs_age = werr_in_age < werr_pending_age ? werr_in_age : werr_pending_age;
-  assign others_age = drains_age < werrs_age ? drains_age : werrs_age;
-  assign oldest_age = others_age < head_age ? others_age : head_age;
+  assign holder_valid = {werr_pending, werr_in, drain_valid, 1'b1};
+  assign holder_seq[0] = head_seq;
+  assign holder_seq[5] = werr_seq_in;
+  assign holder_seq[6] = werr_pending_seq;
+
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_drain
+      assign holder_seq[n + 1] = drain_seq[8 * n +: 8];
+    end
+  endgenerate
+
+  genvar h;
+  genvar o;
+  generate
+    for (h = 0; h < 7; h = h + 1) begin : g_holder
+      wire [6:0] beaten;
+
+      for (o = 0; o < 7; o = o + 1) begin : g_other
+        if (o == h) begin : g_self
+          assign beaten[o] = 1'b0;
+        end else begin : g_pair
+          wire [7:0] difference;
+
+          assign difference = holder_seq[o] - holder_seq[h];
+          if (o < h) begin : g_lower
+            assign beaten[o] = holder_valid[o] && (difference >= 8'd128 || difference == 8'd0);
+          end else begin : g_higher
+            assign beaten[o] = holder_valid[o] && difference >= 8'd128;
+          end
+        end
+      end
+
+      assign holder_onehot[h] = holder_valid[h] && !(|beaten);
+    end
+  endgenerate
+
+  reg  [7:0]  oldest_seq;
+  integer     holder_index;
+
+  always @(*) begin
+    oldest_seq = 8'd0;
+    for (holder_index = 0; holder_index < 7; holder_index = holder_index + 1) begin
+      oldest_seq = oldest_seq | ({8{holder_onehot[holder_index]}} & holder_seq[holder_index]);
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       head_seq <= 8'd0;
-      refetch_head_seq <= 8'd0;
       base_seq <= 8'd0;
     end else begin
       head_seq <= head_seq + {5'd0, resolved_count};
-      refetch_head_seq <= head_seq + {5'd0, resolved_count};
-      base_seq <= base_seq + oldest_age;
+      base_seq <= oldest_seq;
     end
   end
+
+  assign refetch_head_seq = head_seq;
 
   // refetch
   wire        refetch_now;
@@ -355,9 +421,9 @@ module lsu_squash (
       end
       if (select_valid) begin
         squash_valid <= 1'b1;
-        squash_seq <= candidate_seq[select_index];
-        squash_cause <= candidate_cause[select_index];
-        squash_addr <= candidate_addr[select_index];
+        squash_seq <= select_seq;
+        squash_cause <= select_cause;
+        squash_addr <= select_addr;
         squash_hold <= 2'd0;
       end
     end
@@ -369,21 +435,25 @@ module lsu_squash (
       refetch_pc <= 48'd0;
       refetch_seq <= 8'd0;
       refetch_cause <= 2'd0;
+      refetch_addr <= 48'd0;
     end else begin
       refetch_valid <= refetch_now;
       if (refetch_now) begin
         refetch_pc <= pc_value;
         refetch_seq <= squash_seq;
         refetch_cause <= squash_cause;
+        refetch_addr <= squash_addr;
       end
     end
   end
 
-  assign fault_record_valid = refetch_now;
-  assign fault_record_seq = squash_seq;
-  assign fault_record_cause = squash_cause;
-  assign fault_record_pc = pc_value;
-  assign fault_record_addr = squash_addr;
+  // The refetch registers are the fault record. They change only at a
+  // refetch, and the registers take the pulse one edge after they load.
+  assign fault_record_valid = refetch_valid;
+  assign fault_record_seq = refetch_seq;
+  assign fault_record_cause = refetch_cause;
+  assign fault_record_pc = refetch_pc;
+  assign fault_record_addr = refetch_addr;
 
   // PC reads, refetch first
   wire        read_for_refetch;
@@ -461,11 +531,13 @@ module lsu_squash (
   assign werr_record_pc = pc_rd_data;
 
   // checks
+  integer     check_index;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      for (i = 0; i < 5; i = i + 1) begin
-        if (candidate_valid[i]) begin
-          assert (candidate_age[i] >= head_age);
+      for (check_index = 0; check_index < 5; check_index = check_index + 1) begin
+        if (candidate_valid[check_index]) begin
+          assert (!candidate_before_head[check_index]);
         end
       end
       assert (!(refetch_now && select_valid));

@@ -1,27 +1,35 @@
-// Highest set bit of 64, as a tree of halves
+// Highest set bit of 64, eight groups of eight looked at in parallel
 module lsu_squash_highest (
   input  wire [63:0] bits,
   output wire        found,
   output wire [5:0]  index
 );
 
-  wire [31:0] half;
-  wire [15:0] quarter;
-  wire [7:0]  eighth;
-  wire [3:0]  sixteenth;
-  wire [1:0]  pair;
+  reg  [7:0]  group_any;
+  reg  [2:0]  group_index [0:7];
+  reg  [2:0]  top_group;
+  integer     group;
+  integer     position;
 
-  assign index[5] = |bits[63:32];
-  assign half = index[5] ? bits[63:32] : bits[31:0];
-  assign index[4] = |half[31:16];
-  assign quarter = index[4] ? half[31:16] : half[15:0];
-  assign index[3] = |quarter[15:8];
-  assign eighth = index[3] ? quarter[15:8] : quarter[7:0];
-  assign index[2] = |eighth[7:4];
-  assign sixteenth = index[2] ? eighth[7:4] : eighth[3:0];
-  assign index[1] = |sixteenth[3:2];
-  assign pair = index[1] ? sixteenth[3:2] : sixteenth[1:0];
-  assign index[0] = pair[1];
-  assign found = |pair;
+  always @(*) begin
+    for (group = 0; group < 8; group = group + 1) begin
+      group_any[group] = |bits[8 * group +: 8];
+      group_index[group] = 3'd0;
+      for (position = 0; position < 8; position = position + 1) begin
+        if (bits[8 * group + position]) begin
+          group_index[group] = position[2:0];
+        end
+      end
+    end
+    top_group = 3'd0;
+    for (group = 0; group < 8; group = group + 1) begin
+      if (group_any[group]) begin
+        top_group = group[2:0];
+      end
+    end
+  end
+
+  assign found = |group_any;
+  assign index = {top_group, group_index[top_group]};
 
 endmodule

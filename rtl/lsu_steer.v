@@ -4,9 +4,10 @@
 // into beats, two per cycle for a contiguous entry and one per cycle for a
 // strided one, each written to the 4-beat queue of its bank, or for a load
 // straight into the disp register when the queue is empty. A queue hands one
-// beat per cycle to its bank over a credit link. Store data stays in the 10
-// store data slots until its beat leaves the queue, and two read ports pick
-// the words of a store beat on the way into the disp register.
+// beat per cycle to its bank over a credit link. Store data stays in the 8
+// store data slots until its beat reaches the queue head, where one of two
+// read ports picks its words into a read register a cycle before the beat is
+// sent.
 module lsu_steer (
   input  wire          clk,
   input  wire          rst_n,
@@ -14,7 +15,7 @@ module lsu_steer (
 
   input  wire [255:0]  issue_data,
   input  wire          store_write,
-  input  wire [3:0]    store_slot,
+  input  wire [2:0]    store_slot,
 
   input  wire          expand_valid,
   input  wire [3:0]    expand_tag,
@@ -60,7 +61,7 @@ module lsu_steer (
   input  wire [1:0]    tag_holds_sent,
   output reg  [7:0]    sent_seq,
 
-  output reg  [9:0]    queue_slot_held,
+  output reg  [7:0]    queue_slot_held,
   output reg  [11:0]   refund_load,
   output reg  [11:0]   refund_store
 );
@@ -75,18 +76,15 @@ module lsu_steer (
     end
   endfunction
 
-  integer n;
-  integer e;
-  integer w;
   genvar g;
 
   // -------------------------------------------------------------------------
   // Store data slots
 
-  wire [255:0] slot_data [0:9];
+  wire [255:0] slot_data [0:7];
 
   generate
-    for (g = 0; g < 10; g = g + 1) begin : gen_slot
+    for (g = 0; g < 8; g = g + 1) begin : gen_slot
       wire slot_clk;
       reg [255:0] data;
 
@@ -116,7 +114,6 @@ module lsu_steer (
   reg [2:0]  cur_hi;
   reg [9:0]  cur_offset;
   reg [9:0]  cur_stride;
-  reg [9:0]  cur_stride3;
   reg        cur_strided;
   reg        cur_squashed;
   reg [27:0] cur_ppn;
@@ -142,6 +139,7 @@ module lsu_steer (
   reg [3:0]  relative;
   reg [2:0]  beat_index;
   integer j;
+  integer w;
 
   always @(*) begin
     for (j = 0; j < 2; j = j + 1) begin
@@ -163,7 +161,7 @@ module lsu_steer (
   // strided entry: the current element and up to three more in its beat
   wire [9:0] word1 = cur_word + cur_stride;
   wire [9:0] word2 = cur_word + {cur_stride[8:0], 1'b0};
-  wire [9:0] word3 = cur_word + cur_stride3;
+  wire [9:0] word3 = cur_word + cur_stride + {cur_stride[8:0], 1'b0};
   wire [9:0] word4 = cur_word + {cur_stride[7:0], 2'b0};
   wire [3:0] elem_plus1 = {1'b0, cur_elem} + 4'd1;
   wire [3:0] elem_plus2 = {1'b0, cur_elem} + 4'd2;
@@ -243,123 +241,199 @@ module lsu_steer (
   reg [11:0]  h_elem    [0:3];
   reg [4:0]   h_regslot [0:3];
   reg         at_head;
+  integer head_queue;
+  integer head_entry;
+  integer room_queue;
+  integer open_queue;
+  integer write_queue;
+  integer pointer_queue;
+  integer refund_entry;
+  integer held_entry;
+  integer sent_entry;
+  integer check_queue;
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
-      h_valid[n] = 1'b0;
-      h_seq[n] = 8'd0;
-      h_store[n] = 1'b0;
-      h_first[n] = 1'b0;
-      h_last[n] = 1'b0;
-      h_line[n] = 34'd0;
-      h_beat[n] = 2'd0;
-      h_mask[n] = 4'd0;
-      h_elem[n] = 12'd0;
-      h_regslot[n] = 5'd0;
-      for (e = 0; e < 4; e = e + 1) begin
-        at_head = head[n] == e[1:0];
-        h_valid[n] = h_valid[n] | (at_head & q_valid[n*4 + e]);
-        h_seq[n] = h_seq[n] | ({8{at_head}} & q_seq[n*4 + e]);
-        h_store[n] = h_store[n] | (at_head & q_store[n*4 + e]);
-        h_first[n] = h_first[n] | (at_head & q_first[n*4 + e]);
-        h_last[n] = h_last[n] | (at_head & q_last[n*4 + e]);
-        h_line[n] = h_line[n] | ({34{at_head}} & q_line[n*4 + e]);
-        h_beat[n] = h_beat[n] | ({2{at_head}} & q_beat[n*4 + e]);
-        h_mask[n] = h_mask[n] | ({4{at_head}} & q_mask[n*4 + e]);
-        h_elem[n] = h_elem[n] | ({12{at_head}} & q_elem[n*4 + e]);
-        h_regslot[n] = h_regslot[n] | ({5{at_head}} & q_regslot[n*4 + e]);
+    for (head_queue = 0; head_queue < 4; head_queue = head_queue + 1) begin
+      h_valid[head_queue] = 1'b0;
+      h_seq[head_queue] = 8'd0;
+      h_store[head_queue] = 1'b0;
+      h_first[head_queue] = 1'b0;
+      h_last[head_queue] = 1'b0;
+      h_line[head_queue] = 34'd0;
+      h_beat[head_queue] = 2'd0;
+      h_mask[head_queue] = 4'd0;
+      h_elem[head_queue] = 12'd0;
+      h_regslot[head_queue] = 5'd0;
+      for (head_entry = 0; head_entry < 4; head_entry = head_entry + 1) begin
+        at_head = head[head_queue] == head_entry[1:0];
+        h_valid[head_queue] = h_valid[head_queue] | (at_head & q_valid[head_queue*4 + head_entry]);
+        h_seq[head_queue] = h_seq[head_queue] | ({8{at_head}} & q_seq[head_queue*4 + head_entry]);
+        h_store[head_queue] = h_store[head_queue] | (at_head & q_store[head_queue*4 + head_entry]);
+        h_first[head_queue] = h_first[head_queue] | (at_head & q_first[head_queue*4 + head_entry]);
+        h_last[head_queue] = h_last[head_queue] | (at_head & q_last[head_queue*4 + head_entry]);
+        h_line[head_queue] = h_line[head_queue] | ({34{at_head}} & q_line[head_queue*4 + head_entry]);
+        h_beat[head_queue] = h_beat[head_queue] | ({2{at_head}} & q_beat[head_queue*4 + head_entry]);
+        h_mask[head_queue] = h_mask[head_queue] | ({4{at_head}} & q_mask[head_queue*4 + head_entry]);
+        h_elem[head_queue] = h_elem[head_queue] | ({12{at_head}} & q_elem[head_queue*4 + head_entry]);
+        h_regslot[head_queue] = h_regslot[head_queue] | ({5{at_head}} & q_regslot[head_queue*4 + head_entry]);
       end
     end
   end
 
   // -------------------------------------------------------------------------
-  // Dequeue and store data read ports
+  // Dequeue and the store data read port
+
+  // A store beat is read one cycle ahead into read_data, and only when its
+  // bank has a credit for it. No other beat of that queue can use the credit
+  // in between, so the beat is always sent in the next cycle unless a squash
+  // flushes it, which keeps the read off the path from the queue heads to the
+  // disp registers. While the head is leaving, the read looks at the entry
+  // behind it, so one queue can send a store beat every cycle. Whether the
+  // head leaves is judged without the squash test: a head that a squash
+  // holds back is flushed at the next edge, and the beat read for the entry
+  // behind it is simply read again.
+  reg [1:0]   read_valid;
+  reg [1:0]   read_high;
+  wire [127:0] read_data [0:1];
+  reg [3:0]   read_done;
+
+  reg [3:0]   advance;
+  reg [3:0]   t_valid;
+  reg [3:0]   t_store;
+  reg [7:0]   t_seq     [0:3];
+  reg [11:0]  t_elem    [0:3];
+  reg [4:0]   t_regslot [0:3];
+  reg         at_target;
+  integer     target_queue;
+  integer     target_entry;
+
+  always @(*) begin
+    for (target_queue = 0; target_queue < 4; target_queue = target_queue + 1) begin
+      read_done[target_queue] = read_valid[target_queue % 2] & (read_high[target_queue % 2] == target_queue[1]);
+      advance[target_queue] = h_valid[target_queue] & (send_credit[target_queue] != 3'd0) &
+                              (~h_store[target_queue] | read_done[target_queue]);
+      t_valid[target_queue] = 1'b0;
+      t_store[target_queue] = 1'b0;
+      t_seq[target_queue] = 8'd0;
+      t_elem[target_queue] = 12'd0;
+      t_regslot[target_queue] = 5'd0;
+      for (target_entry = 0; target_entry < 4; target_entry = target_entry + 1) begin
+        at_target = head[target_queue] + {1'b0, advance[target_queue]} == target_entry[1:0];
+        t_valid[target_queue] = t_valid[target_queue] | (at_target & q_valid[target_queue*4 + target_entry]);
+        t_store[target_queue] = t_store[target_queue] | (at_target & q_store[target_queue*4 + target_entry]);
+        t_seq[target_queue] = t_seq[target_queue] | ({8{at_target}} & q_seq[target_queue*4 + target_entry]);
+        t_elem[target_queue] = t_elem[target_queue] | ({12{at_target}} & q_elem[target_queue*4 + target_entry]);
+        t_regslot[target_queue] = t_regslot[target_queue] | ({5{at_target}} & q_regslot[target_queue*4 + target_entry]);
+      end
+    end
+  end
 
   reg [3:0] occupied;
   reg [3:0] hole;
   reg [3:0] ready_to_send;
-  reg [3:0] wants_port;
-
-  always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
-      occupied[n] = count[n] != 3'd0;
-      hole[n] = occupied[n] & ~h_valid[n];
-      ready_to_send[n] = occupied[n] & h_valid[n] & (send_credit[n] != 3'd0) & ~(squash_valid & at_or_after(h_seq[n], squash_seq));
-      wants_port[n] = ready_to_send[n] & h_store[n];
-    end
-  end
-
-  reg [1:0] port_start;
-  reg [1:0] port_bank [0:1];
-  reg [1:0] port_found;
-  reg [1:0] candidate;
-  integer i;
-
-  always @(*) begin
-    port_found = 2'd0;
-    port_bank[0] = 2'd0;
-    port_bank[1] = 2'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      candidate = port_start + i[1:0];
-      if (wants_port[candidate]) begin
-        if (!port_found[0]) begin
-          port_bank[0] = candidate;
-          port_found[0] = 1'b1;
-        end else if (!port_found[1]) begin
-          port_bank[1] = candidate;
-          port_found[1] = 1'b1;
-        end
-      end
-    end
-  end
-
-  reg [3:0] granted;
-  reg [3:0] from_port1;
+  reg [3:0] wants_read;
+  reg [3:0] read_doomed;
   reg [3:0] send;
   reg [3:0] pop;
+  integer queue;
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
-      granted[n] = (port_found[0] & (port_bank[0] == n[1:0])) | (port_found[1] & (port_bank[1] == n[1:0]));
-      from_port1[n] = port_found[1] & (port_bank[1] == n[1:0]);
-      send[n] = ready_to_send[n] & (~h_store[n] | granted[n]);
-      pop[n] = hole[n] | send[n];
+    for (queue = 0; queue < 4; queue = queue + 1) begin
+      occupied[queue] = count[queue] != 3'd0;
+      hole[queue] = occupied[queue] & ~h_valid[queue];
+      ready_to_send[queue] = occupied[queue] & h_valid[queue] & (send_credit[queue] != 3'd0) & ~(squash_valid & at_or_after(h_seq[queue], squash_seq));
+      wants_read[queue] = t_valid[queue] & t_store[queue] &
+                          (advance[queue] ? (count[queue] >= 3'd2) & ((send_credit[queue] >= 3'd2) | disp_credit[queue]) :
+                                            send_credit[queue] != 3'd0);
+      read_doomed[queue] = squash_valid & at_or_after(t_seq[queue], squash_seq);
+      send[queue] = ready_to_send[queue] & (~h_store[queue] | read_done[queue]);
+      pop[queue] = hole[queue] | send[queue];
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      port_start <= 2'd0;
-    else
-      port_start <= port_start + 2'd1;
+  // Two read ports, port 0 for banks 0 and 2 and port 1 for banks 1 and 3,
+  // so the two beats of a line pair, which go to neighbouring banks, never
+  // wait on each other. A port takes its two banks in turn. A bank is chosen
+  // without the squash test, which only decides whether the read counts, so
+  // that the compare stays off the data path. A read lost this way costs a
+  // cycle during a squash.
+  reg [1:0] port_turn;
+  reg [1:0] port_found;
+  reg [1:0] port_high;
+  reg [1:0] port_bank [0:1];
+  integer   port_index;
+
+  always @(*) begin
+    for (port_index = 0; port_index < 2; port_index = port_index + 1) begin
+      port_found[port_index] = wants_read[port_index] | wants_read[port_index + 2];
+      port_high[port_index] = wants_read[port_index + 2] & (port_turn[port_index] | ~wants_read[port_index]);
+      port_bank[port_index] = {port_high[port_index], port_index[0]};
+    end
   end
 
-  // Each read port picks a slot, then for every word the element named by
-  // disp_elem. Both selects are one-hot AND-OR trees to keep them small.
-  reg [3:0]   port_slot_index;
+  // Each port picks the slot, then for every word the element named by
+  // disp_elem, as one-hot AND-OR trees.
+  reg [2:0]   port_slot_index;
   reg [11:0]  port_elem;
   reg [255:0] port_slot;
   reg [127:0] port_data [0:1];
   reg         port_pick;
-  integer p;
+  integer     port;
+  integer     port_queue;
+  integer     port_source;
+  integer     port_word;
 
   always @(*) begin
-    for (p = 0; p < 2; p = p + 1) begin
-      port_slot_index = 4'd0;
+    for (port = 0; port < 2; port = port + 1) begin
+      port_slot_index = 3'd0;
       port_elem = 12'd0;
-      for (n = 0; n < 4; n = n + 1) begin
-        port_pick = port_bank[p] == n[1:0];
-        port_slot_index = port_slot_index | ({4{port_pick}} & h_regslot[n][3:0]);
-        port_elem = port_elem | ({12{port_pick}} & h_elem[n]);
+      for (port_queue = 0; port_queue < 4; port_queue = port_queue + 1) begin
+        port_pick = port_bank[port] == port_queue[1:0];
+        port_slot_index = port_slot_index | ({3{port_pick}} & t_regslot[port_queue][2:0]);
+        port_elem = port_elem | ({12{port_pick}} & t_elem[port_queue]);
       end
       port_slot = 256'd0;
-      for (e = 0; e < 10; e = e + 1)
-        port_slot = port_slot | ({256{port_slot_index == e[3:0]}} & slot_data[e]);
-      port_data[p] = 128'd0;
-      for (w = 0; w < 4; w = w + 1) begin
-        for (e = 0; e < 8; e = e + 1)
-          port_data[p][32*w +: 32] = port_data[p][32*w +: 32] | ({32{port_elem[3*w +: 3] == e[2:0]}} & port_slot[32*e +: 32]);
+      for (port_source = 0; port_source < 8; port_source = port_source + 1)
+        port_slot = port_slot | ({256{port_slot_index == port_source[2:0]}} & slot_data[port_source]);
+      port_data[port] = 128'd0;
+      for (port_word = 0; port_word < 4; port_word = port_word + 1) begin
+        for (port_source = 0; port_source < 8; port_source = port_source + 1)
+          port_data[port][32*port_word +: 32] = port_data[port][32*port_word +: 32] |
+            ({32{port_elem[3*port_word +: 3] == port_source[2:0]}} & port_slot[32*port_source +: 32]);
       end
+    end
+  end
+
+  genvar r;
+  generate
+    for (r = 0; r < 2; r = r + 1) begin : gen_read
+      wire read_clk;
+      reg [127:0] data;
+
+      lsu_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(port_found[r]),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+      );
+
+      always @(posedge read_clk)
+        data <= port_data[r];
+
+      assign read_data[r] = data;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_turn <= 2'd0;
+      read_valid <= 2'd0;
+      read_high <= 2'd0;
+    end else begin
+      port_turn <= port_turn ^ port_found;
+      read_valid[0] <= port_found[0] & ~read_doomed[port_bank[0]];
+      read_valid[1] <= port_found[1] & ~read_doomed[port_bank[1]];
+      read_high <= port_high;
     end
   end
 
@@ -369,8 +443,8 @@ module lsu_steer (
   reg [2:0] room [0:3];
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1)
-      room[n] = 3'd4 - count[n] + {2'd0, pop[n]};
+    for (room_queue = 0; room_queue < 4; room_queue = room_queue + 1)
+      room[room_queue] = 3'd4 - count[room_queue] + {2'd0, pop[room_queue]};
   end
 
   // A load beat whose queue is empty and whose bank has a credit skips the
@@ -379,8 +453,8 @@ module lsu_steer (
   reg [3:0] open_bank;
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1)
-      open_bank[n] = (count[n] == 3'd0) & (send_credit[n] != 3'd0);
+    for (open_queue = 0; open_queue < 4; open_queue = open_queue + 1)
+      open_bank[open_queue] = (count[open_queue] == 3'd0) & (send_credit[open_queue] != 3'd0);
   end
 
   wire drop = cur_squashed | (squash_valid & at_or_after(cur_seq, squash_seq));
@@ -417,7 +491,6 @@ module lsu_steer (
       cur_hi <= expand_hi;
       cur_offset <= expand_offset;
       cur_stride <= expand_stride;
-      cur_stride3 <= expand_stride + {expand_stride[8:0], 1'b0};
       cur_strided <= expand_strided;
       cur_ppn <= expand_ppn;
       cur_beat <= 2'd0;
@@ -448,11 +521,9 @@ module lsu_steer (
   end
 
   always @(posedge clk) begin
-    if (image_alloc) begin
-      ret_alloc_seq <= expand_seq;
-      ret_alloc_reg <= expand_regslot;
-      ret_alloc_splat <= expand_splat;
-    end
+    ret_alloc_seq <= expand_seq;
+    ret_alloc_reg <= expand_regslot;
+    ret_alloc_splat <= expand_splat;
   end
 
   // -------------------------------------------------------------------------
@@ -465,12 +536,12 @@ module lsu_steer (
   reg [3:0] load_disp;
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
-      write_a_bank[n] = write_a & (a_bank == n[1:0]);
-      write_b_bank[n] = write_b & (b_bank == n[1:0]);
-      bypass_a_bank[n] = bypass_a & (a_bank == n[1:0]);
-      bypass_b_bank[n] = bypass_b & (b_bank == n[1:0]);
-      load_disp[n] = send[n] | bypass_a_bank[n] | bypass_b_bank[n];
+    for (write_queue = 0; write_queue < 4; write_queue = write_queue + 1) begin
+      write_a_bank[write_queue] = write_a & (a_bank == write_queue[1:0]);
+      write_b_bank[write_queue] = write_b & (b_bank == write_queue[1:0]);
+      bypass_a_bank[write_queue] = bypass_a & (a_bank == write_queue[1:0]);
+      bypass_b_bank[write_queue] = bypass_b & (b_bank == write_queue[1:0]);
+      load_disp[write_queue] = send[write_queue] | bypass_a_bank[write_queue] | bypass_b_bank[write_queue];
     end
   end
 
@@ -549,17 +620,17 @@ module lsu_steer (
   endgenerate
 
   always @(posedge clk) begin
-    for (n = 0; n < 4; n = n + 1) begin
+    for (pointer_queue = 0; pointer_queue < 4; pointer_queue = pointer_queue + 1) begin
       if (!rst_n) begin
-        head[n] <= 2'd0;
-        tail[n] <= 2'd0;
-        count[n] <= 3'd0;
-        send_credit[n] <= 3'd4;
+        head[pointer_queue] <= 2'd0;
+        tail[pointer_queue] <= 2'd0;
+        count[pointer_queue] <= 3'd0;
+        send_credit[pointer_queue] <= 3'd4;
       end else begin
-        head[n] <= head[n] + {1'b0, pop[n]};
-        tail[n] <= tail[n] + {1'b0, write_a_bank[n]} + {1'b0, write_b_bank[n]};
-        count[n] <= count[n] + {2'd0, write_a_bank[n]} + {2'd0, write_b_bank[n]} - {2'd0, pop[n]};
-        send_credit[n] <= send_credit[n] - {2'd0, load_disp[n]} + {2'd0, disp_credit[n]};
+        head[pointer_queue] <= head[pointer_queue] + {1'b0, pop[pointer_queue]};
+        tail[pointer_queue] <= tail[pointer_queue] + {1'b0, write_a_bank[pointer_queue]} + {1'b0, write_b_bank[pointer_queue]};
+        count[pointer_queue] <= count[pointer_queue] + {2'd0, write_a_bank[pointer_queue]} + {2'd0, write_b_bank[pointer_queue]} - {2'd0, pop[pointer_queue]};
+        send_credit[pointer_queue] <= send_credit[pointer_queue] - {2'd0, load_disp[pointer_queue]} + {2'd0, disp_credit[pointer_queue]};
       end
     end
   end
@@ -567,26 +638,41 @@ module lsu_steer (
   // -------------------------------------------------------------------------
   // Credit refunds: flushed first beats and first beats dropped in expansion
 
-  reg flushed;
+  // The refunds are registered, so a credit comes back to dispatch one edge
+  // after its line is flushed. That keeps the squash compare off the credit
+  // counters.
+  reg        flushed;
+  reg [11:0] refund_load_next;
+  reg [11:0] refund_store_next;
 
   always @(*) begin
-    refund_load = 12'd0;
-    refund_store = 12'd0;
-    for (e = 0; e < 16; e = e + 1) begin
-      flushed = squash_valid & q_valid[e] & q_first[e] & at_or_after(q_seq[e], squash_seq);
-      if (flushed & q_store[e])
-        refund_store[(e/4)*3 +: 3] = refund_store[(e/4)*3 +: 3] + 3'd1;
-      if (flushed & ~q_store[e])
-        refund_load[(e/4)*3 +: 3] = refund_load[(e/4)*3 +: 3] + 3'd1;
+    refund_load_next = 12'd0;
+    refund_store_next = 12'd0;
+    for (refund_entry = 0; refund_entry < 16; refund_entry = refund_entry + 1) begin
+      flushed = squash_valid & q_valid[refund_entry] & q_first[refund_entry] & at_or_after(q_seq[refund_entry], squash_seq);
+      if (flushed & q_store[refund_entry])
+        refund_store_next[(refund_entry/4)*3 +: 3] = refund_store_next[(refund_entry/4)*3 +: 3] + 3'd1;
+      if (flushed & ~q_store[refund_entry])
+        refund_load_next[(refund_entry/4)*3 +: 3] = refund_load_next[(refund_entry/4)*3 +: 3] + 3'd1;
     end
     if (drop_a & a_first & cur_store)
-      refund_store[a_bank*3 +: 3] = refund_store[a_bank*3 +: 3] + 3'd1;
+      refund_store_next[a_bank*3 +: 3] = refund_store_next[a_bank*3 +: 3] + 3'd1;
     if (drop_a & a_first & ~cur_store)
-      refund_load[a_bank*3 +: 3] = refund_load[a_bank*3 +: 3] + 3'd1;
+      refund_load_next[a_bank*3 +: 3] = refund_load_next[a_bank*3 +: 3] + 3'd1;
     if (drop_b & lane_first[1] & cur_store)
-      refund_store[b_bank*3 +: 3] = refund_store[b_bank*3 +: 3] + 3'd1;
+      refund_store_next[b_bank*3 +: 3] = refund_store_next[b_bank*3 +: 3] + 3'd1;
     if (drop_b & lane_first[1] & ~cur_store)
-      refund_load[b_bank*3 +: 3] = refund_load[b_bank*3 +: 3] + 3'd1;
+      refund_load_next[b_bank*3 +: 3] = refund_load_next[b_bank*3 +: 3] + 3'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      refund_load <= 12'd0;
+      refund_store <= 12'd0;
+    end else begin
+      refund_load <= refund_load_next;
+      refund_store <= refund_store_next;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -658,7 +744,7 @@ module lsu_steer (
       end
 
       always @(posedge data_clk)
-        data <= from_port1[g] ? port_data[1] : port_data[0];
+        data <= read_data[g % 2];
 
       always @(posedge clk) begin
         if (!rst_n)
@@ -684,13 +770,12 @@ module lsu_steer (
   // -------------------------------------------------------------------------
   // Store slots still named by a queue
 
-  // A beat leaving the queue now has its data read this cycle, so its slot
-  // already counts as free. This saves a cycle of slot turnaround.
+  // A head whose data is in read_data no longer needs its slot.
   always @(*) begin
-    queue_slot_held = 10'd0;
-    for (e = 0; e < 16; e = e + 1) begin
-      if (q_valid[e] & q_store[e] & ~(send[e/4] & (head[e/4] == e[1:0])))
-        queue_slot_held[q_regslot[e][3:0]] = 1'b1;
+    queue_slot_held = 8'd0;
+    for (held_entry = 0; held_entry < 16; held_entry = held_entry + 1) begin
+      if (q_valid[held_entry] & q_store[held_entry] & ~(read_done[held_entry/4] & (head[held_entry/4] == held_entry[1:0])))
+        queue_slot_held[q_regslot[held_entry][2:0]] = 1'b1;
     end
   end
 
@@ -704,10 +789,10 @@ module lsu_steer (
   always @(*) begin
     queue_holds0 = 1'b0;
     queue_holds1 = 1'b0;
-    for (e = 0; e < 16; e = e + 1) begin
-      if (q_valid[e] & (q_seq[e] == sent_seq))
+    for (sent_entry = 0; sent_entry < 16; sent_entry = sent_entry + 1) begin
+      if (q_valid[sent_entry] & (q_seq[sent_entry] == sent_seq))
         queue_holds0 = 1'b1;
-      if (q_valid[e] & (q_seq[e] == sent_seq_plus))
+      if (q_valid[sent_entry] & (q_seq[sent_entry] == sent_seq_plus))
         queue_holds1 = 1'b1;
     end
   end
@@ -732,9 +817,9 @@ module lsu_steer (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      for (n = 0; n < 4; n = n + 1) begin
-        assert (count[n] <= 3'd4);
-        assert (send_credit[n] <= 3'd4);
+      for (check_queue = 0; check_queue < 4; check_queue = check_queue + 1) begin
+        assert (count[check_queue] <= 3'd4);
+        assert (send_credit[check_queue] <= 3'd4);
       end
     end
   end

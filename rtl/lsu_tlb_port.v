@@ -44,7 +44,7 @@ module lsu_tlb_port (
   input  wire [35:0]  entry_vpn,
   output wire         entry_ready,
   output reg  [3:0]   entry_tag,
-  output reg  [9:0]   tag_slot_held,
+  output reg  [7:0]   tag_slot_held,
 
   output wire         expand_valid,
   output wire [3:0]   expand_tag,
@@ -63,6 +63,7 @@ module lsu_tlb_port (
   input  wire         ret_ready,
   input  wire         ret_spare,
   input  wire         ret_alloc_valid,
+  input  wire [7:0]   ret_alloc_seq,
   output wire         image_alloc,
   input  wire         expand_done,
   input  wire [3:0]   expand_done_tag,
@@ -75,8 +76,6 @@ module lsu_tlb_port (
   localparam integer WAITS = 3;
   localparam [2:0] WAITS_FULL = 3'd3;
   localparam [1:0] WAITS_LAST = 2'd2;
-
-  integer t;
 
   // a is at or after b; both live, so within 64 of each other
   function automatic at_or_after;
@@ -116,13 +115,14 @@ module lsu_tlb_port (
 
   reg [2:0] wait_count;
   reg any_free;
+  integer free_tag;
 
   always @(*) begin
     entry_tag = 4'd0;
     any_free = 1'b0;
-    for (t = TAGS - 1; t >= 0; t = t - 1) begin
-      if (!busy[t]) begin
-        entry_tag = t[3:0];
+    for (free_tag = TAGS - 1; free_tag >= 0; free_tag = free_tag - 1) begin
+      if (!busy[free_tag]) begin
+        entry_tag = free_tag[3:0];
         any_free = 1'b1;
       end
     end
@@ -141,16 +141,17 @@ module lsu_tlb_port (
   reg [7:0]  response_entry_seq;
   reg [35:0] response_entry_page;
   reg        response_entry_live;
+  integer response_index;
 
   always @(*) begin
     response_entry_seq = 8'd0;
     response_entry_page = 36'd0;
     response_entry_live = 1'b0;
-    for (t = 0; t < TAGS; t = t + 1) begin
-      if (tlb_rsp_tag == t[3:0]) begin
-        response_entry_seq = response_entry_seq | seq[t];
-        response_entry_page = response_entry_page | page[t];
-        response_entry_live = response_entry_live | (busy[t] & ~squashed[t]);
+    for (response_index = 0; response_index < TAGS; response_index = response_index + 1) begin
+      if (tlb_rsp_tag == response_index[3:0]) begin
+        response_entry_seq = response_entry_seq | seq[response_index];
+        response_entry_page = response_entry_page | page[response_index];
+        response_entry_live = response_entry_live | (busy[response_index] & ~squashed[response_index]);
       end
     end
   end
@@ -264,7 +265,7 @@ module lsu_tlb_port (
           faulted[g] <= 1'b0;
           imaged[g] <= entry_image;
         end else begin
-          if (image_alloc & (seq_q == expand_seq))
+          if (ret_alloc_valid & (seq_q == ret_alloc_seq))
             imaged[g] <= 1'b1;
           if (expand_done & (expand_done_tag == g))
             busy[g] <= 1'b0;
@@ -322,7 +323,9 @@ module lsu_tlb_port (
       else
         {tlb_req_store, tlb_req_tag, tlb_req_vpn} <= request_new;
     end
-    if (wait_push)
+    // The free place is written on every allocation, and counts only when
+    // pushed, which keeps tlb_req_ready off its enable.
+    if (entry_alloc)
       wait_place[wait_write] <= request_new;
   end
 
@@ -344,15 +347,20 @@ module lsu_tlb_port (
   // is free. Every load holding an image can then finish its other entries,
   // so the images always come free again. The back has not yet counted the
   // image taken in the cycle before, so a second free one is needed then.
+  // Entries of the load that took an image are marked imaged one edge later,
+  // from ret_alloc_valid, and count as imaged in that cycle already.
   reg [TAGS-1:0] arriving;
   reg [TAGS-1:0] image_needed;
   wire image_free = ret_spare | (ret_ready & ~ret_alloc_valid);
 
+  integer eligible_tag;
+
   always @(*) begin
-    for (t = 0; t < TAGS; t = t + 1) begin
-      arriving[t] = response_valid & (response_tag == t[3:0]);
-      image_needed[t] = ~imaged[t] & ~squashed[t] & ~faulted[t];
-      eligible[t] = busy[t] & (translated[t] | arriving[t]) & ~taken[t] & (complete[t] | squashed[t]) & (~image_needed[t] | image_free);
+    for (eligible_tag = 0; eligible_tag < TAGS; eligible_tag = eligible_tag + 1) begin
+      arriving[eligible_tag] = response_valid & (response_tag == eligible_tag[3:0]);
+      image_needed[eligible_tag] = ~imaged[eligible_tag] & ~squashed[eligible_tag] & ~faulted[eligible_tag] &
+                                   ~(ret_alloc_valid & (seq[eligible_tag] == ret_alloc_seq));
+      eligible[eligible_tag] = busy[eligible_tag] & (translated[eligible_tag] | arriving[eligible_tag]) & ~taken[eligible_tag] & (complete[eligible_tag] | squashed[eligible_tag]) & (~image_needed[eligible_tag] | image_free);
     end
     pick = 4'd0;
     pick_found = 1'b0;
@@ -386,6 +394,7 @@ module lsu_tlb_port (
   reg        pick_image;
   reg [27:0] pick_ppn;
   reg        pick_dropped;
+  integer field_tag;
 
   always @(*) begin
     pick_seq = 8'd0;
@@ -400,19 +409,19 @@ module lsu_tlb_port (
     pick_image = 1'b0;
     pick_ppn = 28'd0;
     pick_dropped = 1'b0;
-    for (t = 0; t < TAGS; t = t + 1) begin
-      pick_seq = pick_seq | ({8{pick_onehot[t]}} & seq[t]);
-      pick_store = pick_store | (pick_onehot[t] & store[t]);
-      pick_regslot = pick_regslot | ({5{pick_onehot[t]}} & regslot[t]);
-      pick_lo = pick_lo | ({3{pick_onehot[t]}} & lo[t]);
-      pick_hi = pick_hi | ({3{pick_onehot[t]}} & hi[t]);
-      pick_offset = pick_offset | ({10{pick_onehot[t]}} & offset[t]);
-      pick_stride = pick_stride | ({10{pick_onehot[t]}} & stride[t]);
-      pick_strided = pick_strided | (pick_onehot[t] & strided[t]);
-      pick_splat = pick_splat | (pick_onehot[t] & splat[t]);
-      pick_image = pick_image | (pick_onehot[t] & image_needed[t]);
-      pick_ppn = pick_ppn | ({28{pick_onehot[t] & ~arriving[t]}} & page[t][27:0]) | ({28{pick_onehot[t] & arriving[t]}} & response_ppn);
-      pick_dropped = pick_dropped | (pick_onehot[t] & (squashed[t] | faulted[t] | (arriving[t] & response_fault)));
+    for (field_tag = 0; field_tag < TAGS; field_tag = field_tag + 1) begin
+      pick_seq = pick_seq | ({8{pick_onehot[field_tag]}} & seq[field_tag]);
+      pick_store = pick_store | (pick_onehot[field_tag] & store[field_tag]);
+      pick_regslot = pick_regslot | ({5{pick_onehot[field_tag]}} & regslot[field_tag]);
+      pick_lo = pick_lo | ({3{pick_onehot[field_tag]}} & lo[field_tag]);
+      pick_hi = pick_hi | ({3{pick_onehot[field_tag]}} & hi[field_tag]);
+      pick_offset = pick_offset | ({10{pick_onehot[field_tag]}} & offset[field_tag]);
+      pick_stride = pick_stride | ({10{pick_onehot[field_tag]}} & stride[field_tag]);
+      pick_strided = pick_strided | (pick_onehot[field_tag] & strided[field_tag]);
+      pick_splat = pick_splat | (pick_onehot[field_tag] & splat[field_tag]);
+      pick_image = pick_image | (pick_onehot[field_tag] & image_needed[field_tag]);
+      pick_ppn = pick_ppn | ({28{pick_onehot[field_tag] & ~arriving[field_tag]}} & page[field_tag][27:0]) | ({28{pick_onehot[field_tag] & arriving[field_tag]}} & response_ppn);
+      pick_dropped = pick_dropped | (pick_onehot[field_tag] & (squashed[field_tag] | faulted[field_tag] | (arriving[field_tag] & response_fault)));
     end
   end
 
@@ -436,15 +445,17 @@ module lsu_tlb_port (
 
   wire [7:0] sent_seq_plus = sent_seq + 8'd1;
 
+  integer held_tag;
+
   always @(*) begin
-    tag_slot_held = 10'd0;
+    tag_slot_held = 8'd0;
     tag_holds_sent = 2'd0;
-    for (t = 0; t < TAGS; t = t + 1) begin
-      if (busy[t] & ~squashed[t] & store[t])
-        tag_slot_held[regslot[t][3:0]] = 1'b1;
-      if (busy[t] & ~squashed[t] & (seq[t] == sent_seq))
+    for (held_tag = 0; held_tag < TAGS; held_tag = held_tag + 1) begin
+      if (busy[held_tag] & ~squashed[held_tag] & store[held_tag])
+        tag_slot_held[regslot[held_tag][2:0]] = 1'b1;
+      if (busy[held_tag] & ~squashed[held_tag] & (seq[held_tag] == sent_seq))
         tag_holds_sent[0] = 1'b1;
-      if (busy[t] & ~squashed[t] & (seq[t] == sent_seq_plus))
+      if (busy[held_tag] & ~squashed[held_tag] & (seq[held_tag] == sent_seq_plus))
         tag_holds_sent[1] = 1'b1;
     end
   end

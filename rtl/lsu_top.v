@@ -208,10 +208,10 @@ module lsu_top (
   wire         entry_ready;
   wire [3:0]   entry_tag;
   wire         image_alloc;
-  wire [9:0]   tag_slot_held;
-  wire [9:0]   queue_slot_held;
+  wire [7:0]   tag_slot_held;
+  wire [7:0]   queue_slot_held;
   wire         store_write;
-  wire [3:0]   store_slot;
+  wire [2:0]   store_slot;
   wire [11:0]  refund_load;
   wire [11:0]  refund_store;
   wire [1:0]   dispatch_holds_sent;
@@ -261,6 +261,17 @@ module lsu_top (
 
   assign idle = base_seq == next_seq;
 
+  // The core reset is registered once here, and every unit and bank is reset
+  // from this register rather than from the pin, whose 470 ps outside leave
+  // too little of the cycle to cross the die. Every unit therefore leaves
+  // reset one edge after the pin, and a ready output rises one edge after
+  // that.
+  reg          core_reset_n;
+
+  always @(posedge clk) begin
+    core_reset_n <= rst_n;
+  end
+
   // scan chains are stitched later
   assign scan_out = 8'h00;
 
@@ -272,7 +283,7 @@ module lsu_top (
   // front
   lsu_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_store(issue_store),
@@ -319,8 +330,8 @@ module lsu_top (
     .entry_vpn(entry_vpn),
     .entry_ready(entry_ready),
     .entry_tag(entry_tag),
-    .image_alloc(image_alloc),
-    .image_seq(expand_seq),
+    .image_alloc(ret_alloc_valid),
+    .image_seq(ret_alloc_seq),
     .tag_slot_held(tag_slot_held),
     .queue_slot_held(queue_slot_held),
     .store_write(store_write),
@@ -331,7 +342,7 @@ module lsu_top (
 
   lsu_tlb_port u_tlb_port (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .tlb_req_valid(tlb_req_valid),
     .tlb_req_ready(tlb_req_ready),
@@ -382,6 +393,7 @@ module lsu_top (
     .ret_ready(ret_ready),
     .ret_spare(ret_spare),
     .ret_alloc_valid(ret_alloc_valid),
+    .ret_alloc_seq(ret_alloc_seq),
     .image_alloc(image_alloc),
     .expand_done(expand_done),
     .expand_done_tag(expand_done_tag),
@@ -391,7 +403,7 @@ module lsu_top (
 
   lsu_steer u_steer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .issue_data(issue_data),
     .store_write(store_write),
@@ -444,7 +456,7 @@ module lsu_top (
   // back
   lsu_return u_return (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .ret_alloc_valid(ret_alloc_valid),
     .ret_alloc_seq(ret_alloc_seq),
@@ -483,7 +495,7 @@ module lsu_top (
 
   lsu_squash u_squash (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .op_valid(op_valid),
     .op_slot(op_slot),
     .op_store(op_store),
@@ -538,7 +550,7 @@ module lsu_top (
 
   lsu_history u_history (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .capture_valid(capture_valid),
     .capture_seq(capture_seq),
     .capture_reg(capture_reg),
@@ -553,7 +565,7 @@ module lsu_top (
 
   lsu_csr u_csr (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .aclk(aclk),
     .aresetn(aresetn),
     .axi_awvalid(axi_awvalid),
@@ -591,7 +603,7 @@ module lsu_top (
 
   lsu_bank u_bank0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[1:0]),
@@ -646,7 +658,7 @@ module lsu_top (
 
   lsu_bank u_bank1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[3:2]),
@@ -701,7 +713,7 @@ module lsu_top (
 
   lsu_bank u_bank2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[5:4]),
@@ -756,7 +768,7 @@ module lsu_top (
 
   lsu_bank u_bank3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[7:6]),

@@ -47,22 +47,29 @@ module lsu_tb;
 
   real period_ns;
   bit  clk;
+  bit  drive_clk;
   bit  aclk;
   bit  rst_n;
   bit  aresetn;
 
-  // aclk is set in the same step as clk, so both domains see one edge
+  // aclk is set in the same step as clk, so both domains see one edge. The bench drives
+  // its inputs on drive_clk, a quarter period after the rising edge, because a flop behind
+  // a clock gate sees its edge a few simulation steps after clk and would race them.
   initial begin
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 0;
+    drive_clk = 0;
     aclk = 0;
     forever begin
       #(period_ns / 2.0);
       clk = 1;
       aclk = !aclk;
-      #(period_ns / 2.0);
+      #(period_ns / 4.0);
+      drive_clk = 1;
+      #(period_ns / 4.0);
       clk = 0;
+      drive_clk = 0;
     end
   end
 
@@ -275,18 +282,27 @@ module lsu_tb;
   int strided_zero_ops = 24;
   int stride_kinds = 14;
   int ops_per_stride = 4;
-  int forward_pairs = 11;
-  int order_points = 17;
+  int forward_pairs = 16;
+  int swap_rounds = 4;
+  int ladder_rounds = 8;
+  int crowd_rounds = 8;
+  int crowd_ops = 48;
+  int order_points = 19;
+  int queued_rounds = 4;
+  int oldest_rounds = 8;
+  int redispatch_rounds = 8;
   int queue_phases = 2;
   int queue_stores = 12;
   int queue_loads = 6;
   int queue_tail = 20;
   int squash_faults = 20;
+  int early_points = 48;
+  int probe_ops = 48;
   int nested_variants = 2;
   int nested_gaps = 4;
   int history_episodes = 4;
   int history_younger = 56;
-  int werr_rounds = 2;
+  int werr_rounds = 4;
   int werr_loads = 24;
   int random_blocks = 6;
 
@@ -301,8 +317,11 @@ module lsu_tb;
   int  prog_commit [MAX_OPS];
   int  prog_refetches [MAX_OPS];
   int  prog_refetch_cause [MAX_OPS];
+  int  prog_translated [MAX_OPS];
+  int  prog_drained [MAX_OPS];
 
   int  core_idx;
+  int  core_gate;
   bit  core_offer;
   int  core_offer_idx;
   bit  offer_in_reset;
@@ -411,6 +430,8 @@ module lsu_tb;
   int          bank_squashes [4];
   int          refetch_log_idx [$];
   int          refetch_log_cycle [$];
+  int          fault_events;
+  int          min_refetch_edge;
   int          last_fault_seq;
   int          last_fault_cause;
   bit  [47:0]  last_fault_pc;
@@ -595,6 +616,7 @@ module lsu_tb;
   bit          l1_werr [bit [35:0]];
   bit          l1_hold [bit [35:0]];
   bit          l1_whold [bit [35:0]];
+  int          l1_wdelay_once [bit [35:0]];
   int          l1_read_seen [bit [35:0]];
   bit          werr_word [bit [37:0]];
 
@@ -668,6 +690,8 @@ module lsu_tb;
     end
     if (last_rd[r] < slot_accept[s] || last_rd[r] >= cycle || last_rd[r] < last_wr[r])
       fail($sformatf("write of v%0d (seq %0d) without a read of its old value before it", r, s));
+    if (slot_page_done[s] != page_mask(s))
+      fail($sformatf("write of v%0d (seq %0d) before the load's translation has returned", r, s));
     foreach (ev_seq[i])
       if (cycle >= ev_t0[i] + 6 && age(s) >= age(ev_seq[i]))
         fail($sformatf("writeback of squashed seq %0d at edge %0d after the fault of seq %0d",
@@ -883,6 +907,21 @@ module lsu_tb;
     foreach (ev_seq[i])
       if (age(ev_seq[i]) < age(f))
         fail($sformatf("refetch at seq %0d, but seq %0d faulted at the pins and is older", f, ev_seq[i]));
+
+    // raised at edge 5 of F's own fault at the earliest, so first sampled at edge 6
+    if (refetch_cause != 2) begin
+      int t0;
+      t0 = -1;
+      foreach (ev_seq[i])
+        if (ev_seq[i] == f && (t0 < 0 || ev_t0[i] < t0))
+          t0 = ev_t0[i];
+      if (t0 >= 0) begin
+        if (cycle - t0 < 6)
+          fail($sformatf("refetch of seq %0d raised at edge %0d of its fault", f, cycle - t0 - 1));
+        if (min_refetch_edge < 0 || cycle - t0 - 1 < min_refetch_edge)
+          min_refetch_edge = cycle - t0 - 1;
+      end
+    end
     if (records_from(f))
       fail($sformatf("refetch at seq %0d with registers of squashed loads not restored", f));
     for (int r = 0; r < register_count; r++)
@@ -940,6 +979,7 @@ module lsu_tb;
   function automatic void fault_event(int s, int uid);
     if (s < 0 || slot_state[s] != LIVE || slot_uid[s] != uid)
       return;
+    fault_events++;
     if (ev_seq.size() == 0) begin
       episode_start = cycle;
       if (restores_since_refetch == 0) begin
@@ -1020,6 +1060,8 @@ module lsu_tb;
       if (prog_barrier[core_idx] >= 1 && commit_ptr < core_idx)
         blocked = 1;
       if (prog_barrier[core_idx] >= 2 && (pend_word.size() > 0 || held_stores() > 0))
+        blocked = 1;
+      if (core_idx == core_gate)
         blocked = 1;
       if (!blocked && (offer_in_reset || !chance(core_gap_pct))) begin
         core_offer = 1;
@@ -1130,6 +1172,8 @@ module lsu_tb;
       tlb_sent[t] = 0;
       if (s >= 0 && slot_state[s] == LIVE && slot_uid[s] == tlb_uid_of[t]) begin
         slot_page_done[s][tlb_page_of[t]] = 1;
+        if (slot_page_done[s] == page_mask(s))
+          prog_translated[slot_idx[s]] = cycle;
         if (tlb_rsp_fault)
           fault_event(s, tlb_uid_of[t]);
       end
@@ -1179,9 +1223,35 @@ module lsu_tb;
     return 1;
   endfunction
 
+  // the page of an element of live op s in the beat has had its translation back
+  function automatic bit beat_translated(int s, bit [35:0] beat);
+    op_t op;
+    op = prog[slot_idx[s]];
+    for (int i = 0; i < element_count; i++) begin
+      bit [47:0] va;
+      if (!elem_active(op, i) || elem_beat(op, i) != beat)
+        continue;
+      va = elem_va(op, i);
+      for (int p = 0; p < slot_npages[s]; p++)
+        if (slot_page[s][p] == va[47:12] && slot_page_done[s][p])
+          return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void new_read(int b, bit [35:0] beat);
+    bit translated;
     if (read_owner(beat, 256) < 0)
       fail($sformatf("bank %0d reads beat %h that no live load needs", b, beat));
+    translated = 0;
+    for (int a = 0; a < live_count(); a++) begin
+      bit [7:0] t;
+      t = head + 8'(a);
+      if (slot_state[t] == LIVE && !prog[slot_idx[t]].store && beat_translated(t, beat))
+        translated = 1;
+    end
+    if (!translated)
+      fail($sformatf("bank %0d reads beat %h before any live load of it has been translated", b, beat));
     foreach (ev_seq[i]) begin
       if (read_owner(beat, age(ev_seq[i])) >= 0)
         continue;
@@ -1195,6 +1265,12 @@ module lsu_tb;
   endfunction
 
   function automatic void l1_store_write(int b, int t, bit [35:0] addr, bit [127:0] data, bit [15:0] mask);
+    int oldest;
+    // stores drain oldest first within a bank, every beat of one before the next
+    oldest = -1;
+    foreach (pend_word[i])
+      if (oldest < 0 && pend_word[i][5:4] == 2'(b))
+        oldest = pend_seq[i];
     for (int k = 0; k < word_count; k++) begin
       bit [37:0] word;
       int j;
@@ -1211,6 +1287,9 @@ module lsu_tb;
       end else begin
         int s;
         s = pend_seq[j];
+        if (s != oldest)
+          fail($sformatf("bank %0d writes store seq %0d while the older resolved store seq %0d waits to be written",
+                         b, s, oldest));
         if (pend_data[j] != data[32*k +: 32])
           fail($sformatf("bank %0d writes %h to word %h, the oldest store (seq %0d) has %h",
                          b, data[32*k +: 32], word, s, pend_data[j]));
@@ -1258,8 +1337,10 @@ module lsu_tb;
         last_werr_bank = b;
         last_werr_pc = prog[slot_idx[s]].pc;
       end
-      if (slot_state[s] == HELD && slot_words_left[s] == 0 && slot_rsp_left[s] == 0)
+      if (slot_state[s] == HELD && slot_words_left[s] == 0 && slot_rsp_left[s] == 0) begin
         slot_state[s] = FREE;
+        prog_drained[slot_idx[s]] = cycle;
+      end
     end
   endfunction
 
@@ -1304,6 +1385,10 @@ module lsu_tb;
         if (chance(l1_long_pct))
           l1_due[b][t] = cycle + rnd_range(l1_long_min, l1_long_max);
         if (l1_req_write[b]) begin
+          if (l1_wdelay_once.exists(addr)) begin
+            l1_due[b][t] = cycle + l1_wdelay_once[addr];
+            l1_wdelay_once.delete(addr);
+          end
           l1_store_write(b, t, addr, l1_req_data[b], l1_req_mask[b]);
           l1_err_of[b][t] = l1_werr.exists(addr);
           l1_held[b][t] = l1_whold.exists(addr);
@@ -1388,22 +1473,24 @@ module lsu_tb;
     rf_rd_data <= rnd256();
   endfunction
 
+  int pass_kind;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (!rst_n) begin
       reset_done = 1;
       reset_edges++;
-      if (reset_edges >= 2) begin
+      // The LSU registers rst_n once, so its outputs fall from the third edge of a reset.
+      if (reset_edges >= 3) begin
         if (issue_ready || tlb_req_valid || l1_req_valid != 4'h0 || l1_rsp_ready != 4'h0 ||
             rf_rd_valid || rf_wr_valid || refetch_valid)
-          fail("an output of the clk domain is high during rst_n");
+          fail($sformatf("high during rst_n: issue_ready %0d tlb_req_valid %0d l1_req_valid %b l1_rsp_ready %b rf_rd_valid %0d rf_wr_valid %0d refetch_valid %0d",
+                         issue_ready, tlb_req_valid, l1_req_valid, l1_rsp_ready, rf_rd_valid, rf_wr_valid, refetch_valid));
       end
       clear_links();
-      drive_idle();
-      if (offer_in_reset)
-        drive_core();
+      pass_kind = 0;
     end else if (!reset_done) begin
-      drive_idle();
+      pass_kind = 1;
     end else begin
       if (reset_edges > 0)
         reset_end_cycle = cycle;
@@ -1421,16 +1508,12 @@ module lsu_tb;
       stat_tlb_wait += tlb_req_valid && !tlb_req_ready;
       for (int b = 0; b < bank_count; b++)
         stat_l1_requests += l1_req_valid[b] && l1_req_ready[b];
-
-      drive_core();
-      drive_tlb();
-      for (int b = 0; b < bank_count; b++)
-        drive_l1(b);
-      rf_rd_data <= rd_now ? rf[rd_reg_now] : rnd256();
+      pass_kind = 2;
 
       if (commit_ptr < prog.size() && cycle - last_commit_cycle > stall_limit) begin
         fail($sformatf("no operation resolved for %0d cycles (program op %0d of %0d)", stall_limit, commit_ptr, prog.size()));
-        last_commit_cycle = cycle;
+        $display("BENCH FAIL: %0d errors", errors);
+        $finish;
       end
     end
     if (cycle > max_cycles) begin
@@ -1441,6 +1524,20 @@ module lsu_tb;
     if (errors > 30) begin
       $display("BENCH FAIL: too many errors");
       $finish;
+    end
+  end
+
+  always @(posedge drive_clk) begin
+    if (pass_kind == 2) begin
+      drive_core();
+      drive_tlb();
+      for (int b = 0; b < bank_count; b++)
+        drive_l1(b);
+      rf_rd_data <= rd_now ? rf[rd_reg_now] : rnd256();
+    end else begin
+      drive_idle();
+      if (pass_kind == 0 && offer_in_reset)
+        drive_core();
     end
   end
 
@@ -1936,13 +2033,14 @@ module lsu_tb;
     int count_at;
     int pair_store [$];
 
-    // a resolved store waits 0 to 10 cycles at a stalled fabric while a younger load reads it
+    // a resolved store waits 0 to 15 cycles at a stalled fabric while a younger load reads it
     for (int k = 0; k < forward_pairs; k++) begin
       line = in_bank(region(5) + 48'(k) * 48'h1000 + 48'h200, k % 4);
       s = add_store(line, 2);
       pair_store.push_back(s);
+      // a second store one word on makes words 0 and 1 of a beat come from two stores
       if (k % 2 == 1)
-        void'(add_store(line + 48'd8));
+        void'(add_store(line + ((k % 5 == 0) ? 48'd4 : 48'd8)));
       case (k % 5)
         0: l = add_load(5'(k), line, 1);
         1: l = add_load(5'(k), line + 48'd16, 1);
@@ -2016,8 +2114,175 @@ module lsu_tb;
           fail($sformatf("%0d operations taken behind an undrained store", held));
       end
     join
+
+    // The oldest store of bank 0 waits 200 cycles for its write response, with younger
+    // stores of the same bank spread over the window, and holds base_seq for the rest.
+    begin
+      int s;
+      int count_at;
+      bit [47:0] va;
+      va = in_bank(region(50) + 48'h100, 0);
+      s = add_store(va, 2);
+      for (int i = 0; i < 120; i++)
+        if (i % 16 == 5)
+          void'(add_store(in_bank(region(50) + 48'(i + 1) * 48'h1000, 0)));
+        else
+          void'(add_load(5'(i % 32), in_bank(region(51) + 48'(i) * 48'h100, 1 + i % 3)));
+      l1_whold[beat_of(va)] = 1;
+      l1_whold[beat_of(va + 48'd16)] = 1;
+      fork
+        run_program();
+        begin
+          while (prog_commit[s] < 0)
+            @(negedge clk);
+          count_at = ops_taken;
+          wait_cycles(200);
+          note($sformatf("%0d operations taken while bank 0 waited for a write response", ops_taken - count_at));
+          l1_whold.delete(beat_of(va));
+          l1_whold.delete(beat_of(va + 48'd16));
+        end
+      join
+    end
+
+    // Stores to one word with a load after each, spread over the window by other operations,
+    // all held in a stalled bank 0, so that each load picks its youngest older store among many.
+    for (int round = 0; round < ladder_rounds; round++) begin
+      int first;
+      bit [47:0] word;
+      word = in_bank(region(52) + 48'(round) * 48'h1000, 0) + 48'(4 * (round % 16));
+      first = add_sstore(word, 32'h0, 2);
+      for (int k = 0; k < 7; k++) begin
+        int gap;
+        gap = rnd_below(10);
+        for (int i = 0; i < gap; i++)
+          void'(add_load(5'(16 + i), in_bank(region(53) + 48'(round * 128 + k * 16 + i) * 48'h40, 1 + i % 3)));
+        void'(add_sload(5'(k), word, 32'h0));
+        if (k < 6)
+          void'(add_sstore(word, 32'h0));
+      end
+      fork
+        run_program();
+        begin
+          wait_accept(first);
+          l1_low_until[0] = FOREVER;
+          wait_cycles(120);
+          l1_low_until[0] = 0;
+        end
+      join
+    end
+
+    // Stores A and B write one word, B translated first, and A's write response is late.
+    // A load C that arrives between the two responses must still get B's data.
+    for (int round = 0; round < swap_rounds; round++) begin
+      int a;
+      int b;
+      int c;
+      bit [47:0] addr;
+      bit [36:0] key;
+      addr = in_bank(region(29) + 48'(round) * 48'h1000 + 48'h100, round % 4);
+      key = {1'b1, addr[47:12]};
+      a = add_store(addr, 2);
+      b = add_store(addr + 48'(4 * (round % 2)));
+      c = (round < 2) ? add_load(5'(round), addr) : add_sload(5'(round), addr + 48'd12, 32'h0);
+      for (int i = 0; i < 3; i++)
+        void'(add_load(5'(8 + i), in_bank(region(29) + 48'h8_0000 + 48'(i) * 48'h1000, (round + 1 + i) % 4)));
+      tlb_hold[key] = 1;
+      core_gate = c;
+      fork
+        run_program();
+        begin
+          while (prog_translated[b] < 0 || tlb_hold[key] != 2)
+            @(negedge clk);
+          l1_wdelay_once[beat_of(addr)] = 40;
+          l1_wdelay_once[beat_of(addr + 48'd16)] = 40;
+          tlb_hold.delete(key);
+          while (prog_drained[b] < 0 && prog_drained[a] < 0)
+            @(negedge clk);
+          core_gate = -1;
+        end
+      join
+      note($sformatf("write responses swapped in bank %0d: B's last response %0d cycles before A's, C translated %0d cycles before it",
+                     round % 4, prog_drained[a] - prog_drained[b], prog_drained[a] - prog_translated[c]));
+      if (prog_drained[b] >= prog_drained[a] || prog_translated[c] >= prog_drained[a])
+        note("the load did not meet the store of A alone, the case was not reached");
+      if (stale_words(c, a, b) > 0)
+        fail($sformatf("load op %0d first wrote store op %0d's data on %0d words that the younger store op %0d wrote",
+                       c, a, stale_words(c, a, b), b));
+    end
+
+    // One line with a store queue full of stores to its words and loads that forward from
+    // them. The first rounds stall the fabric until the queue is full, the others run with
+    // a slow, random fabric so that stores free while loads are in flight.
+    for (int round = 0; round < crowd_rounds; round++) begin
+      int bank;
+      int first;
+      int vreg;
+      bit [47:0] line;
+      bank = (round % 2 == 0) ? 0 : (round / 2) % 4;
+      line = in_bank(region(44) + 48'(round) * 48'h1000, bank);
+      first = add_sstore(line + 48'(4 * rnd_below(16)), 32'h0, 2);
+      vreg = 0;
+      for (int i = 1; i < crowd_ops; i++) begin
+        int kind;
+        kind = rnd_below(10);
+        if (kind < 4) begin
+          void'(add_sstore(line + 48'(4 * rnd_below(16)), 32'h0));
+        end else if (kind < 5) begin
+          void'(add_store(line + 48'(4 * rnd_below(9))));
+        end else if (kind < 9) begin
+          if (kind < 7)
+            void'(add_sload(5'(vreg), line + 48'(4 * rnd_below(16)), 32'h0));
+          else
+            void'(add_load(5'(vreg), line + 48'(4 * rnd_below(9))));
+          vreg = (vreg + 1) % 24;
+        end else begin
+          void'(add_load(5'(24 + i % 8), in_bank(region(44) + 48'h8_0000 + 48'(round * 64 + i) * 48'h40, (bank + 1 + i) % 4)));
+        end
+      end
+      if (round >= crowd_rounds / 2) begin
+        l1_ready_pct[bank] = 40;
+        l1_lat_min = 1;
+        l1_lat_max = 30;
+      end
+      fork
+        run_program();
+        if (round < crowd_rounds / 2) begin
+          wait_accept(first);
+          l1_low_until[bank] = FOREVER;
+          wait_cycles(150);
+          l1_low_until[bank] = 0;
+        end
+      join
+      knobs_default();
+    end
     note($sformatf("%0d operations, %0d refetches", prog.size(), refetch_count));
   endtask
+
+  // elements of load c whose first write held older store a's data where younger store b also wrote
+  function automatic int stale_words(int c, int a, int b);
+    int count;
+    count = 0;
+    for (int i = 0; i < element_count; i++) begin
+      bit [37:0] word;
+      bit in_a;
+      bit in_b;
+      bit [31:0] data_a;
+      word = elem_word(prog[c], i);
+      in_a = 0;
+      in_b = 0;
+      for (int j = 0; j < element_count; j++) begin
+        if (elem_active(prog[a], j) && elem_word(prog[a], j) == word) begin
+          in_a = 1;
+          data_a = prog[a].data[32*j +: 32];
+        end
+        if (elem_active(prog[b], j) && elem_word(prog[b], j) == word)
+          in_b = 1;
+      end
+      if (in_a && in_b && prog_wb_first[c][32*i +: 32] == data_a)
+        count++;
+    end
+    return count;
+  endfunction
 
   task automatic test_order();
     for (int p = 0; p < order_points; p++) begin
@@ -2043,7 +2308,8 @@ module lsu_tb;
         int release_l1;
         bit [47:0] addr;
         bit [36:0] key;
-        d = p + 3;
+        // the last points answer the store well after the load has written back
+        d = (p < 17) ? p + 3 : 30 + 15 * (p - 17);
         s = 4 * p;
         l = s + 1;
         addr = prog[l].base;
@@ -2082,6 +2348,141 @@ module lsu_tb;
           fail($sformatf("store op %0d was refetched", s));
       end
     join
+
+    // a store arrives while the younger load's read waits behind a drain at a stalled fabric
+    for (int round = 0; round < queued_rounds; round++) begin
+      int bank;
+      int drain;
+      int s;
+      int l;
+      bit [47:0] addr;
+      bit [36:0] key;
+      bank = round % 4;
+      addr = in_bank(region(26) + 48'(round) * 48'h1000 + 48'h100, bank);
+      drain = add_store(in_bank(region(27) + 48'(round) * 48'h1000, bank), 2);
+      s = add_store(addr);
+      l = add_load(5'(round), addr);
+      for (int i = 0; i < 3; i++)
+        void'(add_load(5'(8 + i), in_bank(region(27) + 48'h8_0000 + 48'(i) * 48'h1000, (bank + 1 + i) % 4)));
+      key = {1'b1, addr[47:12]};
+      tlb_hold[key] = 1;
+      fork
+        run_program();
+        begin
+          wait_accept(drain);
+          l1_low_until[bank] = FOREVER;
+          wait_commit(drain);
+          while (prog_translated[l] < 0 || tlb_hold[key] != 2)
+            @(negedge clk);
+          wait_cycles(8);
+          tlb_hold.delete(key);
+          wait_cycles(10);
+          l1_low_until[bank] = 0;
+        end
+      join
+      note($sformatf("store behind a queued read in bank %0d: load refetched %0d times", bank, prog_refetches[l]));
+      if (prog_refetches[s] != 0 || prog_refetches[drain] != 0)
+        fail($sformatf("store op %0d or %0d was refetched", drain, s));
+      if (prog_refetches[l] > 1 || (prog_refetches[l] == 1 && prog_refetch_cause[l] != 2))
+        fail($sformatf("load op %0d refetched %0d times (cause %0d), expected at most one ordering refetch",
+                       l, prog_refetches[l], prog_refetch_cause[l]));
+    end
+
+    // Beats of F+1 and F+2 wait in a stalled bank when F faults. Once re-issued, the
+    // store F+1 translates last, so the load F+2 must not resolve before it is checked.
+    for (int round = 0; round < redispatch_rounds; round++) begin
+      int bank;
+      int first;
+      int f;
+      int s;
+      int l;
+      bit [47:0] base;
+      bit [47:0] addr;
+      bit [36:0] fault_key;
+      bit [36:0] store_key;
+      int events;
+      bank = (round < 5) ? 0 : round - 4;
+      base = region(28) + 48'(round) * 48'h10_0000;
+      first = prog.size();
+      for (int i = 0; i < ((round < 5) ? 4 + round : 5); i++)
+        void'(add_sload(5'(12 + i), in_bank(base + 48'(i) * 48'h100 + 48'(4 * i), bank), 32'h0, i == 0 ? 2 : 0));
+      f = add_load(5'd20, in_bank(base + 48'h8000, (bank + 2) % 4));
+      addr = in_bank(base + 48'h4000 + 48'h100, bank);
+      s = add_store(addr);
+      l = add_load(5'd21, addr);
+      for (int i = 0; i < 3; i++)
+        void'(add_load(5'(22 + i), in_bank(base + 48'hC000 + 48'(i) * 48'h100, (bank + 1 + i) % 4)));
+      fault_key = {1'b0, prog[f].base[47:12]};
+      store_key = {1'b1, addr[47:12]};
+      tlb_fault_page[fault_key[35:0]] = 1;
+      tlb_hold[fault_key] = 1;
+      fork
+        run_program();
+        begin
+          int waited;
+          wait_accept(first);
+          l1_low_until[bank] = FOREVER;
+          // with eight stalled loads the store and load may not get through, and F faults anyway
+          waited = 0;
+          while ((prog_translated[l] < 0 || tlb_hold[fault_key] != 2) && waited < 80) begin
+            @(negedge clk);
+            waited++;
+          end
+          wait_cycles(10);
+          while (tlb_hold[fault_key] != 2)
+            @(negedge clk);
+          events = fault_events;
+          tlb_hold.delete(fault_key);
+          while (fault_events == events)
+            @(negedge clk);
+          tlb_hold[store_key] = 1;
+          wait_cycles(20);
+          l1_low_until[bank] = 0;
+          while (prog_refetches[f] == 0 || tlb_hold[store_key] != 2)
+            @(negedge clk);
+          wait_cycles(30);
+          tlb_hold.delete(store_key);
+        end
+      join
+      note($sformatf("re-dispatch behind bank %0d: refetches at F %0d, at the load %0d", bank,
+                     prog_refetches[f], prog_refetches[l]));
+      if (prog_refetches[f] != 1 || prog_refetch_cause[f] != 0)
+        fail($sformatf("op %0d: %0d refetches (cause %0d), expected one TLB refetch", f, prog_refetches[f],
+                       prog_refetch_cause[f]));
+      if (prog_commit[l] < prog_translated[s])
+        fail($sformatf("load op %0d resolved before the older store op %0d was translated", l, s));
+    end
+
+    // several younger loads have read the late store's words, and the oldest of them must take the violation
+    for (int round = 0; round < oldest_rounds; round++) begin
+      int bank;
+      int s;
+      int loads [3];
+      bit [47:0] addr;
+      bit [36:0] key;
+      bank = (round < 4) ? 0 : round % 4;
+      addr = in_bank(region(45) + 48'(round) * 48'h1000 + 48'h100, bank);
+      key = {1'b1, addr[47:12]};
+      s = add_store(addr, 2);
+      for (int k = 0; k < 3; k++) begin
+        for (int i = 0; i < (round * 3 + k * 5) % 7; i++)
+          void'(add_load(5'(8 + i), in_bank(region(46) + 48'(round * 32 + k * 8 + i) * 48'h40, (bank + 1 + i) % 4)));
+        loads[k] = add_sload(5'(k), addr + 48'(4 * ((round + k) % 8)), 32'h0);
+      end
+      tlb_hold[key] = 1;
+      fork
+        run_program();
+        begin
+          while (prog_wb_cycle[loads[2]] < 0 || tlb_hold[key] != 2)
+            @(negedge clk);
+          wait_cycles(4);
+          tlb_hold.delete(key);
+        end
+      join
+      if (prog_refetches[loads[0]] != 1 || prog_refetch_cause[loads[0]] != 2)
+        fail($sformatf("oldest violating load op %0d: %0d refetches (cause %0d), expected one ordering refetch",
+                       loads[0], prog_refetches[loads[0]], prog_refetch_cause[loads[0]]));
+    end
     note($sformatf("%0d ordering refetches", refetch_by_cause[2]));
   endtask
 
@@ -2131,9 +2532,70 @@ module lsu_tb;
     end
   endtask
 
+  // One-line operations that a bank takes while none of its entries can free: stores
+  // wait at a stalled fabric, loads wait for held read data. A lost credit shows as a
+  // smaller count than in the same probe before the faults.
+  int probe_round;
+
+  task automatic probe_entries(int bank, bit store, output int taken);
+    int first;
+    int last;
+    int count;
+    bit [47:0] base;
+    base = region(40 + bank) + 48'(probe_round) * 48'h10_0000;
+    probe_round++;
+    first = prog.size();
+    for (int i = 0; i < probe_ops; i++) begin
+      bit [47:0] va;
+      va = in_bank(base + 48'(i) * 48'h100, bank);
+      if (store) begin
+        void'(add_store(va, i == 0 ? 2 : 0));
+      end else begin
+        void'(add_load(5'(i), va, i == 0 ? 2 : 0));
+        l1_hold[beat_of(va)] = 1;
+        l1_hold[beat_of(va + 48'd16)] = 1;
+      end
+    end
+    last = prog.size() - 1;
+    taken = 0;
+    fork
+      run_program();
+      begin
+        int still;
+        wait_accept(first);
+        if (store)
+          l1_low_until[bank] = FOREVER;
+        still = 0;
+        count = ops_taken;
+        while (still < 100) begin
+          @(negedge clk);
+          still = (ops_taken == count) ? still + 1 : 0;
+          count = ops_taken;
+        end
+        for (int i = first; i <= last; i++)
+          if (prog_accept[i] >= 0)
+            taken++;
+        l1_low_until[bank] = 0;
+        for (int i = first; i <= last; i++) begin
+          l1_hold.delete(beat_of(prog[i].base));
+          l1_hold.delete(beat_of(prog[i].base + 48'd16));
+        end
+      end
+    join
+  endtask
+
   // faults in every bank and the TLB port against random traffic
   task automatic test_squash();
     int n;
+    int capacity [4][2];
+    int after;
+    string text;
+
+    // entries free at the start, per bank, stores and loads
+    for (int b = 0; b < bank_count; b++)
+      for (int k = 0; k < 2; k++)
+        probe_entries(b, k == 0, capacity[b][k]);
+
     core_gap_pct = 5;
     tlb_ready_pct = 75;
     tlb_lat_min = 2;
@@ -2169,6 +2631,214 @@ module lsu_tb;
       for (int i = 0; i < ops_per_stride; i++)
         void'(add_sstore(in_bank(region(11) + 48'h10_0000 + 48'(i) * 48'h800, b), 32'd256, i == 0 ? 2 : 0));
     run_program();
+    knobs_default();
+
+    // A TLB fault with nothing to restore while a younger load forwards from a store in
+    // the same bank. The release sweeps the fault over the load's return. In the first
+    // sweep the faulting operation is the oldest. In the later ones the store writes one
+    // word, so the load also reads L1 and holds a merge slot, and an older load X that
+    // also forwards reaches bank 0 one or two cycles behind it and must keep its data.
+    for (int k = 0; k < early_points; k++) begin
+      int f;
+      int l;
+      int x;
+      bit [47:0] addr;
+      bit [36:0] key;
+      bit [36:0] x_key;
+      tlb_lat_min = 3;
+      tlb_lat_max = 3;
+      addr = in_bank(region(30) + 48'(k) * 48'h1000 + 48'h100, (k < 16) ? k % 4 : 0);
+      x = -1;
+      if (k >= 16) begin
+        void'(add_sstore(addr + 48'h104, 32'h0, 2));
+        x = add_load(5'd4, addr + 48'h100);
+        x_key = {1'b0, prog[x].base[47:12]};
+        tlb_hold[x_key] = 1;
+      end
+      f = add_load(5'd1, region(31) + 48'(k) * 48'h1000 + 48'h40, (k < 16) ? 2 : 0);
+      if (k < 16)
+        void'(add_store(addr));
+      else
+        void'(add_sstore(addr + 48'd4, 32'h0));
+      l = add_load(5'd2, addr);
+      void'(add_load(5'd3, addr + 48'd8));
+      key = {1'b0, prog[f].base[47:12]};
+      tlb_fault_page[key[35:0]] = 1;
+      tlb_hold[key] = 1;
+      fork
+        run_program();
+        begin
+          while (prog_translated[l] < 0 || tlb_hold[key] != 2 || (x >= 0 && tlb_hold[x_key] != 2))
+            @(negedge clk);
+          if (x >= 0) begin
+            wait_cycles((k - 16) / 16);
+            tlb_hold.delete(x_key);
+            wait_cycles(k % 16 - (k - 16) / 16);
+          end else begin
+            wait_cycles(k);
+          end
+          tlb_hold.delete(key);
+        end
+      join
+      if (prog_refetches[f] != 1)
+        fail($sformatf("op %0d: %0d refetches, expected one", f, prog_refetches[f]));
+    end
+    note($sformatf("earliest refetch at edge %0d of its fault", min_refetch_edge));
+    knobs_default();
+
+    // Late responses to squashed loads: their L1 reads and a TLB request of another come back
+    // 40 cycles after the fault, while the re-issued stream needs every entry and tag.
+    for (int round = 0; round < 4; round++) begin
+      int bank;
+      int f;
+      int y [$];
+      int z;
+      int events;
+      bit [36:0] f_key;
+      bit [36:0] z_key;
+      bank = (round == 3) ? 2 : 0;
+      y.delete();
+      f = add_load(5'd1, region(33) + 48'(round) * 48'h1000 + 48'h40, 2);
+      for (int i = 0; i <= round; i++)
+        y.push_back(add_load(5'(2 + i), in_bank(region(32) + 48'(round) * 48'h1000 + 48'(i) * 48'h100, bank)));
+      z = add_load(5'd7, region(34) + 48'(round) * 48'h1000 + 48'h80);
+      for (int i = 0; i < 3; i++)
+        void'(add_sload(5'(8 + i), in_bank(region(32) + 48'h10_0000 + 48'(round) * 48'h4000 + 48'(i) * 48'h800, bank), 32'd256));
+      for (int i = 0; i < 20; i++)
+        void'(add_load(5'(12 + i % 16), region(35) + 48'(round * 32 + i) * 48'h1000 + 48'h40));
+      f_key = {1'b0, prog[f].base[47:12]};
+      z_key = {1'b0, prog[z].base[47:12]};
+      tlb_fault_page[f_key[35:0]] = 1;
+      tlb_hold[f_key] = 1;
+      tlb_hold[z_key] = 1;
+      foreach (y[i]) begin
+        l1_hold[beat_of(prog[y[i]].base)] = 1;
+        l1_hold[beat_of(prog[y[i]].base + 48'd16)] = 1;
+      end
+      fork
+        run_program();
+        begin
+          bit all_read;
+          wait_accept(z);
+          all_read = 0;
+          while (!all_read || tlb_hold[z_key] != 2) begin
+            @(negedge clk);
+            all_read = 1;
+            foreach (y[i])
+              if (!l1_read_seen.exists(beat_of(prog[y[i]].base)) || l1_read_seen[beat_of(prog[y[i]].base)] < prog_accept[y[i]])
+                all_read = 0;
+          end
+          events = fault_events;
+          tlb_hold.delete(f_key);
+          while (fault_events == events)
+            @(negedge clk);
+          wait_cycles(40);
+          tlb_hold.delete(z_key);
+          foreach (y[i]) begin
+            l1_hold.delete(beat_of(prog[y[i]].base));
+            l1_hold.delete(beat_of(prog[y[i]].base + 48'd16));
+          end
+        end
+      join
+    end
+
+    // A squash clears a full load queue whose reads are all out. An entry may only be
+    // used again once the late responses of both its beats have come back.
+    begin
+      int f;
+      int first;
+      int last;
+      int events;
+      bit [36:0] key;
+      f = add_load(5'd1, region(48) + 48'h40, 2);
+      first = prog.size();
+      for (int i = 0; i < probe_ops / 2; i++)
+        void'(add_load(5'(2 + i), in_bank(region(49) + 48'(i) * 48'h100, 0)));
+      last = prog.size() - 1;
+      key = {1'b0, prog[f].base[47:12]};
+      tlb_fault_page[key[35:0]] = 1;
+      tlb_hold[key] = 1;
+      for (int i = first; i <= last; i++) begin
+        l1_hold[beat_of(prog[i].base)] = 1;
+        l1_hold[beat_of(prog[i].base + 48'd16)] = 1;
+      end
+      fork
+        run_program();
+        begin
+          int still;
+          int count;
+          wait_accept(first);
+          still = 0;
+          count = ops_taken;
+          while (still < 30) begin
+            @(negedge clk);
+            still = (ops_taken == count) ? still + 1 : 0;
+            count = ops_taken;
+          end
+          events = fault_events;
+          tlb_hold.delete(key);
+          while (fault_events == events)
+            @(negedge clk);
+          wait_cycles(40);
+          for (int i = first; i <= last; i++)
+            l1_hold.delete(beat_of(prog[i].base));
+          wait_cycles(60);
+          for (int i = first; i <= last; i++)
+            l1_hold.delete(beat_of(prog[i].base + 48'd16));
+        end
+      join
+    end
+
+    // A squash splits a two-line load, one line in bank 1 and the other held in the
+    // steering queue of a stalled bank 2, then both banks get a stream that needs every entry.
+    begin
+      int first;
+      int f;
+      int x;
+      int events;
+      bit [36:0] key;
+      first = prog.size();
+      for (int i = 0; i < 8; i++)
+        void'(add_sload(5'(10 + i), in_bank(region(36) + 48'(i) * 48'h100, 2), 32'h0, i == 0 ? 2 : 0));
+      f = add_load(5'd1, region(37) + 48'h40);
+      x = add_load(5'd2, in_bank(region(38) + 48'h100, 1) + 48'h24);
+      for (int i = 0; i < 3; i++)
+        void'(add_load(5'(3 + i), region(38) + 48'h1000 + 48'(i) * 48'h40));
+      for (int b = 1; b <= 2; b++)
+        for (int i = 0; i < 3; i++)
+          void'(add_sstore(in_bank(region(39) + 48'(i) * 48'h800, b), 32'd256, (b == 1 && i == 0) ? 1 : 0));
+      key = {1'b0, prog[f].base[47:12]};
+      tlb_fault_page[key[35:0]] = 1;
+      tlb_hold[key] = 1;
+      fork
+        run_program();
+        begin
+          wait_accept(first);
+          l1_low_until[2] = FOREVER;
+          while (prog_translated[x] < 0 || tlb_hold[key] != 2)
+            @(negedge clk);
+          wait_cycles(8);
+          events = fault_events;
+          tlb_hold.delete(key);
+          while (fault_events == events)
+            @(negedge clk);
+          wait_cycles(20);
+          l1_low_until[2] = 0;
+        end
+      join
+    end
+
+    // every entry is back after the faults
+    text = "";
+    for (int b = 0; b < bank_count; b++)
+      for (int k = 0; k < 2; k++) begin
+        probe_entries(b, k == 0, after);
+        text = {text, $sformatf(" %0d/%0d", capacity[b][k], after)};
+        if (after != capacity[b][k])
+          fail($sformatf("bank %0d takes %0d one-line %0s after the faults, %0d before", b, after,
+                         k == 0 ? "stores" : "loads", capacity[b][k]));
+      end
+    note($sformatf("one-line stores and loads taken by a blocked bank, before/after:%0s", text));
     note($sformatf("%0d refetches: %0d TLB, %0d L1 (banks %0d %0d %0d %0d), %0d ordering", refetch_count,
                    refetch_by_cause[0], refetch_by_cause[1], bank_squashes[0], bank_squashes[1], bank_squashes[2],
                    bank_squashes[3], refetch_by_cause[2]));
@@ -2334,7 +3004,7 @@ module lsu_tb;
       int bank;
       int last;
       int refetches;
-      bank = round == 0 ? 1 : 3;
+      bank = (2 * round + 1 + round / 2) % 4;
       va = in_bank(region(18) + 48'h2_0000 + 48'(round) * 48'h1000, bank);
       s = add_store(va, 2);
       for (int i = 0; i < werr_loads; i++)
@@ -2376,7 +3046,7 @@ module lsu_tb;
     end
     axi_write_ok(A_STATUS, 32'h1);
     axi_expect(A_STATUS, 32'h8, 32'hF);
-    axi_expect(A_WERR_INFO, {22'h0, 2'd3, 8'(last_werr_seq)}, 32'h3FF);
+    axi_expect(A_WERR_INFO, {22'h0, 2'(last_werr_bank), 8'(last_werr_seq)}, 32'h3FF);
   endtask
 
   task automatic test_resets();
@@ -2468,6 +3138,34 @@ module lsu_tb;
     if (after < ops_reg + 32'(ops_taken - at_high) || after > ops_reg + 32'(ops_taken - at_low))
       fail($sformatf("OPS %0d after aresetn, expected %0d to %0d", after, ops_reg + 32'(ops_taken - at_high),
                      ops_reg + 32'(ops_taken - at_low)));
+
+    // rst_n 0 to 3 cycles after a fault at the pins, before its squash has cleared the fault registers
+    for (int round = 0; round < 8; round++) begin
+      int x;
+      int events;
+      bit [47:0] va;
+      va = in_bank(region(47) + 48'(round) * 48'h1000 + 48'h100, (round < 6) ? 0 : round % 4);
+      for (int i = 0; i < 4; i++)
+        void'(add_load(5'(i), region(47) + 48'h10_0000 + 48'(round * 8 + i) * 48'h40, i == 0 ? 2 : 0));
+      x = add_load(5'd5, va);
+      for (int i = 0; i < 4; i++)
+        void'(add_load(5'(6 + i), region(47) + 48'h20_0000 + 48'(round * 8 + i) * 48'h40));
+      if (round % 2 == 0)
+        l1_rerr[beat_of(va)] = 1;
+      else
+        tlb_fault_page[va[47:12]] = 1;
+      fork
+        run_program();
+        begin
+          wait_accept(x);
+          events = fault_events;
+          while (fault_events == events)
+            @(negedge clk);
+          wait_cycles(round / 2);
+          core_reset(4);
+        end
+      join
+    end
     note($sformatf("%0d operations since rst_n, %0d refetches", ops_taken, refetch_count));
   endtask
 
@@ -2644,7 +3342,7 @@ module lsu_tb;
     cycle = 0;
     errors = 0;
     max_cycles = 60000;
-    stall_limit = 3000;
+    stall_limit = 1000;
     reset_done = 0;
     reset_edges = 0;
     uid_next = 0;
@@ -2652,6 +3350,10 @@ module lsu_tb;
     core_idx = 0;
     core_offer = 0;
     core_offer_idx = 0;
+    core_gate = -1;
+    fault_events = 0;
+    probe_round = 0;
+    min_refetch_edge = -1;
     offer_in_reset = 0;
     last_commit_cycle = 0;
     head = 0;
@@ -2677,6 +3379,7 @@ module lsu_tb;
     stat_l1_requests = 0;
     accept_after_reset = -1;
     reset_end_cycle = 0;
+    pass_kind = 1;
     rd_now = 0;
     rd_reg_now = 0;
     for (int i = 0; i < 4; i++) begin
@@ -2694,6 +3397,8 @@ module lsu_tb;
       prog_commit[i] = -1;
       prog_refetches[i] = 0;
       prog_refetch_cause[i] = -1;
+      prog_translated[i] = -1;
+      prog_drained[i] = -1;
     end
     for (int r = 0; r < 32; r++) begin
       rf[r] = rf_init(r);
