@@ -174,27 +174,24 @@ module lsu_steer (
   wire strided_more = strided_next_elem <= {1'b0, cur_hi};
   wire strided_last = ~strided_more | (strided_next_word[9:4] != cur_word[9:4]);
 
-  reg [3:0]  strided_mask;
-  reg [11:0] strided_elem;
+  // Each word position takes the last joined element that lands on it, as the
+  // elements are visited in order.
+  wire [3:0]  strided_mask;
+  wire [11:0] strided_elem;
 
-  always @(*) begin
-    strided_mask = 4'd0;
-    strided_elem = 12'd0;
-    strided_mask[cur_word[1:0]] = 1'b1;
-    strided_elem[3*cur_word[1:0] +: 3] = cur_elem;
-    if (join1) begin
-      strided_mask[word1[1:0]] = 1'b1;
-      strided_elem[3*word1[1:0] +: 3] = elem_plus1[2:0];
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : gen_strided_word
+      wire hit0 = cur_word[1:0] == g;
+      wire hit1 = join1 & (word1[1:0] == g);
+      wire hit2 = join2 & (word2[1:0] == g);
+      wire hit3 = join3 & (word3[1:0] == g);
+      assign strided_mask[g] = hit0 | hit1 | hit2 | hit3;
+      assign strided_elem[3*g +: 3] = hit3 ? elem_plus3[2:0] :
+                                      hit2 ? elem_plus2[2:0] :
+                                      hit1 ? elem_plus1[2:0] :
+                                      hit0 ? cur_elem : 3'd0;
     end
-    if (join2) begin
-      strided_mask[word2[1:0]] = 1'b1;
-      strided_elem[3*word2[1:0] +: 3] = elem_plus2[2:0];
-    end
-    if (join3) begin
-      strided_mask[word3[1:0]] = 1'b1;
-      strided_elem[3*word3[1:0] +: 3] = elem_plus3[2:0];
-    end
-  end
+  endgenerate
 
   // the two lanes
   wire        a_valid = cur_valid & (cur_strided | lane_exists[0]);
@@ -247,7 +244,6 @@ module lsu_steer (
   integer open_queue;
   integer write_queue;
   integer pointer_queue;
-  integer refund_entry;
   integer held_entry;
   integer sent_entry;
   integer check_queue;
@@ -335,17 +331,37 @@ module lsu_steer (
   reg [3:0] read_doomed;
   reg [3:0] send;
   reg [3:0] pop;
+  // Squash compares of the queue heads and next entries. They are kept out of the
+  // procedural loops below, where Yosys's reader mis-builds a function call on an
+  // array element.
+  wire [3:0] head_doomed;
+  wire [3:0] target_doomed;
+  wire [15:0] entry_doomed;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : gen_queue_doom
+      wire [7:0] head_distance = h_seq[g] - squash_seq;
+      wire [7:0] target_distance = t_seq[g] - squash_seq;
+      assign head_doomed[g] = squash_valid & (head_distance < 8'd128);
+      assign target_doomed[g] = squash_valid & (target_distance < 8'd128);
+    end
+    for (g = 0; g < 16; g = g + 1) begin : gen_entry_doom
+      wire [7:0] entry_distance = q_seq[g] - squash_seq;
+      assign entry_doomed[g] = squash_valid & (entry_distance < 8'd128);
+    end
+  endgenerate
+
   integer queue;
 
   always @(*) begin
     for (queue = 0; queue < 4; queue = queue + 1) begin
       occupied[queue] = count[queue] != 3'd0;
       hole[queue] = occupied[queue] & ~h_valid[queue];
-      ready_to_send[queue] = occupied[queue] & h_valid[queue] & (send_credit[queue] != 3'd0) & ~(squash_valid & at_or_after(h_seq[queue], squash_seq));
+      ready_to_send[queue] = occupied[queue] & h_valid[queue] & (send_credit[queue] != 3'd0) & ~head_doomed[queue];
       wants_read[queue] = t_valid[queue] & t_store[queue] &
                           (advance[queue] ? (count[queue] >= 3'd2) & ((send_credit[queue] >= 3'd2) | disp_credit[queue]) :
                                             send_credit[queue] != 3'd0);
-      read_doomed[queue] = squash_valid & at_or_after(t_seq[queue], squash_seq);
+      read_doomed[queue] = target_doomed[queue];
       send[queue] = ready_to_send[queue] & (~h_store[queue] | read_done[queue]);
       pop[queue] = hole[queue] | send[queue];
     end
@@ -641,29 +657,34 @@ module lsu_steer (
   // The refunds are registered, so a credit comes back to dispatch one edge
   // after its line is flushed. That keeps the squash compare off the credit
   // counters.
-  reg        flushed;
-  reg [11:0] refund_load_next;
-  reg [11:0] refund_store_next;
+  wire [11:0] refund_load_next;
+  wire [11:0] refund_store_next;
 
-  always @(*) begin
-    refund_load_next = 12'd0;
-    refund_store_next = 12'd0;
-    for (refund_entry = 0; refund_entry < 16; refund_entry = refund_entry + 1) begin
-      flushed = squash_valid & q_valid[refund_entry] & q_first[refund_entry] & at_or_after(q_seq[refund_entry], squash_seq);
-      if (flushed & q_store[refund_entry])
-        refund_store_next[(refund_entry/4)*3 +: 3] = refund_store_next[(refund_entry/4)*3 +: 3] + 3'd1;
-      if (flushed & ~q_store[refund_entry])
-        refund_load_next[(refund_entry/4)*3 +: 3] = refund_load_next[(refund_entry/4)*3 +: 3] + 3'd1;
+  // Per bank, so that every count has fixed indices: Yosys's reader mis-builds a
+  // read-modify-write of a part-select whose position moves with a loop index.
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : gen_refund
+      wire [3:0] flushed_entry;
+      wire       lane_a_here = drop_a & a_first & (a_bank == g);
+      wire       lane_b_here = drop_b & lane_first[1] & (b_bank == g);
+
+      assign flushed_entry[0] = q_valid[4*g] & q_first[4*g] & entry_doomed[4*g];
+      assign flushed_entry[1] = q_valid[4*g + 1] & q_first[4*g + 1] & entry_doomed[4*g + 1];
+      assign flushed_entry[2] = q_valid[4*g + 2] & q_first[4*g + 2] & entry_doomed[4*g + 2];
+      assign flushed_entry[3] = q_valid[4*g + 3] & q_first[4*g + 3] & entry_doomed[4*g + 3];
+
+      wire [3:0] store_entry = {q_store[4*g + 3], q_store[4*g + 2], q_store[4*g + 1], q_store[4*g]};
+      wire [3:0] store_flushed = flushed_entry & store_entry;
+      wire [3:0] load_flushed = flushed_entry & ~store_entry;
+
+      assign refund_store_next[3*g +: 3] = {2'd0, store_flushed[0]} + {2'd0, store_flushed[1]} +
+                                           {2'd0, store_flushed[2]} + {2'd0, store_flushed[3]} +
+                                           {2'd0, lane_a_here & cur_store} + {2'd0, lane_b_here & cur_store};
+      assign refund_load_next[3*g +: 3] = {2'd0, load_flushed[0]} + {2'd0, load_flushed[1]} +
+                                          {2'd0, load_flushed[2]} + {2'd0, load_flushed[3]} +
+                                          {2'd0, lane_a_here & ~cur_store} + {2'd0, lane_b_here & ~cur_store};
     end
-    if (drop_a & a_first & cur_store)
-      refund_store_next[a_bank*3 +: 3] = refund_store_next[a_bank*3 +: 3] + 3'd1;
-    if (drop_a & a_first & ~cur_store)
-      refund_load_next[a_bank*3 +: 3] = refund_load_next[a_bank*3 +: 3] + 3'd1;
-    if (drop_b & lane_first[1] & cur_store)
-      refund_store_next[b_bank*3 +: 3] = refund_store_next[b_bank*3 +: 3] + 3'd1;
-    if (drop_b & lane_first[1] & ~cur_store)
-      refund_load_next[b_bank*3 +: 3] = refund_load_next[b_bank*3 +: 3] + 3'd1;
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
