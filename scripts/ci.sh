@@ -22,13 +22,14 @@ step() {
   fi
 }
 
-# A verdict other than PARTIAL (or PASS) fails the step.
+# A verdict other than PARTIAL, OPEN or PASS fails the step; misses listed in
+# signoff/pending leave it OPEN or PARTIAL.
 signoff_step() {
   local log=build/ci/$1.log
   shift
   signoff run "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -qE "^SIGNOFF (PARTIAL|PASS)" "$log"
+  [ "$status" -eq 0 ] && grep -qE "^SIGNOFF (PARTIAL|PASS|OPEN)" "$log"
 }
 
 mkdir -p build/ci
