@@ -7,9 +7,9 @@ LEF abstract and a Liberty timing view. Both levels run through the same small
 Tcl library in ``flow/lib``, one script per stage, with the block's own
 settings, floorplan, grid, clock and ECO files in ``flow/lsu_bank`` and
 ``flow/lsu_top``. Make drives it (``mk/flow.mk``), and every stage leaves one
-database under ``build/<block>/``. Yosys synthesizes, OpenROAD does the rest.
-The flow currently ends at placement. Clock tree, routing and the hand-off
-views come next.
+database under ``build/<block>/``. Yosys synthesizes, OpenROAD does the rest,
+and KLayout streams the GDS. The bank runs from RTL to GDS and its hand-off
+views. The top runs through placement on the bank's views.
 
 Running it
 ----------
@@ -29,8 +29,21 @@ Running it
      - ``3_1_global_place.odb`` and ``3_place.odb``
    * - ``make report-bank``
      - ``reports/3_place_slow.rpt``: worst path of each class, Vt shares
+   * - ``make scan-bank``
+     - ``3_scan.odb``: chains stitched (see the scan notes)
+   * - ``make cts-bank``
+     - ``4_1_tree.odb`` (tree only) and ``4_cts.odb`` (repaired)
+   * - ``make grt-bank``
+     - ``5_1_grt.odb``: global routes, repaired on their parasitics
+   * - ``make route-bank``
+     - ``5_route.odb``: detailed routes
+   * - ``make final-bank``
+     - ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``
+   * - ``make gds-bank``
+     - ``final.gds``
    * - ``make views-bank``
-     - ``views/lsu_bank.lef`` and ``lsu_bank_{slow,typical,fast}.lib``
+     - ``views/lsu_bank.lef``, ``lsu_bank.sdc`` and
+       ``lsu_bank_{slow,typical,fast}.lib``
    * - ``make floorplan-top``, ``place-top``, ``report-top``
      - the same stages for the top, on the bank's views
    * - ``make ci-flow-bank``
@@ -47,8 +60,13 @@ Running it
    * - ``make picture PICTURE_BLOCK=lsu_bank``
      - ``reports/3_place.png``: macros, flops and logic cells of a database
 
-Runs use 4 threads (``THREADS``) and the slow corner unless a stage asks for
-another. Synthesis needs ``TMPDIR=/tmp``, which the make rule sets.
+The thread count is fixed per run (``THREADS``, 4 by default) so that a run
+repeats exactly. The bank runs in ``runs/`` used ``THREADS=6``. A stage loads
+the slow corner unless it asks for more: the clock tree, global routing and
+final stages load slow and fast together. Synthesis needs ``TMPDIR=/tmp``,
+which the make rule sets. Each stage from the clock tree on writes
+``reports/<stage>_summary.txt`` with setup and hold at each corner, clock
+latency and skew, cells and utilization.
 
 Technology set-up
 -----------------
@@ -106,12 +124,68 @@ other macros and in an allowed orientation, and every supply pin must be on its
 net. Once cells sit in rows, ``check_power_grid`` must find every instance
 reached by the grid.
 
-Views (``flow/lib/abstract.tcl``). ``write_abstract_lef`` gives the LEF, and
-``write_timing_model`` gives one Liberty file per corner, each in its own
-session so that the fast view keeps the fast clock-to-output. The views are
-written without a driving cell on ``clk`` (see Clock balance). Until the bank
-is routed they come from ``3_place.odb``, so every top figure that rests on
-them is an estimate.
+Scan (``flow/lib/scan.tcl``). The chains are stitched on the placed database,
+as the scan notes describe, which gives ``3_scan.odb``.
+
+Clock tree (``flow/lib/cts.tcl``, settings in ``flow/<block>/clock.tcl``).
+Stitching leaves ``scan_in`` and ``scan_out`` on flop pins, and case analysis
+kept ``buffer_ports`` off ``scan_en``, so every port without a lone buffer gets
+a ``BUFx4`` first, and ``repair_design`` buffers the new links. The store data
+buffer macros are then taken off ``clk`` and the tree is built from RVT
+``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with the clock wire estimated on M5
+(19 ohm/um against the platform's 51) and clusters of up to 30 flops within
+60 um. The tree builder would otherwise give the macros a tree of their own,
+clocked apart from the flops. After the build each macro clock pin gets its own
+``BUFx12``, fed from the parent net of the nearest leaf buffer that no clock
+gate stands behind and whose flops are clocked within 20 ps of the median
+leaf, so it is clocked with that leaf's flops. The clock gates' own tree also
+has leaves that drive a few flops, two levels up, and one of those once put a
+macro 137 ps ahead of the registers. The SDC is then
+read again with ``clock_tree_built`` set, so that every port budget counts from
+the registers' mean arrival, and ``4_1_tree.odb`` is written. Setup and then
+hold are repaired at the slow and fast corners together, hold to a margin of
+10 ps over the SDC's 8 ps, because flat timing at the top reads hold inside a
+block a few ps worse than the block alone. Detailed placement follows.
+
+Global routing (``flow/lib/grt.tcl``). M2 to M6 for signals and M4 to M6 for
+the clock, with the platform's 0.25 capacity adjustment. ``global_route``
+stops with an error if overflow remains after its congestion iterations. Setup
+and hold are then repaired on global-route parasitics, in up to three rounds
+of repair, legalization and incremental routing. A repaired net is timed on
+an estimated wire until it is routed again, and in the bank a single round
+lost 70 ps of setup and 30 ps of hold to that. The stage refuses to hand over
+to detailed routing while setup at the slow corner is worse than
+``route_setup_limit`` (-20 ps in the bank), because the router does not mend
+timing and extraction after routing recovers only some tens of ps. It writes
+``5_1_grt_failed.odb`` for diagnosis instead.
+
+Detailed routing (``flow/lib/route.tcl``). ``detailed_route`` on the same
+layers, up to 64 iterations. Any marker left in
+``reports/5_route_drc.rpt`` fails the stage.
+
+Final (``flow/lib/final.tcl``). Filler cells (``FILLER``, ``FILLERxp5``, no
+decaps, which could break spacing to the routed wires) fill every row. The
+database, DEF and netlist are written before extraction, which drops the
+router's patches. OpenRCX extracts with the platform's rules, and each corner
+reads the SPEF itself, since one read leaves the fast corner on the slow
+corner's figures.
+
+GDS (``mk/flow.mk``). KLayout streams ``final.def`` with ``def2stream.py`` from
+the installed flow and the platform's layer map, and merges the kit's cell
+layouts, which stay instances. The technology file is generated into the
+block's build folder, because KLayout reads its LEF paths relative to the DEF
+and a GDS streamed with broken paths loses its vias with only a warning. The
+SRAM shapes have no layout and stay empty.
+
+Views (``flow/lib/abstract.tcl``). ``write_abstract_lef`` gives the LEF,
+``write_sdc`` the bank's constraints as the routed bank reads them, and
+``write_timing_model`` one Liberty file per corner, each in its own session so
+that the fast view keeps the fast clock-to-output. The views come from
+``final.odb`` with its SPEF and a built clock. The Liberty views are written
+without a driving cell on ``clk`` (see Clock balance), and the SDC view keeps
+it. ``BANK_VIEW_STAGE=3_place`` gives
+early views from placement, and every top figure that rests on those is an
+estimate.
 
 Constraints
 -----------

@@ -1,4 +1,4 @@
-# Physical flow: platform, synthesis, floorplan, placement, views and flow checks
+# Physical flow: platform, synthesis to GDS, views and flow checks
 
 PLATFORM_DIR ?= build/platform/asap7
 THREADS ?= 4
@@ -6,7 +6,8 @@ OPENROAD ?= openroad -exit -no_init
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 .PHONY: platform check-withdrawn test-check-withdrawn \
-	synth-bank floorplan-bank place-bank report-bank views-bank \
+	synth-bank floorplan-bank place-bank report-bank cts-bank grt-bank route-bank final-bank \
+	gds-bank views-bank \
 	synth-top floorplan-top place-top report-top \
 	ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
 
@@ -56,17 +57,62 @@ build/%/reports/3_place_slow.rpt: build/%/3_place.odb flow/lib/report.tcl
 	BLOCK=$* BUILD_DIR=build/$* STAGE=3_place CORNER=slow $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/3_place_report.log flow/lib/report.tcl
 
-# Views of the placed bank for the top, one corner a session. Until the bank is routed
-# they come from placement, so whatever the top reads from them is an estimate.
-BANK_VIEW_STAGE ?= 3_place
-BANK_VIEWS = build/lsu_bank/views/lsu_bank.lef \
+# Clock tree and routing, repaired at the slow and fast corners together. The tree stage
+# starts from the stitched database (mk/scan.mk).
+REPAIR_ENV = CORNERS="slow fast"
+
+build/%/4_cts.odb: build/%/3_scan.odb flow/lib/cts.tcl flow/lib/summary.tcl flow/%/clock.tcl
+	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/4_cts.log flow/lib/cts.tcl
+
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/lib/grt.tcl
+	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/5_1_grt.log flow/lib/grt.tcl
+
+build/%/5_route.odb: build/%/5_1_grt.odb flow/lib/route.tcl
+	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/5_route.log flow/lib/route.tcl
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: \
+		build/%/5_route.odb flow/lib/final.tcl
+	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/6_final.log flow/lib/final.tcl
+
+# GDS: KLayout streams the DEF with the platform's layer map and merges the cell layouts,
+# which stay instances. The technology file is written beside the DEF because KLayout
+# finds its LEF files relative to the DEF. The SRAM shapes have no layout.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/%/final.gds: build/%/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 || \
+	  { tail -20 build/$*/logs/6_gds.log; rm -f $@; exit 1; }
+
+# Views of the bank for the top, one corner a session, from the routed bank and its SPEF.
+# BANK_VIEW_STAGE=3_place gives early views, and whatever the top reads from those is an
+# estimate.
+BANK_VIEW_STAGE ?= final
+BANK_VIEW_DEPS = build/lsu_bank/$(BANK_VIEW_STAGE).odb flow/lib/abstract.tcl sdc/lsu_bank.func.sdc \
+	$(if $(filter final,$(BANK_VIEW_STAGE)),build/lsu_bank/final.spef)
+BANK_VIEWS = build/lsu_bank/views/lsu_bank.lef build/lsu_bank/views/lsu_bank.sdc \
 	$(foreach corner,slow typical fast,build/lsu_bank/views/lsu_bank_$(corner).lib)
 
-build/lsu_bank/views/lsu_bank.lef: build/lsu_bank/$(BANK_VIEW_STAGE).odb flow/lib/abstract.tcl
-	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STAGE=$(BANK_VIEW_STAGE) CORNER=slow VIEW=lef $(FLOW_ENV) \
+build/lsu_bank/views/lsu_bank.lef: $(BANK_VIEW_DEPS)
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STAGE=$(BANK_VIEW_STAGE) VIEW=lef $(FLOW_ENV) \
 	  $(OPENROAD) -log build/lsu_bank/logs/views_lef.log flow/lib/abstract.tcl
 
-build/lsu_bank/views/lsu_bank_%.lib: build/lsu_bank/$(BANK_VIEW_STAGE).odb flow/lib/abstract.tcl sdc/lsu_bank.func.sdc
+build/lsu_bank/views/lsu_bank.sdc: $(BANK_VIEW_DEPS)
+	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STAGE=$(BANK_VIEW_STAGE) VIEW=sdc $(FLOW_ENV) \
+	  $(OPENROAD) -log build/lsu_bank/logs/views_sdc.log flow/lib/abstract.tcl
+
+build/lsu_bank/views/lsu_bank_%.lib: $(BANK_VIEW_DEPS)
 	BLOCK=lsu_bank BUILD_DIR=build/lsu_bank STAGE=$(BANK_VIEW_STAGE) CORNER=$* VIEW=lib $(FLOW_ENV) \
 	  $(OPENROAD) -log build/lsu_bank/logs/views_$*.log flow/lib/abstract.tcl
 
@@ -76,6 +122,11 @@ synth-bank: build/lsu_bank/synth.v
 floorplan-bank: build/lsu_bank/2_floorplan.odb
 place-bank: build/lsu_bank/3_place.odb
 report-bank: build/lsu_bank/reports/3_place_slow.rpt
+cts-bank: build/lsu_bank/4_cts.odb
+grt-bank: build/lsu_bank/5_1_grt.odb
+route-bank: build/lsu_bank/5_route.odb
+final-bank: build/lsu_bank/final.odb
+gds-bank: build/lsu_bank/final.gds
 views-bank: $(BANK_VIEWS)
 synth-top: build/lsu_top/synth.v
 floorplan-top: build/lsu_top/2_floorplan.odb

@@ -1,10 +1,14 @@
 Runs
 ====
 
-Every run of the physical flow that decided something. Timing is at the slow
-corner with placement parasitics and ideal clocks, so hold says little before
-the clock tree. Overflow and DRC need routing, which no run has reached yet.
-Area is the placed cells and macros, and utilization is over the core.
+Every run of the physical flow that decided something. Up to placement, timing
+is at the slow corner with placement parasitics and ideal clocks, so hold says
+little there. From the clock tree on, clocks are propagated, setup is the slow
+corner's and hold the worse of the slow and fast corners, on placement
+parasitics after the tree, global-route parasitics after global routing, and
+extracted parasitics once routed. Overflow is global routing's, DRC the
+router's own markers. Area is the placed cells and macros without taps or
+fill, and utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +63,56 @@ Area is the placed cells and macros, and utilization is over the core.
      - not run
      - 59,755 (82%)
      - ``top_place.rst``
+   * - 5
+     - bank, clock tree
+     - clock tree
+     - -90.8
+     - -1,164.5
+     - +0.8
+     - not run
+     - not run
+     - 6,730 (65.0%)
+     - ``bank_clock_tree.rst``
+   * - 6
+     - bank, macro clock buffers
+     - global route
+     - -94.2
+     - -1,393.0
+     - +4.7
+     - 0
+     - not run
+     - 6,686 (64.6%)
+     - ``bank_clock_tree.rst``, ``bank_routing.rst``
+   * - 7
+     - bank, clock gates split
+     - clock tree, unrepaired
+     - -454.8
+     - -39,305.5
+     - -58.0
+     - not run
+     - not run
+     - 6,409 (61.9%)
+     - ``bank_clock_tree.rst``
+   * - 8
+     - bank, new RTL
+     - global route
+     - -69.5
+     - -220.5
+     - -21.0
+     - 0
+     - not run
+     - 6,538 (65.0%)
+     - ``bank_routing.rst``
+   * - 9
+     - bank, new RTL, repair rounds
+     - global route
+     - +0.6
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 6,553 (65.1%)
+     - ``bank_routing.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 
@@ -89,11 +143,26 @@ Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
      - 14,730
      - 214
      - 10.8%
+   * - 5 to 7
+     - bank, RTL before the entry-freeing change
+     - 33,348
+     - 7,553
+     - 51
+     - 7.5%
+   * - 8, 9
+     - bank, entries freed at once
+     - 31,941
+     - 7,359
+     - 51
+     - 7.9%
 
 After placement the bank has 32,989 cells (taps excluded) with 4.1% SLVT, and
 the top 58,662 with 10.0%. Four banks and the top come to about 190,600 placed
 cells against the 107,000 of the requirements. The top's area includes the four
 banks, so its utilization is over the whole core, and its figures rest on the
 bank's placed views, so they are estimates.
+
+The clock tree, its hold buffers and repair add 17 to 20% to the bank's placed
+cells: run 9 has 38,435 cells at global route against 31,941 at synthesis.
 
 ``ci_checks.rst`` records the flow checks seen failing on bad inputs.

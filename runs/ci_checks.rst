@@ -35,6 +35,10 @@ the run-3 bank, to see it stop the flow.
      - ``check_withdrawn: tests/cases/withdrawn_shape.v references
        fakeram7_256x256``
 
+On the stitched bank (``3_scan.odb``) the floorplan check walks both chains
+back from ``scan_out`` and finds all 7,541 scan flops on them
+(``scan: 7541 scan flops, 2 of the scan outputs stitched``).
+
 The first two edits were made to a copy of the SDC outside the repository, and
 the macro and supply cases in a session on a copy of ``2_floorplan.odb`` that
 was not written back. The clean bank passes all of them, and

@@ -1,4 +1,4 @@
-# Views of a hardened block for the level above: LEF, or Liberty at one corner a session
+# Views of a hardened block for the level above: LEF, SDC, or Liberty at one corner a session
 
 source flow/lib/open.tcl
 set stage $::env(STAGE)
@@ -13,9 +13,22 @@ if {$::env(VIEW) eq "lef"} {
 # The timing view leaves out the clock port's driving cell (see lsu_electrical), so the
 # level above does not count it twice. One corner is loaded, so each view keeps its own
 # clock-to-output.
-set ::lsu_timing_view 1
+set ::lsu_timing_view [expr {$::env(VIEW) eq "lib"}]
+set routed [file exists $out_dir/$stage.spef]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_constraints $sdc_func
 set_rc
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $out_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+if {$::env(VIEW) eq "sdc"} {
+  write_sdc -no_timestamp $out_dir/views/$design.sdc
+  exit
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $out_dir/views/${design}_$corner.lib

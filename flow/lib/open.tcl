@@ -19,17 +19,31 @@ foreach child $black_boxes {
   read_lef build/$child/views/$child.lef
 }
 
-# timing views of one corner, slow unless CORNER says otherwise
+# Timing views: one corner (CORNER, slow unless set), or several for repair (CORNERS, the
+# first one leading). The SRAM's one typical view serves every corner.
 source $platform_dir/liberty_suppressions.tcl
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-foreach lib [cell_libs $corner] {
-  read_liberty $lib
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {slow}
 }
-foreach master $macro_masters {
-  read_liberty [macro_lib $master]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach child $black_boxes {
-  read_liberty build/$child/views/${child}_$corner.lib
+foreach name $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+  foreach lib [cell_libs $name] {
+    read_liberty {*}$scope $lib
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$scope [macro_lib $master]
+  }
+  foreach child $black_boxes {
+    read_liberty {*}$scope build/$child/views/${child}_$name.lib
+  }
 }
 
 # Read an SDC and stop on any warning, so that a name that matches nothing fails the run.

@@ -39,6 +39,11 @@ proc macro_lef {master} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN* ICGx*DC_ASAP7*}
 
 set site asap7sc7p5t
+# Filler of every flavour, because the placer needs one of the Vt implant beside each cell.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R

@@ -28,3 +28,6 @@ set place_timing_driven 1
 # routing
 set min_route_layer M2
 set max_route_layer M6
+set route_adjustment 0.25
+# setup WNS (ps) at the slow corner below which detailed routing does not start
+set route_setup_limit -20

@@ -1,0 +1,186 @@
+# Clock tree: one tree from clk, macros on its leaves, setup and hold repair at both corners
+
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/lib/summary.tcl
+source flow/$block/clock.tcl
+read_db $out_dir/3_scan.odb
+read_constraints $sdc_func
+set_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set block_db [ord::get_db_block]
+
+# Port buffers. Stitching put scan_in and scan_out straight on flop pins, and case analysis
+# kept buffer_ports off scan_en, so every port that still lacks a lone buffer gets one.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers 0
+foreach bterm [$block_db getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} "port_buffer_[$bterm getName]" _]
+  set buffer [odb::dbInst_create $block_db $buffer_master $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block_db $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  incr port_buffers
+}
+puts "cts: $port_buffers port buffers added"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# macros off the clock while the tree is built
+set macro_clock_iterms {}
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_iterms $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# Each macro clock pin gets a buffer of its own, fed from the parent net of a nearby leaf
+# buffer, so that the pin is clocked with the flops of that leaf. Hung on the leaf net
+# itself, the 25 fF pins made that leaf 90 ps late. A leaf qualifies only if no clock gate
+# stands between it and the clk port, and if its flops are clocked within 20 ps of the
+# median, because the clock gates' own tree also has leaves that drive flops, two levels
+# higher up.
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves {}
+foreach inst [$block_db getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK" &&
+        [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      lappend leaves [list $inst [get_property $pin arrival_max_rise]]
+      break
+    }
+  }
+}
+set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set candidates {}
+foreach leaf $leaves {
+  lassign $leaf inst arrival
+  if {abs($arrival - $median) < 20.0 && [ungated [[$inst findITerm Y] getNet]]} {
+    lappend candidates $inst
+  }
+}
+set leaves $candidates
+set macro_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach iterm $macro_clock_iterms {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set name [regsub -all {[^A-Za-z0-9_]} "clkbuf_macro_$pin" _]
+  set buffer [odb::dbInst_create $block_db $macro_buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block_db $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "cts: %s clocked by %s beside %s, %.1f um away" $pin $name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+detailed_placement
+
+# Constraints again, now that port budgets can count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_summary 4_1_tree
+write_db $out_dir/4_1_tree.odb
+if {[info exists ::env(STOP_AFTER_TREE)]} {
+  exit
+}
+
+# setup and hold repair at both corners
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# detailed placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+check_constraints
+stage_summary 4_cts
+write_db $out_dir/4_cts.odb

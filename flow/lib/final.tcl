@@ -1,0 +1,28 @@
+# Final database: fill, netlist, DEF, extracted parasitics and the closing figures
+
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/lib/summary.tcl
+read_db $out_dir/5_route.odb
+
+# Fill cells only: decaps added after routing can break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# Each corner reads the extracted SPEF itself, or the fast corner keeps the slow one's.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach name $corners {
+  read_spef -corner $name $out_dir/final.spef
+}
+stage_summary 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
