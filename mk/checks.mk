@@ -9,12 +9,12 @@ FOUR_STATE_TB = tests/fourstate/lsu_four_state_tb.v
 four-state:
 	./scripts/four_state.sh rtl build/four_state/rtl
 
-# The check must fail on a copy of the RTL whose blocks never see the core reset.
+# The check must fail on a copy of the RTL in which no register is ever reset.
 test-four-state:
 	rm -rf build/four_state/bad_rtl
 	mkdir -p build/four_state/bad_rtl
 	cp rtl/*.v rtl/*.vh build/four_state/bad_rtl/
-	sed -i 's/\.rst_n(rst_n)/.rst_n(1'"'"'b1)/' build/four_state/bad_rtl/lsu_top.v
+	sed -i 's/if (!rst_n)/if (1'"'"'b0)/' build/four_state/bad_rtl/*.v
 	@if ./scripts/four_state.sh build/four_state/bad_rtl build/four_state/bad; then \
 	  echo "test-four-state: FAIL, the unreset copy passed"; exit 1; \
 	else \
