@@ -57,6 +57,10 @@ build/%/reports/3_place_slow.rpt: build/%/3_place.odb flow/lib/report.tcl
 	BLOCK=$* BUILD_DIR=build/$* STAGE=3_place CORNER=slow $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/3_place_report.log flow/lib/report.tcl
 
+# Stage databases and the final files are kept, though make sees some as intermediate.
+.PRECIOUS: build/%/3_scan.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb \
+	build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef
+
 # Clock tree and routing, repaired at the slow and fast corners together. The tree stage
 # starts from the stitched database (mk/scan.mk).
 REPAIR_ENV = CORNERS="slow fast"

@@ -5,7 +5,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # Clusters of up to 30 flops within 60 um: the default 20 gave leaves of 7 to 20 flops, a
 # deeper tree and more hold buffers on the scan links.
-set clock_tree_options {-sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets}
+set clock_tree_options {-sink_clustering_enable -sink_clustering_size 30
+  -sink_clustering_max_diameter 60 -repair_clock_nets}
 
 # The store data buffer macros are taken off clk while the tree is built, then each clock
 # pin gets a buffer beside the nearest leaf of the register tree. Left on, the builder gives
