@@ -296,7 +296,10 @@ not their ``clk`` pins: each bank ``clk`` pin is reached early by the bank's
 own insertion delay, read from its Liberty view. Those views are written from
 an SDC without a driving cell on ``clk`` (the global ``lsu_timing_view``
 leaves it out), because ``write_timing_model`` would otherwise count the
-driver's delay into every arc.
+driver's delay into every arc. At global routing the bank's registers are
+clocked at a mean of 362 ps after its ``clk`` pin at the slow corner and
+191 ps at the fast corner, from 298 to 448 ps and from 156 to 254 ps. That
+insertion is what the top's tree must allow for, and the views carry it.
 
 Exceptions
 ~~~~~~~~~~

@@ -105,12 +105,12 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``bank_routing.rst``
    * - 9
      - bank, new RTL, repair rounds
-     - global route
+     - global route, detailed route running
      - +0.6
      - 0
      - +10.0
      - 0
-     - not run
+     - 2,341 after 3 iterations
      - 6,553 (65.1%)
      - ``bank_routing.rst``
 

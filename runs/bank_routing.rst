@@ -71,3 +71,44 @@ buffer's clock gates, and the earliest the ungated store-queue lines.
 Run 6 went on into detailed routing with the same settings. Its first
 iteration took 26 minutes and left 16,709 markers, and it was stopped in the
 second iteration to free the cores for run 9, since its RTL had been replaced.
+
+Detailed routing
+----------------
+
+Run 9's detailed routing on 6 threads, on a machine shared with other runs,
+took 24 to 37 minutes for each of its first three iterations, at up to 14.6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Minutes
+   * - 0
+     - 18,279
+     - 24
+   * - 1
+     - 3,197
+     - 37
+   * - 2
+     - 2,341
+     - 32
+
+After the third iteration the markers were mostly end-of-line keep-out and
+spacing on M2 to M4, where global routing had put 57, 45 and 46% of the
+capacity, and a few cut spacings on V3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     80      0     32      0      8      0
+   EOL                  0    145     28      0     48      0      2      0      1
+   Metal Spacing       36     34    340      0     66      0     10      0      2
+   Recheck              5    168    122      0     13      0      0      0      0
+   Short                0    110     80      0     55      0      6      0      0
+   eolKeepOut           0    603     95      0    240      0      9      0      3
+
+At the time of writing the router was in its fourth iteration with 1,683
+markers left at 30%. The final stage, the GDS, the views and a sign-off run
+follow it. Not yet measured: markers after the last iteration, extracted
+timing, IR drop, DRC and LVS.
