@@ -68,8 +68,10 @@ Open, with figures in `signoff/pending` or the runs table:
 - The workload figure, 1.75, sits close to the 1.7 floor.
 - Clock tree, routing, GDS, views from the routed bank, the flat-timing
   script, IR drop, DRC, LVS and the full `signoff run` at both levels. The bank
-  has a clock tree and routes globally with no overflow (runs 5 to 9); its
-  detailed routing has not finished.
+  has a clock tree and routes globally with no overflow at +0.6 ps setup and
+  +10.0 ps hold (`runs/bank_routing.rst`); its detailed routing had not
+  finished, and its registers on port paths spread over 150 ps of clock
+  arrival at slow, far over the sign-off limit.
 - The Murphi bank model still has a separate `disp_` register and frees one
   entry per cycle, as the bank did before its last change.
 
