@@ -11,10 +11,20 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 	synth-top floorplan-top place-top report-top \
 	ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
 
+# Each stage depends on a signature of its source files' content (scripts/signature.sh),
+# which is rewritten only when that content changes. A fresh checkout therefore reuses a
+# build folder whose stages were made from the same sources.
+SIG = build/.sig
+.PHONY: FORCE
+FORCE:
+
+$(SIG)/platform: FORCE
+	@scripts/signature.sh $@ scripts/platform.sh
+
 # run-time platform without the withdrawn shape
 platform: $(PLATFORM_DIR)/.built
 
-$(PLATFORM_DIR)/.built: scripts/platform.sh
+$(PLATFORM_DIR)/.built: $(SIG)/platform
 	./scripts/platform.sh $(PLATFORM_DIR)
 	touch $@
 
@@ -34,26 +44,49 @@ LIB_TCL = flow/lib/platform.tcl flow/lib/open.tcl flow/lib/checks.tcl
 BANK_RTL = rtl/lsu_bank.v $(wildcard rtl/bank_*.v) rtl/lsu_sram_128x64.v rtl/lsu_clock_gate.v rtl/lsu_defs.vh
 TOP_RTL = $(wildcard rtl/lsu_*.v) $(wildcard rtl/bank_*.v) rtl/lsu_defs.vh
 
-build/lsu_bank/synth.v: $(BANK_RTL)
-build/lsu_top/synth.v: $(TOP_RTL)
+BLOCK_SOURCES_lsu_bank = $(BANK_RTL)
+BLOCK_SOURCES_lsu_top = $(TOP_RTL)
 
-build/%/synth.v: flow/lib/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl $(PLATFORM_DIR)/.built
+# source signatures of each block's stages
+define stage_signatures
+$(SIG)/$(1)/synth: FORCE
+	@scripts/signature.sh $$@ flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl $$(BLOCK_SOURCES_$(1))
+$(SIG)/$(1)/floorplan: FORCE
+	@scripts/signature.sh $$@ flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
+	  flow/$(1)/setup.tcl sdc/$(1).func.sdc sdc/lsu_common.sdc $$(LIB_TCL)
+$(SIG)/$(1)/place: FORCE
+	@scripts/signature.sh $$@ flow/lib/place.tcl flow/lib/fanout.tcl
+$(SIG)/$(1)/report: FORCE
+	@scripts/signature.sh $$@ flow/lib/report.tcl
+$(SIG)/$(1)/scan: FORCE
+	@scripts/signature.sh $$@ flow/lib/scan.tcl
+$(SIG)/$(1)/cts: FORCE
+	@scripts/signature.sh $$@ flow/lib/cts.tcl flow/lib/summary.tcl flow/$(1)/clock.tcl
+$(SIG)/$(1)/grt: FORCE
+	@scripts/signature.sh $$@ flow/lib/grt.tcl
+$(SIG)/$(1)/route: FORCE
+	@scripts/signature.sh $$@ flow/lib/route.tcl
+$(SIG)/$(1)/final: FORCE
+	@scripts/signature.sh $$@ flow/lib/final.tcl
+endef
+$(foreach block,lsu_bank lsu_top,$(eval $(call stage_signatures,$(block))))
+
+build/%/synth.v: $(SIG)/%/synth $(PLATFORM_DIR)/.built
 	mkdir -p build/$*/logs
 	TMPDIR=/tmp BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  yosys -q -l build/$*/logs/1_synth.log -c flow/lib/synth.tcl
 	./scripts/count_cells.sh build/$*/synth.v > build/$*/reports/synth_cells.txt
 	cat build/$*/reports/synth_cells.txt
 
-build/%/2_floorplan.odb: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/pdn.tcl \
-		flow/%/setup.tcl sdc/%.func.sdc sdc/lsu_common.sdc $(LIB_TCL)
+build/%/2_floorplan.odb: build/%/synth.v $(SIG)/%/floorplan
 	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/lib/floorplan.tcl
 
-build/%/3_place.odb: build/%/2_floorplan.odb flow/lib/place.tcl flow/lib/fanout.tcl
+build/%/3_place.odb: build/%/2_floorplan.odb $(SIG)/%/place
 	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/3_place.log flow/lib/place.tcl
 
-build/%/reports/3_place_slow.rpt: build/%/3_place.odb flow/lib/report.tcl
+build/%/reports/3_place_slow.rpt: build/%/3_place.odb $(SIG)/%/report
 	BLOCK=$* BUILD_DIR=build/$* STAGE=3_place CORNER=slow $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/3_place_report.log flow/lib/report.tcl
 
@@ -65,20 +98,20 @@ build/%/reports/3_place_slow.rpt: build/%/3_place.odb flow/lib/report.tcl
 # starts from the stitched database (mk/scan.mk).
 REPAIR_ENV = CORNERS="slow fast"
 
-build/%/4_cts.odb: build/%/3_scan.odb flow/lib/cts.tcl flow/lib/summary.tcl flow/%/clock.tcl
+build/%/4_cts.odb: build/%/3_scan.odb $(SIG)/%/cts
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/4_cts.log flow/lib/cts.tcl
 
-build/%/5_1_grt.odb: build/%/4_cts.odb flow/lib/grt.tcl
+build/%/5_1_grt.odb: build/%/4_cts.odb $(SIG)/%/grt
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_1_grt.log flow/lib/grt.tcl
 
-build/%/5_route.odb: build/%/5_1_grt.odb flow/lib/route.tcl
+build/%/5_route.odb: build/%/5_1_grt.odb $(SIG)/%/route
 	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_route.log flow/lib/route.tcl
 
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: \
-		build/%/5_route.odb flow/lib/final.tcl
+		build/%/5_route.odb $(SIG)/%/final
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/6_final.log flow/lib/final.tcl
 
@@ -103,7 +136,10 @@ build/%/final.gds: build/%/final.def
 # BANK_VIEW_STAGE=3_place gives early views, and whatever the top reads from those is an
 # estimate.
 BANK_VIEW_STAGE ?= final
-BANK_VIEW_DEPS = build/lsu_bank/$(BANK_VIEW_STAGE).odb flow/lib/abstract.tcl sdc/lsu_bank.func.sdc \
+$(SIG)/lsu_bank/views: FORCE
+	@scripts/signature.sh $@ flow/lib/abstract.tcl sdc/lsu_bank.func.sdc
+
+BANK_VIEW_DEPS = build/lsu_bank/$(BANK_VIEW_STAGE).odb $(SIG)/lsu_bank/views \
 	$(if $(filter final,$(BANK_VIEW_STAGE)),build/lsu_bank/final.spef)
 BANK_VIEWS = build/lsu_bank/views/lsu_bank.lef build/lsu_bank/views/lsu_bank.sdc \
 	$(foreach corner,slow typical fast,build/lsu_bank/views/lsu_bank_$(corner).lib)

@@ -8,7 +8,7 @@ TOP_SCAN = build/lsu_top/3_scan.v build/lsu_top/reports/scan_chains.txt
 
 # stitched database, netlist, chain lengths and chain order of one block
 build/%/3_scan.odb build/%/3_scan.v build/%/reports/scan_chains.txt build/%/reports/scan_order.txt: \
-		build/%/3_place.odb flow/lib/scan.tcl
+		build/%/3_place.odb $(SIG)/%/scan
 	mkdir -p build/$*/logs
 	BLOCK=$* BUILD_DIR=build/$* DATABASE=build/$*/3_place.odb OUTPUT=build/$*/3_scan.odb \
 	  NETLIST=build/$*/3_scan.v $(FLOW_ENV) \
@@ -41,10 +41,10 @@ test-scan-sim-bank: $(BANK_SCAN) build/lsu_bank/reports/scan_order.txt
 	$(call scan_cut_case,lsu_bank,1,build/lsu_bank/reports/scan_chains.txt)
 
 # Top: its chains run on into the banks' chains, so the bank's netlist and lengths come
-# along. Until the top is placed these targets say so and stop without failing.
+# along. Until the top is placed these targets fail and say why, rather than place it.
 ifeq ($(wildcard build/lsu_top/3_place.odb),)
 scan-top scan-sim-top test-scan-sim-top:
-	@echo "$@: skipped, build/lsu_top/3_place.odb does not exist yet (make place-top)"
+	@echo "$@: FAIL, build/lsu_top/3_place.odb does not exist (make place-top)"; exit 1
 else
 scan-top: build/lsu_top/3_scan.odb
 

@@ -70,8 +70,160 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Clock gates, one per group of nearby flops. A gate that drives a whole unit sits at the
+# root of a deep subtree and is clocked 180 ps before the flops, which puts the gates whose
+# enables come from ports far from the mean arrival. Each gate with more than
+# clock_gate_group flops is copied, and the copies share its enable and test enable.
+proc bisect {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]] {lindex $pair 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [bisect [lrange $sorted $half end] $size]]
+}
+
+proc sink_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc split_clock_gates {size} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$gate findITerm GCLK]]
+    set groups [bisect $sinks $size]
+    foreach group [lrange $groups 1 end] {
+      set name "[$gate getName]_copy$copies"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [sink_box $group] x0 y0 x1 y1
+      $copy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    lassign [sink_box [lindex $groups 0]] x0 y0 x1 y1
+    $gate setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  }
+  puts "cts: $copies clock gate copies added"
+}
+if {[info exists clock_gate_group]} {
+  split_clock_gates $clock_gate_group
+  global_connect
+  detailed_placement
+}
+
 # clock tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# Wide leaves. The builder gives a gated net an H-tree whose leaves can hold flops 60 um
+# apart, and those far flops see clock edges over the 60 ps limit once routed. Each leaf
+# wider than clock_leaf_span (half perimeter) is split along its longer side, the new half
+# driven by a copy of the leaf buffer on the same parent net, so no level is added.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return {}
+    }
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        return {}
+      }
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc split_wide_leaves {span} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $span]
+  set count 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set sinks [leaf_sinks $net]
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      lassign [sink_box $sinks] x0 y0 x1 y1
+      if {($x1 - $x0) + ($y1 - $y0) <= $limit} {
+        continue
+      }
+      set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+      set sorted [lsort -integer -index 1 [lmap iterm $sinks {
+        list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+      set half [expr {[llength $sorted] / 2}]
+      set moved [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+      set kept [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+
+      set leaf [$driver getInst]
+      set name "clkbuf_split_$count"
+      set clone [odb::dbInst_create $block [$leaf getMaster] $name]
+      set clone_net [odb::dbNet_create $block "clknet_split_$count"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+      [$clone findITerm Y] connect $clone_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      foreach {inst group} [list $leaf $kept $clone $moved] {
+        lassign [sink_box $group] gx0 gy0 gx1 gy1
+        $inst setLocation [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]
+        $inst setPlacementStatus PLACED
+      }
+      incr count
+      incr split
+    }
+    puts "cts: pass $pass split $split leaves wider than $span um"
+    if {$split == 0} {
+      break
+    }
+  }
+}
+if {[info exists clock_leaf_span]} {
+  split_wide_leaves $clock_leaf_span
+}
 
 # Each macro clock pin gets a buffer of its own, fed from the parent net of a nearby leaf
 # buffer, so that the pin is clocked with the flops of that leaf. Hung on the leaf net
