@@ -60,6 +60,11 @@ Running it
    * - ``make picture PICTURE_BLOCK=lsu_bank``
      - ``reports/3_place.png``: macros, flops and logic cells of a database
 
+Each stage depends on a signature of its source files (``build/.sig``, written
+by ``scripts/signature.sh``), which changes only when their content does. A
+fresh checkout beside a kept build folder therefore redoes only the stages
+whose sources changed, whatever the files' dates.
+
 The thread count is fixed per run (``THREADS``, 4 by default) so that a run
 repeats exactly. The bank runs in ``runs/`` used ``THREADS=6``. A stage loads
 the slow corner unless it asks for more: the clock tree, global routing and
@@ -131,11 +136,19 @@ Clock tree (``flow/lib/cts.tcl``, settings in ``flow/<block>/clock.tcl``).
 Stitching leaves ``scan_in`` and ``scan_out`` on flop pins, and case analysis
 kept ``buffer_ports`` off ``scan_en``, so every port without a lone buffer gets
 a ``BUFx4`` first, and ``repair_design`` buffers the new links. The store data
-buffer macros are then taken off ``clk`` and the tree is built from RVT
-``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with the clock wire estimated on M5
-(19 ohm/um against the platform's 51) and clusters of up to 30 flops within
-60 um. The tree builder would otherwise give the macros a tree of their own,
-clocked apart from the flops. After the build each macro clock pin gets its own
+buffer macros are then taken off ``clk``. Every clock gate that drives more
+than 30 flops is copied, and each copy takes one group of nearby flops (found
+by halving the group along its longer side), so a gate sits where a leaf
+buffer would. One gate for a whole unit sat at the root of a subtree of its
+own and was clocked 160 to 180 ps before the flops. The tree is then built
+from RVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with the clock wire
+estimated on M5 (19 ohm/um against the platform's 51) and clusters of up to 30
+flops within 30 um. Leaves that still spread over more than 50 um (half
+perimeter) are split in two, the new half driven by a copy of the leaf buffer
+on the same parent net. Such leaves, mostly in the gated H-trees of
+``u_return``, gave their far flops clock edges of up to 142 ps on global
+routes, against the 60 ps limit. The tree builder would otherwise give the
+macros a tree of their own, clocked apart from the flops. After the build each macro clock pin gets its own
 ``BUFx12``, fed from the parent net of the nearest leaf buffer that no clock
 gate stands behind and whose flops are clocked within 20 ps of the median
 leaf, so it is clocked with that leaf's flops. The clock gates' own tree also
