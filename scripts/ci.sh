@@ -40,8 +40,12 @@ step platform make -s platform
 step withdrawn-check-rejects-bad-input make -s test-check-withdrawn
 step four-state make -s four-state
 step four-state-rejects-bad-input make -s test-four-state
-step bank-function signoff_step bank-function signoff/lsu_bank.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
-step top-function signoff_step top-function signoff/lsu_top.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
+step flat-timing-rejects-bad-input make -s test-check-flat-timing
+step utilization-rejects-bad-input make -s test-check-utilization
+step channels-reject-bad-input make -s test-check-channels
+step slvt-rejects-bad-input make -s test-check-slvt
+step bank-function signoff_step bank-function signoff/lsu_bank.toml --only lock,design,bench,coverage${CI_MUTANTS:+,mutants}
+step top-function signoff_step top-function signoff/lsu_top.toml --only lock,design,bench,coverage${CI_MUTANTS:+,mutants}
 # The bank through placement; the flow checks stop it after global placement on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an
 # unconnected supply.

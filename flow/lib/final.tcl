@@ -5,6 +5,19 @@ source flow/lib/checks.tcl
 source flow/lib/summary.tcl
 read_db $out_dir/5_route.odb
 
+# A net that has an instance's name (the placement's fanout trees name both alike) is
+# renamed, because a SPEF node such as NAME:3 then reads as a pin of that instance, and the
+# timer drops the node.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Fill cells only: decaps added after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect
