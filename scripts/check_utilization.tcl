@@ -12,10 +12,7 @@ if {$block eq "NULL"} {
   exit 1
 }
 
-# An outline of whole rows and sites can land a little over the target (the first bank
-# outline stood at 56.3%), so 0.3 points over it are accepted.
 set limit 56.0
-set tolerance 0.3
 
 proc area {box} {
   return [expr {[ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
@@ -61,12 +58,12 @@ puts [format "  standard cells  %10.1f um2  %d cells, %d of them taps, fill and 
   $cell_area $cells $taps]
 puts [format "  core            %10.1f um2" $core_area]
 puts [format "  macros          %10.1f um2  %d macros" $macro_area $macros]
-puts [format "  utilization = standard cells / (core - macros) = %.1f%%, limit %.1f%% + %.1f" \
-  $utilization $limit $tolerance]
+puts [format "  utilization = standard cells / (core - macros) = %.1f%%, limit %.1f%%" \
+  $utilization $limit]
 puts [format "  (cells and macros over the core, as sign-off's utilisation_pct counts them: %.1f%%)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-if {$utilization > $limit + $tolerance} {
-  puts [format "check_utilization: FAIL, %.1f%% is over %.1f%%" $utilization [expr {$limit + $tolerance}]]
+if {$utilization > $limit} {
+  puts [format "check_utilization: FAIL, %.1f%% is over %.1f%%" $utilization $limit]
   exit 1
 }
 puts [format "check_utilization: PASS, %.1f%%" $utilization]
