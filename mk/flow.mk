@@ -65,7 +65,7 @@ $(SIG)/$(1)/cts: FORCE
 $(SIG)/$(1)/grt: FORCE
 	@scripts/signature.sh $$@ flow/lib/grt.tcl
 $(SIG)/$(1)/route: FORCE
-	@scripts/signature.sh $$@ flow/lib/route.tcl
+	@scripts/signature.sh $$@ flow/lib/route.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/final: FORCE
 	@scripts/signature.sh $$@ flow/lib/final.tcl
 endef
