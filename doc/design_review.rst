@@ -257,6 +257,16 @@ work had started. They are handled like the review's rows.
      - Every freeable entry frees at the next edge, and its credit is paid
        from an owed count, one per cycle.
      - ``squash`` with the age assertion
+   * - M4
+     - Every operation in a full window of 64 has resolved while a store
+       still waits for its write response, so ``head_seq`` is 64 past
+       ``base_seq``. The restore unit compared only the low six bits, saw an
+       empty span and kept the loads' history flags. A later fault then
+       restored stale rows (``forward`` with seeds 2 and 3: restore of v16
+       with the wrong value).
+     - high
+     - The full distance decides, and a span of 64 clears every flag.
+     - ``forward`` full-window rounds, seeds 1 to 5 (``make sim-seeds``)
 
 Which covering runs have been made
 ----------------------------------

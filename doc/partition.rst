@@ -6,7 +6,8 @@ Bank partition interface
 driven from, or captured into, a register in the top, so no combinational path
 crosses the bank edge. The east side carries the bank's L1 fabric port, which
 the top passes to ``l1_<n>_*`` through port buffers only. The sizing parameter
-``LSU_ENTRIES`` (24) is set in ``lsu_defs.vh`` and never overridden.
+``LSU_ENTRIES`` (16, from the trial synthesis in the runs) is set in
+``lsu_defs.vh`` and never overridden.
 
 West side
 ---------

@@ -24,7 +24,7 @@ from time 0, and a run stops after 30 of them. A watchdog ends a run after
 for 1,000 cycles, so that a mutant that hangs the design costs little time. No
 run keeps the design from resolving for more than about 500 cycles on purpose.
 
-On the RTL the twelve runs take about 6 s together on one thread, and the build
+On the RTL the twelve runs take about 8 s together on one thread, and the build
 about 2 minutes. Loop bounds in the bench are kept in variables because
 Verilator unrolls loops with constant bounds, which made the build take more
 than ten minutes.
@@ -228,9 +228,10 @@ Runs
        Protocol model cases).
        Eight rounds of 48 operations on one line, mostly stride-zero stores
        and loads, first with the bank stalled until its store queue is full,
-       then with a slow, random fabric.
-     - The waiting store is not squashed and drains after the stall. Fewer than
-       64 operations are taken behind a store that waits for its write
+       then with a slow, random fabric. The window and entry-reuse cases (see
+       Bank cases).
+     - The waiting store is not squashed and drains after the stall. Exactly
+       63 operations are taken behind a store that waits for its write
        response. Sequence numbers wrap past 256.
    * - ``order``
      - 19 store and load pairs on one line. The store's translation and the
@@ -239,7 +240,8 @@ Runs
        to 33 cycles after the load's write. Eight rounds in which three
        stride-zero loads, with other operations between them, read words of a
        late store. The store-during-a-queued-read and re-dispatch cases (see
-       Protocol model cases).
+       Protocol model cases). The late store behind a stalled bank (see Bank
+       cases).
      - A load that first wrote stale data gets exactly one refetch, at its PC
        with cause 2, and the store none. Each pair prints the offset. Of
        several loads behind a late store, the oldest gets the one refetch.
@@ -255,8 +257,9 @@ Runs
        every queue entry of each bank. Then the refetch-with-nothing-to-restore,
        late-response and split-line cases (see Protocol model cases), and a
        squash of a full load queue of bank 0 whose reads are all out, with the
-       second beat of each line answered 60 cycles after the first. Each bank
-       is probed for free entries before and after all of this.
+       second beat of each line answered 60 cycles after the first. A squash
+       swept over a forwarding load (see Bank cases). Each bank is probed for
+       free entries before and after all of this.
      - A squash from every bank and from the TLB port. Prints the latest edge of
        a read or write of a squashed operation and the earliest refetch edge.
        Every probe takes as many operations after the faults as before.
@@ -401,6 +404,46 @@ refetch before edge 5 of the fault.
      - A store in each bank whose writes answer with an error.
      - Only ``WERR_*`` and ``STATUS.WERR`` change, and there is no refetch.
 
+Bank cases
+----------
+
+These cases aim at corners inside a bank that random traffic seldom reaches. They
+are shaped with the bank's pipeline in mind, but each is judged by the common
+checks or by a rule of the interface document, never by an internal signal.
+
+Late store behind a stalled bank (``order``, six rounds). A store's translation
+is held while a younger stride-zero load reads its word from L1 and writes back.
+Bank 0's ``req_ready`` is then held low and five to seven stride-zero loads fill
+its read queue and pipeline. The store is released into the bank behind them,
+and 15 cycles later a younger operation F takes a TLB fault. The squash of F must
+leave the store's line unchecked, so the load still takes one refetch with cause
+2 and ends with the store's data. If the bank reported the line as checked at the
+squash, the load would resolve with stale data.
+
+Entry reuse under a waiting load (``forward``, 15 rounds). Load L forwards from
+store S and waits at select-high, because four loads that forward from S and
+read the rest of their beat from L1 hold every merge slot. A held read of an
+older load in another bank keeps S unresolved until L is waiting. S then drains
+and gets its write response, and a younger store to the same word arrives behind
+L. Its data must not reach L. Round k first fills k store entries of bank 0
+with stores whose write responses are held, so that S takes entry k and every
+entry that leaves room for the younger store is covered.
+
+Full window (``forward``, the 200-cycle case and four more rounds). A store of bank
+0 waits for its write response with nothing else to wait for, and the core
+offers loads to the other banks without a break. The last operation taken must
+be exactly 63 numbers past the store. In the added rounds an older store of bank
+0 holds ``base_seq`` until the store has resolved and is then answered, so
+``base_seq`` moves up to the store by 9 to 15 numbers in one step.
+
+Squash meets a forwarding load (``squash``, 18 points). Load E, older than F, and
+load D, younger, are stride-zero loads of bank 0 that forward from two different
+stores, kept undrained by a held read of an older load in bank 2. Their
+translations are released two cycles apart, D first, so that E follows D down
+the pipeline two stages behind. F's TLB fault is released from 2 cycles before to
+15 cycles after D, which sweeps the squash over the two loads. E must keep its
+own store's data, and F gets exactly one refetch.
+
 Readings of the specification
 -----------------------------
 
@@ -439,8 +482,9 @@ What the testbench does not check
 ---------------------------------
 
 Scan shift is not exercised, and ``scan_out`` is not checked, because it carries
-the chains once they are stitched. ``base_seq`` is bounded from one side only, through the
-oldest store still waiting for a write response. The tag's entry and beat
+the chains once they are stitched. ``base_seq`` is bounded from below only in
+the full-window cases, and from above through the oldest store still waiting for
+a write response. The tag's entry and beat
 fields, and read masks beyond whole words, are not checked. A response to a
 squashed read is not marked, so its reuse is caught only by the tag check.
 Ordering violations are judged by their outcome and by the presence of an older
@@ -449,3 +493,12 @@ not checked. Restore gaps are not checked once a nested fault has extended a
 restore. The bits of ``CTRL`` other than ``COUNT_EN`` are not checked. The
 throughput figures are printed, not judged: the goal of 1.7 beats per cycle is
 judged by the sign-off tool.
+
+Some bank behaviours cannot be seen at the ports of ``lsu_top``, because the top
+never makes them matter. A beat of F or younger could only stay in a bank's input
+buffer past the end of the squash if older loads stalled the bank after the
+refetch, but the refetch waits for every older load. A bank fault that is
+dropped one cycle after it is raised is still taken, because the top selects a
+fault in the cycle it appears and then holds the squash itself. A killed beat in
+a bank's return queue that waits for a return credit before it is dropped only
+delays later beats, and the interface sets no bound on that delay.

@@ -30,5 +30,23 @@ sim: $(SIM_BIN)
 	done; \
 	test $$fails -eq 0
 
+# every run again with other seeds; the signed-off bench uses seed 1 only
+SIM_SEEDS ?= 2 3 4 5
+.PHONY: sim-seeds
+sim-seeds: $(SIM_BIN)
+	@fails=0; \
+	for seed in $(SIM_SEEDS); do \
+	  for t in $(SIM_TESTS); do \
+	    log=$(SIM_DIR)/$$t.seed$$seed.log; \
+	    $(SIM_BIN) +test=$$t +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	      fails=$$((fails + 1)); echo "$$t seed $$seed: FAIL $$(grep -m1 'BENCH FAIL' $$log)"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "sim-seeds: $$fails failed runs over seeds $(SIM_SEEDS)"; \
+	test $$fails -eq 0
+
 sim-one: $(SIM_BIN)
 	$(SIM_BIN) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(SIM_PERIOD_NS)

@@ -208,7 +208,13 @@ module lsu_squash (
     end
   end
 
-  assign passed = (base_low <= head_low) ? (~below_base & below_head) : (~below_base | below_head);
+  // With the window full, head_seq is 64 past base_seq and the low bits are equal, as
+  // they are when it is empty, so the full distance decides.
+  wire [7:0]  resolved_span;
+
+  assign resolved_span = head_seq - base_seq;
+  assign passed = resolved_span[6] ? {64{1'b1}} :
+                  (base_low <= head_low) ? (~below_base & below_head) : (~below_base | below_head);
   assign at_or_after_squash = (squash_low >= base_low) ? (~below_squash | below_base) : (~below_squash & below_base);
   assign restore_candidates = squash_valid ? (captured & at_or_after_squash) : 64'd0;
   assign wrapped_candidates = restore_candidates & below_base;

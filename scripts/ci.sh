@@ -40,6 +40,7 @@ step platform make -s platform
 step withdrawn-check-rejects-bad-input make -s test-check-withdrawn
 step four-state make -s four-state
 step four-state-rejects-bad-input make -s test-four-state
+step bench-other-seeds make -s sim-seeds
 step flat-timing-rejects-bad-input make -s test-check-flat-timing
 step utilization-rejects-bad-input make -s test-check-utilization
 step channels-reject-bad-input make -s test-check-channels

@@ -287,16 +287,20 @@ module lsu_tb;
   int ladder_rounds = 8;
   int crowd_rounds = 8;
   int crowd_ops = 48;
+  int held_slot_rounds = 15;
+  int window_rounds = 4;
   int order_points = 19;
   int queued_rounds = 4;
   int oldest_rounds = 8;
   int redispatch_rounds = 8;
+  int stalled_store_rounds = 6;
   int queue_phases = 2;
   int queue_stores = 12;
   int queue_loads = 6;
   int queue_tail = 20;
   int squash_faults = 20;
   int early_points = 48;
+  int kill_points = 18;
   int probe_ops = 48;
   int nested_variants = 2;
   int nested_gaps = 4;
@@ -508,6 +512,14 @@ module lsu_tb;
       if (slot_has_beat(s, beat))
         return s;
     end
+    return -1;
+  endfunction
+
+  // sequence number of program op idx while it holds a slot, else -1
+  function automatic int seq_of(int idx);
+    for (int s = 0; s < 256; s++)
+      if (slot_state[s] != FREE && slot_idx[s] == idx)
+        return s;
     return -1;
   endfunction
 
@@ -2024,6 +2036,23 @@ module lsu_tb;
     note($sformatf("%0d operations, %0d refetches (%0d ordering)", prog.size(), refetch_count, refetch_by_cause[2]));
   endtask
 
+  // with one resolved store waiting for its write response and nothing else to wait
+  // for, dispatch stops only when the next number is 64 past the store
+  function automatic void window_check(int idx);
+    int s;
+    int reach;
+    s = seq_of(idx);
+    if (s < 0) begin
+      fail($sformatf("store op %0d no longer holds its number, the case was not reached", idx));
+      return;
+    end
+    reach = int'(8'(next_seq - 8'(s))) - 1;
+    note($sformatf("operations taken up to %0d numbers past store op %0d, which waits for its write response", reach, idx));
+    if (reach != 63)
+      fail($sformatf("dispatch stopped %0d numbers past store op %0d, which waits for its write response, where the window allows 63",
+                     reach, idx));
+  endfunction
+
   task automatic test_forward();
     int s;
     int l;
@@ -2138,6 +2167,42 @@ module lsu_tb;
           count_at = ops_taken;
           wait_cycles(200);
           note($sformatf("%0d operations taken while bank 0 waited for a write response", ops_taken - count_at));
+          window_check(s);
+          l1_whold.delete(beat_of(va));
+          l1_whold.delete(beat_of(va + 48'd16));
+        end
+      join
+    end
+
+    // As above, but the store Y is the second of bank 0, and the first, Z, holds
+    // base_seq until Y has resolved. Z is 9 to 15 numbers older, so base_seq then moves
+    // up to Y in one step. Nothing but the window stops dispatch, which must fill it.
+    for (int round = 0; round < window_rounds; round++) begin
+      int y;
+      bit [47:0] va;
+      bit [47:0] first_va;
+      va = in_bank(region(62) + 48'(round) * 48'h1000 + 48'h100, 0);
+      first_va = in_bank(region(62) + 48'(round) * 48'h1000 + 48'h800, 0);
+      void'(add_store(first_va, 2));
+      for (int i = 0; i < 8 + 2 * round; i++)
+        void'(add_load(5'(i % 32), in_bank(region(63) + 48'(round * 64 + i) * 48'h100, 1 + i % 3)));
+      y = add_store(va);
+      for (int i = 0; i < 90; i++)
+        void'(add_load(5'(i % 32), in_bank(region(63) + 48'h10_0000 + 48'(round * 128 + i) * 48'h100, 1 + i % 3)));
+      l1_whold[beat_of(first_va)] = 1;
+      l1_whold[beat_of(first_va + 48'd16)] = 1;
+      l1_whold[beat_of(va)] = 1;
+      l1_whold[beat_of(va + 48'd16)] = 1;
+      fork
+        run_program();
+        begin
+          while (prog_commit[y] < 0)
+            @(negedge clk);
+          wait_cycles(5);
+          l1_whold.delete(beat_of(first_va));
+          l1_whold.delete(beat_of(first_va + 48'd16));
+          wait_cycles(150);
+          window_check(y);
           l1_whold.delete(beat_of(va));
           l1_whold.delete(beat_of(va + 48'd16));
         end
@@ -2255,6 +2320,81 @@ module lsu_tb;
       join
       knobs_default();
     end
+
+    // Load L forwards from store S and waits at select-high, because four loads that
+    // forward from S and read the rest of the beat from L1 hold every merge slot.
+    // Meanwhile S resolves, drains and gets its write response, and a younger store to
+    // the same word reaches bank 0 behind L. S's entry must not be given to it before L
+    // has read S's data. Round k first fills k entries with stores whose write
+    // responses are held, so S takes entry k of the 16, and every entry that leaves
+    // room for the younger store is tried.
+    for (int round = 0; round < held_slot_rounds; round++) begin
+      int o;
+      int s;
+      int l;
+      int late;
+      int first;
+      int fillers [$];
+      bit [47:0] line;
+      bit [47:0] other;
+      fillers.delete();
+      line = in_bank(region(57) + 48'(round) * 48'h1000, 0);
+      other = in_bank(region(58) + 48'(round) * 48'h1000, 1 + round % 3);
+      for (int i = 0; i < round; i++) begin
+        fillers.push_back(add_sstore(in_bank(region(57) + 48'(round) * 48'h1000 + 48'(i + 1) * 48'h100, 0), 32'h0,
+                                     i == 0 ? 2 : 0));
+        l1_whold[beat_of(prog[fillers[i]].base)] = 1;
+      end
+      o = add_load(5'd0, other, round == 0 ? 2 : 0);
+      s = add_sstore(line + 48'(4 * (round % 4)), 32'h0);
+      first = prog.size();
+      for (int i = 0; i < 4; i++)
+        void'(add_load(5'(1 + i), line));
+      l = add_sload(5'd5, line + 48'(4 * (round % 4)), 32'h0);
+      late = add_sstore(line + 48'(4 * (round % 4)), 32'h0);
+      l1_hold[beat_of(other)] = 1;
+      l1_hold[beat_of(other + 48'd16)] = 1;
+      l1_hold[beat_of(line)] = 1;
+      core_gate = s;
+      fork
+        run_program();
+        begin
+          foreach (fillers[i])
+            while (prog_translated[fillers[i]] < 0)
+              @(negedge clk);
+          wait_cycles(8);
+          core_gate = first;
+          while (prog_translated[s] < 0)
+            @(negedge clk);
+          wait_cycles(8);
+          core_gate = l;
+          while (prog_translated[l - 1] < 0 || prog_translated[l - 2] < 0 || prog_translated[l - 3] < 0 ||
+                 prog_translated[l - 4] < 0)
+            @(negedge clk);
+          wait_cycles(8);
+          core_gate = late;
+          wait_accept(l);
+          wait_cycles(30);
+          l1_hold.delete(beat_of(other));
+          l1_hold.delete(beat_of(other + 48'd16));
+          while (prog_drained[s] < 0)
+            @(negedge clk);
+          wait_cycles(4);
+          core_gate = -1;
+          wait_accept(late);
+          wait_cycles(20);
+          l1_hold.delete(beat_of(line));
+          wait_cycles(20);
+          foreach (fillers[i])
+            l1_whold.delete(beat_of(prog[fillers[i]].base));
+        end
+      join
+      if (prog_drained[s] > prog_commit[l] || prog_refetches[l] != 0)
+        note($sformatf("round %0d: the store was still waiting when the load resolved, or the load was refetched, the case was not reached",
+                       round));
+    end
+    note($sformatf("store entries 0 to %0d tried with a load still to read them", held_slot_rounds - 1));
+
     note($sformatf("%0d operations, %0d refetches", prog.size(), refetch_count));
   endtask
 
@@ -2482,6 +2622,58 @@ module lsu_tb;
       if (prog_refetches[loads[0]] != 1 || prog_refetch_cause[loads[0]] != 2)
         fail($sformatf("oldest violating load op %0d: %0d refetches (cause %0d), expected one ordering refetch",
                        loads[0], prog_refetches[loads[0]], prog_refetch_cause[loads[0]]));
+    end
+
+    // The late store waits in bank 0 behind five to seven loads stalled at a blocked
+    // fabric when a younger F faults. The squash must not mark its line checked, so
+    // the load that read its word first still takes the ordering refetch.
+    for (int round = 0; round < stalled_store_rounds; round++) begin
+      int s;
+      int l;
+      int f;
+      int first;
+      int events;
+      bit [47:0] addr;
+      bit [36:0] store_key;
+      bit [36:0] fault_key;
+      addr = in_bank(region(54) + 48'(round) * 48'h1000 + 48'h100, 0) + 48'(4 * (round % 4));
+      s = add_sstore(addr, 32'h0, 2);
+      l = add_sload(5'd1, addr, 32'h0);
+      first = prog.size();
+      for (int i = 0; i < 5 + round % 3; i++)
+        void'(add_sload(5'(8 + i), in_bank(region(55) + 48'(round) * 48'h1000 + 48'(i) * 48'h100, 0), 32'h0));
+      f = add_load(5'd2, in_bank(region(56) + 48'(round) * 48'h1000 + 48'h40, 1));
+      store_key = {1'b1, addr[47:12]};
+      fault_key = {1'b0, prog[f].base[47:12]};
+      tlb_hold[store_key] = 1;
+      tlb_fault_page[fault_key[35:0]] = 1;
+      tlb_hold[fault_key] = 1;
+      core_gate = first;
+      fork
+        run_program();
+        begin
+          while (prog_wb_cycle[l] < 0)
+            @(negedge clk);
+          l1_low_until[0] = FOREVER;
+          core_gate = -1;
+          while (tlb_hold[fault_key] != 2 || tlb_hold[store_key] != 2)
+            @(negedge clk);
+          wait_cycles(12);
+          tlb_hold.delete(store_key);
+          wait_cycles(15);
+          events = fault_events;
+          tlb_hold.delete(fault_key);
+          while (fault_events == events)
+            @(negedge clk);
+          wait_cycles(10);
+          l1_low_until[0] = 0;
+        end
+      join
+      note($sformatf("late store behind %0d stalled loads at a squash: load refetched %0d times (cause %0d)",
+                     f - first, prog_refetches[l], prog_refetch_cause[l]));
+      if (prog_refetches[l] != 1 || prog_refetch_cause[l] != 2)
+        fail($sformatf("load op %0d read before the late store op %0d: %0d refetches (cause %0d), expected one ordering refetch",
+                       l, s, prog_refetches[l], prog_refetch_cause[l]));
     end
     note($sformatf("%0d ordering refetches", refetch_by_cause[2]));
   endtask
@@ -2826,6 +3018,68 @@ module lsu_tb;
           l1_low_until[2] = 0;
         end
       join
+    end
+
+    // A squash meets load D, younger than F, while it forwards in bank 0, and load E,
+    // older than F and two beats behind D, forwards from another store and takes a merge
+    // slot just after. D and E are released two cycles apart, and the fault of F is swept
+    // over their arrival. An older load held in bank 2 keeps both stores from draining.
+    for (int k = 0; k < kill_points; k++) begin
+      int o;
+      int e;
+      int f;
+      int d;
+      bit [47:0] e_addr;
+      bit [47:0] d_addr;
+      bit [47:0] o_addr;
+      bit [36:0] e_key;
+      bit [36:0] d_key;
+      bit [36:0] f_key;
+      e_addr = in_bank(region(59) + 48'(k) * 48'h2000 + 48'h100, 0) + 48'(4 * (k % 4));
+      d_addr = in_bank(region(59) + 48'(k) * 48'h2000 + 48'h1100, 0) + 48'(4 * (k % 4));
+      o_addr = in_bank(region(60) + 48'(k) * 48'h1000, 2);
+      o = add_load(5'd0, o_addr, 2);
+      void'(add_sstore(e_addr, 32'h0));
+      void'(add_sstore(d_addr, 32'h0));
+      e = add_sload(5'd1, e_addr, 32'h0);
+      f = add_load(5'd2, in_bank(region(61) + 48'(k) * 48'h1000 + 48'h40, 1));
+      d = add_sload(5'd3, d_addr, 32'h0);
+      e_key = {1'b0, e_addr[47:12]};
+      d_key = {1'b0, d_addr[47:12]};
+      f_key = {1'b0, prog[f].base[47:12]};
+      tlb_hold[e_key] = 1;
+      tlb_hold[d_key] = 1;
+      tlb_hold[f_key] = 1;
+      tlb_fault_page[f_key[35:0]] = 1;
+      l1_hold[beat_of(o_addr)] = 1;
+      l1_hold[beat_of(o_addr + 48'd16)] = 1;
+      fork
+        run_program();
+        begin
+          int fault_at;
+          while (tlb_hold[d_key] != 2)
+            @(negedge clk);
+          wait_cycles(10);
+          fault_at = k - 2;
+          for (int c = -2; c < 18; c++) begin
+            if (c == 0)
+              tlb_hold.delete(d_key);
+            if (c == 2)
+              tlb_hold.delete(e_key);
+            if (c == fault_at)
+              tlb_hold.delete(f_key);
+            @(negedge clk);
+          end
+          wait_cycles(20);
+          l1_hold.delete(beat_of(o_addr));
+          l1_hold.delete(beat_of(o_addr + 48'd16));
+        end
+      join
+      if (prog_refetches[f] != 1 || prog_refetch_cause[f] != 0)
+        fail($sformatf("op %0d: %0d refetches (cause %0d), expected one TLB refetch", f, prog_refetches[f],
+                       prog_refetch_cause[f]));
+      if (prog_refetches[e] != 0)
+        fail($sformatf("load op %0d, older than the fault, was refetched", e));
     end
 
     // every entry is back after the faults
