@@ -44,8 +44,12 @@ Running it
    * - ``make views-bank``
      - ``views/lsu_bank.lef``, ``lsu_bank.sdc`` and
        ``lsu_bank_{slow,typical,fast}.lib``
-   * - ``make floorplan-top``, ``place-top``, ``report-top``
+   * - ``make floorplan-top``, ``place-top``, ``report-top``, ``cts-top``,
+       ``grt-top``, ``route-top``, ``final-top``, ``gds-top``
      - the same stages for the top, on the bank's views
+   * - ``make views``
+     - ``build/handoff``: GDS, netlist and SPEF of both levels, their SDC,
+       and the bank's LEF and Liberty views
    * - ``make ci-flow-bank``
      - the bank through global placement, with the flow checks below
    * - ``make check-floorplan-bank``

@@ -8,8 +8,8 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 .PHONY: platform check-withdrawn test-check-withdrawn \
 	synth-bank floorplan-bank place-bank report-bank cts-bank grt-bank route-bank final-bank \
 	gds-bank views-bank \
-	synth-top floorplan-top place-top report-top \
-	ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
+	synth-top floorplan-top place-top report-top cts-top grt-top route-top final-top gds-top \
+	views ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
 
 # Each stage depends on a signature of its source files' content (scripts/signature.sh),
 # which is rewritten only when that content changes. A fresh checkout therefore reuses a
@@ -172,6 +172,28 @@ synth-top: build/lsu_top/synth.v
 floorplan-top: build/lsu_top/2_floorplan.odb
 place-top: build/lsu_top/3_place.odb
 report-top: build/lsu_top/reports/3_place_slow.rpt
+cts-top: build/lsu_top/4_cts.odb
+grt-top: build/lsu_top/5_1_grt.odb
+route-top: build/lsu_top/5_route.odb
+final-top: build/lsu_top/final.odb
+gds-top: build/lsu_top/final.gds
+
+# Hand-off set for chip integration, gathered in build/handoff: GDS, netlist, SPEF and SDC
+# of both levels, and the bank's LEF and Liberty views.
+HANDOFF = build/handoff
+views: $(BANK_VIEWS) $(foreach block,lsu_bank lsu_top,build/$(block)/final.gds build/$(block)/final.v \
+		build/$(block)/final.spef)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BANK_VIEWS) $(HANDOFF)/
+	for block in lsu_bank lsu_top; do \
+	  for file in final.gds final.v final.spef; do \
+	    cp build/$$block/$$file $(HANDOFF)/$$block.$${file#final.}; \
+	  done; \
+	  cp sdc/$$block.func.sdc sdc/$$block.shift.sdc $(HANDOFF)/; \
+	done
+	cp sdc/lsu_common.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # CI: the bank through global placement, stopping on an unconstrained endpoint, an SDC
 # name that matches nothing, an illegal macro or an unconnected supply
