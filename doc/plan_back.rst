@@ -408,15 +408,16 @@ A W1C write to ``STATUS`` in the cycle of a new record leaves the bit set.
 Resets
 ~~~~~~
 
-``rst_n`` is registered once in ``lsu_top`` (``core_reset_n``), and every
-unit and all four banks are reset from that register. The pin's 470 ps outside
-leave too little of the cycle for a reset tree across the die, while the
-register has the whole cycle. Everything in the ``clk`` domain therefore
+``rst_n`` is registered in ``lsu_top``, once for each unit and once for each
+bank, and each unit and bank is reset from its own copy. The pin's 470 ps
+outside leave too little of the cycle for a reset tree across the die, while a
+register has the whole cycle, and one register for the whole die missed by
+51 ps at placement on its way to the four bank pins. Everything in the ``clk`` domain therefore
 clears at the second edge at which ``rst_n`` is sampled low and leaves reset
 one edge after the pin. Ready outputs are registers cleared by this reset, so
-none rises before the logic behind it has left reset. Synthesis merges
-copies of one register with one input, so the design has one such register
-and placement buffers its net.
+none rises before the logic behind it has left reset. Synthesis would merge
+the copies, since they have one input, so they carry a keep attribute that the
+synthesis script passes on to their flops.
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,7 @@ Signals between the three modules are front-internal and are wired by name in
    * - ``tlb_fault_valid``, ``tlb_fault_seq``, ``tlb_fault_vpn``
      - out
      - 1, 8, 36
-     - TLB fault register, to the back.
+     - TLB fault flag and the faulting entry's fields, to the back.
    * - ``squash_valid``, ``squash_seq``
      - in
      - 1, 8
@@ -486,8 +486,8 @@ Translation entries
      - 36
      - The VPN until the response, then the PPN in bits 27:0.
 
-The page field holds the VPN for the fault register, which reads it at the
-response edge, and is then overwritten with the PPN. A faulting entry needs no
+The page field holds the VPN until the edge after the response, when the PPN
+from the response register replaces it. A faulting entry needs no
 PPN. The operation fields and the page field are clock gated.
 
 Requests wait in a queue of the ``tlb_req_*`` register and three places
@@ -521,9 +521,12 @@ that holds a slot can expand its other entries, its lines then need only bank
 entries, which were reserved at dispatch, and its returned beats need only
 the back's return buffers, which the back empties into existing slots.
 
-The TLB fault register is loaded at the response edge when the response faults
-and its entry is busy, not squashed, and not at or after ``squash_seq`` of a
-held squash. It holds ``seq`` and ``page`` of the entry for one cycle.
+The TLB fault flag is loaded at the response edge when the response faults and
+its entry is busy, not squashed, and not at or after ``squash_seq`` of a held
+squash. In the next cycle ``tlb_fault_seq`` and ``tlb_fault_vpn`` are read from
+that entry through the response tag register. The entry still holds its VPN
+then, since the PPN is written one edge later, and a busy entry keeps its
+``seq``.
 
 Expansion
 ---------

@@ -278,6 +278,17 @@ module lsu_return (
     end
   endgenerate
 
+  // Each place is tested against the squash on its own, so that the head
+  // choice below only picks a finished bit.
+  reg  [15:0]          place_alive;
+  integer              alive_place;
+
+  always @(*) begin
+    for (alive_place = 0; alive_place < 16; alive_place = alive_place + 1) begin
+      place_alive[alive_place] = place_live[alive_place] && !slot_squashed[place_slot[alive_place]];
+    end
+  end
+
   // the place at the head after the edge, or the beat arriving into an
   // empty buffer
   reg  [3:0]           next_live;
@@ -291,7 +302,7 @@ module lsu_return (
       next_count = place_count[next_bank] - {2'd0, pop[next_bank]};
       next_index = {next_bank[1:0], read_pointer[next_bank] + {1'b0, pop[next_bank]}};
       if (next_count != 3'd0) begin
-        next_live[next_bank] = place_live[next_index] && !slot_squashed[place_slot[next_index]];
+        next_live[next_bank] = place_alive[next_index];
         next_slot[next_bank] = place_slot[next_index];
       end else begin
         next_live[next_bank] = ret_valid[next_bank] && arrival_live[next_bank];
@@ -416,10 +427,12 @@ module lsu_return (
     end
   end
 
-  // writeback pick
+  // Writeback pick, the lowest complete slot, as a one-hot word so that the
+  // read registers take their fields without an index to decode.
   reg  [SLOTS-1:0]     complete;
+  wire [SLOTS-1:0]     pick_onehot;
   reg  [SLOT_BITS-1:0] pick_slot;
-  reg                  pick_found;
+  wire                 pick_found = |complete;
   wire                 pick_held;
   wire                 pick;
   integer              pick_index;
@@ -428,13 +441,31 @@ module lsu_return (
     for (pick_index = 0; pick_index < SLOTS; pick_index = pick_index + 1) begin
       complete[pick_index] = slot_valid[pick_index] && slot_received[pick_index] == 8'hff && !slot_squashed[pick_index];
     end
-    pick_slot = {SLOT_BITS{1'b0}};
-    pick_found = 1'b0;
-    for (pick_index = SLOTS - 1; pick_index >= 0; pick_index = pick_index - 1) begin
-      if (complete[pick_index]) begin
-        pick_slot = pick_index[SLOT_BITS-1:0];
-        pick_found = 1'b1;
+  end
+
+  generate
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_pick
+      if (slot == 0) begin : g_lowest
+        assign pick_onehot[slot] = complete[slot];
+      end else begin : g_higher
+        assign pick_onehot[slot] = complete[slot] && !(|complete[slot - 1:0]);
       end
+    end
+  endgenerate
+
+  reg  [4:0]           pick_reg;
+  reg  [7:0]           pick_seq;
+
+  always @(*) begin
+    pick_slot = {SLOT_BITS{1'b0}};
+    pick_reg = 5'd0;
+    pick_seq = 8'd0;
+    for (pick_index = 0; pick_index < SLOTS; pick_index = pick_index + 1) begin
+      if (pick_onehot[pick_index]) begin
+        pick_slot = pick_slot | pick_index[SLOT_BITS-1:0];
+      end
+      pick_reg = pick_reg | ({5{pick_onehot[pick_index]}} & slot_reg[pick_index]);
+      pick_seq = pick_seq | ({8{pick_onehot[pick_index]}} & slot_seq[pick_index]);
     end
   end
 
@@ -452,10 +483,7 @@ module lsu_return (
   reg  [SLOTS-1:0]     valid_next;
 
   always @(*) begin
-    valid_next = slot_valid & ~slot_squashed;
-    if (pick) begin
-      valid_next[pick_slot] = 1'b0;
-    end
+    valid_next = slot_valid & ~slot_squashed & ~({SLOTS{pick}} & pick_onehot);
     if (ret_alloc_valid) begin
       valid_next[free_slot] = 1'b1;
     end
@@ -519,9 +547,9 @@ module lsu_return (
     end else begin
       rf_rd_valid <= pick;
       if (pick) begin
-        rf_rd_reg <= slot_reg[pick_slot];
+        rf_rd_reg <= pick_reg;
         read_slot <= pick_slot;
-        read_seq <= slot_seq[pick_slot];
+        read_seq <= pick_seq;
       end
     end
   end

@@ -8,6 +8,7 @@
 module lsu_squash (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // dispatch
   input  wire         op_valid,
@@ -190,9 +191,12 @@ module lsu_squash (
   wire [63:0] wrapped_candidates;
   wire        wrapped_found;
   wire [5:0]  wrapped_index;
+  wire [63:0] wrapped_onehot;
   wire        any_found;
   wire [5:0]  any_index;
+  wire [63:0] any_onehot;
   wire [5:0]  pick_index;
+  wire [63:0] pick_onehot;
 
   assign base_low = base_seq[5:0];
   assign head_low = head_seq[5:0];
@@ -221,16 +225,19 @@ module lsu_squash (
   lsu_squash_highest u_wrapped_pick (
     .bits(wrapped_candidates),
     .found(wrapped_found),
-    .index(wrapped_index)
+    .index(wrapped_index),
+    .onehot(wrapped_onehot)
   );
 
   lsu_squash_highest u_any_pick (
     .bits(restore_candidates),
     .found(any_found),
-    .index(any_index)
+    .index(any_index),
+    .onehot(any_onehot)
   );
 
   assign pick_index = wrapped_found ? wrapped_index : any_index;
+  assign pick_onehot = wrapped_found ? wrapped_onehot : any_onehot;
 
   // A writeback sets its captured flag two edges after its rf_wr decision,
   // so we skip the first cycle of a new squash_seq, when a write just made
@@ -248,7 +255,7 @@ module lsu_squash (
       captured <= 64'd0;
     end else begin
       for (flag_index = 0; flag_index < 64; flag_index = flag_index + 1) begin
-        if (passed[flag_index] || (pick_valid && pick_index == flag_index[5:0])) begin
+        if (passed[flag_index] || (pick_valid && pick_onehot[flag_index])) begin
           captured[flag_index] <= 1'b0;
         end
         if (capture_valid && capture_slot == flag_index[5:0]) begin
@@ -302,14 +309,12 @@ module lsu_squash (
   genvar r;
   generate
     for (r = 0; r < 4; r = r + 1) begin : g_resolve
-      wire [5:0] slot;
       wire       next_past;
       wire       sent_past;
       wire       squash_past;
       wire [3:0] checked_past;
       wire [3:0] named_by_fault;
 
-      assign slot = head_seq[5:0] + r;
       assign next_past = !next_distance[7] && next_distance > r;
       assign sent_past = !sent_distance[7] && sent_distance > r;
       assign squash_past = !squash_distance[7] && squash_distance > r;
@@ -319,8 +324,18 @@ module lsu_squash (
         assign named_by_fault[n] = fault_valid[n] && fault_distance[n] == r;
       end
 
+      // load_waiting turned by r, so that head_seq picks the bit of slot
+      // head_seq + r with no add in front of the 64-way select
+      wire [63:0] waiting_from;
+
+      if (r == 0) begin : g_unturned
+        assign waiting_from = load_waiting;
+      end else begin : g_turned
+        assign waiting_from = {load_waiting[r - 1:0], load_waiting[63:r]};
+      end
+
       assign resolvable[r] = next_past && sent_past && (&checked_past) && !(|named_by_fault) &&
-                             !(squash_valid && !squash_past) && !load_waiting[slot];
+                             !(squash_valid && !squash_past) && !waiting_from[head_seq[5:0]];
     end
   endgenerate
 
@@ -416,7 +431,6 @@ module lsu_squash (
       squash_valid <= 1'b0;
       squash_seq <= 8'd0;
       squash_cause <= 2'd0;
-      squash_addr <= 48'd0;
       squash_hold <= 2'd0;
     end else begin
       if (refetch_now) begin
@@ -429,10 +443,25 @@ module lsu_squash (
         squash_valid <= 1'b1;
         squash_seq <= select_seq;
         squash_cause <= select_cause;
-        squash_addr <= select_addr;
         squash_hold <= 2'd0;
       end
     end
+  end
+
+  // The address is read only at the refetch, after a select has loaded it.
+  // It sits behind a clock gate so that select_valid drives one gate
+  // instead of 48 flop enables.
+  wire        address_clk;
+
+  lsu_clock_gate u_gate_address (
+    .clk(clk),
+    .enable(select_valid),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always @(posedge address_clk) begin
+    squash_addr <= select_addr;
   end
 
   always @(posedge clk) begin
@@ -478,7 +507,6 @@ module lsu_squash (
       pc_wait <= 1'b0;
       pc_for_werr <= 1'b0;
       pc_have <= 1'b0;
-      pc_value <= 48'd0;
     end else begin
       pc_rd_valid <= read_for_refetch | read_for_werr;
       if (read_for_refetch) begin
@@ -495,7 +523,6 @@ module lsu_squash (
         pc_wait <= 1'b0;
         if (!pc_for_werr && !pc_need && !select_valid) begin
           pc_have <= 1'b1;
-          pc_value <= pc_rd_data;
         end
       end
       if (refetch_now) begin
@@ -505,6 +532,16 @@ module lsu_squash (
         pc_need <= 1'b1;
         pc_have <= 1'b0;
       end
+    end
+  end
+
+  // pc_value counts only with pc_have, so it is loaded without the select
+  // test that clears pc_have, which keeps select_valid off its 48 enables.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pc_value <= 48'd0;
+    end else if (pc_rd_done && !pc_for_werr && !pc_need) begin
+      pc_value <= pc_rd_data;
     end
   end
 

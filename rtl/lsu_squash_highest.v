@@ -2,7 +2,8 @@
 module lsu_squash_highest (
   input  wire [63:0] bits,
   output wire        found,
-  output wire [5:0]  index
+  output wire [5:0]  index,
+  output wire [63:0] onehot
 );
 
   reg  [7:0]  group_any;
@@ -31,5 +32,27 @@ module lsu_squash_highest (
 
   assign found = |group_any;
   assign index = {top_group, group_index[top_group]};
+
+  // the same pick as a one-hot word, with no index to decode
+  wire [7:0]  top_onehot;
+
+  genvar g;
+  genvar p;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_group
+      if (g == 7) begin : g_top
+        assign top_onehot[g] = group_any[g];
+      end else begin : g_lower
+        assign top_onehot[g] = group_any[g] & ~|group_any[7:g + 1];
+      end
+      for (p = 0; p < 8; p = p + 1) begin : g_position
+        if (p == 7) begin : g_top
+          assign onehot[8 * g + p] = top_onehot[g] & bits[8 * g + p];
+        end else begin : g_lower
+          assign onehot[8 * g + p] = top_onehot[g] & bits[8 * g + p] & ~|bits[8 * g + 7:8 * g + p + 1];
+        end
+      end
+    end
+  endgenerate
 
 endmodule

@@ -299,7 +299,15 @@ module lsu_steer (
   reg [7:0]   t_seq     [0:3];
   reg [11:0]  t_elem    [0:3];
   reg [4:0]   t_regslot [0:3];
-  reg         at_target;
+
+  // The entry behind each head is read at once beside the head, and advance
+  // only chooses between the two, so it stays off the select of the queues.
+  reg [3:0]   n_valid;
+  reg [3:0]   n_store;
+  reg [7:0]   n_seq     [0:3];
+  reg [11:0]  n_elem    [0:3];
+  reg [4:0]   n_regslot [0:3];
+  reg         at_next;
   integer     target_queue;
   integer     target_entry;
 
@@ -308,19 +316,24 @@ module lsu_steer (
       read_done[target_queue] = read_valid[target_queue % 2] & (read_high[target_queue % 2] == target_queue[1]);
       advance[target_queue] = h_valid[target_queue] & (send_credit[target_queue] != 3'd0) &
                               (~h_store[target_queue] | read_done[target_queue]);
-      t_valid[target_queue] = 1'b0;
-      t_store[target_queue] = 1'b0;
-      t_seq[target_queue] = 8'd0;
-      t_elem[target_queue] = 12'd0;
-      t_regslot[target_queue] = 5'd0;
+      n_valid[target_queue] = 1'b0;
+      n_store[target_queue] = 1'b0;
+      n_seq[target_queue] = 8'd0;
+      n_elem[target_queue] = 12'd0;
+      n_regslot[target_queue] = 5'd0;
       for (target_entry = 0; target_entry < 4; target_entry = target_entry + 1) begin
-        at_target = head[target_queue] + {1'b0, advance[target_queue]} == target_entry[1:0];
-        t_valid[target_queue] = t_valid[target_queue] | (at_target & q_valid[target_queue*4 + target_entry]);
-        t_store[target_queue] = t_store[target_queue] | (at_target & q_store[target_queue*4 + target_entry]);
-        t_seq[target_queue] = t_seq[target_queue] | ({8{at_target}} & q_seq[target_queue*4 + target_entry]);
-        t_elem[target_queue] = t_elem[target_queue] | ({12{at_target}} & q_elem[target_queue*4 + target_entry]);
-        t_regslot[target_queue] = t_regslot[target_queue] | ({5{at_target}} & q_regslot[target_queue*4 + target_entry]);
+        at_next = head[target_queue] + 2'd1 == target_entry[1:0];
+        n_valid[target_queue] = n_valid[target_queue] | (at_next & q_valid[target_queue*4 + target_entry]);
+        n_store[target_queue] = n_store[target_queue] | (at_next & q_store[target_queue*4 + target_entry]);
+        n_seq[target_queue] = n_seq[target_queue] | ({8{at_next}} & q_seq[target_queue*4 + target_entry]);
+        n_elem[target_queue] = n_elem[target_queue] | ({12{at_next}} & q_elem[target_queue*4 + target_entry]);
+        n_regslot[target_queue] = n_regslot[target_queue] | ({5{at_next}} & q_regslot[target_queue*4 + target_entry]);
       end
+      t_valid[target_queue] = advance[target_queue] ? n_valid[target_queue] : h_valid[target_queue];
+      t_store[target_queue] = advance[target_queue] ? n_store[target_queue] : h_store[target_queue];
+      t_seq[target_queue] = advance[target_queue] ? n_seq[target_queue] : h_seq[target_queue];
+      t_elem[target_queue] = advance[target_queue] ? n_elem[target_queue] : h_elem[target_queue];
+      t_regslot[target_queue] = advance[target_queue] ? n_regslot[target_queue] : h_regslot[target_queue];
     end
   end
 

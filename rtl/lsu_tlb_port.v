@@ -21,8 +21,8 @@ module lsu_tlb_port (
   input  wire         tlb_rsp_fault,
 
   output reg          tlb_fault_valid,
-  output reg  [7:0]   tlb_fault_seq,
-  output reg  [35:0]  tlb_fault_vpn,
+  output wire [7:0]   tlb_fault_seq,
+  output wire [35:0]  tlb_fault_vpn,
 
   input  wire         squash_valid,
   input  wire [7:0]   squash_seq,
@@ -138,25 +138,43 @@ module lsu_tlb_port (
   reg [27:0] response_ppn;
   reg        response_fault;
 
-  reg [7:0]  response_entry_seq;
-  reg [35:0] response_entry_page;
-  reg        response_entry_live;
+  // Whether each entry could still take a fault is settled from registers
+  // before the response arrives, so only a one-bit pick by tlb_rsp_tag lies
+  // between the pins and tlb_fault_valid.
+  wire [TAGS-1:0] entry_doomed;
+  wire [TAGS-1:0] entry_live;
+
+  reg        response_live;
   integer response_index;
 
   always @(*) begin
-    response_entry_seq = 8'd0;
-    response_entry_page = 36'd0;
-    response_entry_live = 1'b0;
+    response_live = 1'b0;
     for (response_index = 0; response_index < TAGS; response_index = response_index + 1) begin
-      if (tlb_rsp_tag == response_index[3:0]) begin
-        response_entry_seq = response_entry_seq | seq[response_index];
-        response_entry_page = response_entry_page | page[response_index];
-        response_entry_live = response_entry_live | (busy[response_index] & ~squashed[response_index]);
+      if (tlb_rsp_tag == response_index[3:0])
+        response_live = response_live | entry_live[response_index];
+    end
+  end
+
+  // The sequence number and VPN of a fault are read through the response
+  // register. The entry still holds its VPN in that cycle, since its PPN is
+  // written at the next edge, and a busy entry keeps its sequence number.
+  reg [7:0]  fault_seq;
+  reg [35:0] fault_page;
+  integer fault_index;
+
+  always @(*) begin
+    fault_seq = 8'd0;
+    fault_page = 36'd0;
+    for (fault_index = 0; fault_index < TAGS; fault_index = fault_index + 1) begin
+      if (response_tag == fault_index[3:0]) begin
+        fault_seq = fault_seq | seq[fault_index];
+        fault_page = fault_page | page[fault_index];
       end
     end
   end
 
-  wire response_live = response_entry_live & ~(squash_valid & at_or_after(response_entry_seq, squash_seq));
+  assign tlb_fault_seq = fault_seq;
+  assign tlb_fault_vpn = fault_page;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -172,8 +190,6 @@ module lsu_tlb_port (
     response_tag <= tlb_rsp_tag;
     response_ppn <= tlb_rsp_ppn;
     response_fault <= tlb_rsp_fault;
-    tlb_fault_seq <= response_entry_seq;
-    tlb_fault_vpn <= response_entry_page;
   end
 
   // -------------------------------------------------------------------------
@@ -185,6 +201,7 @@ module lsu_tlb_port (
     for (g = 0; g < TAGS; g = g + 1) begin : gen_entry
       wire alloc_here = entry_alloc & (entry_tag == g);
       wire response_here = response_valid & (response_tag == g);
+      wire [7:0] squash_distance = seq[g] - squash_seq;
       wire fields_clk;
       wire page_clk;
       reg [7:0]  seq_q;
@@ -208,6 +225,8 @@ module lsu_tlb_port (
       assign strided[g] = strided_q;
       assign splat[g] = splat_q;
       assign page[g] = page_q;
+      assign entry_doomed[g] = squash_valid & (squash_distance < 8'd128);
+      assign entry_live[g] = busy[g] & ~squashed[g] & ~entry_doomed[g];
 
       lsu_clock_gate u_gate_fields (
         .clk(clk),
@@ -277,7 +296,7 @@ module lsu_tlb_port (
             complete[g] <= entry_complete;
           if (expand_take & (expand_tag == g))
             taken[g] <= 1'b1;
-          if (squash_valid & busy[g] & at_or_after(seq[g], squash_seq))
+          if (busy[g] & entry_doomed[g])
             squashed[g] <= 1'b1;
         end
       end
@@ -330,15 +349,18 @@ module lsu_tlb_port (
   end
 
   // -------------------------------------------------------------------------
-  // Expansion pick, round robin from the tag after the last one taken
+  // Expansion pick, round robin from the tag after the last one taken. The
+  // tags above the last pick are kept as a mask, and the pick is the lowest
+  // eligible tag in the mask, or else the lowest eligible tag at all. Both
+  // are found as one-hot words by prefix ORs, which stay shallow.
 
-  reg [3:0] pointer;
+  reg [TAGS-1:0] upper;
   reg [TAGS-1:0] eligible;
-  reg [TAGS-1:0] pick_onehot;
+  wire [TAGS-1:0] eligible_upper = eligible & upper;
+  wire [TAGS-1:0] pick_onehot;
+  wire [TAGS-1:0] above_pick;
   reg [3:0] pick;
-  reg pick_found;
-  reg [3:0] candidate;
-  integer i;
+  wire pick_found = |eligible;
 
   // The response register counts as translated already, so an entry can be
   // taken in the cycle its PPN is written. A faulted entry still waits for
@@ -362,23 +384,38 @@ module lsu_tlb_port (
                                    ~(ret_alloc_valid & (seq[eligible_tag] == ret_alloc_seq));
       eligible[eligible_tag] = busy[eligible_tag] & (translated[eligible_tag] | arriving[eligible_tag]) & ~taken[eligible_tag] & (complete[eligible_tag] | squashed[eligible_tag]) & (~image_needed[eligible_tag] | image_free);
     end
-    pick = 4'd0;
-    pick_found = 1'b0;
-    for (i = TAGS - 1; i >= 0; i = i - 1) begin
-      candidate = pointer + i[3:0];
-      if (eligible[candidate]) begin
-        pick = candidate;
-        pick_found = 1'b1;
+  end
+
+  wire upper_found = |eligible_upper;
+
+  generate
+    for (g = 0; g < TAGS; g = g + 1) begin : gen_pick
+      if (g == 0) begin : g_lowest
+        assign pick_onehot[g] = upper_found ? eligible_upper[g] : eligible[g];
+        assign above_pick[g] = 1'b0;
+      end else begin : g_higher
+        assign pick_onehot[g] = upper_found ? (eligible_upper[g] & ~|eligible_upper[g-1:0]) :
+                                              (eligible[g] & ~|eligible[g-1:0]);
+        assign above_pick[g] = |pick_onehot[g-1:0];
       end
     end
-    pick_onehot = {{(TAGS-1){1'b0}}, pick_found} << pick;
+  endgenerate
+
+  integer pick_tag;
+
+  always @(*) begin
+    pick = 4'd0;
+    for (pick_tag = 0; pick_tag < TAGS; pick_tag = pick_tag + 1) begin
+      if (pick_onehot[pick_tag])
+        pick = pick | pick_tag[3:0];
+    end
   end
 
   always @(posedge clk) begin
     if (!rst_n)
-      pointer <= 4'd0;
+      upper <= {TAGS{1'b1}};
     else if (expand_take)
-      pointer <= pick + 4'd1;
+      upper <= above_pick;
   end
 
   // fields of the picked entry, one-hot AND-OR

@@ -261,15 +261,36 @@ module lsu_top (
 
   assign idle = base_seq == next_seq;
 
-  // The core reset is registered once here, and every unit and bank is reset
-  // from this register rather than from the pin, whose 470 ps outside leave
-  // too little of the cycle to cross the die. Every unit therefore leaves
-  // reset one edge after the pin, and a ready output rises one edge after
-  // that.
-  reg          core_reset_n;
+  // The core reset is registered at the pin, in one copy for every unit and
+  // every bank, because the pin's 470 ps outside leave too little of the cycle
+  // to cross the die. Every unit therefore leaves reset one edge after the
+  // pin, and a ready output rises one edge after that. The copies carry keep,
+  // or synthesis would merge them into one flop whose net reaches all four
+  // banks.
+  (* keep *) reg dispatch_reset_n;
+  (* keep *) reg tlb_port_reset_n;
+  (* keep *) reg steer_reset_n;
+  (* keep *) reg return_reset_n;
+  (* keep *) reg squash_reset_n;
+  (* keep *) reg history_reset_n;
+  (* keep *) reg csr_reset_n;
+  (* keep *) reg bank0_reset_n;
+  (* keep *) reg bank1_reset_n;
+  (* keep *) reg bank2_reset_n;
+  (* keep *) reg bank3_reset_n;
 
   always @(posedge clk) begin
-    core_reset_n <= rst_n;
+    dispatch_reset_n <= rst_n;
+    tlb_port_reset_n <= rst_n;
+    steer_reset_n <= rst_n;
+    return_reset_n <= rst_n;
+    squash_reset_n <= rst_n;
+    history_reset_n <= rst_n;
+    csr_reset_n <= rst_n;
+    bank0_reset_n <= rst_n;
+    bank1_reset_n <= rst_n;
+    bank2_reset_n <= rst_n;
+    bank3_reset_n <= rst_n;
   end
 
   // scan chains are stitched later
@@ -283,7 +304,7 @@ module lsu_top (
   // front
   lsu_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(dispatch_reset_n),
     .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_store(issue_store),
@@ -342,7 +363,7 @@ module lsu_top (
 
   lsu_tlb_port u_tlb_port (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(tlb_port_reset_n),
     .scan_en(scan_en),
     .tlb_req_valid(tlb_req_valid),
     .tlb_req_ready(tlb_req_ready),
@@ -403,7 +424,7 @@ module lsu_top (
 
   lsu_steer u_steer (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(steer_reset_n),
     .scan_en(scan_en),
     .issue_data(issue_data),
     .store_write(store_write),
@@ -456,7 +477,7 @@ module lsu_top (
   // back
   lsu_return u_return (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(return_reset_n),
     .scan_en(scan_en),
     .ret_alloc_valid(ret_alloc_valid),
     .ret_alloc_seq(ret_alloc_seq),
@@ -495,7 +516,8 @@ module lsu_top (
 
   lsu_squash u_squash (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(squash_reset_n),
+    .scan_en(scan_en),
     .op_valid(op_valid),
     .op_slot(op_slot),
     .op_store(op_store),
@@ -550,7 +572,7 @@ module lsu_top (
 
   lsu_history u_history (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(history_reset_n),
     .capture_valid(capture_valid),
     .capture_seq(capture_seq),
     .capture_reg(capture_reg),
@@ -565,7 +587,7 @@ module lsu_top (
 
   lsu_csr u_csr (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(csr_reset_n),
     .aclk(aclk),
     .aresetn(aresetn),
     .axi_awvalid(axi_awvalid),
@@ -603,7 +625,7 @@ module lsu_top (
 
   lsu_bank u_bank0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(bank0_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[1:0]),
@@ -658,7 +680,7 @@ module lsu_top (
 
   lsu_bank u_bank1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(bank1_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[3:2]),
@@ -713,7 +735,7 @@ module lsu_top (
 
   lsu_bank u_bank2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(bank2_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[5:4]),
@@ -768,7 +790,7 @@ module lsu_top (
 
   lsu_bank u_bank3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(bank3_reset_n),
     .scan_en(scan_en),
     .scan_in(2'b00),
     .scan_out(unused_bank_scan[7:6]),

@@ -23,6 +23,12 @@ foreach box $black_boxes {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
+# A register declared with keep keeps its own flop. The attribute stays on the wire
+# otherwise, and opt_merge would fold copies of one register (the top's core reset)
+# into a single flop.
+yosys proc
+yosys {setattr -set keep 1 w:* a:keep %i %ci1:+[Q] t:$*dff* %i}
+
 # Assertions serve simulation only.
 chformal -remove
 

@@ -45,6 +45,16 @@ foreach bank $banks {
   place_macro -macro_name $bank -location [list $column_x $y] -orientation R0
 }
 
+# Soft blockages keep global placement out of the fabric strip and the channels between
+# banks. Logic placed there hangs on nets that cross the banks, and their repair buffers
+# land over a bank, out of reach of detailed placement. Detailed placement ignores soft
+# blockages, so the fabric ports' buffers still go into the strip.
+create_blockage -soft -region [list [expr {$column_x + $bank_width}] $core_bottom $core_right $core_top]
+foreach y [lrange $bank_y 0 end-1] {
+  create_blockage -soft -region [list $column_x [expr {$y + $bank_height}] \
+    [expr {$column_x + $bank_width}] [expr {$y + $bank_pitch}]]
+}
+
 # History buffer: the two data macros and the metadata macro stacked mid-height, 10 um in
 # from the west core edge, pins facing west to the register-file staging registers.
 set history_x [expr {$core_left + 10.0}]

@@ -20,7 +20,9 @@ set macro_orientations {R0}
 set bank_channel 5.0
 
 # placement
-set place_density 0.65
+# The blockages of the fabric strip and the bank channels leave global placement the
+# strip west of the column alone, where the padded cells fill 66% of the rows.
+set place_density 0.70
 # Timing-driven placement spent over 15 minutes in its first repair of the top's
 # 52,700 nets without finishing, so the top is placed for wire length and repaired after
 # the fanout trees.
