@@ -63,7 +63,7 @@ $(SIG)/$(1)/scan: FORCE
 $(SIG)/$(1)/cts: FORCE
 	@scripts/signature.sh $$@ flow/lib/cts.tcl flow/lib/summary.tcl flow/$(1)/clock.tcl
 $(SIG)/$(1)/grt: FORCE
-	@scripts/signature.sh $$@ flow/lib/grt.tcl
+	@scripts/signature.sh $$@ flow/lib/grt.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/route: FORCE
 	@scripts/signature.sh $$@ flow/lib/route.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/final: FORCE

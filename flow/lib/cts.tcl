@@ -10,6 +10,9 @@ set_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set block_db [ord::get_db_block]
+if {![info exists detailed_placement_options]} {
+  set detailed_placement_options {}
+}
 
 # Port buffers. Stitching put scan_in and scan_out straight on flop pins, and case analysis
 # kept buffer_ports off scan_en, so every port that still lacks a lone buffer gets one.
@@ -17,7 +20,8 @@ set buffer_master [[ord::get_db] findMaster $port_buffer]
 set port_buffers 0
 foreach bterm [$block_db getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" ||
+      ([info exists clock_ports] && [$bterm getName] in $clock_ports)} {
     continue
   }
   set iterms [$net getITerms]
@@ -51,11 +55,12 @@ foreach bterm [$block_db getBTerms] {
 puts "cts: $port_buffers port buffers added"
 global_connect
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$detailed_placement_options
 estimate_parasitics -placement
 repair_design
 
-# macros off the clock while the tree is built
+# Macros off the clock while the tree is built. Hardened blocks in trunk_masters come off
+# too, and the block's tree.tcl gives them a trunk of their own.
 set macro_clock_iterms {}
 foreach inst [$block_db getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -64,7 +69,9 @@ foreach inst [$block_db getInsts] {
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_iterms $iterm
+      if {![info exists trunk_masters] || [[$inst getMaster] getName] ni $trunk_masters} {
+        lappend macro_clock_iterms $iterm
+      }
       $iterm disconnect
     }
   }
@@ -268,6 +275,32 @@ foreach inst [$block_db getInsts] {
     }
   }
 }
+# With several clocks, only leaves under the macros' own clock port count.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+          [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+if {[info exists macro_clock_port]} {
+  set leaves [lmap leaf $leaves {
+    expr {[clock_port [[[lindex $leaf 0] findITerm Y] getNet]] eq $macro_clock_port ? $leaf : [continue]}
+  }]
+}
 set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set candidates {}
@@ -306,7 +339,12 @@ foreach iterm $macro_clock_iterms {
     [ord::dbu_to_microns $best_distance]]
 }
 global_connect
-detailed_placement
+detailed_placement {*}$detailed_placement_options
+
+# block's own additions to the built tree
+if {[file exists flow/$block/tree.tcl]} {
+  source flow/$block/tree.tcl
+}
 
 # Constraints again, now that port budgets can count from the registers' mean arrival
 set ::clock_tree_built 1
@@ -326,7 +364,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # detailed placement
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$detailed_placement_options
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -4,6 +4,7 @@ source flow/lib/open.tcl
 source flow/lib/checks.tcl
 source flow/lib/summary.tcl
 source flow/$block/clock.tcl
+source flow/$block/route.tcl
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -11,6 +12,14 @@ set_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+if {![info exists detailed_placement_options]} {
+  set detailed_placement_options {}
+}
 
 # Global routing must end without overflow; global_route stops with an error if it can't.
 set congestion $out_dir/reports/5_1_congestion.rpt
@@ -28,7 +37,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$detailed_placement_options
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]

@@ -1,6 +1,44 @@
 # lsu_top clock tree settings, read by the clock tree stage
-#
-# This file holds no commands yet: the flow stops at placement. The tree will balance the
-# banks' registers, not their clk pins, so each bank clk pin is reached early by the
-# bank's own insertion delay from its Liberty view. The SRAMs are hung on the register
-# tree, and aclk gets its own tree aligned to clk.
+
+# RVT buffers and clusters as in the bank
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_tree_options {-sink_clustering_enable -sink_clustering_size 30
+  -sink_clustering_max_diameter 30 -repair_clock_nets}
+
+# Clock gates copied per group of 30 flops, and leaves wider than 50 um split, as in the
+# bank. Without them the top's gated nets, up to 256 flops over 200 um, got H-trees four
+# levels deep, and its registers sat near 690 ps at the slow corner.
+set clock_gate_group 30
+set clock_leaf_span 50
+
+# The SRAMs come off clk for the build and are hung on the register tree afterwards, as in
+# the bank. The banks come off too, and flow/lsu_top/tree.tcl gives them a trunk of their
+# own. Only leaves of clk's own tree may clock an SRAM, never one of aclk's.
+set clock_ports {clk aclk}
+set macro_clock_pins {clk}
+set macro_clock_port clk
+set trunk_masters {lsu_bank}
+
+# Bank insertion, from the bank's clk pin to the mean of its registers (ps), by corner.
+# Empty takes the midpoint of the clock tree paths in the bank's Liberty view. That can sit
+# 10 ps off the mean: 373 against 362 ps at the slow corner in bank run 9.
+set bank_insertion [expr {[info exists ::env(BANK_INSERTION)] ? $::env(BANK_INSERTION) : {}}]
+
+# Trunk from the clk port to the bank clk pins, a repeater at most this far apart (um)
+set trunk_buffer BUFx12_ASAP7_75t_R
+set trunk_span 70.0
+
+# Delay chains line the trees up: in the trunk or ahead of clk's register tree, so that
+# the banks' registers meet the top's, and ahead of aclk's tree to meet clk's. The chain's
+# first buffer may take a trim size, to set the delay within a few ps.
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_trims {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R}
+
+# Legalization may move cells far. Global placement leaves logic in the 5 um channels
+# between the banks, and the tree's buffers there failed detailed placement (DPL-0036)
+# within the default reach.
+set detailed_placement_options {-max_displacement {2000 400}}
+
+# Hold is repaired to this margin (ps) over the SDC's 8 ps.
+set hold_margin 10

@@ -1,0 +1,331 @@
+# lsu_top: trunk to the bank clk pins, and delay chains that line the trees up
+
+# Clock arrival (ps, latest rising edge) at one pin and corner
+proc clock_arrival {pin corner} {
+  global corners
+  set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+  tee -quiet -variable text [list report_arrival {*}$scene -digits 3 $pin]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "tree: no rising clock arrival at $pin, corner $corner"
+  }
+  return $arrival
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc create_buffer {master name location input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc legalize {} {
+  global detailed_placement_options
+  global_connect
+  detailed_placement {*}$detailed_placement_options
+  estimate_parasitics -placement
+}
+
+# Bank insertion (ps) at one corner: the setting, or the midpoint of the view's clock tree
+# paths. A view written before the bank had a tree has a minimum of 0 and is refused.
+proc bank_insertion {master corner} {
+  global bank_insertion
+  if {[llength $bank_insertion]} {
+    return [dict get $bank_insertion $corner]
+  }
+  set file build/$master/views/${master}_$corner.lib
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach type {min max} {
+    set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {![regexp $pattern $text -> value]} {
+      error "tree: no ${type}_clock_tree_path in $file"
+    }
+    lappend values $value
+  }
+  lassign $values low high
+  if {$low <= 0} {
+    error "tree: $file has no built clock tree (clock tree paths $low to $high ps)"
+  }
+  return [expr {($low + $high) / 2.0}]
+}
+
+# Delay chains. A chain stands in front of some loads of a net: a root buffer drives the
+# loads, and delay buffers are added and taken away at the input end. The trunk's first
+# buffer serves as the root of its chain.
+proc create_chain {name net loads location} {
+  global trunk_buffer delay_chains
+  set block [ord::get_db_block]
+  set output [odb::dbNet_create $block "${name}_root"]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] "${name}_root"]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  dict set delay_chains $name [list "${name}_root"]
+}
+
+proc grow_chain {name} {
+  global delay_buffer delay_chains
+  set block [ord::get_db_block]
+  set chain [dict get $delay_chains $name]
+  set first [$block findInst [lindex $chain 0]]
+  set input [[$first findITerm A] getNet]
+  set buffer "${name}_[llength $chain]"
+  set net [create_buffer $delay_buffer $buffer [$first getLocation] $input]
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $net
+  dict set delay_chains $name [linsert $chain 0 $buffer]
+}
+
+proc shrink_chain {name} {
+  global delay_chains
+  set block [ord::get_db_block]
+  set chain [dict get $delay_chains $name]
+  set first [$block findInst [lindex $chain 0]]
+  set second [$block findInst [lindex $chain 1]]
+  set input [[$first findITerm A] getNet]
+  set output [[$first findITerm Y] getNet]
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $output
+  [$second findITerm A] connect $input
+  dict set delay_chains $name [lrange $chain 1 end]
+}
+
+proc worst {errors} {
+  return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+}
+
+proc format_errors {errors} {
+  global corners
+  return [join [lmap corner $corners error $errors {format "%s %+.1f" $corner $error}] ", "]
+}
+
+# Fit a chain to an error, in ps at each corner, that grows with the chain. Delay buffers
+# are added while the lead corner stays below zero. Then the first one is tried in each
+# trim size, at that length and one shorter, and the length and size with the smallest
+# error at the worst corner are kept. The chain's nets are a few microns long, so the
+# search skips their parasitics, and the error is measured again once it is legalized.
+proc fit_chain {name error_command} {
+  global delay_chains delay_trims delay_buffer
+  set block [ord::get_db_block]
+  set errors [{*}$error_command]
+  set best [list [worst $errors] 0 $delay_buffer]
+  while {[lindex $errors 0] < 0} {
+    grow_chain $name
+    set longer [{*}$error_command]
+    if {abs([lindex $longer 0]) >= abs([lindex $errors 0])} {
+      shrink_chain $name
+      break
+    }
+    set errors $longer
+    set best [list [worst $errors] [expr {[llength [dict get $delay_chains $name]] - 1}] $delay_buffer]
+  }
+  set length [expr {[llength [dict get $delay_chains $name]] - 1}]
+  for {set count $length} {$count >= max(1, $length - 1)} {incr count -1} {
+    if {$count < $length} {
+      shrink_chain $name
+    }
+    set first [$block findInst [lindex [dict get $delay_chains $name] 0]]
+    foreach master $delay_trims {
+      $first swapMaster [[ord::get_db] findMaster $master]
+      set errors [{*}$error_command]
+      if {[worst $errors] < [lindex $best 0]} {
+        set best [list [worst $errors] $count $master]
+      }
+    }
+    $first swapMaster [[ord::get_db] findMaster $delay_buffer]
+  }
+  lassign $best error count master
+  while {[llength [dict get $delay_chains $name]] - 1 < $count} {
+    grow_chain $name
+  }
+  if {$count} {
+    set first [$block findInst [lindex [dict get $delay_chains $name] 0]]
+    $first swapMaster [[ord::get_db] findMaster $master]
+  }
+  legalize
+  puts [format "tree: %s, %d delay buffers, the first %s, %s ps after legalizing" $name $count \
+    $master [format_errors [{*}$error_command]]]
+}
+
+# Trunk
+
+# The bank clk pins came off clk before the tree was built. They are sorted south to north.
+set block_db [ord::get_db_block]
+set bank_master [lindex $trunk_masters 0]
+set bank_pins {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] in $trunk_masters} {
+    lappend bank_pins [$inst findITerm clk]
+  }
+}
+set bank_pins [lmap pair [lsort -integer -index 1 [lmap iterm $bank_pins {
+  list $iterm [lindex [iterm_center $iterm] 1]}]] {lindex $pair 0}]
+
+# Repeaters every trunk_span (um) from one point to another, horizontal leg first; returns
+# the net that arrives at the far end.
+proc trunk_wire {net from to} {
+  global trunk_buffer trunk_span trunk_count
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set span [ord::microns_to_dbu $trunk_span]
+  set width [expr {abs($x1 - $x0)}]
+  set length [expr {$width + abs($y1 - $y0)}]
+  for {set at $span} {$at < $length} {incr at $span} {
+    set along [expr {min($at, $width)}]
+    set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+    set y [expr {$y0 + ($y1 >= $y0 ? $at - $along : $along - $at)}]
+    set net [create_buffer $trunk_buffer "clkbuf_trunk_[incr trunk_count]" [list $x $y] $net]
+  }
+  return $net
+}
+
+# A buffer halfway along each group of pins, with each half of the group below it, and a
+# buffer beside each pin. The pins stand in one column, so both halves of a group see the
+# same wire and cells.
+proc trunk_branch {pins net from x} {
+  global trunk_buffer trunk_count
+  if {[llength $pins] == 1} {
+    set spot [list $x [lindex [iterm_center [lindex $pins 0]] 1]]
+    set net [trunk_wire $net $from $spot]
+    set net [create_buffer $trunk_buffer "clkbuf_trunk_[incr trunk_count]" $spot $net]
+    [lindex $pins 0] connect $net
+    return
+  }
+  set low [lindex [iterm_center [lindex $pins 0]] 1]
+  set high [lindex [iterm_center [lindex $pins end]] 1]
+  set middle [list $x [expr {($low + $high) / 2}]]
+  set net [trunk_wire $net $from $middle]
+  set net [create_buffer $trunk_buffer "clkbuf_trunk_[incr trunk_count]" $middle $net]
+  set half [expr {[llength $pins] / 2}]
+  trunk_branch [lrange $pins 0 [expr {$half - 1}]] $net $middle $x
+  trunk_branch [lrange $pins $half end] $net $middle $x
+}
+
+proc port_start {port} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 2.0])}]
+  return [list $x $y]
+}
+
+set clk_net [[$block_db findBTerm clk] getNet]
+set clk_tree_loads [loads $clk_net]
+set trunk_count 0
+set start [port_start clk]
+set net [create_buffer $trunk_buffer "clkbuf_trunk_0" $start $clk_net]
+set trunk_x [expr {[lindex [iterm_center [lindex $bank_pins 0]] 0] - [ord::microns_to_dbu 3.0]}]
+trunk_branch $bank_pins $net $start $trunk_x
+legalize
+
+# Each bank's registers are to meet the top's register mean: the bank clk pins plus the
+# bank insertion against the top's mean. A tree later than that gets its chain in the
+# trunk, an earlier one at the root of the register tree.
+proc bank_pins_arrival {corner} {
+  global bank_pins
+  set sum 0.0
+  foreach iterm $bank_pins {
+    set sum [expr {$sum + [clock_arrival [iterm_name $iterm] $corner]}]
+  }
+  return [expr {$sum / [llength $bank_pins]}]
+}
+
+proc tree_offsets {clock pin} {
+  global corners
+  set offsets {}
+  foreach corner $corners {
+    dict set offsets $corner [expr {[register_mean $clock $corner] - [clock_arrival $pin $corner]}]
+  }
+  return $offsets
+}
+
+# The register tree's mean follows its root pin, the banks' follows their clk pins.
+proc bank_error {sign pin offsets} {
+  global corners bank_master
+  return [lmap corner $corners {
+    set tree [expr {[clock_arrival $pin $corner] + [dict get $offsets $corner]}]
+    set banks [expr {[bank_pins_arrival $corner] + [bank_insertion $bank_master $corner]}]
+    expr {$sign * ($tree - $banks)}
+  }]
+}
+
+# Mean clock arrival at a clock's registers, SRAMs and banks left out
+proc register_mean {clock corner} {
+  global macro_masters black_boxes
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $macro_masters $black_boxes]} {
+      set sum [expr {$sum + [clock_arrival $pin $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc tree_error {clock targets} {
+  global corners
+  return [lmap corner $corners {
+    expr {[register_mean $clock $corner] - [dict get $targets $corner]}
+  }]
+}
+
+create_chain clkbuf_delay_clk $clk_net $clk_tree_loads $start
+legalize
+set pin [iterm_name [lindex $clk_tree_loads 0]]
+set offsets [tree_offsets clk $pin]
+foreach corner $corners {
+  puts [format "tree: %s, bank clk pins %.1f ps, bank insertion %.1f ps, top registers %.1f ps" \
+    $corner [bank_pins_arrival $corner] [bank_insertion $bank_master $corner] \
+    [expr {[clock_arrival $pin $corner] + [dict get $offsets $corner]}]]
+}
+if {[lindex [bank_error 1 $pin $offsets] 0] < 0} {
+  fit_chain clkbuf_delay_clk [list bank_error 1 $pin $offsets]
+} else {
+  dict set delay_chains clkbuf_delay_trunk clkbuf_trunk_0
+  fit_chain clkbuf_delay_trunk [list bank_error -1 $pin $offsets]
+}
+
+# aclk's registers meet clk's.
+set aclk_net [[$block_db findBTerm aclk] getNet]
+set aclk_tree_loads [loads $aclk_net]
+create_chain clkbuf_delay_aclk $aclk_net $aclk_tree_loads [port_start aclk]
+legalize
+set targets {}
+foreach corner $corners {
+  dict set targets $corner [register_mean clk $corner]
+}
+fit_chain clkbuf_delay_aclk [list tree_error aclk $targets]
+
+foreach corner $corners {
+  puts [format "tree: %s, registers of clk %.1f ps, of aclk %.1f ps, of the banks %.1f ps" $corner \
+    [register_mean clk $corner] [register_mean aclk $corner] \
+    [expr {[bank_pins_arrival $corner] + [bank_insertion $bank_master $corner]}]]
+}
