@@ -435,11 +435,13 @@ module lsu_return (
   wire                 pick_found = |complete;
   wire                 pick_held;
   wire                 pick;
+  integer              complete_index;
   integer              pick_index;
 
   always @(*) begin
-    for (pick_index = 0; pick_index < SLOTS; pick_index = pick_index + 1) begin
-      complete[pick_index] = slot_valid[pick_index] && slot_received[pick_index] == 8'hff && !slot_squashed[pick_index];
+    for (complete_index = 0; complete_index < SLOTS; complete_index = complete_index + 1) begin
+      complete[complete_index] = slot_valid[complete_index] && slot_received[complete_index] == 8'hff &&
+                                 !slot_squashed[complete_index];
     end
   end
 
