@@ -14,8 +14,11 @@ if {$::env(VIEW) eq "lef"} {
 # level above does not count it twice. One corner is loaded, so each view keeps its own
 # clock-to-output.
 set ::lsu_timing_view [expr {$::env(VIEW) eq "lib"}]
+# Clocks are propagated from the clock tree stage on, so that the view's arcs carry the
+# bank's own tree. Written with ideal clocks from the global-route database, the setup arc
+# of l1_rsp_tag[4] read 451 ps against 130 ps with the tree propagated.
 set routed [file exists $out_dir/$stage.spef]
-if {$routed} {
+if {$routed || [regexp {^(4_|5_|final)} $stage]} {
   set ::clock_tree_built 1
 }
 read_constraints $sdc_func
