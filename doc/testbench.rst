@@ -24,7 +24,7 @@ from time 0, and a run stops after 30 of them. A watchdog ends a run after
 for 1,000 cycles, so that a mutant that hangs the design costs little time. No
 run keeps the design from resolving for more than about 500 cycles on purpose.
 
-On the RTL the twelve runs take about 8 s together on one thread, and the build
+On the RTL the twelve runs take about 9 s together on one thread, and the build
 about 2 minutes. Loop bounds in the bench are kept in variables because
 Verilator unrolls loops with constant bounds, which made the build take more
 than ten minutes.
@@ -56,8 +56,10 @@ Partner models
      - Model
    * - Core
      - Issues the run's program in order, one operation per offer, holding
-       ``issue_valid`` and the payload until the operation is taken. PCs
-       step by 4 from ``0xA5C3_0040_0000``, so PC bits 47:32 are not zero. An
+       ``issue_valid`` and the payload until the operation is taken. The PC
+       of program operation k is ``0xA5C3_0040_0000`` plus 4 times k times a
+       fixed odd constant (modulo 2^48), so PCs are distinct and every PC bit
+       takes both values among the operations that fault. An
        operation can wait for all older ones to resolve, or also for every
        store to drain. At ``refetch_valid`` the core drops its offer and starts
        again from the operation with ``refetch_pc``, after a handler has removed
@@ -211,7 +213,8 @@ Runs
      - Unaligned unit-stride operations of three beats, across lines and pages.
        Stride-zero loads and stores (strides 0 to 3). Strides of plus and minus
        8, 64, 256, 4096, 4100, 2052, 16 MB and 2 GB. A random mix over four
-       pages, so that loads meet stores.
+       pages, so that loads meet stores. The page-crossing load on the last
+       two tags (see Top cases).
      - Stride-zero stores write element 7 only, through the per-word check.
    * - ``forward``
      - A store, then a load of its words (whole, half, unaligned, gathered, and
@@ -240,8 +243,8 @@ Runs
        to 33 cycles after the load's write. Eight rounds in which three
        stride-zero loads, with other operations between them, read words of a
        late store. The store-during-a-queued-read and re-dispatch cases (see
-       Protocol model cases). The late store behind a stalled bank (see Bank
-       cases).
+       Protocol model cases). The late store behind a stalled bank and the
+       squash swept over a late store (see Bank cases).
      - A load that first wrote stale data gets exactly one refetch, at its PC
        with cause 2, and the store none. Each pair prints the offset. Of
        several loads behind a late store, the oldest gets the one refetch.
@@ -256,10 +259,11 @@ Runs
        errors, 4 in each bank, and 4 TLB faults. Then strided stores that need
        every queue entry of each bank. Then the refetch-with-nothing-to-restore,
        late-response and split-line cases (see Protocol model cases), and a
-       squash of a full load queue of bank 0 whose reads are all out, with the
-       second beat of each line answered 60 cycles after the first. A squash
-       swept over a forwarding load (see Bank cases). Each bank is probed for
-       free entries before and after all of this.
+       squash of a full load queue in each bank whose reads are all out, with
+       the second beat of each line answered 60 cycles after the first. A
+       squash swept over a forwarding load (see Bank cases). Every TLB tag held
+       at a squash (see Top cases). Each bank is probed for free entries
+       before and after all of this.
      - A squash from every bank and from the TLB port. Prints the latest edge of
        a read or write of a squashed operation and the earliest refetch edge.
        Every probe takes as many operations after the faults as before.
@@ -272,7 +276,8 @@ Runs
    * - ``history``
      - 320 random operations, then four rollbacks, each after 56 younger loads
        have written, with 200 random operations between them, so the history
-       rows are reused.
+       rows are reused. The full-window and low-numbers restore cases (see Top
+       cases).
      - At least 150 restores. Prints the latest edge of a first restore.
    * - ``werr``
      - A TLB fault to fill the fault record, then a store in each bank whose
@@ -444,6 +449,53 @@ the pipeline two stages behind. F's TLB fault is released from 2 cycles before t
 15 cycles after D, which sweeps the squash over the two loads. E must keep its
 own store's data, and F gets exactly one refetch.
 
+Squash swept over a late store (``order``, 64 rounds). Store S of bank n (16
+rounds for each bank) has its translation held until the younger stride-zero
+load L has read its word and written back. F, a load younger than L, then takes
+a TLB fault released 0 to 15 cycles after S's translation, so the squash of F
+reaches S's beat at every stage of the ordering check. S is older than F, so its
+check must still find L: L gets exactly one refetch with cause 2 and ends with
+S's data, and F gets one TLB refetch.
+
+Full load queue in every bank (``squash``). The full-queue squash described
+with the late responses runs once in each bank, since a cleared entry that is
+handed out again before both of its late responses have returned shows only in
+the bank where it happens, as a reused tag.
+
+Top cases
+---------
+
+These cases aim at the restore pick, the history flags and the translation tags
+of the top, which random traffic reaches only at a few sequence numbers.
+
+Full window restore (``history``, 64 rounds). A stride-zero store S of bank 0
+resolves and waits for its held write response, so ``base_seq`` stays at S. 61
+loads to the other banks follow, then F, a load whose translation fault is held,
+and the youngest load L, 63 numbers past S, which writes back while F holds the
+head. F is then released, and L's register must be restored before the refetch.
+Padding loads put S on a different number modulo 64 in each round, so that every
+position of the window's oldest and youngest numbers in the restore pick is
+used.
+
+Restore within the lowest eight numbers (``history``, 8 rounds). F takes a
+number that is 0 modulo 64, with nothing older left in the LSU, and its
+translation fault is held. Loads follow up to number ``cut``, stores up to
+number 7 and then eight more loads, all written back before F is released. The
+cut moves from 0 to 7, so that the youngest restore in the lowest group of eight
+is at every place in it while younger groups are restored first.
+
+Every TLB tag held at a squash (``squash``). F and 15 younger loads, each on a
+page of its own, hold all 16 tags with their translations held when F's fault
+is released. The core is held before issuing F again until 40 cycles after the
+15 responses have come back. Each of them must be dropped, so a response taken
+for a squashed load shows as a read or a register write with no live load.
+
+Page-crossing load on the last two tags (``strided``, 20 rounds). Fourteen loads
+with held translations take tags 0 to 13, and a load X that crosses a page then
+takes tags 14 and 15. X's two translations are released one cycle apart, so the
+second page reaches expansion in the cycle after the first has taken X's return
+image. X must write back once, with its data, in every round.
+
 Readings of the specification
 -----------------------------
 
@@ -493,6 +545,45 @@ not checked. Restore gaps are not checked once a nested fault has extended a
 restore. The bits of ``CTRL`` other than ``COUNT_EN`` are not checked. The
 throughput figures are printed, not judged: the goal of 1.7 beats per cycle is
 judged by the sign-off tool.
+
+The mutants below survive every run. For all but the image case we hold that no
+test at the ports can catch them (line numbers are those of the RTL they were
+drawn from).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Place
+     - Change
+     - Why it cannot be seen
+   * - ``bank_squash.v`` line 76, ``keep``
+     - Bit 3 of ``seq - first`` stuck at 1 before ``distance < 64``
+     - Setting bit 3 never moves a value across 64, so the compare gives the
+       same result for every input.
+   * - ``bank_forward.v`` line 196, ``read_a``
+     - ``read_forward[0]`` stuck at 1 in the read enable of the low macro
+     - The extra read returns words that the merge does not take. It only
+       keeps the drain engine off the macro for that cycle, which delays a
+       write to L1 without changing its order or data, and the interface sets
+       no bound on when a resolved store drains.
+   * - ``lsu_tlb_port.v`` line 384, ``image_needed``
+     - The entries of a load that took its return image in the cycle before
+       still count as needing one
+     - A load whose second page reaches expansion in the cycle after its first
+       (the page-crossing case) takes a second image, which stays behind
+       without data. The runs see only fewer images free, so the ``strided``
+       run takes 8,200 cycles instead of 6,600, and the interface sets no
+       bound on that. We have not shown that a later load can never use such
+       an image, so this one is a weakness rather than a proof.
+   * - ``bank_squash.v`` line 168, ``fault_line``
+     - The fault line takes ``violation_line`` in every cycle without a new
+       fault
+     - The top copies the fault line into its squash register in the cycle
+       after the bank fault register loads, which is the only cycle in which a
+       bank fault can be selected. A fault that does not win then is younger
+       than the squash that beat it and is cleared at edge 4, so a line changed
+       later never reaches ``FAULT_ADDR``.
 
 Some bank behaviours cannot be seen at the ports of ``lsu_top``, because the top
 never makes them matter. A beat of F or younger could only stay in a bank's input

@@ -19,6 +19,7 @@ module lsu_tb;
   import lsu_ref_pkg::*;
 
   localparam bit [47:0] PC_BASE = 48'hA5C3_0040_0000;
+  localparam bit [45:0] PC_STEP = 46'h1F3A_5C69_B2D7;
   localparam bit [47:0] VA_BASE = 48'h3C80_0000_0000;
   localparam int MAX_OPS = 8192;
   localparam int FOREVER = 32'h7FFF_FFFF;
@@ -282,6 +283,7 @@ module lsu_tb;
   int strided_zero_ops = 24;
   int stride_kinds = 14;
   int ops_per_stride = 4;
+  int page_cross_rounds = 20;
   int forward_pairs = 16;
   int swap_rounds = 4;
   int ladder_rounds = 8;
@@ -294,6 +296,7 @@ module lsu_tb;
   int oldest_rounds = 8;
   int redispatch_rounds = 8;
   int stalled_store_rounds = 6;
+  int kill_sweep_rounds = 64;
   int queue_phases = 2;
   int queue_stores = 12;
   int queue_loads = 6;
@@ -306,6 +309,8 @@ module lsu_tb;
   int nested_gaps = 4;
   int history_episodes = 4;
   int history_younger = 56;
+  int window_positions = 64;
+  int low_cuts = 8;
   int werr_rounds = 4;
   int werr_loads = 24;
   int random_blocks = 6;
@@ -343,7 +348,9 @@ module lsu_tb;
     op.vreg = store ? 5'(rnd()) : vreg;
     op.base = base;
     op.stride = stride;
-    op.pc = PC_BASE + 48'(idx) * 48'd4;
+    // An odd multiple of the index keeps PCs distinct, and every PC bit takes both values
+    // among the operations that fault.
+    op.pc = PC_BASE + {46'(idx) * PC_STEP, 2'b00};
     op.data = rnd256();
     prog.push_back(op);
     prog_barrier.push_back(barrier);
@@ -2033,6 +2040,49 @@ module lsu_tb;
     // random mix over four pages so loads meet stores
     add_random(360, window, 16384, 40, 50);
     run_program();
+
+    // A load X that crosses a page gets the last two TLB tags, because fourteen older loads
+    // hold the others with their translations held. X's two pages come back on consecutive
+    // cycles, the lower first.
+    knobs_default();
+    for (int round = 0; round < page_cross_rounds; round++) begin
+      int holders [$];
+      int x;
+      bit [36:0] low_key;
+      bit [36:0] high_key;
+      holders.delete();
+      for (int i = 0; i < tag_count - 2; i++)
+        holders.push_back(add_load(5'(i), region(5) + 48'(round * 16 + i) * 48'h1000 + 48'h80, i == 0 ? 2 : 0));
+      x = add_load(5'(16 + round % 16), region(6) + 48'(round) * 48'h2000 + 48'hFF0 + 48'(4 * (round % 4)));
+      foreach (holders[i])
+        tlb_hold[{1'b0, prog[holders[i]].base[47:12]}] = 1;
+      low_key = {1'b0, prog[x].base[47:12]};
+      high_key = low_key + 37'd1;
+      tlb_hold[low_key] = 1;
+      tlb_hold[high_key] = 1;
+      fork
+        run_program();
+        begin
+          int waited;
+          waited = 0;
+          while ((tlb_hold[low_key] != 2 || tlb_hold[high_key] != 2) && waited < 300) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (waited >= 300)
+            fail($sformatf("page-crossing load op %0d did not send both translations behind the held tags", x));
+          tlb_hold.delete(low_key);
+          wait_cycles(1);
+          tlb_hold.delete(high_key);
+          while (prog_wb_cycle[x] < 0 && waited < 300) begin
+            @(negedge clk);
+            waited++;
+          end
+          foreach (holders[i])
+            tlb_hold.delete({1'b0, prog[holders[i]].base[47:12]});
+        end
+      join
+    end
     note($sformatf("%0d operations, %0d refetches (%0d ordering)", prog.size(), refetch_count, refetch_by_cause[2]));
   endtask
 
@@ -2675,6 +2725,48 @@ module lsu_tb;
         fail($sformatf("load op %0d read before the late store op %0d: %0d refetches (cause %0d), expected one ordering refetch",
                        l, s, prog_refetches[l], prog_refetch_cause[l]));
     end
+
+    // Store S reaches bank n after the younger load L has read its word and written back,
+    // and F, younger than L, takes a translation fault released 0 to 15 cycles after S's
+    // translation, so the squash of F meets S's beat at every stage of the ordering check.
+    for (int round = 0; round < kill_sweep_rounds; round++) begin
+      int bank;
+      int delay;
+      int s;
+      int l;
+      int f;
+      bit [47:0] addr;
+      bit [36:0] store_key;
+      bit [36:0] fault_key;
+      bank = round / 16;
+      delay = round % 16;
+      addr = in_bank(region(57) + 48'(round) * 48'h1000 + 48'h100, bank) + 48'(4 * (round % 4));
+      s = add_sstore(addr, 32'h0, 2);
+      l = add_sload(5'd1, addr, 32'h0);
+      f = add_load(5'd2, in_bank(region(58) + 48'(round) * 48'h1000 + 48'h40, (bank + 1) % 4));
+      store_key = {1'b1, addr[47:12]};
+      fault_key = {1'b0, prog[f].base[47:12]};
+      tlb_hold[store_key] = 1;
+      tlb_fault_page[fault_key[35:0]] = 1;
+      tlb_hold[fault_key] = 1;
+      fork
+        run_program();
+        begin
+          while (prog_wb_cycle[l] < 0 || tlb_hold[fault_key] != 2 || tlb_hold[store_key] != 2)
+            @(negedge clk);
+          wait_cycles(4);
+          tlb_hold.delete(store_key);
+          wait_cycles(delay);
+          tlb_hold.delete(fault_key);
+        end
+      join
+      if (prog_refetches[l] != 1 || prog_refetch_cause[l] != 2)
+        fail($sformatf("load op %0d read before store op %0d, squash %0d cycles later: %0d refetches (cause %0d), expected one ordering refetch",
+                       l, s, delay, prog_refetches[l], prog_refetch_cause[l]));
+      if (prog_refetches[f] != 1 || prog_refetch_cause[f] != 0)
+        fail($sformatf("op %0d: %0d refetches (cause %0d), expected one TLB refetch", f, prog_refetches[f],
+                       prog_refetch_cause[f]));
+    end
     note($sformatf("%0d ordering refetches", refetch_by_cause[2]));
   endtask
 
@@ -2934,18 +3026,18 @@ module lsu_tb;
       join
     end
 
-    // A squash clears a full load queue whose reads are all out. An entry may only be
-    // used again once the late responses of both its beats have come back.
-    begin
+    // A squash clears a full load queue whose reads are all out, once in each bank. An
+    // entry may only be used again once the late responses of both its beats have come back.
+    for (int bank = 0; bank < bank_count; bank++) begin
       int f;
       int first;
       int last;
       int events;
       bit [36:0] key;
-      f = add_load(5'd1, region(48) + 48'h40, 2);
+      f = add_load(5'd1, region(48) + 48'(bank) * 48'h1000 + 48'h40, 2);
       first = prog.size();
       for (int i = 0; i < probe_ops / 2; i++)
-        void'(add_load(5'(2 + i), in_bank(region(49) + 48'(i) * 48'h100, 0)));
+        void'(add_load(5'(2 + i), in_bank(region(49) + 48'(bank) * 48'h10_0000 + 48'(i) * 48'h100, bank)));
       last = prog.size() - 1;
       key = {1'b0, prog[f].base[47:12]};
       tlb_fault_page[key[35:0]] = 1;
@@ -3080,6 +3172,53 @@ module lsu_tb;
                        prog_refetch_cause[f]));
       if (prog_refetches[e] != 0)
         fail($sformatf("load op %0d, older than the fault, was refetched", e));
+    end
+
+    // F and fifteen younger loads, each on a page of its own, hold all sixteen TLB tags
+    // when F's fault squashes the loads. The core waits before issuing F again until the
+    // held responses have come back, so a response that is not dropped shows as a read
+    // or a register write with no live load.
+    begin
+      int f;
+      int younger [$];
+      bit [36:0] f_key;
+      younger.delete();
+      f = add_load(5'd1, region(52) + 48'h40, 2);
+      for (int i = 0; i < tag_count - 1; i++)
+        younger.push_back(add_load(5'(2 + i), region(53) + 48'(i) * 48'h1000 + 48'h80));
+      f_key = {1'b0, prog[f].base[47:12]};
+      tlb_fault_page[f_key[35:0]] = 1;
+      tlb_hold[f_key] = 1;
+      foreach (younger[i])
+        tlb_hold[{1'b0, prog[younger[i]].base[47:12]}] = 1;
+      fork
+        run_program();
+        begin
+          bit all_sent;
+          int waited;
+          all_sent = 0;
+          waited = 0;
+          while (!all_sent && waited < 400) begin
+            @(negedge clk);
+            waited++;
+            all_sent = tlb_hold[f_key] == 2;
+            foreach (younger[i])
+              if (tlb_hold[{1'b0, prog[younger[i]].base[47:12]}] != 2)
+                all_sent = 0;
+          end
+          if (!all_sent)
+            fail("the sixteen translations of the tag case were not all sent");
+          core_gate = f;
+          tlb_hold.delete(f_key);
+          while (prog_refetches[f] == 0)
+            @(negedge clk);
+          wait_cycles(4);
+          foreach (younger[i])
+            tlb_hold.delete({1'b0, prog[younger[i]].base[47:12]});
+          wait_cycles(40);
+          core_gate = -1;
+        end
+      join
     end
 
     // every entry is back after the faults
@@ -3231,6 +3370,95 @@ module lsu_tb;
       add_random(200, warm, 65536, 25, 10, region(16));
     end
     run_program();
+
+    // Full window. Store S of bank 0 holds base_seq at its write response, F takes a
+    // translation fault and the youngest load L, 63 numbers past S, writes back before F
+    // is released. The rounds put S on every number modulo 64, and L must be restored in
+    // each.
+    for (int round = 0; round < window_positions; round++) begin
+      int s;
+      int f;
+      int l;
+      int pad;
+      bit [47:0] store_va;
+      bit [36:0] key;
+      pad = (round - int'(next_seq)) & 63;
+      for (int i = 0; i < pad; i++)
+        void'(add_load(5'(i % 24), in_bank(region(18) + 48'(round * 64 + i) * 48'h100, 1 + i % 3)));
+      store_va = in_bank(region(19) + 48'(round) * 48'h1000 + 48'h100, 0);
+      s = add_sstore(store_va, 32'h0, 2);
+      for (int i = 0; i < window_size - 3; i++)
+        void'(add_load(5'(i % 24), in_bank(region(20) + 48'(round * 64 + i) * 48'h100, 1 + i % 3)));
+      f = add_load(5'd30, region(21) + 48'(round) * 48'h1000 + 48'h40);
+      l = add_load(5'd31, in_bank(region(22) + 48'(round) * 48'h1000 + 48'h100, 1));
+      key = {1'b0, prog[f].base[47:12]};
+      tlb_fault_page[key[35:0]] = 1;
+      tlb_hold[key] = 1;
+      l1_whold[beat_of(store_va)] = 1;
+      fork
+        run_program();
+        begin
+          int waited;
+          waited = 0;
+          while (prog_wb_cycle[l] < 0 && waited < 600) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (prog_wb_cycle[l] < 0 || seq_of(s) % 64 != round)
+            fail($sformatf("full window at %0d: load op %0d did not write back behind store op %0d", round, l, s));
+          wait_cycles(8);
+          tlb_hold.delete(key);
+          while (prog_refetches[f] == 0 && waited < 1200) begin
+            @(negedge clk);
+            waited++;
+          end
+          l1_whold.delete(beat_of(store_va));
+        end
+      join
+      if (prog_refetches[f] != 1)
+        fail($sformatf("full window at %0d: op %0d has %0d refetches, expected one", round, f, prog_refetches[f]));
+    end
+
+    // The restore pick within the lowest eight numbers. F takes number 0 modulo 64 with a
+    // translation fault and nothing older in the LSU, so base_seq is F. Loads follow up to
+    // number cut, stores to number 7, then eight more loads, all written back before F is
+    // released, and each round moves the cut.
+    for (int cut = 0; cut < low_cuts; cut++) begin
+      int f;
+      int last;
+      int pad;
+      bit [36:0] key;
+      pad = (64 - int'(next_seq)) & 63;
+      for (int i = 0; i < pad; i++)
+        void'(add_load(5'(i % 24), in_bank(region(23) + 48'(cut * 64 + i) * 48'h100, i % 4)));
+      f = add_load(5'd31, region(25) + 48'(cut) * 48'h1000 + 48'h40, 2);
+      for (int i = 1; i < 16; i++) begin
+        bit [47:0] va;
+        va = in_bank(region(26) + 48'(cut * 16 + i) * 48'h100, i % 4);
+        if (i > cut && i < 8)
+          void'(add_store(va));
+        else
+          void'(add_load(5'(i), va));
+      end
+      last = prog.size() - 1;
+      key = {1'b0, prog[f].base[47:12]};
+      tlb_fault_page[key[35:0]] = 1;
+      tlb_hold[key] = 1;
+      fork
+        run_program();
+        begin
+          int waited;
+          waited = 0;
+          while (prog_wb_cycle[last] < 0 && waited < 400) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (seq_of(f) % 64 != 0)
+            fail($sformatf("low restore round %0d: op %0d has number %0d", cut, f, seq_of(f)));
+          tlb_hold.delete(key);
+        end
+      join
+    end
     note($sformatf("%0d operations, %0d refetches, %0d restores, first restore at edge %0d at the latest over %0d rollbacks",
                    prog.size(), refetch_count, restores_total, max_first_restore_edge, restore_episodes));
     if (restores_total < 150)
