@@ -113,6 +113,36 @@ fill, and utilization counts cells, taps and macros over the core.
      - 2,341 after 3 iterations
      - 6,553 (65.1%)
      - ``bank_routing.rst``
+   * - 10
+     - bank, clock gates copied, wide leaves split
+     - final, GDS, sign-off run
+     - -11.8
+     - -112.8
+     - +5.4
+     - 0
+     - 8 after 5 iterations
+     - 5,992 (65.1%)
+     - ``bank_clock_gates.rst``, ``bank_signoff.rst``
+   * - D5
+     - top, run D5's RTL, on the placed bank's views
+     - placement
+     - -21.6
+     - -376.9
+     - -21.4
+     - not run
+     - not run
+     - 53,302 cells
+     - ``top_legal.rst``
+   * - E1
+     - top, first tree on D5's RTL, no repair
+     - clock tree
+     - -376.9
+     - -223,432
+     - -311.5
+     - not run
+     - not run
+     - 10,800 (83.0%)
+     - ``top_clock_tree.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

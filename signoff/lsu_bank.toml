@@ -53,6 +53,13 @@ output_ns = [0.0, 0.706]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# With 16 entries the top bit of the tag's entry field is always 0 (the plan, Operation,
+# In the bank: tags are {write, entry[4:0], beat[1:0]} for up to 32 entries).
+[[allow]]
+what = "constant_output"
+names = ["l1_req_tag[6]"]
+reason = "LSU_ENTRIES is 16, so entry bit 4 of every L1 tag is 0; the port keeps the width for up to 32 entries"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
