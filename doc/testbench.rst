@@ -23,6 +23,9 @@ from time 0, and a run stops after 30 of them. A watchdog ends a run after
 60,000 cycles. A run also fails, and stops at once, when no operation resolves
 for 1,000 cycles, so that a mutant that hangs the design costs little time. No
 run keeps the design from resolving for more than about 500 cycles on purpose.
+The design's own assertions are switched on two cycles after the first reset
+ends. The netlist simulations start every flop at random, and before that
+reset a bound such as the steer's credit count can hold any value.
 
 On the RTL the twelve runs take about 9 s together on one thread, and the build
 about 2 minutes. Loop bounds in the bench are kept in variables because

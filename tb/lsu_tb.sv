@@ -3808,7 +3808,10 @@ module lsu_tb;
   // ---------------------------------------------------------------------------
   // main
 
+  // The design's assertions come on after the first reset. Before it the netlist
+  // simulations start every flop at random, so a bound can read as broken.
   initial begin
+    $assertoff;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -3916,6 +3919,7 @@ module lsu_tb;
     rst_n = 1;
     aresetn = 1;
     wait_cycles(2);
+    $asserton;
 
     case (test_name)
       "workload":   test_workload();
