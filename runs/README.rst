@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run of the physical flow that decided something. Up to placement, timing
+Every run of the physical flow that decided something. ``signoff.csv`` holds
+the main figures of the bank's last complete sign-off run, written by
+``signoff run signoff/lsu_bank.toml --record``, for the record check. Up to placement, timing
 is at the slow corner with placement parasitics and ideal clocks, so hold says
 little there. From the clock tree on, clocks are propagated, setup is the slow
 corner's and hold the worse of the slow and fast corners, on placement
