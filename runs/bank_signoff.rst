@@ -79,7 +79,9 @@ What each failure needs:
 - ``gatesim``: every gate-level run stopped at the first edge on the steer's
   credit assertion, since the netlist simulations start every flop at random
   and the assertion read the state before any reset. The bench now turns the
-  design's assertions on after the first reset (commit 84067f5).
+  design's assertions on after the first reset (commit 84067f5), and
+  ``--only gatesim,structure`` on the same layout then passed 24 of 24 and
+  7 of 7.
 - ``electrical``: the ``scan_en`` fanout tree from placement has 227 input
   pins with slow edges. Repair in the flow leaves the net alone, because the
   functional SDC holds ``scan_en`` at 0 by case analysis. The next run repairs

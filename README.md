@@ -65,7 +65,8 @@ Open, with figures in `signoff/pending` or the runs table:
   the RTL comparison, where unpacked-array registers find no partner by name;
   a constant output now listed with its reason; and the gate-level runs, which
   stopped on an assertion read before the first reset, now switched on after
-  it. The last two have not been run again in a complete run.
+  it. The last two pass in a run of `--only gatesim,structure` on the same
+  layout (24 of 24 and 7 of 7), not yet in a complete run.
 - The bank's utilization is 63.1% against 56%: its core was sized at 56% of
   the synthesized area, before the clock tree, repair and 3,600 hold buffers.
 - The top's own logic is 50,324 cells against the size check's 45,000. The
