@@ -180,6 +180,16 @@ Detailed routing (``flow/lib/route.tcl``). ``detailed_route`` on the same
 layers, up to 64 iterations. Any marker left in
 ``reports/5_route_drc.rpt`` fails the stage.
 
+ECO (``flow/lib/eco.tcl``, edits in ``flow/<block>/eco.tcl``, ``make
+eco-bank``). The routed database is extracted and timed at both corners, the
+block's edits run (for the bank: repair of the ``scan_en`` tree with its case
+analysis taken off, then setup and hold repair), and the cells are legalized.
+Every net of a moved, resized or new cell and every net that carries one of
+the router's markers loses its wires, and the incremental global router and
+a detailed routing pass route them again into ``5_2_eco.odb``. The final stage
+does not read it yet: its first run on bank run 10 had not finished when this
+was written.
+
 Final (``flow/lib/final.tcl``). Filler cells (``FILLER``, ``FILLERxp5``, no
 decaps, which could break spacing to the routed wires) fill every row. The
 database, DEF and netlist are written before extraction, which drops the

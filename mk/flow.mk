@@ -66,6 +66,8 @@ $(SIG)/$(1)/grt: FORCE
 	@scripts/signature.sh $$@ flow/lib/grt.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/route: FORCE
 	@scripts/signature.sh $$@ flow/lib/route.tcl flow/$(1)/route.tcl
+$(SIG)/$(1)/eco: FORCE
+	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/final: FORCE
 	@scripts/signature.sh $$@ flow/lib/final.tcl
 endef
@@ -91,7 +93,7 @@ build/%/reports/3_place_slow.rpt: build/%/3_place.odb $(SIG)/%/report
 	  $(OPENROAD) -log build/$*/logs/3_place_report.log flow/lib/report.tcl
 
 # Stage databases and the final files are kept, though make sees some as intermediate.
-.PRECIOUS: build/%/3_scan.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb \
+.PRECIOUS: build/%/3_scan.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_2_eco.odb \
 	build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef
 
 # Clock tree and routing, repaired at the slow and fast corners together. The tree stage
@@ -109,6 +111,11 @@ build/%/5_1_grt.odb: build/%/4_cts.odb $(SIG)/%/grt
 build/%/5_route.odb: build/%/5_1_grt.odb $(SIG)/%/route
 	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_route.log flow/lib/route.tcl
+
+# ECO on the routed database (flow/<block>/eco.tcl), with a routing pass over what it touched
+build/%/5_2_eco.odb: build/%/5_route.odb $(SIG)/%/eco
+	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
+	  $(OPENROAD) -log build/$*/logs/5_2_eco.log flow/lib/eco.tcl
 
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: \
 		build/%/5_route.odb $(SIG)/%/final
@@ -165,6 +172,7 @@ report-bank: build/lsu_bank/reports/3_place_slow.rpt
 cts-bank: build/lsu_bank/4_cts.odb
 grt-bank: build/lsu_bank/5_1_grt.odb
 route-bank: build/lsu_bank/5_route.odb
+eco-bank: build/lsu_bank/5_2_eco.odb
 final-bank: build/lsu_bank/final.odb
 gds-bank: build/lsu_bank/final.gds
 views-bank: $(BANK_VIEWS)
