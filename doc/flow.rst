@@ -176,9 +176,12 @@ to detailed routing while setup at the slow corner is worse than
 timing and extraction after routing recovers only some tens of ps. It writes
 ``5_1_grt_failed.odb`` for diagnosis instead.
 
-Detailed routing (``flow/lib/route.tcl``). ``detailed_route`` on the same
-layers, up to 64 iterations. Any marker left in
-``reports/5_route_drc.rpt`` fails the stage.
+Detailed routing (``flow/lib/route.tcl``, settings in
+``flow/<block>/route.tcl``). ``detailed_route`` on the same layers, with an end
+iteration per block (4 in the bank, which runs iterations 0 to 4). Each
+iteration of the bank took 25 to 40 minutes on 6 threads, so the stage writes
+``5_route.odb`` with whatever markers remain in ``reports/5_route_drc.rpt``,
+and sign-off's routing check fails on any of them.
 
 ECO (``flow/lib/eco.tcl``, edits in ``flow/<block>/eco.tcl``, ``make
 eco-bank``). The routed database is extracted and timed at both corners, the
