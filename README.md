@@ -98,7 +98,8 @@ levels, every testbench run with four more seeds, the bank through placement
 with the flow checks, the floorplan and scan target script, `signoff run
 --early` at both levels, the withdrawn-shape and four-state checks, and the
 bad-input case of each of the project's own checks, and ends with a count of
-passed and failed steps. A clean clone took 25 minutes (`runs/ci_75af1e0.rst`).
+passed and failed steps. A clean clone of 751170a passed all 19 steps in 25
+minutes (`runs/ci_751170a.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and every own check, and prints one line per item.
