@@ -120,3 +120,10 @@ The top's own logic stays at 50,324 cells against the size check's 45,000
 (return unit about 20,000, steer 15,000, TLB port 7,100, squash 4,700). The
 bench passes at both levels on D5's RTL with 1.75 beats per cycle. Scan
 stitching, the clock tree and routing were not run on it.
+
+The same RTL placed again in the project's own build folder, on views written
+from the bank's global-route database, read -139.8 ps, all on the fabric
+inputs into the banks (``u_bank1/l1_rsp_tag[4]``). Those views had been
+written with ideal clocks, so their setup arc at that pin was 451 ps against
+130 ps with the bank's tree propagated (commit f9f32fb changes that). The top
+has not been placed on the routed bank's views yet.
