@@ -34,7 +34,7 @@ sign-off run) unless a row names another run.
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_75af1e0.rst` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_751170a.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,941 at synthesis, 37,499 placed after routing | bank synthesis, `runs/bank_signoff.rst` |
 | Cells, top's own logic | about 15,000; size check 45,000 | 50,324, **missed** | `runs/top_legal.rst`, run D5 |
 | Cells, whole design | about 107,000 | 178,088 at synthesis (4 x 31,941 + 50,324), **missed** | |
@@ -59,7 +59,7 @@ on a bad input, and the landing checks in CI with coverage.
 Open, with figures in `signoff/pending` or the runs table:
 
 - The bank's complete sign-off run (`runs/bank_signoff.rst`) fails seven
-  checks, each with a row in `signoff/pending`: eight router markers after
+  checks, five of them with a row in `signoff/pending`: eight router markers after
   five routing iterations, one of them a short that LVS also finds; setup
   -11.8 ps at slow on 15 endpoints; slow edges on the `scan_en` fanout tree;
   the RTL comparison, where unpacked-array registers find no partner by name;
@@ -67,6 +67,9 @@ Open, with figures in `signoff/pending` or the runs table:
   stopped on an assertion read before the first reset, now switched on after
   it. The last two pass in a run of `--only gatesim,structure` on the same
   layout (24 of 24 and 7 of 7), not yet in a complete run.
+- The ECO stage that should clear the markers, the `scan_en` slew and the
+  last setup misses (`make eco-bank`) is written but its first run had not
+  finished, and the final stage does not read its database yet.
 - The bank's utilization is 63.1% against 56%: its core was sized at 56% of
   the synthesized area, before the clock tree, repair and 3,600 hold buffers.
 - The top's own logic is 50,324 cells against the size check's 45,000. The
