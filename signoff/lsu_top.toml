@@ -2,6 +2,9 @@ include = "signoff/lsu_top.limits.toml"
 design = "designs/lsu_top.json"
 patience = 4
 
+# aclk is clk divided by two outside, with its rising edges on every other clk edge
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/lsu_top/synth.v"
 odb = "build/lsu_top/final.odb"
@@ -79,3 +82,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["issue_base[0]", "issue_base[1]", "issue_stride[0]", "issue_stride[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "element addresses are word aligned, so base and stride bits 1:0 are ignored, as are AXI4-Lite address bits 1:0 and the prot inputs"
+
+# the slave answers only OKAY and SLVERR
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "OKAY is 2'b00 and SLVERR 2'b10, so bit 0 of every response is 0"
