@@ -117,9 +117,18 @@ build/%/5_2_eco.odb: build/%/5_route.odb $(SIG)/%/eco
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_2_eco.log flow/lib/eco.tcl
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: \
-		build/%/5_route.odb $(SIG)/%/final
-	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
+# The final stage starts from the ECO database where the block has an ECO, else from the
+# routed one.
+FINAL_INPUT_lsu_bank = 5_2_eco
+FINAL_INPUT_lsu_top = 5_route
+
+build/lsu_bank/final.odb build/lsu_bank/final.def build/lsu_bank/final.v build/lsu_bank/final.spef: \
+		build/lsu_bank/$(FINAL_INPUT_lsu_bank).odb
+build/lsu_top/final.odb build/lsu_top/final.def build/lsu_top/final.v build/lsu_top/final.spef: \
+		build/lsu_top/$(FINAL_INPUT_lsu_top).odb
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: $(SIG)/%/final
+	BLOCK=$* BUILD_DIR=build/$* FINAL_INPUT=$(FINAL_INPUT_$*) $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/6_final.log flow/lib/final.tcl
 
 # GDS: KLayout streams the DEF with the platform's layer map and merges the cell layouts,
@@ -130,11 +139,21 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The top places the bank's own GDS and needs the abstracts of its SRAMs and of the bank.
+GDS_LEFS_lsu_bank = $(GDS_LEFS)
+GDS_CELLS_lsu_bank = $(GDS_CELLS)
+GDS_LEFS_lsu_top = $(GDS_LEFS) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x25,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	build/lsu_bank/views/lsu_bank.lef
+GDS_CELLS_lsu_top = $(GDS_CELLS) build/lsu_bank/final.gds
+
+build/lsu_top/final.gds: build/lsu_bank/final.gds
+
 build/%/final.gds: build/%/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output build/$*/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir build/$*
+	  --output build/$*/klayout.lyt --lef-files $(GDS_LEFS_$*) --reference-dir build/$*
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(GDS_CELLS_$*)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 || \
 	  { tail -20 build/$*/logs/6_gds.log; rm -f $@; exit 1; }

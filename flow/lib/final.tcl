@@ -3,7 +3,7 @@
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
 source flow/lib/summary.tcl
-read_db $out_dir/5_route.odb
+read_db $out_dir/$::env(FINAL_INPUT).odb
 
 # A net that has an instance's name (the placement's fanout trees name both alike) is
 # renamed, because a SPEF node such as NAME:3 then reads as a pin of that instance, and the

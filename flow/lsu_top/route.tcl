@@ -4,4 +4,6 @@ set route_adjustment 0.25
 # setup WNS (ps) at the slow corner below which detailed routing does not start
 set route_setup_limit -20
 
-set route_iterations 64
+# Routing stops after this many iterations, with its markers left for the ECO stage. The
+# bank's first three iterations took 25 to 40 minutes each on 6 threads.
+set route_iterations 6
