@@ -117,9 +117,10 @@ build/%/5_2_eco.odb: build/%/5_route.odb $(SIG)/%/eco
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_2_eco.log flow/lib/eco.tcl
 
-# The final stage starts from the ECO database where the block has an ECO, else from the
-# routed one.
-FINAL_INPUT_lsu_bank = 5_2_eco
+# The final stage starts from the routed database. The bank's ECO stage crashed in the
+# router on its partly routed database (runs/bank_eco.rst), so its fixes moved into the
+# global routing stage and the final stage does not read it.
+FINAL_INPUT_lsu_bank = 5_route
 FINAL_INPUT_lsu_top = 5_route
 
 build/lsu_bank/final.odb build/lsu_bank/final.def build/lsu_bank/final.v build/lsu_bank/final.spef: \

@@ -31,10 +31,21 @@ stage_summary 5_1_grt_before_repair
 # Repair, then route the moved cells again, in rounds. Repaired nets are timed on estimated
 # wires until they are routed, and the first round's legalization and reroute cost 70 ps of
 # setup and 30 ps of hold, so repair runs again on the new routes.
+# Case analysis holds ports such as scan_en in the functional SDC, and repair skips the nets
+# it holds. Their fanout trees are repaired with the case taken off.
+if {[info exists case_repair_ports]} {
+  unset_case_analysis [get_ports $case_repair_ports]
+  repair_design
+  set_case_analysis 0 [get_ports $case_repair_ports]
+}
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
+
 repair_design
 set_placement_padding -global -left 1 -right 1
 for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement {*}$detailed_placement_options

@@ -1,5 +1,13 @@
-# lsu_bank detailed routing settings, read by the routing stage
+# lsu_bank routing settings, read by the global and detailed routing stages
 
-# Routing stops after this many iterations. Each took 25 to 40 minutes here, and the
-# markers fell from 18,000 to 2,300 over the first three.
-set route_iterations 4
+# The scan_en tree from placement reached 599 ps of slew at the slow corner after
+# extraction in bank run 10, because repair skipped the net that case analysis holds at 0.
+set case_repair_ports {scan_en}
+
+# Run 10 met setup on global-route parasitics and missed it by 11.8 ps after extraction, so
+# repair on global routes keeps this margin (ps).
+set setup_margin 15
+
+# Routing stops after this many iterations. Each of the first three took 25 to 40 minutes,
+# and the markers fell from 18,000 to 2,300 over them and to 8 after five in run 10.
+set route_iterations 8
