@@ -166,8 +166,13 @@ block a few ps worse than the block alone. Detailed placement follows.
 
 Global routing (``flow/lib/grt.tcl``). M2 to M6 for signals and M4 to M6 for
 the clock, with the platform's 0.25 capacity adjustment. ``global_route``
-stops with an error if overflow remains after its congestion iterations. Setup
-and hold are then repaired on global-route parasitics, in up to three rounds
+stops with an error if overflow remains after its congestion iterations. Nets
+that case analysis holds in the functional SDC (``case_repair_ports``, the
+bank's ``scan_en``) are repaired first with the case taken off, since repair
+skips them otherwise and the bank's ``scan_en`` tree reached 599 ps of slew.
+Setup and hold are then repaired on global-route parasitics, with the block's
+``setup_margin`` (15 ps in the bank, the gap that run 10 showed between global
+routes and extraction), in up to three rounds
 of repair, legalization and incremental routing. A repaired net is timed on
 an estimated wire until it is routed again, and in the bank a single round
 lost 70 ps of setup and 30 ps of hold to that. The stage refuses to hand over
@@ -178,20 +183,22 @@ timing and extraction after routing recovers only some tens of ps. It writes
 
 Detailed routing (``flow/lib/route.tcl``, settings in
 ``flow/<block>/route.tcl``). ``detailed_route`` on the same layers, with an end
-iteration per block (4 in the bank, which runs iterations 0 to 4). Each
-iteration of the bank took 25 to 40 minutes on 6 threads, so the stage writes
+iteration per block (8 in the bank, which runs iterations 0 to 8, and 3 in the
+top). The first iterations of the bank took 25 to 40 minutes each on 6
+threads, so the stage writes
 ``5_route.odb`` with whatever markers remain in ``reports/5_route_drc.rpt``,
 and sign-off's routing check fails on any of them.
 
 ECO (``flow/lib/eco.tcl``, edits in ``flow/<block>/eco.tcl``, ``make
 eco-bank``). The routed database is extracted and timed at both corners, the
-block's edits run (for the bank: repair of the ``scan_en`` tree with its case
-analysis taken off, then setup and hold repair), and the cells are legalized.
-Every net of a moved, resized or new cell and every net that carries one of
-the router's markers loses its wires, and the incremental global router and
-a detailed routing pass route them again into ``5_2_eco.odb``. The final stage
-does not read it yet: its first run on bank run 10 had not finished when this
-was written.
+block's edits run, and the cells are legalized. Every net of a moved, resized
+or new cell and every net that carries one of the router's markers loses its
+wires, and the incremental global router and a detailed routing pass route
+them again into ``5_2_eco.odb``. On bank run 10 the router did not keep the
+other nets' wires, reported thousands of nets with pins off their wires and
+stopped on a segmentation fault (``runs/bank_eco.rst``). The bank's edits
+moved into the global routing stage, and the final stage reads
+``5_route.odb`` at both levels (``FINAL_INPUT_<block>`` in ``mk/flow.mk``).
 
 Final (``flow/lib/final.tcl``). Filler cells (``FILLER``, ``FILLERxp5``, no
 decaps, which could break spacing to the routed wires) fill every row. The
@@ -202,7 +209,9 @@ corner's figures.
 
 GDS (``mk/flow.mk``). KLayout streams ``final.def`` with ``def2stream.py`` from
 the installed flow and the platform's layer map, and merges the kit's cell
-layouts, which stay instances. The technology file is generated into the
+layouts, which stay instances. The top's GDS also takes the bank's own GDS,
+and its technology file lists the abstracts of the bank and of the top's SRAM
+shapes. The technology file is generated into the
 block's build folder, because KLayout reads its LEF paths relative to the DEF
 and a GDS streamed with broken paths loses its vias with only a warning. The
 SRAM shapes have no layout and stay empty.
