@@ -145,6 +145,26 @@ fill, and utilization counts cells, taps and macros over the core.
      - not run
      - 10,800 (83.0%)
      - ``top_clock_tree.rst``
+   * - 10 ECO
+     - bank, ECO on run 10's routed database
+     - routing, crashed
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,512,088 after iteration 0
+     - not run
+     - ``bank_eco.rst``
+   * - 11
+     - bank, run 10's tree, scan_en repair and setup margin on global routes
+     - final, GDS, sign-off run
+     - +0.5
+     - 0
+     - +3.5
+     - 0
+     - 0 after 9 iterations
+     - 6,005 (65.3%)
+     - ``bank_run11.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

@@ -1,0 +1,150 @@
+Top run F1: placement to routing on the routed bank's views
+============================================================
+
+The top was placed again on the views of bank run 10's final database (clock
+propagated through the bank's tree), then taken through the clock stage with
+repair, global routing and detailed routing. Threads: 8 throughout. The
+bank's Liberty views rest on its extraction; the SRAMs have typical views
+only, so every figure here is an estimate.
+
+Placement and clock tree
+------------------------
+
+Placement repair ended at +0.1 ps WNS with ideal clocks. The clock stage
+copied the clock gates (520 copies), built the trunk to the bank ``clk`` pins
+and fitted the delay chains:
+
+.. code-block:: text
+
+   tree: slow, bank clk pins 374.7 ps, bank insertion 295.5 ps, top registers 566.2 ps
+   tree: clkbuf_delay_clk, 3 delay buffers, the first BUFx4_ASAP7_75t_R, slow -1.1, fast -6.6 ps after legalizing
+   tree: clkbuf_delay_aclk, 16 delay buffers, the first BUFx4_ASAP7_75t_R, slow +3.5, fast -21.9 ps after legalizing
+   tree: slow, registers of clk 667.9 ps, of aclk 670.5 ps, of the banks 668.3 ps
+   tree: fast, registers of clk 370.3 ps, of aclk 347.9 ps, of the banks 376.5 ps
+
+The bank insertion now comes from the midpoint of the bank view's clock tree
+paths. The trunk reaches the bank pins in 375 ps at slow, so the top's own
+tree, 566 ps deep, took three delay buffers to meet the banks' registers. In
+run E1 the -376.9 ps before repair was a clock-gate enable with 696 ps of
+slew from an unrepaired net, and the rising clock reached the flops between
+679 and 767 ps (gated) and 704 and 763 ps (ungated) at slow, so the tree
+itself was not the cause.
+
+Repair and global routing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS, slow (ps)
+     - TNS (ps)
+     - Hold WNS, worst corner (ps)
+     - Cells
+   * - Tree, before repair
+     - -294.2
+     - -124,877
+     - -108.7
+     - 56,717
+   * - After setup and hold repair (6,892 hold buffers)
+     - -212.1
+     - -2,353
+     - +5.8
+     - 65,874
+   * - Global route, before repair
+     - -660.8
+     - -73,836
+     - -43.0
+     - 65,874
+   * - Global route, after round 1 / 2 / 3
+     - -343.3 / -332.0 / -138.8
+     - -4,719 after round 3
+     - -0.1
+     - 69,198
+
+Global routing needed 45 of its extra congestion iterations and ended with
+no overflow. A probe with three iterations left 211 overflow, in two places:
+the 10 um channel west of the history buffer, where the register-file inputs
+and their hold buffers run to the macros' pins, and one net between two
+repair buffers that had landed in the 5 um channels between banks 1, 2 and 3,
+routed over bank 2.
+
+Setup repair brought the tree's -294 ps to -11 ps, and hold repair then lost
+200 of them: on the register-file read data into the history macros it added
+up to 8 buffers a bit (about 730 ps at slow), where the fast corner needed
+about 70 ps, and that path then missed setup by 209 ps. The three repair
+rounds on global routes each got near -74 ps on estimated wires and lost it
+again once the repaired nets were routed. The worst endpoints moved between
+the refetch PC outputs (the PC macros sit in the north of the strip, the
+refetch pins at the south end of the west edge), the register-file write
+register, and bank outputs into the squash and return registers.
+
+The stage refuses to route below -20 ps, so it wrote
+``5_1_grt_failed.odb``. Detailed routing ran on that database, copied to
+``5_1_grt.odb``, which is what the stage writes with ``ROUTE_SETUP_LIMIT``
+set below -138.8 ps. This goes against the flow's own rule, to get a routed
+top and a complete sign-off run with every miss known in this pass.
+
+Failing paths at global route
+-----------------------------
+
+Timed on the database's own global routes at slow, which reproduce the
+stage's figures (-138.8 ps, TNS -4,718.8 ps, 150 endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start to end
+     - Endpoints
+     - Worst (ps)
+     - TNS (ps)
+   * - ``rf_rd_data`` to the history data macros' ``wd_in``
+     - 3
+     - -138.8
+     - -191
+   * - bank ``fault_seq`` to ``u_squash.squash_addr``
+     - 37
+     - -96.5
+     - -2,178
+   * - bank ``ret_seq`` to ``u_return.port_place``
+     - 32
+     - -74.8
+     - -1,583
+   * - bank ``fault_seq`` to ``refetch_head_seq``
+     - 6
+     - -72.7
+     - -306
+   * - ``u_steer.head`` to queue entries and clock-gate enables
+     - 62
+     - -17.2
+     - -420
+   * - other
+     - 10
+     - -12.7
+     - -40
+
+The register-file paths: before repair the hold need was 150 ps at slow and
+104 ps at fast, against a path of 37 and 19 ps. Most of it is the 5% derate on
+about 620 ps of clock insertion without reconvergence credit, since the input
+delay counts from one register's clock pin, plus the SRAM's flat 50 ps hold. A
+buffer adds about 14 ps at fast and 32 ps at slow, so meeting fast took 7 to 9
+buffers a bit, 2,065 in all, and 260 to 300 ps at slow where about 124 ps was
+needed. The 10 um channel west of the macros then held 75% cells, legalization
+scattered the chains (one input buffer 46 um from its port), and the worst bit
+spends 670 ps from port to pin against 37 ps before repair.
+
+The squash path: the bank's view gives up to 544 ps from its ``clk`` pin to
+``fault_seq``, the capture register is 115 ps earlier than the top's mean, and
+about 210 ps of repeaters bring bank 3's pins to mid-column before the age
+compare and the 48-bit address select. The return path is 28 cells of slot
+lookup, bypass and arbiter.
+
+Fixes for the next top run, by expected gain (not yet run): widen the
+register-file channel or cap its density, and tap the history macros' clock
+60 to 80 ps earlier, which halves the hold buffers; register the one-hot
+select in ``lsu_squash`` and load ``squash_addr`` an edge later (the refetch
+reads it later still); drop the empty-buffer bypass in ``lsu_return``; drive
+the bank's ``fault_seq`` and ``fault_valid`` pins from flops beside the pins;
+root the top's register tree on the bank trunk for shared clock path; place
+the PC macros at the south end beside the refetch pins (``refetch_pc`` meets
+by 0.8 ps over 526 um of wire).
