@@ -38,15 +38,23 @@ if {$utilization != $target_utilization} {
   fault "utilization setting $utilization, expected $target_utilization"
 }
 
-# core sized from the synthesized area
+# Core sized from the synthesized cells, grown by what routing adds (routed_growth), over
+# the core outside the macros
 set sized [odb::dbDoubleProperty_find $block synth_area_um2]
 if {$sized eq "NULL"} {
   fault "the database does not record the synthesized area"
 } else {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set ratio [expr {[$sized getValue] / $core_area}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set ratio [expr {([$sized getValue] - $macro_area) * $routed_growth / ($core_area - $macro_area)}]
   if {abs($ratio - $target_utilization) > 0.01} {
-    fault [format "synthesized area is %.1f%% of the core, expected %.0f%%" \
+    fault [format "routed cells are to fill %.1f%% of the core outside the macros, expected %.0f%%" \
       [expr {100 * $ratio}] [expr {100 * $target_utilization}]]
   }
 }

@@ -32,8 +32,15 @@ yosys {setattr -set keep 1 w:* a:keep %i %ci1:+[Q] t:$*dff* %i}
 # Assertions serve simulation only.
 chformal -remove
 
-# generic logic
-synth -top $design -flatten -run begin:fine
+# Map inferred memories to flops, one word per address, before synth runs its memory pass.
+# That pass packs arrays such as the load queue's per-entry flags eight entries to a word,
+# and the flops then lose the names that the RTL gives them.
+memory_collect
+memory_map
+
+# Generic logic, without FSM recoding. Recoding turns the 4-bit tag counters into one-hot
+# flops under the same names, which then no longer pair with the RTL's bits.
+synth -top $design -flatten -nofsm -run begin:fine
 opt -full
 synth -run fine:check -noabc
 opt_clean -purge

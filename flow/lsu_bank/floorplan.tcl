@@ -1,7 +1,8 @@
 # lsu_bank floorplan: outline, store data buffer macros and pins
 
-# core outline at the target utilization, as flat as the bank column allows
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Core outline at the target utilization once routed, as flat as the bank column allows.
+# The tree, hold buffers, repair and taps add to the synthesized cells (routed_growth).
+set core_area [expr {$cell_area * $routed_growth / $utilization + $macro_area}]
 set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] 0.054]
 set core_height [snap_up [expr {$core_area / $core_width}] 0.27]
 set die_width [expr {$core_width + 2 * $core_margin}]

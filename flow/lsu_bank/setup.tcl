@@ -15,6 +15,9 @@ set sdc_shift sdc/lsu_bank.shift.sdc
 
 # floorplan
 set utilization 0.56
+# Routed cells over synthesized cells: 6,047 um2 with taps against 5,103 um2 in bank run 11,
+# whose core was sized without it and routed at 63.2%.
+set routed_growth 1.185
 set aspect_ratio 0.54
 set core_margin 2.16
 set macro_halo 2.0
