@@ -14,78 +14,101 @@ SRAM release without the withdrawn `fakeram7_256x256`.
 
 ![Placed top: four banks in a column on the east edge, history buffer and PC macros in the strip to the west](runs/top_3_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size with placed timing inside the trial-netlist goal, the testbench passes at
-both levels, and the bank has been taken through clock tree, routing and GDS
-to a complete `signoff run`, which fails seven checks (`runs/bank_signoff.rst`).
-The top stops at its stitched placement and a first clock tree without
-repair: it has no routing, GDS or full sign-off run yet. The figures below
-come from commits 7d3cf25 (testbench, mutants, CI) and 9f73c1e (the bank's
-sign-off run) unless a row names another run.
+**Status: not signed off.** The bank (run 11) is routed without markers and
+its complete `signoff run` passes 25 checks and leaves two open, the RTL
+comparison and slew, both in `signoff/pending` (`runs/bank_run11.rst`). The
+top has been placed, clock-tree built, repaired and globally routed on the
+routed bank's views (run F1, `runs/top_route.rst`), at -138.8 ps of setup at
+the slow corner on global routes, and its detailed routing was running when
+this was written. It has no GDS or sign-off run yet. The figures below come
+from commit 54b7e41 (the bank's run 11 and sign-off run), 7d3cf25 (testbench,
+mutants) and 4ee687b (CI) unless a row names another run. Commit da57fe8
+changes synthesis and the bank's outline for the next build, which has not
+been run.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1176 ps) at SS 0.63 V 100 C | bank: setup -11.8 ps at SS, hold +5.4 ps at FF, extracted, **missed** by 15 endpoints; top: timed to placement only | `runs/bank_signoff.rst` |
-| Bank setup WNS at placement, SS | -59 ps at this stage, 0 at sign-off | -9.2 ps (commit 5eb1490) | `runs/ci_5eb1490.rst` |
-| Top setup WNS at placement, SS (on the placed bank's views, estimate) | -59 ps at this stage, 0 at sign-off | -21.6 ps, legal placement | `runs/top_legal.rst`, run D5 |
-| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.75 | `signoff run --only bench`, workload run |
+| Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +0.5 ps at SS, hold +3.5 ps at FF, extracted, both modes | `runs/bank_run11.rst` |
+| Clock, top | the same | -138.8 ps at SS on global routes (TNS -4,719 ps, 150 endpoints), hold -0.1 ps at FF; not yet extracted (estimate: views and typical SRAM models) | `runs/top_route.rst`, run F1 |
+| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.75 | bank sign-off run, workload run |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_751170a.rst` |
-| Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,941 at synthesis, 37,499 placed after routing | bank synthesis, `runs/bank_signoff.rst` |
-| Cells, top's own logic | about 15,000; size check 45,000 | 50,324, **missed** | `runs/top_legal.rst`, run D5 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_4ee687b.rst` |
+| Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,941 at synthesis, 37,630 routed | `runs/bank_run11.rst` |
+| Cells, top's own logic | about 15,000; size check 45,000 | 45,773 at synthesis as the size check counts (50,324 in all), **missed**; 69,198 after global routing | `signoff/pending` |
 | Cells, whole design | about 107,000 | 178,088 at synthesis (4 x 31,941 + 50,324), **missed** | |
-| Utilization per partition | 56% | bank 63.1% of the core outside its macros after routing, **missed**; top 44.3% placed (cells over the core outside the banks and SRAMs) | `make check-utilization-bank`, `check-utilization-top` on the placed top of run D5's RTL |
-| Channels between banks | at most 10 um | 5.03 um | `make check-channels` on the placed top |
-| SLVT share | at most 35% per level | bank 6.2% routed; top 6.5% placed | `make check-slvt-bank`, `check-slvt-top` |
-| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.90% (its share 1.0%); top not run | `runs/bank_signoff.rst` |
-| DRC, LVS | clean | bank: no judged DRC marker, LVS one short of VDD, **missed**; top not run | `runs/bank_signoff.rst` |
+| Utilization per partition | at most 56% | bank 63.2% of the core outside its macros after routing, **missed**; top 52.2% after global routing | `make check-utilization-bank`, run 11; `check-utilization-top` on run F1 |
+| Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
+| SLVT share | at most 35% per level | bank 6.8% routed; top 10.4% after global routing | `make check-slvt-bank` (run 11), `check-slvt-top` (run F1) |
+| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.90% on VDD, 0.86% on VSS, 25.0 mW; top not run | `runs/bank_run11.rst` |
+| DRC, LVS | clean | bank: no router marker, DRC on 36 of 120 windows and LVS pass; top not run | `runs/bank_run11.rst` |
+| Slew, capacitance, fanout | within the Liberty limits | bank: 297 pins over 320 ps at SS, worst 489 ps, **missed** | `runs/bank_run11.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
+
+## RTL freeze
+
+The RTL is frozen at commit 54b7e41. From here an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit. The
+outlines at freeze:
+
+| Level | Die (um) | Area (um2) | Note |
+|---|---|---|---|
+| `lsu_bank`, as routed in run 11 | 141.21 x 78.30 | 11,057 | 63.2% of the core outside the macros |
+| `lsu_bank`, at 56% | 149.36 x 82.89 | 12,381 | core 11,360 um2 for 6,047 um2 of routed cells; the next build's floorplan (commit da57fe8) |
+| `lsu_top`, run F1 | 219.08 x 332.91 | 72,933 | on the run-11 bank outline |
+| `lsu_top`, with the bank at 56% | 223.58 x 351.54 | 78,596 | derived from the floorplan script's sizing, not yet built |
+
+The changes that the top's global-route report calls for are listed at the
+end of `runs/top_route.rst`. Three of them are RTL changes (the squash
+select register, the return bypass and the bank's fault pins) and carry that
+report as their reason.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and partition documents, the review
 table, two Murphi models, the RTL of both levels at full size, the testbench
 (12 runs, passing at both levels and with four more seeds), constraints for
-both modes at both levels, placement of both levels within the trial goal,
-scan stitching with a shift simulation of every chain, the run-time platform
-without the withdrawn shape and its check, the four-state check, the project's
-own checks (flat timing, utilization, channels, SLVT share), each seen to fail
-on a bad input, and the landing checks in CI with coverage.
+both modes at both levels, scan stitching with a shift simulation of every
+chain, the run-time platform without the withdrawn shape and its check, the
+four-state check, the project's own checks (flat timing, utilization,
+channels, SLVT share), each seen to fail on a bad input, the landing checks in
+CI with coverage, and the bank through routing, GDS and views with a complete
+sign-off run.
 
 Open, with figures in `signoff/pending` or the runs table:
 
-- The bank's complete sign-off run (`runs/bank_signoff.rst`) fails seven
-  checks, five of them with a row in `signoff/pending`: eight router markers after
-  five routing iterations, one of them a short that LVS also finds; setup
-  -11.8 ps at slow on 15 endpoints; slow edges on the `scan_en` fanout tree;
-  the RTL comparison, where unpacked-array registers find no partner by name;
-  a constant output now listed with its reason; and the gate-level runs, which
-  stopped on an assertion read before the first reset, now switched on after
-  it. The last two pass in a run of `--only gatesim,structure` on the same
-  layout (24 of 24 and 7 of 7), not yet in a complete run.
-- The ECO stage that should clear the markers, the `scan_en` slew and the
-  last setup misses (`make eco-bank`) is written but its first run had not
-  finished, and the final stage does not read its database yet.
-- The bank's utilization is 63.1% against 56%: its core was sized at 56% of
-  the synthesized area, before the clock tree, repair and 3,600 hold buffers.
-- The top's own logic is 50,324 cells against the size check's 45,000. The
+- The bank's slew check: 297 pins over 320 ps at SS after extraction, the
+  worst a register's data pin (489 ps) and the upper levels of the `scan_en`
+  fanout tree (457 ps at every corner, a wire whose RC sets the slew). Repair
+  on global routes did not see them.
+- The RTL comparison at both levels: synthesis packed the queues' flag arrays,
+  so their flops lost their RTL names. Commit da57fe8 fixes synthesis, and a
+  trial run of the check passed at both levels on netlists synthesized with
+  it, but no layout has been built from it yet.
+- The bank's utilization is 63.2% against 56%. The next build sizes the core
+  for the routed cells (commit da57fe8), which makes the bank 149.36 x 82.89 um
+  and the top taller with it.
+- The bank's ECO stage crashed in the router (`runs/bank_eco.rst`); its
+  edits moved into global routing.
+- The top: setup -138.8 ps at the slow corner on global routes (register-file
+  inputs over-repaired for hold, the squash and return paths from the banks);
+  detailed routing ran on that database against the flow's own -20 ps limit,
+  to get a first routed top; final, GDS, the complete sign-off run, IR, DRC and
+  LVS of the top, and the flat timing across both levels, are not yet run.
+- The top's tree took the bank's insertion from the midpoint of its Liberty
+  view (295.5 ps at slow), while the bank's registers sit at 336.7 ps, so the
+  banks' registers are about 40 ps later than the top's mean in run F1.
+- The top's own logic is 45,773 cells against the size check's 45,000. The
   16 return images and two store data read ports are what hold the workload
   at 1.75 beats per cycle, so cutting them costs the throughput requirement.
   The whole design is 178,088 cells against the planned 107,000.
 - Mutants that survive and are argued undetectable at the ports (bank 10, 20
   and 107; top 8, 92, 98 and 103) are listed as weaknesses in
   `doc/testbench.rst`.
-- The top's clock tree repair, routing, GDS, full sign-off run, IR drop, DRC
-  and LVS, and the flat timing across both levels, which fails until the top
-  has a routed netlist and SPEF. The clock stage (trunk to the
-  bank pins and delay chains for R12, `flow/lsu_top/tree.tcl`) was tried only
-  on an older placement, where the top's own registers spread over 200 ps and
-  global routing did not converge.
-- RTL freeze is not declared.
+- `make signoff` has not been run through from a clean checkout.
 - The workload figure, 1.75, sits close to the 1.7 floor.
 - The Murphi bank model still has a separate `disp_` register and frees one
   entry per cycle, as the bank did before its last change.
@@ -106,9 +129,11 @@ minutes (`runs/ci_751170a.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and every own check, and prints one line per item.
-It has not been run through: the top's stages from the clock tree on do not
-yet complete, and the bank alone took about four hours to GDS on 6 threads
-beside other runs. `make views` gathers the hand-off set in `build/handoff`.
+It has not been run through from a clean checkout. Stage by stage in this
+project's runs, beside other work: the bank took about four hours from
+synthesis to GDS on 6 threads (run 10; run 11's global and detailed routing
+took 2 hours), and the top about 3 hours from placement to global routing on
+8 threads (run F1), with its detailed routing longer than the bank's. `make views` gathers the hand-off set in `build/handoff`.
 
 Other targets: `make sim` and `make sim-seeds` (all testbench runs), `make
 model` (the Murphi models, outside CI), `make synth-bank place-bank
