@@ -165,6 +165,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 0 after 9 iterations
      - 6,005 (65.3%)
      - ``bank_run11.rst``
+   * - F1
+     - top, on bank run 10's final views
+     - global route; detailed route running
+     - -138.8
+     - -4,719
+     - -0.1
+     - 0
+     - 40,227 after iteration 0
+     - 11,793 (84.4%)
+     - ``top_route.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 
