@@ -22,7 +22,7 @@ routed bank's views (run F1, `runs/top_route.rst`), at -138.8 ps of setup at
 the slow corner on global routes, and its detailed routing was running when
 this was written. It has no GDS or sign-off run yet. The figures below come
 from commit 54b7e41 (the bank's run 11 and sign-off run), 7d3cf25 (testbench,
-mutants) and 4ee687b (CI) unless a row names another run. Commit da57fe8
+mutants) and da57fe8 (CI, `runs/ci_da57fe8.rst`) unless a row names another run. Commit da57fe8
 changes synthesis and the bank's outline for the next build, which has not
 been run.
 
@@ -36,7 +36,7 @@ been run.
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_4ee687b.rst` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_da57fe8.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,941 at synthesis, 37,630 routed | `runs/bank_run11.rst` |
 | Cells, top's own logic | about 15,000; size check 45,000 | 45,773 at synthesis as the size check counts (50,324 in all), **missed**; 69,198 after global routing | `signoff/pending` |
 | Cells, whole design | about 107,000 | 178,088 at synthesis (4 x 31,941 + 50,324), **missed** | |
@@ -57,9 +57,9 @@ outlines at freeze:
 | Level | Die (um) | Area (um2) | Note |
 |---|---|---|---|
 | `lsu_bank`, as routed in run 11 | 141.21 x 78.30 | 11,057 | 63.2% of the core outside the macros |
-| `lsu_bank`, at 56% | 149.36 x 82.89 | 12,381 | core 11,360 um2 for 6,047 um2 of routed cells; the next build's floorplan (commit da57fe8) |
+| `lsu_bank`, at 56% | 149.09 x 82.62 | 12,318 | the next build's floorplan (commit da57fe8): 5,083 um2 of synthesized cells grown by 1.185 to their routed area in run 11, over the core outside the macros; CI placed it (`runs/ci_da57fe8.rst`) |
 | `lsu_top`, run F1 | 219.08 x 332.91 | 72,933 | on the run-11 bank outline |
-| `lsu_top`, with the bank at 56% | 223.58 x 351.54 | 78,596 | derived from the floorplan script's sizing, not yet built |
+| `lsu_top`, with the bank at 56% | about 223.5 x 350.5 | about 78,300 | the top floorplan script's sizing worked through by hand for that bank, not yet built |
 
 The changes that the top's global-route report calls for are listed at the
 end of `runs/top_route.rst`. Three of them are RTL changes (the squash
@@ -124,8 +124,8 @@ levels, every testbench run with four more seeds, the bank through placement
 with the flow checks, the floorplan and scan target script, `signoff run
 --early` at both levels, the withdrawn-shape and four-state checks, and the
 bad-input case of each of the project's own checks, and ends with a count of
-passed and failed steps. A clean clone of 751170a passed all 19 steps in 25
-minutes (`runs/ci_751170a.rst`).
+passed and failed steps. A clean clone of da57fe8 passed all 19 steps in 18
+minutes (`runs/ci_da57fe8.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and every own check, and prints one line per item.
