@@ -200,7 +200,11 @@ stopped on a segmentation fault (``runs/bank_eco.rst``). The bank's edits
 moved into the global routing stage, and the final stage reads
 ``5_route.odb`` at both levels (``FINAL_INPUT_<block>`` in ``mk/flow.mk``).
 
-Final (``flow/lib/final.tcl``). Filler cells (``FILLER``, ``FILLERxp5``, no
+Final (``flow/lib/final.tcl``). Nets named like an instance are renamed, and
+so is a net that kept a port's name after the clock stage moved the port to a
+buffer's output: the netlist writer takes a port and a net of one name for one
+wire, and the top's first final netlist read 12 port buffers as driving their
+own inputs. Filler cells (``FILLER``, ``FILLERxp5``, no
 decaps, which could break spacing to the routed wires) fill every row. The
 database, DEF and netlist are written before extraction, which drops the
 router's patches. OpenRCX extracts with the platform's rules, and each corner

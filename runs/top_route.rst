@@ -148,3 +148,27 @@ the bank's ``fault_seq`` and ``fault_valid`` pins from flops beside the pins;
 root the top's register tree on the bank trunk for shared clock path; place
 the PC macros at the south end beside the refetch pins (``refetch_pc`` meets
 by 0.8 ps over 526 um of wire).
+
+Detailed routing
+----------------
+
+The first try ran iterations 0 to 3: iteration 0 took 41 minutes on 8
+threads and left 40,227 markers, and iteration 1 had reached only 20% after
+another 19 minutes, with 49,340. It was stopped so that the top could reach
+its final stage and sign-off in the session, and the routing stage ran again
+with iteration 0 only (``route_iterations 0``):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 40227 violations.
+   route: 41537 router violations after 0 iterations
+
+By type: 10,000 end-of-line keep-outs, 9,113 rechecks, 8,623 metal spacing,
+8,032 shorts, 3,699 end-of-line spacing, 1,698 cut spacing and 372 cut
+shorts, on M2 (17,487) and M3 (12,985) above all. The bank, from a global
+route at setup +3.8 ps, went from 13,505 markers after iteration 0 to none
+after nine. The top's layout is a first pass to find what fails at sign-off,
+not a candidate for hand-off. The router can take up a routed database again
+(``detailed_route`` on ``5_route.odb`` with nothing moved), which was not
+tried here.

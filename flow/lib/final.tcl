@@ -18,6 +18,19 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed apart from instances"
 
+# A net that keeps a port's name after the port moved to a buffer's output is renamed too.
+# The netlist writer takes a port and a net of one name for one wire, so the buffer would
+# read as driving its own input.
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[$net getName]_inner"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from ports"
+
 # Fill cells only: decaps added after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect
