@@ -12,26 +12,29 @@ rolls the register file back and asks the core to refetch. The bank
 (`lsu_top`). The target is ASAP7 at 850 MHz at SS, 0.63 V, 100 C, on the kit's
 SRAM release without the withdrawn `fakeram7_256x256`.
 
-![Placed top: four banks in a column on the east edge, history buffer and PC macros in the strip to the west](runs/top_3_place.png)
+![Routed top of run F1: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_final.png)
 
-**Status: not signed off.** The bank (run 11) is routed without markers and
-its complete `signoff run` passes 25 checks and leaves two open, the RTL
-comparison and slew, both in `signoff/pending` (`runs/bank_run11.rst`). The
-top has been placed, clock-tree built, repaired and globally routed on the
-routed bank's views (run F1, `runs/top_route.rst`), at -138.8 ps of setup at
-the slow corner on global routes, and its detailed routing was running when
-this was written. It has no GDS or sign-off run yet. The figures below come
-from commit 54b7e41 (the bank's run 11 and sign-off run), 7d3cf25 (testbench,
-mutants) and da57fe8 (CI, `runs/ci_da57fe8.rst`) unless a row names another run. Commit da57fe8
-changes synthesis and the bank's outline for the next build, which has not
-been run.
+**Status: not signed off.** Both levels are routed and streamed to GDS and
+have a complete, recorded `signoff run`. The bank (run 11) is routed without
+markers and its run passes 25 checks, with two open: the RTL comparison and
+slew (`runs/bank_run11.rst`). The top (run F1, `runs/top_route.rst`) is a
+first pass: it was routed from global routes at -138.8 ps of setup, against
+the flow's own -20 ps rule, and for one router iteration only, so that every
+failure would be known in this session. Its run fails slack, slew, routing,
+LVS, IR drop and more, each with a row in `signoff/pending`. The figures
+below come from commits 54b7e41 (bank run 11 and its sign-off run), 57d8db2
+(top run F1 and its sign-off run, on netlists synthesized before da57fe8),
+7d3cf25 (testbench, mutants) and da57fe8 (CI, `runs/ci_da57fe8.rst`) unless a
+row names another run. Commit da57fe8 changes synthesis and the bank's
+outline for the next build, which has not been run.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +0.5 ps at SS, hold +3.5 ps at FF, extracted, both modes | `runs/bank_run11.rst` |
-| Clock, top | the same | -138.8 ps at SS on global routes (TNS -4,719 ps, 150 endpoints), hold -0.1 ps at FF; not yet extracted (estimate: views and typical SRAM models) | `runs/top_route.rst`, run F1 |
+| Clock, top | the same | setup -187.2 ps at SS on 977 endpoints, hold -30.6 ps at FF on 297, extracted, **missed** (estimate: bank views and typical SRAM models) | `runs/top_route.rst`, run F1 |
+| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -204.9 ps; func and shift fast hold -24.1 ps; shift slow met, **missed** | `make check-flat-timing`, run F1 with bank run 11 |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.75 | bank sign-off run, workload run |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
@@ -43,9 +46,9 @@ been run.
 | Utilization per partition | at most 56% | bank 63.2% of the core outside its macros after routing, **missed**; top 52.2% after global routing | `make check-utilization-bank`, run 11; `check-utilization-top` on run F1 |
 | Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
 | SLVT share | at most 35% per level | bank 6.8% routed; top 10.4% after global routing | `make check-slvt-bank` (run 11), `check-slvt-top` (run F1) |
-| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.90% on VDD, 0.86% on VSS, 25.0 mW; top not run | `runs/bank_run11.rst` |
-| DRC, LVS | clean | bank: no router marker, DRC on 36 of 120 windows and LVS pass; top not run | `runs/bank_run11.rst` |
-| Slew, capacitance, fanout | within the Liberty limits | bank: 297 pins over 320 ps at SS, worst 489 ps, **missed** | `runs/bank_run11.rst` |
+| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.90% on VDD, 0.86% on VSS, 25.0 mW; top 4.69% on VDD, 3.71% on VSS at a PC macro, **missed** | `runs/bank_run11.rst`, `runs/top_route.rst` |
+| DRC, LVS | clean | bank: no router marker, DRC on 36 of 120 windows and LVS pass; top: 41,537 router markers, 2,222 shorts at LVS, **missed** | `runs/bank_run11.rst`, `runs/top_route.rst` |
+| Slew, capacitance, fanout | within the Liberty limits | bank: 297 pins over 320 ps at SS, worst 489 ps; top: 1,435 pins, worst 1.83 ns on the `scan_en` tree, **missed** | `runs/bank_run11.rst`, `runs/top_route.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
 
 ## RTL freeze
@@ -89,15 +92,25 @@ Open, with figures in `signoff/pending` or the runs table:
   trial run of the check passed at both levels on netlists synthesized with
   it, but no layout has been built from it yet.
 - The bank's utilization is 63.2% against 56%. The next build sizes the core
-  for the routed cells (commit da57fe8), which makes the bank 149.36 x 82.89 um
+  for the routed cells (commit da57fe8), which makes the bank 149.09 x 82.62 um
   and the top taller with it.
 - The bank's ECO stage crashed in the router (`runs/bank_eco.rst`); its
   edits moved into global routing.
-- The top: setup -138.8 ps at the slow corner on global routes (register-file
-  inputs over-repaired for hold, the squash and return paths from the banks);
-  detailed routing ran on that database against the flow's own -20 ps limit,
-  to get a first routed top; final, GDS, the complete sign-off run, IR, DRC and
-  LVS of the top, and the flat timing across both levels, are not yet run.
+- The top (run F1) is a first pass, each miss with a row in
+  `signoff/pending`: setup -187.2 ps at SS after extraction (the register-file
+  inputs over-repaired for hold, the squash and return paths from the banks),
+  hold -30.6 ps at FF, 41,537 router markers after one iteration and 2,222
+  shorts at LVS, slew up to 1.83 ns on its `scan_en` tree, IR drop of 4.69%
+  at a PC macro, and a bank abstract that changed under it (laid out on bank
+  run 10's, signed off with run 11's). The fixes the reports call for are
+  listed at the end of `runs/top_route.rst`; none has been run.
+- Flat timing across both levels fails in three of four mode and corner runs
+  (func slow setup -204.9 ps, fast hold -24.1 ps).
+- The top's equivalence check finds the banks' `scan_in` pins rewired by
+  stitching and cannot be told so: `[[inserted]]` accepts top-level ports
+  only. The row starts with `tool:`, and the scan shift simulation through
+  all eight chains of the stitched top stands in (run on run F1's stitched
+  netlist with the bank's, `tests/scan/shift_sim.sh`).
 - The top's tree took the bank's insertion from the midpoint of its Liberty
   view (295.5 ps at slow), while the bank's registers sit at 336.7 ps, so the
   banks' registers are about 40 ps later than the top's mean in run F1.
