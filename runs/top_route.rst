@@ -172,3 +172,77 @@ after nine. The top's layout is a first pass to find what fails at sign-off,
 not a candidate for hand-off. The router can take up a routed database again
 (``detailed_route`` on ``5_route.odb`` with nothing moved), which was not
 tried here.
+
+Final stage, GDS and sign-off
+-----------------------------
+
+The final stage on the routed database read setup -187.2 ps (TNS -44,247 ps)
+at slow and hold -30.8 ps at fast. The GDS carries the bank's own GDS and no
+orphan cell. The first sign-off try stopped on the netlist: the clock stage
+had moved 12 output ports (``l1_<n>_req_tag[6]`` and ``scan_out``) to port
+buffers while their old nets kept the ports' names, and the netlist writer
+read each buffer as driving its own input.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed, 84 s
+           fail loop: 12 combinational loops not listed under [[allow]] what = "loop": (port_buffer_l1_0_req_tag_6_), ...
+   ERROR power        0 of 1 items passed, 284 s
+           error run: the bench does not build: %Error: .../flat.sv:77321:16: Wire inputs its own output, creating circular logic (wire x=x)
+
+The final stage now renames such nets (``final: 12 nets renamed apart from
+ports``), and the bank's final stage, run again, renamed none. The complete
+run on the new final database, with 10 jobs:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  crossings    2 of 2 items passed, 157 s
+   FAIL  electrical   1 of 13 items passed, 578 s
+           fail slew/func/SS: 1435 pins over; worst scan_en_tree2_15/A 1.825 ns (at most 0.32)
+   FAIL  slack        28 of 36 items passed, 581 s
+           fail setup/func/SS: -0.18718 ns (at least 0), u_bank3/fault_seq[1] to u_squash.squash_addr[26]_reg/D; 977 of 31242 endpoints miss
+           fail hold/func/FF: -0.030589 ns (at least 0), l1_3_rsp_tag[4] to u_bank3/l1_rsp_tag[4]; 297 of 31242 endpoints miss
+   PASS  gatesim      24 of 24 items passed, 695 s
+   FAIL  macros       18 of 19 items passed, 696 s
+           fail lef/lsu_bank: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  equiv        5 of 6 items passed, 716 s
+           fail macros: 8 of 1897 macro inputs differ from the synthesised netlist: u_bank3/scan_in[0], ...
+   PASS  power        4 of 4 items passed, 795 s
+   FAIL  lvs          6 of 7 items passed, 957 s
+           fail shorts: 2222 shorts
+   FAIL  ir           0 of 2 items passed, 1250 s
+           fail drop/VDD: 4.6866 % (at most 1.5), 32.8 mV at u_dispatch.u_pc_low.u_macro (55.435, 293.904)
+   FAIL  routing      4 of 41 items passed, 1892 s
+   PASS  mutants      2 of 2 items passed, 2439 s
+   FAIL  drc          3 of 28 items passed, 2670 s
+           fail rule/M4.AUX.3: 532 of 'M4 may not bend' ...
+
+The bank abstract differs because the top was placed on bank run 10's and
+signed off with run 11's. Equivalence finds the banks' ``scan_in`` pins
+driven by the top's chain segments; ``[[inserted]]`` takes top-level ports
+only (a try with ``u_bank*/scan_in*`` stopped on "matches no port of the
+final netlist"), so that row is a ``tool:`` row, and the scan shift
+simulation of the stitched top with the bank's netlist stands in:
+
+.. code-block:: text
+
+   chain 7: 5469 flops, 67 bits checked, 0 wrong
+   SCAN PASS
+   shift_sim: 728 s
+
+Flat timing across the top and the four banks (``make check-flat-timing``,
+final netlists and SPEF of run F1 and bank run 11):
+
+.. code-block:: text
+
+   func   slow  FAIL  setup wns   -204.9 tns   -65455.6   hold wns     6.1 tns       0.0 ps
+   func   fast  FAIL  setup wns    147.3 tns        0.0   hold wns   -24.1 tns   -1985.4 ps
+   shift  slow  pass  setup wns   4497.7 tns        0.0   hold wns    14.4 tns       0.0 ps
+   shift  fast  FAIL  setup wns   4808.5 tns        0.0   hold wns   -24.1 tns    -465.3 ps
+
+The IR drop at the PC macro was not diagnosed; the layout also has supply
+shorts. The top's stages in this run were started with their make recipes'
+commands rather than through make, because make saw the bank's views, written
+again from run 11, as newer than the top's floorplan and would have started
+the top over.
