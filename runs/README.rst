@@ -167,12 +167,12 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``bank_run11.rst``
    * - F1
      - top, on bank run 10's final views
-     - global route; detailed route running
-     - -138.8
-     - -4,719
-     - -0.1
+     - final, GDS, sign-off run (routed from -138.8 ps on global routes)
+     - -187.2
+     - -44,247
+     - -30.8
      - 0
-     - 40,227 after iteration 0
+     - 41,537 after iteration 0
      - 11,793 (84.4%)
      - ``top_route.rst``
 
