@@ -246,3 +246,19 @@ shorts. The top's stages in this run were started with their make recipes'
 commands rather than through make, because make saw the bank's views, written
 again from run 11, as newer than the top's floorplan and would have started
 the top over.
+
+The run's last lines:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 4963 s
+           fail slew/func/TT: 70.784 ps (at most 60), u_dispatch.i_vreg[2]_reg/CLK; 17 of 14327 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lsu_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL lsu_top (not signed off): 17 passed; failed: equiv, rtl, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 83 minutes on 10 jobs. Power is 46.2 mW with the workload's
+activity. The levels check failed because the bank's GDS was streamed again
+after the bank's own sign-off run, when the final stage ran again for the
+port-name fix.
