@@ -82,3 +82,9 @@ stand in ``signoff/pending`` with their figures. The bank's registers sit at a
 mean of 336.7 ps at slow and 178.7 ps at fast from its ``clk`` pin, against
 295.5 and 167.1 ps at the midpoint of its Liberty view's clock tree paths,
 which the top's tree took as the insertion (``runs/top_route.rst``).
+
+The final stage ran again for the port-name fix (it renamed no net in the
+bank), and the bank's GDS and views were written again from it, so the
+complete run was repeated on those files (10 minutes, 12 jobs): the same
+verdict, ``SIGNOFF OPEN lsu_bank (not signed off): 25 passed; open: rtl,
+electrical``. The top's levels check had read the GDS before this second run.
