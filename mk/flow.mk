@@ -61,7 +61,8 @@ $(SIG)/$(1)/report: FORCE
 $(SIG)/$(1)/scan: FORCE
 	@scripts/signature.sh $$@ flow/lib/scan.tcl
 $(SIG)/$(1)/cts: FORCE
-	@scripts/signature.sh $$@ flow/lib/cts.tcl flow/lib/summary.tcl flow/$(1)/clock.tcl
+	@scripts/signature.sh $$@ flow/lib/cts.tcl flow/lib/summary.tcl flow/$(1)/clock.tcl \
+	  $$(wildcard flow/$(1)/tree.tcl)
 $(SIG)/$(1)/grt: FORCE
 	@scripts/signature.sh $$@ flow/lib/grt.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/route: FORCE

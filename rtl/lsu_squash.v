@@ -101,10 +101,18 @@ module lsu_squash (
   wire [4:0]  candidate_counts;
   wire [4:0]  candidate_before_head;
 
+  // The TLB port shows a fault's page for one cycle, and the address select
+  // below runs a cycle after the sequence select, so the page is held here.
+  reg  [35:0] tlb_vpn_held;
+
+  always @(posedge clk) begin
+    tlb_vpn_held <= tlb_fault_vpn;
+  end
+
   assign candidate_valid[0] = tlb_fault_valid;
   assign candidate_seq[0] = tlb_fault_seq;
   assign candidate_cause[0] = 2'd0;
-  assign candidate_addr[0] = {tlb_fault_vpn, 12'h000};
+  assign candidate_addr[0] = {tlb_vpn_held, 12'h000};
 
   genvar b;
   generate
@@ -162,7 +170,6 @@ module lsu_squash (
   wire        select_valid;
   reg  [7:0]  select_seq;
   reg  [1:0]  select_cause;
-  reg  [47:0] select_addr;
   integer     select_index;
 
   assign select_valid = |candidate_counts;
@@ -170,11 +177,36 @@ module lsu_squash (
   always @(*) begin
     select_seq = 8'd0;
     select_cause = 2'd0;
-    select_addr = 48'd0;
     for (select_index = 0; select_index < 5; select_index = select_index + 1) begin
       select_seq = select_seq | ({8{select_onehot[select_index]}} & candidate_seq[select_index]);
       select_cause = select_cause | ({2{select_onehot[select_index]}} & candidate_cause[select_index]);
-      select_addr = select_addr | ({48{select_onehot[select_index]}} & candidate_addr[select_index]);
+    end
+  end
+
+  // The address follows the select one edge later, from the registered
+  // winner. A bank keeps the faulting line in its fault register until our
+  // squash has reached its squash-input register, two edges after the
+  // select, or until an older fault replaces it, which the select then
+  // takes as well. The path from the banks' fault pins through the select
+  // into all 48 address bits missed setup by 96 ps in one edge.
+  reg         address_load;
+  reg  [4:0]  address_onehot;
+  reg  [47:0] select_addr;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      address_load <= 1'b0;
+      address_onehot <= 5'd0;
+    end else begin
+      address_load <= select_valid;
+      address_onehot <= select_onehot;
+    end
+  end
+
+  always @(*) begin
+    select_addr = 48'd0;
+    for (select_index = 0; select_index < 5; select_index = select_index + 1) begin
+      select_addr = select_addr | ({48{address_onehot[select_index]}} & candidate_addr[select_index]);
     end
   end
 
@@ -448,14 +480,14 @@ module lsu_squash (
     end
   end
 
-  // The address is read only at the refetch, after a select has loaded it.
-  // It sits behind a clock gate so that select_valid drives one gate
-  // instead of 48 flop enables.
+  // The address is read only at the refetch, at least three edges after it
+  // was loaded. It sits behind a clock gate so that address_load drives one
+  // gate instead of 48 flop enables.
   wire        address_clk;
 
   lsu_clock_gate u_gate_address (
     .clk(clk),
-    .enable(select_valid),
+    .enable(address_load),
     .test_enable(scan_en),
     .gated_clk(address_clk)
   );

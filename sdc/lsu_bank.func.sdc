@@ -12,6 +12,12 @@ lsu_budget clk 630 {l1_*}
 
 # Top side, west: the top spends 60% of the period in its own registers and wires.
 lsu_budget clk 706 {disp_* ret_* fault_* checked_seq credit_* drain_* werr_*}
+
+# The top's oldest-select and return-slot paths start at these outputs and missed setup by
+# 96 and 75 ps in top run F1, with 208 ps from the bank's mean register clock to its pins.
+# They get the registers' clock-to-output plus an output buffer, so that those registers
+# are placed at the pins.
+lsu_budget clk 980 {fault_valid fault_seq ret_valid ret_seq}
 lsu_budget clk 706 {squash_* head_seq base_seq sent_seq}
 lsu_budget clk 706 {rst_n}
 

@@ -35,3 +35,11 @@ if {$::env(VIEW) eq "sdc"} {
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $out_dir/views/${design}_$corner.lib
+
+# Mean clock arrival at the registers from the clock port (ps), which the level above
+# advances the block's clock pin by. The view's clock tree paths give only their extremes.
+# With no driving cell, as in the view, bank run 11 gave 298.2 ps at slow, and 297.6 ps
+# from the pin with a BUFx12 beside it, as the top's trunk has.
+set handle [open $out_dir/views/${design}_$corner.insertion w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle

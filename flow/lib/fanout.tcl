@@ -3,7 +3,10 @@
 # The resizer splits a net of thousands of loads into a chain of buffers, which put
 # scan_en 1.5 ns late in the bank. Instead each such net gets a tree here: its loads are
 # cut into tiles of at most max_fanout by location, each tile gets a buffer at its centre,
-# and the buffer inputs are treated the same way until the driver sees max_fanout loads.
+# and the buffer inputs are treated the same way, in tiles of at most upper_fanout, until
+# the driver sees upper_fanout loads.
+# In bank run 11 an upper level of 32 buffers spread over a sixth of the bank gave 457 ps
+# of slew after extraction at every corner, so the upper levels take smaller tiles.
 
 proc fanout_clusters {iterms max_fanout} {
   set points {}
@@ -28,7 +31,7 @@ proc fanout_clusters {iterms max_fanout} {
   return $clusters
 }
 
-proc build_fanout_tree {net max_fanout buffer_master} {
+proc build_fanout_tree {net max_fanout upper_fanout buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set input [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "INPUT" ? [$mterm getName] : [continue]}}] 0]
@@ -42,11 +45,12 @@ proc build_fanout_tree {net max_fanout buffer_master} {
     }
   }
   set buffers 0
-  while {[llength $loads] > $max_fanout} {
+  set tile $max_fanout
+  while {[llength $loads] > $tile} {
     incr level
     set next {}
     set index 0
-    foreach cluster [fanout_clusters $loads $max_fanout] {
+    foreach cluster [fanout_clusters $loads $tile] {
       set name "${root}_tree${level}_$index"
       regsub -all {[^A-Za-z0-9_]} $name _ name
       set sx 0
@@ -71,11 +75,12 @@ proc build_fanout_tree {net max_fanout buffer_master} {
       incr buffers
     }
     set loads $next
+    set tile $upper_fanout
   }
   puts "fanout: $root gets $buffers buffers in $level levels"
 }
 
-proc build_fanout_trees {threshold max_fanout buffer_master} {
+proc build_fanout_trees {threshold max_fanout upper_fanout buffer_master} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
@@ -99,7 +104,7 @@ proc build_fanout_trees {threshold max_fanout buffer_master} {
     if {$clock} {
       continue
     }
-    build_fanout_tree $net $max_fanout $buffer_master
+    build_fanout_tree $net $max_fanout $upper_fanout $buffer_master
   }
 }
 

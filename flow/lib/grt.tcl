@@ -33,16 +33,21 @@ stage_summary 5_1_grt_before_repair
 # setup and 30 ps of hold, so repair runs again on the new routes.
 # Case analysis holds ports such as scan_en in the functional SDC, and repair skips the nets
 # it holds. Their fanout trees are repaired with the case taken off.
+# Extraction read up to 53% more slew than global routes on some nets in bank run 11 (297
+# pins over the limit at SS), so repair here aims a margin below the Liberty limit.
+if {![info exists slew_margin]} {
+  set slew_margin 0
+}
 if {[info exists case_repair_ports]} {
   unset_case_analysis [get_ports $case_repair_ports]
-  repair_design
+  repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports $case_repair_ports]
 }
 if {![info exists setup_margin]} {
   set setup_margin 0
 }
 
-repair_design
+repair_design -slew_margin $slew_margin
 set_placement_padding -global -left 1 -right 1
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -26,7 +26,7 @@ if {[info exists ::env(STOP_AFTER_GLOBAL_PLACE)]} {
 remove_buffers
 tie_scan_inputs 32 $tie_low
 buffer_ports -inputs -outputs
-build_fanout_trees 64 32 BUFx12f_ASAP7_75t_R
+build_fanout_trees 64 32 8 BUFx12f_ASAP7_75t_R
 global_connect
 
 # electrical and setup repair at the slow corner

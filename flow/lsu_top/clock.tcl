@@ -25,6 +25,11 @@ set trunk_masters {lsu_bank}
 # 10 ps off the mean: 373 against 362 ps at the slow corner in bank run 9.
 set bank_insertion [expr {[info exists ::env(BANK_INSERTION)] ? $::env(BANK_INSERTION) : {}}]
 
+# History macros clocked this far (ps) ahead of the register mean, for hold on their
+# write data from the register-file pins (flow/lsu_top/tree.tcl)
+set macro_advance_masters {fakeram_256x128 fakeram7_256x32}
+set macro_advance 60.0
+
 # Trunk from the clk port to the bank clk pins, a repeater at most this far apart (um)
 set trunk_buffer BUFx12_ASAP7_75t_R
 set trunk_span 70.0

@@ -55,9 +55,10 @@ foreach y [lrange $bank_y 0 end-1] {
     [expr {$column_x + $bank_width}] [expr {$y + $bank_pitch}]]
 }
 
-# History buffer: the two data macros and the metadata macro stacked mid-height, 10 um in
-# from the west core edge, pins facing west to the register-file staging registers.
-set history_x [expr {$core_left + 10.0}]
+# History buffer: the two data macros and the metadata macro stacked mid-height, 16 um in
+# from the west core edge, pins facing west to the register-file staging registers. In run
+# F1 a 10 um channel held the read data's hold buffers at 75% and overflowed.
+set history_x [expr {$core_left + 16.0}]
 set history_data [lsort [lmap cell [get_cells -filter "ref_name == fakeram_256x128"] {get_full_name $cell}]]
 set history_meta [lmap cell [get_cells -filter "ref_name == fakeram7_256x32"] {get_full_name $cell}]
 set history_gap [expr {2 * $macro_halo}]

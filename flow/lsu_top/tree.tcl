@@ -43,12 +43,23 @@ proc legalize {} {
   estimate_parasitics -placement
 }
 
-# Bank insertion (ps) at one corner: the setting, or the midpoint of the view's clock tree
-# paths. A view written before the bank had a tree has a minimum of 0 and is refused.
+# Bank insertion (ps) at one corner: the setting, the mean register arrival that the views
+# stage measured, or else the midpoint of the view's clock tree paths. A view written
+# before the bank had a tree has a minimum of 0 and is refused.
 proc bank_insertion {master corner} {
   global bank_insertion
   if {[llength $bank_insertion]} {
     return [dict get $bank_insertion $corner]
+  }
+  set file build/$master/views/${master}_$corner.insertion
+  if {[file exists $file]} {
+    set handle [open $file]
+    set value [string trim [read $handle]]
+    close $handle
+    if {$value <= 0} {
+      error "tree: $file gives no clock tree ($value ps)"
+    }
+    return $value
   }
   set file build/$master/views/${master}_$corner.lib
   set handle [open $file]
@@ -328,4 +339,35 @@ foreach corner $corners {
   puts [format "tree: %s, registers of clk %.1f ps, of aclk %.1f ps, of the banks %.1f ps" $corner \
     [register_mean clk $corner] [register_mean aclk $corner] \
     [expr {[bank_pins_arrival $corner] + [bank_insertion $bank_master $corner]}]]
+}
+
+# History macros clocked early. The register-file read data reaches their write inputs
+# from the pins with no register between, and with the macros on the register tree that
+# path needed 150 ps of hold buffering at slow (run F1). Each macro's clock buffer climbs
+# the tree, a level at a time, until its pin is clocked macro_advance ps before the
+# register mean at the lead corner.
+set lead [lindex $corners 0]
+set mean [register_mean clk $lead]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_advance_masters} {
+    continue
+  }
+  set iterm [$inst findITerm [lindex $macro_clock_pins 0]]
+  set pin [iterm_name $iterm]
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set before [clock_arrival $pin $lead]
+  set levels 0
+  while {$levels < 3 && [clock_arrival $pin $lead] > $mean - $macro_advance} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    estimate_parasitics -placement
+    incr levels
+  }
+  puts [format "tree: %s from %.1f to %.1f ps at %s, %d levels up, register mean %.1f ps" \
+    $pin $before [clock_arrival $pin $lead] $lead $levels $mean]
 }
