@@ -72,13 +72,20 @@ foreach macro [concat $history_data $history_meta] {
 }
 set history_top $y
 
-# PC table: both macros beside dispatch in the north part of the strip, pins facing west
+# PC table: both macros beside dispatch in the north part of the strip, pins facing west,
+# each centred under a pair of M8 straps (pdn.tcl), which start 2.0 um above the core edge
+# and span 4.8 um.
 set pc_macros [lsort [lmap cell [get_cells -filter "ref_name == fakeram7_64x25"] {get_full_name $cell}]]
-set pc_x [expr {$history_x + 16.72 + 20.0}]
-set y [snap_up [expr {$core_top - 30.0}] 0.27]
+set pc_master [[[ord::get_db_block] findInst [lindex $pc_macros 0]] getMaster]
+set pc_width [ord::dbu_to_microns [$pc_master getWidth]]
+set pc_height [ord::dbu_to_microns [$pc_master getHeight]]
+set pair [expr {int(($core_height - 30.0) / $upper_strap_pitch)}]
+set pair_centre [expr {$core_bottom + 2.0 + 2.4 + $pair * $upper_strap_pitch}]
+set pc_x [expr {$history_x + 16.72 + 14.0}]
 foreach macro $pc_macros {
+  set y [snap_up [expr {$pair_centre - $pc_height / 2}] 0.27]
   place_macro -macro_name $macro -location [list $pc_x $y] -orientation R0
-  set y [expr {$y - 6.0 - $history_gap}]
+  set pair_centre [expr {$pair_centre - $upper_strap_pitch}]
 }
 
 # Pins. West: issue in the north part, register file beside the history buffer, refetch at

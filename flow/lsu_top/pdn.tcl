@@ -11,8 +11,10 @@ define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# At a 21.6 um pitch, cells up to 11 um along an M5 strap from the nearest M8 strap of
+# their rail read 1.7% of drop in run F1, against the top's 1.5%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $upper_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $upper_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Horizontal M6 straps would cross the banks, so the strip's M5 straps go straight up to M8.
@@ -24,8 +26,16 @@ define_pdn_grid -name banks -macro -cells {lsu_bank} -grid_over_boundary
 add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch 0.078
 
 # SRAMs: their M4 supply bars meet the strip's M5 straps
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x25} \
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The PC macros draw 2.4 mW each on 13 x 6 um, which the strip's two or three M5 straps
+# over each carried to an M8 strap up to 11 um away: 4.7% of drop in run F1. Each sits
+# under an M8 pair (flow/lsu_top/floorplan.tcl) with M5 straps five times as dense.
+define_pdn_grid -name pc -macro -cells {fakeram7_64x25} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid pc -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid pc -layers {M4 M5}
+add_pdn_connect -grid pc -layers {M5 M8} -cut_pitch 0.078
 
 pdngen

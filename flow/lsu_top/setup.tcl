@@ -18,6 +18,8 @@ set core_margin 2.16
 set macro_halo 2.0
 set macro_orientations {R0}
 set bank_channel 5.0
+# M8 and M9 strap pitch (um), one VDD and one VSS strap each
+set upper_strap_pitch 10.8
 
 # placement
 # The blockages of the fabric strip and the bank channels leave global placement the
