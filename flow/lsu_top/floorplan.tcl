@@ -11,11 +11,13 @@ set bank_pitch [snap_up [expr {$bank_height + $bank_channel}] 0.192]
 set column_height [expr {3 * $bank_pitch + $bank_height}]
 set core_height [snap_up [expr {$column_height + 0.192}] 0.27]
 
-# The top strip west of the column holds the top's own cells and SRAMs at the target
-# utilization. The banks' area is not part of it.
+# The top strip west of the column holds the top's SRAMs and its own cells, grown to their
+# routed area, at the target utilization of the area outside the SRAMs, as in the bank.
+# The banks' area is not part of it.
 set bank_count [llength [get_cells -filter "ref_name == lsu_bank"]]
 set macro_area [expr {$macro_area - $bank_count * $bank_width * $bank_height}]
-set strip_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_height}] 0.054]
+set strip_area [expr {$cell_area * $routed_growth / $utilization + $macro_area}]
+set strip_width [snap_up [expr {$strip_area / $core_height}] 0.054]
 set core_width [snap_up [expr {$strip_width + $bank_width + $fabric_strip}] 0.054]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -81,7 +83,7 @@ set pc_width [ord::dbu_to_microns [$pc_master getWidth]]
 set pc_height [ord::dbu_to_microns [$pc_master getHeight]]
 set pair [expr {int(($core_height - 30.0) / $upper_strap_pitch)}]
 set pair_centre [expr {$core_bottom + 2.0 + 2.4 + $pair * $upper_strap_pitch}]
-set pc_x [expr {$history_x + 16.72 + 14.0}]
+set pc_x [expr {$history_x + 16.72 + 20.0}]
 foreach macro $pc_macros {
   set y [snap_up [expr {$pair_centre - $pc_height / 2}] 0.27]
   place_macro -macro_name $macro -location [list $pc_x $y] -orientation R0

@@ -14,6 +14,10 @@ set sdc_shift sdc/lsu_top.shift.sdc
 
 # floorplan
 set utilization 0.56
+# Routed cells over synthesized cells in the strip: 11,793 um2 after global routing in top
+# run F1 against 9,053 um2 synthesized, 1.30, and taps on top. Sized without it, the strip
+# held about 64% and the router left 41,537 markers after its first iteration.
+set routed_growth 1.32
 set core_margin 2.16
 set macro_halo 2.0
 set macro_orientations {R0}

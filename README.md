@@ -111,9 +111,12 @@ Open, with figures in `signoff/pending` or the runs table:
   only. The row starts with `tool:`, and the scan shift simulation through
   all eight chains of the stitched top stands in (run on run F1's stitched
   netlist with the bank's, `tests/scan/shift_sim.sh`).
-- The top's tree took the bank's insertion from the midpoint of its Liberty
-  view (295.5 ps at slow), while the bank's registers sit at 336.7 ps, so the
-  banks' registers are about 40 ps later than the top's mean in run F1.
+- The bank's own sign-off reads its registers at 336.7 ps from `clk` at slow,
+  but that figure carries the BUFx4 driving cell of the bank's SDC (31 ps to
+  the first tree buffer, 63 ps of slew). Timed from the pin with a BUFx12
+  beside it, as the top's trunk has, the mean is 297.6 ps, and 298.2 ps with
+  no driving cell, so the top's run F1 (295.5 ps, the Liberty view's
+  midpoint) was within 3 ps. The views stage now writes the measured mean.
 - The top's own logic is 45,773 cells against the size check's 45,000. The
   16 return images and two store data read ports are what hold the workload
   at 1.75 beats per cycle, so cutting them costs the throughput requirement.
