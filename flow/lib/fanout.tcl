@@ -3,10 +3,12 @@
 # The resizer splits a net of thousands of loads into a chain of buffers, which put
 # scan_en 1.5 ns late in the bank. Instead each such net gets a tree here: its loads are
 # cut into tiles of at most max_fanout by location, each tile gets a buffer at its centre,
-# and the buffer inputs are treated the same way, in tiles of at most upper_fanout, until
-# the driver sees upper_fanout loads.
+# and the buffer inputs are treated the same way until the driver sees max_fanout loads.
 # In bank run 11 an upper level of 32 buffers spread over a sixth of the bank gave 457 ps
-# of slew after extraction at every corner, so the upper levels take smaller tiles.
+# of slew after extraction at every corner, so a net of more than max_fanout squared loads
+# (scan_en, rst_n) takes tiles of upper_fanout above its first level. Data nets keep one
+# level: with the small tiles, an L1 tag input in the next bank build took two levels on
+# each of its two nets and its path to the fault register lost 60 ps.
 
 proc fanout_clusters {iterms max_fanout} {
   set points {}
@@ -46,6 +48,7 @@ proc build_fanout_tree {net max_fanout upper_fanout buffer_master} {
   }
   set buffers 0
   set tile $max_fanout
+  set upper [expr {[llength $loads] > $max_fanout * $max_fanout ? $upper_fanout : $max_fanout}]
   while {[llength $loads] > $tile} {
     incr level
     set next {}
@@ -75,7 +78,7 @@ proc build_fanout_tree {net max_fanout upper_fanout buffer_master} {
       incr buffers
     }
     set loads $next
-    set tile $upper_fanout
+    set tile $upper
   }
   puts "fanout: $root gets $buffers buffers in $level levels"
 }
