@@ -110,8 +110,11 @@ without the platform's weak ``x1p`` and ``xp`` cells.
 
 Floorplan (``flow/lib/floorplan.tcl``). The netlist is linked and the
 functional SDC read with every warning fatal, so a name that matches nothing
-stops the run. The core is sized from the synthesized area (cells and macros)
-at 56%, at the top only the strip beside the bank column. The block's own script places macros and pins, then taps go in every
+stops the run. The core is sized so that the synthesized cells, grown by
+``routed_growth`` to what routing leaves of them (the tree, hold buffers,
+repair and taps), fill 56% of the core outside the macros, at the top only the
+strip beside the bank column. The block's own script places macros and pins,
+then taps go in every
 25 um with rows cut 2 um around the macros, and the grid is built. The stage
 ends with the flow checks.
 
@@ -119,7 +122,11 @@ Placement (``flow/lib/place.tcl``). Global placement, timing driven in the
 bank, then the flow checks again. Timing-driven placement keeps the resizer's
 buffers, and those chained ``scan_en`` through 60 stages (run 2 in ``runs/``),
 so they are removed and ``flow/lib/fanout.tcl`` builds a tree for every signal
-net of more than 64 loads, 32 loads a buffer, tiled by location. The tied
+net of more than 64 loads, 32 loads a buffer, tiled by location. A net of more
+than 1,024 loads (``scan_en``, ``rst_n``) takes 8 buffers a buffer above its
+first level, since an upper buffer that drove 32 others across the bank gave
+457 ps of slew after extraction in bank run 11. Data nets keep one level,
+because a second one cost an L1 tag input 60 ps. The tied
 ``SI`` pins get one tie cell for each 32 flops. Then come port buffers,
 ``repair_design``, ``repair_timing -setup``, and detailed placement with one
 site of padding. At the top, timing-driven placement spent over 15 minutes in
@@ -157,7 +164,12 @@ macros a tree of their own, clocked apart from the flops. After the build each m
 gate stands behind and whose flops are clocked within 20 ps of the median
 leaf, so it is clocked with that leaf's flops. The clock gates' own tree also
 has leaves that drive a few flops, two levels up, and one of those once put a
-macro 137 ps ahead of the registers. The SDC is then
+macro 137 ps ahead of the registers. At the top, the history buffer's macro
+buffers then climb the tree, one level at a time, until their pins are clocked
+60 ps ahead of the register mean at the slow corner (``macro_advance``). The
+register-file read data goes from the pins to the macros' write data with no
+register between, and with the macros clocked with the flops that path needed
+150 ps of hold buffering at slow in top run F1, 2,065 buffers in all. The SDC is then
 read again with ``clock_tree_built`` set, so that every port budget counts from
 the registers' mean arrival, and ``4_1_tree.odb`` is written. Setup and then
 hold are repaired at the slow and fast corners together, hold to a margin of
@@ -170,9 +182,13 @@ stops with an error if overflow remains after its congestion iterations. Nets
 that case analysis holds in the functional SDC (``case_repair_ports``, the
 bank's ``scan_en``) are repaired first with the case taken off, since repair
 skips them otherwise and the bank's ``scan_en`` tree reached 599 ps of slew.
-Setup and hold are then repaired on global-route parasitics, with the block's
-``setup_margin`` (15 ps in the bank, the gap that run 10 showed between global
-routes and extraction), in up to three rounds
+The top's ``scan_en`` is repaired the same way, after its tree reached 1.83 ns
+in top run F1. Repair here aims 25% below the Liberty slew limit
+(``slew_margin``), because extraction read up to 53% more slew than global
+routes on some of the bank's nets in run 11. Setup and hold are then repaired
+on global-route parasitics, with the block's ``setup_margin`` (15 ps at both
+levels: the gap between global routes and extraction was 12 ps in bank run 10
+and 48 ps in top run F1), in up to three rounds
 of repair, legalization and incremental routing. A repaired net is timed on
 an estimated wire until it is routed again, and in the bank a single round
 lost 70 ps of setup and 30 ps of hold to that. The stage refuses to hand over
@@ -183,7 +199,7 @@ timing and extraction after routing recovers only some tens of ps. It writes
 
 Detailed routing (``flow/lib/route.tcl``, settings in
 ``flow/<block>/route.tcl``). ``detailed_route`` on the same layers, with an end
-iteration per block (8 in the bank, which runs iterations 0 to 8, and 3 in the
+iteration per block (8 in the bank, which runs iterations 0 to 8, and 12 in the
 top). The first iterations of the bank took 25 to 40 minutes each on 6
 threads, so the stage writes
 ``5_route.odb`` with whatever markers remain in ``reports/5_route_drc.rpt``,
@@ -226,7 +242,9 @@ Views (``flow/lib/abstract.tcl``). ``write_abstract_lef`` gives the LEF,
 that the fast view keeps the fast clock-to-output. The views come from
 ``final.odb`` with its SPEF and a built clock. The Liberty views are written
 without a driving cell on ``clk`` (see Clock balance), and the SDC view keeps
-it. ``BANK_VIEW_STAGE=3_place`` gives
+it. Each Liberty session also writes the mean clock arrival at the bank's
+registers from ``clk`` (``lsu_bank_<corner>.insertion``), which the top's tree
+takes as the bank's insertion. ``BANK_VIEW_STAGE=3_place`` gives
 early views from placement, and every top figure that rests on those is an
 estimate.
 
@@ -326,6 +344,11 @@ captured into, a register in the top, with the top column strip and up to
 80 um of wire in between. The top gets 60% of the period for its
 clock-to-output, wire and repeaters: 0.6 x 1176 = 705.6, rounded to 706 ps.
 That leaves 435 ps inside the bank, enough for a pin-to-register path.
+``fault_valid``, ``fault_seq``, ``ret_valid`` and ``ret_seq`` get 980 ps
+outside, which leaves 161 ps for the register's clock-to-output and a port
+buffer, so those registers are placed at the pins. They start the top's
+oldest-select and return-slot paths, which missed setup by 96 and 75 ps in top
+run F1 with 208 ps from the bank's mean register clock to its pins.
 ``scan_en`` gets the same 706 ps in ``func``, and its tree of about 7,500 loads
 must fit in the rest (see the run records).
 
@@ -336,13 +359,18 @@ Both sets of bank budgets count from the mean clock arrival at the bank's own
 registers, and they hold at the top only if the top's tree clocks the bank's
 registers at the top's mean. So the top's tree balances the banks' registers,
 not their ``clk`` pins: each bank ``clk`` pin is reached early by the bank's
-own insertion delay, read from its Liberty view. Those views are written from
-an SDC without a driving cell on ``clk`` (the global ``lsu_timing_view``
-leaves it out), because ``write_timing_model`` would otherwise count the
-driver's delay into every arc. At global routing the bank's registers are
-clocked at a mean of 362 ps after its ``clk`` pin at the slow corner and
-191 ps at the fast corner, from 298 to 448 ps and from 156 to 254 ps. That
-insertion is what the top's tree must allow for, and the views carry it.
+own insertion delay, which the views stage measures as the mean arrival at
+the bank's registers (the Liberty view gives only the extremes of its clock
+tree paths). Those views are written from an SDC without a driving cell on
+``clk`` (the global ``lsu_timing_view`` leaves it out), because
+``write_timing_model`` would otherwise count the driver's delay into every arc.
+The bank's own SDC keeps a ``BUFx4`` on ``clk``, and that shifts the mean: on
+bank run 11 at the slow corner the registers sit at 336.7 ps with the
+``BUFx4`` (31 ps of it before the first tree buffer, with 63 ps of slew),
+313.8 ps with a ``BUFx12`` (16 ps before the first buffer) and 298.2 ps with no
+driving cell. From the pin, behind a ``BUFx12`` as the top's trunk puts beside
+each bank, the mean is 297.6 ps, so the view's figure is the one the top's
+tree must allow for.
 
 Exceptions
 ~~~~~~~~~~
@@ -366,14 +394,17 @@ Floorplan
 Bank
 ~~~~
 
-The bank synthesizes to 33,109 cells (7,541 scan flops) and 5,256 um2 of cells
-with ``LSU_ENTRIES`` at 16, plus 562 um2 for the two ``fakeregfile_128x64``.
-At 56% that asks for 10,389 um2 of core. We keep the plan's outline ratio
-(height 0.54 of the width) so that the column of four stays near the plan, and
-round up to whole sites and rows: 138.726 x 75.060 um of core. The core margin
-is 2.16 um on every side, the smallest length that is a whole number of rows
-(0.27 um) and of M4 tracks (0.048 um), so the macros sit exactly on the south
-core edge with their pins on track. The die is 143.046 x 79.380 um.
+The bank synthesizes to 31,298 cells and 5,083 um2 of cells with
+``LSU_ENTRIES`` at 16, plus 562 um2 for the two ``fakeregfile_128x64``. Bank
+run 11 was sized for the synthesized cells at 56% and routed at 63.2%: its
+routed cells with taps took 6,047 um2 against 5,103 um2 synthesized, 1.185
+times. So the core is 5,083 x 1.185 / 0.56 + 562 = 11,318 um2. We keep the
+plan's outline ratio (height 0.54 of the width) so that the column of four
+stays near the plan, and round up to whole sites and rows: 144.774 x 78.300 um
+of core. The core margin is 2.16 um on every side, the smallest length that is
+a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so the macros
+sit exactly on the south core edge with their pins on track. The die is
+149.094 x 82.620 um.
 
 The store data buffer macros (8.36 x 33.6 um) stand back to back at mid-width
 on the south core edge. The macro of elements 0 and 1 is ``R0`` with its pins
@@ -404,19 +435,26 @@ The four banks stand in one column on the east side of the core, ``u_bank0``
 at the south, with a 6 um strip east of the column for the fabric port
 buffers. Each bank's origin is kept on a multiple of 0.192 um, so that its M4
 and M6 pins land on the top's tracks, which makes the channels 5.1 um instead
-of 5. The column is 3 x 84.48 + 79.38 = 332.8 um tall, and the core 333.18 um.
+of 5. With the 82.62 um bank of commit da57fe8 the column is
+3 x 87.744 + 82.62 = 345.85 um tall, and the core 346.14 um.
 
-The top synthesizes to 54,440 cells (14,730 scan flops) and 9,661 um2 of
-cells, plus 3,317 um2 of SRAMs. At 56% that is 23,175 um2, and over the
-column's height a strip 69.6 um wide. The core is then 69.6 + 143.0 + 6.0 =
-218.7 um wide and the die 223.0 x 337.5 um.
+The top synthesizes to 50,278 cells (14,330 scan flops) and 9,092 um2 of
+cells, plus 3,317 um2 of SRAMs. In top run F1 the strip was sized for the
+synthesized cells at 56%, but after global routing it held 11,793 um2 of cells,
+1.30 times as much, and the router left 41,537 markers after its first
+iteration. The strip is now sized for 1.32 times the synthesized cells (taps
+included) at 56% of the area outside the SRAMs: 9,092 x 1.32 / 0.56 + 3,317 =
+24,749 um2, or 71.55 um over the core's height. The core is then
+71.55 + 149.09 + 6.0 = 226.69 um wide and the die 231.01 x 350.46 um.
 
-In the strip the history buffer's three macros stand in one stack 10 um in
+In the strip the history buffer's three macros stand in one stack 16 um in
 from the west core edge, ``R0`` with their pins facing west to the
 register-file staging registers, centred on the die's height: the two
 ``fakeram_256x128`` (data) and the ``fakeram7_256x32`` (metadata), 4 um apart.
-The two ``fakeram7_64x25`` of the PC table sit 20 um east of the stack near
-the north edge, beside dispatch and the issue pins.
+In top run F1 a 10 um channel filled to 75% with the read data's hold buffers
+and overflowed. The two ``fakeram7_64x25`` of the PC table sit 20 um east of
+the stack near the north edge, beside dispatch and the issue pins, one above
+the other, each centred under a pair of M8 straps (see Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -455,13 +493,22 @@ M5 straps meet the macros' M4 supply bars. The bank's share of the static drop
 is 1.0%.
 
 The top has the same rails and M5 straps in the strip, then M8 and M9 straps of
-1.6 um at a 21.6 um pitch over the whole die, with M9 as the top's supply
+1.6 um at a 10.8 um pitch over the whole die, with M9 as the top's supply
 pins. Horizontal M6 straps in the strip would run into the banks, so the
 strip's M5 straps go straight up to M8. Over the column each M9 strap crosses
 every bank M6 strap, and the two are joined by via stacks. The top's SRAMs
 join the M5 straps over their M4 bars. The top's share of the drop is 1.5%.
 The cut pitches on the stacks (0.078 um from M5 and M6, 0.114 um from M8 to M9)
-keep the vias apart as the kit's deck asks. No drop has been computed yet.
+keep the vias apart as the kit's deck asks.
+
+In top run F1 the straps stood at a 21.6 um pitch, and sign-off read 4.69% of
+drop at a PC macro and 1.7% at cells 11 um from their rail's nearest M8 strap.
+Each PC macro draws 2.4 mW on 13 x 6 um, and two or three M5 straps of 0.12 um
+carried it to an M8 strap up to 11 um away. At the 10.8 um pitch each PC
+macro sits under one M8 pair and has its own M5 straps at a 1.08 um pitch, five
+times the strip's, joined to that pair. With only the macros' power,
+``analyze_power_grid`` gives 5.2 mV of worst drop on the new floorplan against
+32.3 mV on run F1's layout.
 
 Checks held in CI
 -----------------
