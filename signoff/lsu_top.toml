@@ -77,11 +77,14 @@ what = "latch"
 names = ["scan_lockup_aclk"]
 reason = "a scan chain crosses from aclk to clk flops once, behind a lockup latch"
 
+# Stitching drives each bank's scan_in pins from the top's chain segments. A bank reads
+# scan_in only with scan_en high, so in the functional comparison the pins are held low
+# on both netlists instead of compared.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank0/scan_in[0]" = 0, "u_bank0/scan_in[1]" = 0, "u_bank1/scan_in[0]" = 0, "u_bank1/scan_in[1]" = 0, "u_bank2/scan_in[0]" = 0, "u_bank2/scan_in[1]" = 0, "u_bank3/scan_in[0]" = 0, "u_bank3/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and the banks' scan_in pins are fed by the top's chain segments, read by a bank only in shift"
 
 # inputs that the interface ignores
 [[allow]]

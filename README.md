@@ -106,11 +106,11 @@ Open, with figures in `signoff/pending` or the runs table:
   listed at the end of `runs/top_route.rst`; none has been run.
 - Flat timing across both levels fails in three of four mode and corner runs
   (func slow setup -204.9 ps, fast hold -24.1 ps).
-- The top's equivalence check finds the banks' `scan_in` pins rewired by
-  stitching and cannot be told so: `[[inserted]]` accepts top-level ports
-  only. The row starts with `tool:`, and the scan shift simulation through
-  all eight chains of the stitched top stands in (run on run F1's stitched
-  netlist with the bank's, `tests/scan/shift_sim.sh`).
+- The top's equivalence check found the banks' `scan_in` pins rewired by
+  stitching in run F1. `[[inserted]]` now holds those instance pins low in
+  the functional comparison (a bank reads them only in shift), and a trial
+  of the check on run F1's layout passed its macro-input item with that
+  setting. No new top layout has been judged yet, so the row stays open.
 - The bank's own sign-off reads its registers at 336.7 ps from `clk` at slow,
   but that figure carries the BUFx4 driving cell of the bank's SDC (31 ps to
   the first tree buffer, 63 ps of slew). Timed from the pin with a BUFx12
