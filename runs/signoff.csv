@@ -2,18 +2,18 @@ name,figure,value
 lsu_bank,bench_beats_per_cycle,1.75
 lsu_bank,bench_cycles,3422
 lsu_bank,bench_waw_beats_per_cycle,0.51
-lsu_bank,cell_area_um2,6005.06
-lsu_bank,core_area_um2,10127.1
-lsu_bank,die_area_um2,11056.7
+lsu_bank,cell_area_um2,5971.82
+lsu_bank,core_area_um2,11335.8
+lsu_bank,die_area_um2,12318.1
 lsu_bank,excepted_endpoints,0
 lsu_bank,exceptions,2
-lsu_bank,hold_slack_ns,0.003479
+lsu_bank,hold_slack_ns,0.007801
 lsu_bank,period_ns,1.176
-lsu_bank,power_mw,24.9967
-lsu_bank,setup_slack_ns,0.00053
-lsu_bank,synth_cells,31941
-lsu_bank,timed_endpoints,31364
-lsu_bank,wire_length_um,319676
+lsu_bank,power_mw,24.6749
+lsu_bank,setup_slack_ns,0.006041
+lsu_bank,synth_cells,31298
+lsu_bank,timed_endpoints,31356
+lsu_bank,wire_length_um,306905
 lsu_top,bench_beats_per_cycle,1.75
 lsu_top,bench_cycles,3422
 lsu_top,bench_waw_beats_per_cycle,0.51
