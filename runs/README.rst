@@ -175,6 +175,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 41,537 after iteration 0
      - 11,793 (84.4%)
      - ``top_route.rst``
+   * - 12
+     - bank, clean build of 768b80e (``make signoff``, 12 threads)
+     - final, GDS, views, sign-off run
+     - +6.0
+     - 0
+     - +7.8
+     - 0
+     - 0 after 8 iterations
+     - 5,972 (58.0%)
+     - ``bank_run12.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

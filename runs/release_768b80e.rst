@@ -1,0 +1,51 @@
+Clean build of commit 768b80e: make signoff
+===========================================
+
+``make signoff THREADS=12`` on a fresh clone of commit 768b80e, with an empty
+build folder, started at 12:56. Two earlier starts were stopped within the
+bank's first stages: one of ce83bea on 8 threads (the top's grid and strip
+changes followed it), and one of 3fb8fd5, whose fanout trees cost the bank
+60 ps (``runs/bank_run12.rst``). Up to 10 more threads of other work (a top
+trial, CI, the bank's sign-off runs) shared the 15 cores, so stage times are
+longer than on a quiet machine.
+
+The clone was moved forward twice while it ran, each time to a commit that
+changes no file that a stage reads: to 9d25a54 during the bank's global
+routing (documents, the top's sign-off configuration, the pending list), and
+to 75b6f0e during the top's clock tree (the pending list and the recorded
+figures). Every stage therefore ran on the content of 768b80e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - bank synthesis, floorplan, placement, scan
+     - 9 min
+     - 31,298 cells; core 144.774 x 78.300 um
+   * - bank clock tree
+     - 7 min
+     - 3,213 hold buffers
+   * - bank global routing
+     - 14 min
+     - no overflow, setup +12.9 ps, hold +5.4 ps
+   * - bank detailed routing
+     - 95 min
+     - 0 markers after 8 iterations
+   * - bank final, GDS, views
+     - 7 min
+     - setup +6.3 ps, hold +3.0 ps
+   * - top synthesis, floorplan, placement, scan
+     - 15 min
+     - strip 71.55 um, die 231.01 x 350.46 um
+   * - top clock tree
+     - running
+     -
+
+The bank's sign-off command was run beside the top's stages on the build's
+files, into folders of its own (``--out``), 25 minutes on 4 jobs each. The
+first run failed only on two stale pending rows and the second, with those
+rows removed, ended in ``SIGNOFF PASS lsu_bank: 26 passed``
+(``runs/bank_run12.rst``). ``make signoff`` runs the command at each level
+again once the top is built, and the own checks after it.
