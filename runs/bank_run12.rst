@@ -132,6 +132,16 @@ under which nothing failed any more, ``lsu_bank:electrical`` and
      - 149.09 x 82.62 um
 
 The two rows and the utilization row were removed from ``signoff/pending``,
-and the run was started again on the same files.
+and the run was started again on the same files (4 jobs, 25 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS lsu_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own bank checks on the same build, run by make in the clean
+clone: ``check-floorplan-bank`` and ``check-floorplan-bank-scan`` pass (7,357
+scan flops, both chains stitched), ``scan-sim-bank`` passes (two chains of
+3,679 and 3,678 flops, 0 wrong bits), and ``test-scan-sim-bank`` rejects the
+cut chain.
 
 .. image:: bank_run12.png

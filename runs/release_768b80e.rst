@@ -40,8 +40,23 @@ figures). Every stage therefore ran on the content of 768b80e.
      - 15 min
      - strip 71.55 um, die 231.01 x 350.46 um
    * - top clock tree
-     - running
+     - 42 min
+     - 8,306 hold buffers; setup -12.4 ps at slow, hold +6.1 ps at fast, on
+       placement parasitics (run F1: -212.1 ps)
+   * - top global routing
+     - stopped after 287 s, then running again
      -
+
+The top's global routing stage was stopped after 287 s, in its congestion
+iterations, by a command meant for the top trial's process: both ran
+``flow/lib/grt.tcl`` with the same relative log path, and the pattern matched
+both. ``make signoff`` then marked the later top stages as not started, ran
+the checks that need no built top (all passed) and ended after 3 h 13 min with
+23 of 42 items passed. It was started again at 16:12 in the same clone, moved
+to 2efe7cc (documents and run records only). Every stage up to the top's
+clock tree was found up to date and skipped, and the top's global routing
+began again. For a short while the first run's last checks and the second
+run wrote to the same log file.
 
 The bank's sign-off command was run beside the top's stages on the build's
 files, into folders of its own (``--out``), 25 minutes on 4 jobs each. The

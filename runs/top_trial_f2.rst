@@ -84,4 +84,5 @@ Global routing ended without overflow after 9 extra iterations (run F1: 45).
 Its first setup repair round on global routes went on for over an hour
 (-196.4 to -170.9 ps on 763 endpoints, the worst ``refetch_head_seq[7]`` and
 ``u_return.port_place``, both from bank outputs, which are the old views' here)
-and had not finished when this record was written.
+and was stopped after 115 minutes in that round, once the clean build's top,
+on the real bank views, had reached the same stage.
