@@ -20,6 +20,12 @@ new one: the bank's 10, 20 and 107, the top's 8, 92, 98 and 103.
    ci: 19 passed, 0 failed
    exit 0 after 1544 s
 
-The later commits 0a47cfb and 768b80e change the top's floorplan and the
-fanout trees of placement, which CI's bank placement runs, and have not been
-through CI here.
+Commit 2efe7cc, which adds the top's strip sizing and the fanout trees of
+768b80e (both run in CI's bank placement and top synthesis), then passed all
+nineteen steps on a clean clone in 1,562 s, beside the clean build's top, with
+the same seven survivors.
+
+.. code-block:: text
+
+   ci: 19 passed, 0 failed
+   exit 0 after 1562 s

@@ -27,7 +27,7 @@ faster bank outputs, the squash address an edge later) and was still in the
 top's clock tree stage when these figures were written. Figures come from
 commit 768b80e's clean build for the bank, 57d8db2 for top run F1 (netlists
 synthesized before da57fe8), 7d3cf25 for the testbench and mutants, and
-3fb8fd5 for CI (`runs/ci_3fb8fd5.rst`), unless a row names another run.
+2efe7cc for CI (`runs/ci_3fb8fd5.rst`), unless a row names another run.
 
 ## Targets and results
 
@@ -141,8 +141,9 @@ levels, every testbench run with four more seeds, the bank through placement
 with the flow checks, the floorplan and scan target script, `signoff run
 --early` at both levels, the withdrawn-shape and four-state checks, and the
 bad-input case of each of the project's own checks, and ends with a count of
-passed and failed steps. A clean clone of 3fb8fd5 passed all 19 steps in 26
-minutes beside other runs (`runs/ci_3fb8fd5.rst`); one of da57fe8 took 18.
+passed and failed steps. Clean clones of 3fb8fd5 and 2efe7cc passed all 19
+steps in 26 minutes each beside other runs (`runs/ci_3fb8fd5.rst`); one of
+da57fe8 took 18 on a quieter machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and every own check, and prints one line per item.
