@@ -23,8 +23,9 @@ routes and for one router iteration, whose sign-off run fails slack, slew,
 routing, LVS, IR drop and more, each with a row in `signoff/pending`. The same
 clean build carries the top's fixes for those misses (strip sized for its
 routed cells, PC macros and a denser upper grid, history macros clocked early,
-faster bank outputs, the squash address an edge later) and was still in the
-top's clock tree stage when these figures were written. Figures come from
+faster bank outputs, the squash address an edge later). Its top had passed
+the clock tree stage at -12.4 ps of setup (run F1: -212.1 ps) and was in
+global routing when these figures were written. Figures come from
 commit 768b80e's clean build for the bank, 57d8db2 for top run F1 (netlists
 synthesized before da57fe8), 7d3cf25 for the testbench and mutants, and
 2efe7cc for CI (`runs/ci_3fb8fd5.rst`), unless a row names another run.
@@ -152,11 +153,12 @@ build folder (`runs/release_768b80e.rst`), it built the bank from synthesis
 to its views in 2 h 5 min, 95 minutes of it in detailed routing while other
 runs shared the 15 cores, and the bank's sign-off run on that build took 25
 minutes on 4 jobs. The top's stages were still running when these figures
-were written: synthesis 58 s, floorplan 80 s, placement 12 min, and the
-clock tree stage about an hour in the trial. The clone was moved forward
-during the run to commits that change no file a stage reads (documents, the
-top's sign-off configuration, the pending list and run records), as the record
-lists. `make views` gathers the hand-off set in `build/handoff`.
+were written: synthesis 58 s, floorplan 80 s, placement 12 min and the clock
+tree stage 42 min, then global routing, whose repair rounds took over an hour
+each in the top's trial. The clone was moved forward during the run to
+commits that change no file a stage reads (documents, the top's sign-off
+configuration, the pending list and run records), and its top global routing
+was once stopped by mistake and started again, as the record lists. `make views` gathers the hand-off set in `build/handoff`.
 
 Other targets: `make sim` and `make sim-seeds` (all testbench runs), `make
 model` (the Murphi models, outside CI), `make synth-bank place-bank
