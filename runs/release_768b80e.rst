@@ -44,8 +44,10 @@ figures). Every stage therefore ran on the content of 768b80e.
      - 8,306 hold buffers; setup -12.4 ps at slow, hold +6.1 ps at fast, on
        placement parasitics (run F1: -212.1 ps)
    * - top global routing
-     - stopped after 287 s, then running again
-     -
+     - stopped after 287 s; started again at 16:12 and running at 17:10
+     - no overflow after 9 extra iterations; before repair setup -134.1 ps
+       at slow (run F1: -660.8 ps), hold -87.8 ps; first repair round at
+       -57.3 ps after 2,900 moves
 
 The top's global routing stage was stopped after 287 s, in its congestion
 iterations, by a command meant for the top trial's process: both ran
@@ -64,3 +66,26 @@ first run failed only on two stale pending rows and the second, with those
 rows removed, ended in ``SIGNOFF PASS lsu_bank: 26 passed``
 (``runs/bank_run12.rst``). ``make signoff`` runs the command at each level
 again once the top is built, and the own checks after it.
+
+Where the top stood
+-------------------
+
+.. code-block:: text
+
+   slow   setup wns   -134.1 tns    -39336.6   hold wns   -87.8 tns  -21839.7 ps
+   fast   setup wns    272.6 tns         0.0   hold wns   -72.7 tns  -33272.2 ps
+   [INFO RSZ-0038] Inserted 846 buffers in 415 nets.
+   [INFO RSZ-0094] Found 918 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -132.760 |   -25464.9 |   -36389.6 |    918 | refetch_head_seq\[7\]_reg/D
+       2900* |       0 |    1521 |      320 |     30 |   367 |    +0.1% |  -57.328 |   -24580.5 |   -14130.4 |    918 | u_return.port_place\[0\]\[2\]_reg/D
+
+The worst endpoints on global routes are still the two paths that start at
+bank outputs: the resolution of ``head_seq`` behind the banks' ``fault_seq``
+and the return slot lookup behind ``ret_seq``. The faster bank pins took
+about 80 ps off them and the strip's new size widened the distance to the
+column. The repair with a 25% slew margin on global routes inserted 846
+buffers and took about 35 minutes before the setup repair began, and in the
+top's trial a single setup repair round on global routes ran for over an
+hour. A trial of the same stage with ``-skip_last_gasp`` on the setup repair
+was started on the trial's database and had not reached its first round's
+end when this record was written.

@@ -96,6 +96,11 @@ Open, with figures in `signoff/pending` or the runs table:
   macro, a bank abstract that changed under it, and the RTL comparison of the
   old synthesis. The clean build carries the fixes for these and is in the
   top's stages (see below).
+- On global routes of the clean build, the top's worst paths still start at
+  bank outputs (the `head_seq` resolution behind `fault_seq` and the return
+  slot lookup behind `ret_seq`), -57 ps during the first repair round. The
+  top's global-routing stage is slow: its slew repair took about 35 minutes
+  and a setup repair round over an hour in the trial.
 - A trial of the top on the new floorplan with bank run 11's timing views
   (`runs/top_trial_f2.rst`) showed global routing without overflow after 9
   of its extra iterations (45 in run F1), 640 hold buffers at the history
