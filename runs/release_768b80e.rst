@@ -86,6 +86,16 @@ about 80 ps off them and the strip's new size widened the distance to the
 column. The repair with a 25% slew margin on global routes inserted 846
 buffers and took about 35 minutes before the setup repair began, and in the
 top's trial a single setup repair round on global routes ran for over an
-hour. A trial of the same stage with ``-skip_last_gasp`` on the setup repair
-was started on the trial's database and had not reached its first round's
-end when this record was written.
+hour. The first round's setup repair ended worse than it stood mid-way:
+
+.. code-block:: text
+
+       final |       0 |    2645 |      320 |     30 |   368 |    +0.1% | -146.448 |   -19733.9 |   -39893.2 |    906 | u_steer.gen_read\[0\].data\[3\]_reg/D
+
+and the hold repair that follows it had written nothing for 27 minutes at
+17:23. A trial of the same stage with ``-skip_last_gasp`` on the setup repair,
+on the trial's database, ended its setup repair at -170.1 ps (-170.9 ps
+mid-way, so the last phase is not where the time goes) and then sat in hold
+repair as well. The hold repair on global routes, from -87.8 ps at slow and
+-72.7 ps at fast after +6.1 ps on placement parasitics, is the stage's slow
+step, and where those hold misses lie has not been read yet.
