@@ -93,9 +93,12 @@ hour. The first round's setup repair ended worse than it stood mid-way:
        final |       0 |    2645 |      320 |     30 |   368 |    +0.1% | -146.448 |   -19733.9 |   -39893.2 |    906 | u_steer.gen_read\[0\].data\[3\]_reg/D
 
 and the hold repair that follows it had written nothing for 27 minutes at
-17:23. A trial of the same stage with ``-skip_last_gasp`` on the setup repair,
-on the trial's database, ended its setup repair at -170.1 ps (-170.9 ps
-mid-way, so the last phase is not where the time goes) and then sat in hold
-repair as well. The hold repair on global routes, from -87.8 ps at slow and
--72.7 ps at fast after +6.1 ps on placement parasitics, is the stage's slow
-step, and where those hold misses lie has not been read yet.
+17:23. In the top's trial, the setup repair of the first round had not printed
+its final line 80 minutes after its 1,500th move. A second trial of the same
+stage with ``-skip_last_gasp`` on the setup repair, on the trial's database,
+finished the setup repair 12 minutes after it started (-170.1 ps, against
+-170.9 ps mid-way) and then sat in hold repair as well. So both the setup
+repair's last phase and the hold repair on global routes are slow here. The
+hold repair starts from -87.8 ps at slow and -72.7 ps at fast, after +6.1 ps
+on placement parasitics, and where those hold misses lie has not been read
+yet.

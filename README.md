@@ -100,9 +100,10 @@ Open, with figures in `signoff/pending` or the runs table:
   bank outputs (the `head_seq` resolution behind `fault_seq` and the return
   slot lookup behind `ret_seq`), -57 ps during the first repair round. The
   top's global-routing stage is slow: its slew repair took about 35 minutes,
-  and its hold repair, from -87.8 ps on global routes after +6.1 ps on
-  placement parasitics, is the long step; where those hold misses lie has not
-  been read yet.
+  the setup repair's last phase ran over 80 minutes in the trial without
+  finishing, and its hold repair starts from -87.8 ps on global routes after
+  +6.1 ps on placement parasitics; where those hold misses lie has not been
+  read yet.
 - A trial of the top on the new floorplan with bank run 11's timing views
   (`runs/top_trial_f2.rst`) showed global routing without overflow after 9
   of its extra iterations (45 in run F1), 640 hold buffers at the history
