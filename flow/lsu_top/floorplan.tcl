@@ -12,11 +12,15 @@ set column_height [expr {3 * $bank_pitch + $bank_height}]
 set core_height [snap_up [expr {$column_height + 0.192}] 0.27]
 
 # The top strip west of the column holds the top's SRAMs and its own cells, grown to their
-# routed area, at the target utilization of the area outside the SRAMs, as in the bank.
-# The banks' area is not part of it.
+# routed area. The banks' area is not part of it. The strip carries more wire per cell than
+# the bank: on the clean build of commit 63283c8 its rows held 60% of cells and 877 mm of
+# routed wire, 75 um per um2 of cells against the bank's 51, and the router still left
+# 11,747 markers after three iterations. Its rows are sized for about 48% once routed, which
+# brings the wire per um2 of core down to the bank's.
+set strip_utilization 0.45
 set bank_count [llength [get_cells -filter "ref_name == lsu_bank"]]
 set macro_area [expr {$macro_area - $bank_count * $bank_width * $bank_height}]
-set strip_area [expr {$cell_area * $routed_growth / $utilization + $macro_area}]
+set strip_area [expr {$cell_area * $routed_growth / $strip_utilization + $macro_area}]
 set strip_width [snap_up [expr {$strip_area / $core_height}] 0.054]
 set core_width [snap_up [expr {$strip_width + $bank_width + $fabric_strip}] 0.054]
 set die_width [expr {$core_width + 2 * $core_margin}]

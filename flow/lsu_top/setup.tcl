@@ -27,8 +27,9 @@ set upper_strap_pitch 10.8
 
 # placement
 # The blockages of the fabric strip and the bank channels leave global placement the
-# strip west of the column alone, where the padded cells fill 66% of the rows.
-set place_density 0.70
+# strip west of the column alone, where the padded cells fill about 52% of the rows. A
+# density close to that spreads them over the whole strip.
+set place_density 0.60
 # Timing-driven placement spent over 15 minutes in its first repair of the top's
 # 52,700 nets without finishing, so the top is placed for wire length and repaired after
 # the fanout trees.
