@@ -258,9 +258,21 @@ trunk_branch $bank_pins $net $start $trunk_x
 # Trunk wires at double width and spacing. Without the rule, global routing took the
 # trunk's 140 um branch nets over M4 to M7 and made the bank clk pins 70 to 110 ps later
 # than their estimate at SS; with it, 31 to 37 ps.
+# The 3 um stubs from the last buffers to the bank clk pins keep the default rule. With the
+# rule, they overflowed among the bank's own pins on the strip of commit 55caebf, and
+# global routing spent over an hour on them before it dropped the rule itself (GRT-0273).
 create_ndr -name trunk_rule -width $trunk_rule_width -spacing $trunk_rule_spacing
 foreach net [$block_db getNets] {
-  if {[string match clkbuf_trunk_* [$net getName]]} {
+  if {![string match clkbuf_trunk_* [$net getName]]} {
+    continue
+  }
+  set stub 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $trunk_masters} {
+      set stub 1
+    }
+  }
+  if {!$stub} {
     assign_ndr -ndr trunk_rule -net [$net getName]
   }
 }
