@@ -384,7 +384,10 @@ trunk will put them: 30 ps later at slow and 21 ps at fast, less the
 register mean's own shift (``trunk_route_allowance``). After the clock stage
 the banks' registers therefore read about 30 ps early on placement
 parasitics, and within 5 ps of the top's mean on global routes
-(``runs/top_trunk.rst``).
+(``runs/top_trunk.rst``). The 3 um stubs from the last trunk buffers to the
+bank pins keep the default rule: with the double rule they overflowed among
+the bank's own pins, and global routing spent over an hour before it dropped
+the rule on them itself (``runs/release_43cbcd5.rst``).
 
 Exceptions
 ~~~~~~~~~~
@@ -456,10 +459,18 @@ The top synthesizes to 50,278 cells (14,330 scan flops) and 9,092 um2 of
 cells, plus 3,317 um2 of SRAMs. In top run F1 the strip was sized for the
 synthesized cells at 56%, but after global routing it held 11,793 um2 of cells,
 1.30 times as much, and the router left 41,537 markers after its first
-iteration. The strip is now sized for 1.32 times the synthesized cells (taps
-included) at 56% of the area outside the SRAMs: 9,092 x 1.32 / 0.56 + 3,317 =
-24,749 um2, or 71.55 um over the core's height. The core is then
-71.55 + 149.09 + 6.0 = 226.69 um wide and the die 231.01 x 350.46 um.
+iteration. Sized for 1.32 times the synthesized cells (taps included) at 56%
+of the area outside the SRAMs, 71.55 um wide, the strip's rows held 60% of
+cells after global routing on the clean build of commit 63283c8, and detailed
+routing still left 11,747 markers after three iterations. The strip carries
+more wire per cell than the bank does: 877 mm of routed wire over 11,749 um2
+of cells, 75 um per um2, against the bank's 307 mm over 5,972 um2, 51 um per
+um2. The strip is therefore sized at 45% instead: 9,092 x 1.32 / 0.45 +
+3,317 = 29,987 um2, or 86.67 um over the core's height, which brings the
+routed rows to about 48% and the wire per um2 of core near the bank's. The
+core is then 86.67 + 149.09 + 6.0 = 241.81 um wide and the die
+246.13 x 350.46 um, 6.5% more area than at 56%. Global placement spreads the
+cells at a density of 0.60, close to their padded share of the rows (52%).
 
 In the strip the history buffer's three macros stand in one stack 16 um in
 from the west core edge, ``R0`` with their pins facing west to the

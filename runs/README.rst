@@ -195,6 +195,26 @@ fill, and utilization counts cells, taps and macros over the core.
      - 11,747 after iteration 2 (running)
      - 11,699 (82.2%)
      - ``release_63283c8.rst``, ``top_trunk.rst``
+   * - 14
+     - top, clean build of 55caebf, strip of 86.67 um (``make signoff``, 12 threads)
+     - global routing, stopped: the first global route had not removed its overflow after 1 h 41 min
+     - -0.7 (clock stage)
+     - -1.1 (clock stage)
+     - +7.3 (clock stage)
+     - not converged
+     - not run
+     - 11,506 (76.9%, clock stage)
+     - ``release_43cbcd5.rst``
+   * - 15
+     - top, clean build of 43cbcd5 (``make signoff``, 12 threads)
+     - global routing passed; detailed routing running
+     - +0.6
+     - 0
+     - +10.0
+     - 0
+     - running
+     - 11,727 (77.1%)
+     - ``release_43cbcd5.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

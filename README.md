@@ -21,17 +21,20 @@ not. Its last routed layout is run F1 (`runs/top_route.rst`), a first pass
 routed from -138.8 ps of setup on global routes and for one router iteration,
 whose sign-off run fails slack, slew, routing, LVS, IR drop and more, each
 with a row in `signoff/pending`. The clean build carries the top's fixes for
-those misses and has taken the top through global routing on commit 63283c8
-(`runs/release_63283c8.rst`): the clock stage ended at -7.1 ps of setup with
-the banks' trunk balanced to its routed delay (`runs/top_trunk.rst`), global
-routing's first repair round met setup, and its later rounds' incremental
-reroutes lost it again, to -328.5 ps on clock-gate enables in `u_return`, so
-the stage stopped at the flow's -20 ps rule. Its database was taken on to
-detailed routing by hand, which left 46,508 router markers after its first
-iteration, 12,808 after its second and 11,747 after its third, and was still
-running when these figures were written. Figures come from commit 768b80e's
+those misses. On commit 63283c8 it stalled in the top's routing
+(`runs/release_63283c8.rst`): global routing's later repair rounds lost setup
+to -328.5 ps, and detailed routing still left 11,747 router markers after its
+third iteration. The strip carried 1.5 times the bank's wire per um2 of cells
+at 60% of its rows. Commit 55caebf sizes the strip for about 48%, and 43cbcd5
+takes the trunk rule off the stubs to the bank clock pins, which had kept the
+first global route from converging (`runs/release_43cbcd5.rst`). On 43cbcd5
+the clean build's top needed half the hold buffers (4,055), and its
+global-routing stage ended at +0.6 ps of setup and +10.0 ps of hold and passed
+on to detailed routing with nothing done by hand. Detailed routing was still
+running when these figures were written, so there is no routed top of the
+clean build and no sign-off run on it yet. Figures come from commit 768b80e's
 clean build for the bank, 63283c8's for the top's clock and global-routing
-stages, 57d8db2 for top run F1 (netlists synthesized before da57fe8), 7d3cf25
+stages, 43cbcd5's for the top's new strip, 57d8db2 for top run F1 (netlists synthesized before da57fe8), 7d3cf25
 for the testbench and mutants, and 2efe7cc for CI (`runs/ci_3fb8fd5.rst`),
 unless a row names another run.
 
@@ -40,7 +43,7 @@ unless a row names another run.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | setup -187.2 ps at SS on 977 endpoints, hold -30.6 ps at FF on 297, extracted, **missed** (estimate: bank views and typical SRAM models); the clean build's top on global routes: -328.5 ps at SS, +3.0 ps hold, not yet routed | `runs/top_route.rst`, run F1; `runs/release_63283c8.rst` |
+| Clock, top | the same | setup -187.2 ps at SS on 977 endpoints, hold -30.6 ps at FF on 297, extracted, **missed** (estimate: bank views and typical SRAM models); the clean build's top on global routes: +0.6 ps at SS, +10.0 ps hold, not yet routed | `runs/top_route.rst`, run F1; `runs/release_43cbcd5.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -204.9 ps; func and shift fast hold -24.1 ps; shift slow met, **missed** | `make check-flat-timing`, run F1 with bank run 11 |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.75 | bank sign-off run, workload run |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
@@ -48,9 +51,9 @@ unless a row names another run.
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_3fb8fd5.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
-| Cells, top's own logic | about 15,000; size check 45,000 | 45,773 at synthesis as the size check counts (50,324 in all), **missed**; 69,198 after global routing | `signoff/pending` |
+| Cells, top's own logic | about 15,000; size check 45,000 | 45,773 at synthesis as the size check counts (50,324 in all), **missed**; 68,123 after global routing on 43cbcd5 | `signoff/pending`, `runs/release_43cbcd5.rst` |
 | Cells, whole design | about 107,000 | 175,470 at synthesis (4 x 31,298 + 50,278), **missed** | bank run 12, top synthesis of 768b80e |
-| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 52.2% after global routing in run F1, whose strip alone held about 64%; the strip is now sized for its routed cells | `make check-utilization-bank` (run 12); `check-utilization-top` on run F1 |
+| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 52.2% after global routing in run F1, whose strip alone held about 64%; 38.5% after global routing on 43cbcd5, whose strip is sized for about 48% of its rows to carry its wire (die 6.5% larger) | `make check-utilization-bank` (run 12); `check-utilization-top` on run F1 and, with `CHECK_STAGE=5_1_grt`, on 43cbcd5 |
 | Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
 | SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
 | Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 4.69% on VDD, 3.71% on VSS at a PC macro in run F1, **missed**; with the macros' power alone the new grid gives 5.2 mV (0.75%) against 32.3 mV | `runs/bank_run12.rst`, `runs/top_route.rst` |
@@ -69,7 +72,8 @@ outlines at freeze:
 | `lsu_bank`, as routed in run 11 | 141.21 x 78.30 | 11,057 | 63.2% of the core outside the macros |
 | `lsu_bank`, at 56%, routed in run 12 | 149.09 x 82.62 | 12,318 | 5,083 um2 of synthesized cells grown by 1.185 to their routed area, over the core outside the macros; 55.8% after routing |
 | `lsu_top`, run F1 | 219.08 x 332.91 | 72,933 | on the run-11 bank outline, strip sized for the synthesized cells |
-| `lsu_top`, on the 56% bank | 231.01 x 350.46 | 80,960 | strip of 71.55 um sized for 1.32 times the synthesized cells at 56% (commit 0a47cfb); floorplanned and placed in the clean build, not yet routed |
+| `lsu_top`, on the 56% bank | 231.01 x 350.46 | 80,960 | strip of 71.55 um sized for 1.32 times the synthesized cells at 56% (commit 0a47cfb); globally routed in the clean build of 63283c8, stalled in detailed routing |
+| `lsu_top`, strip for its wire | 246.13 x 350.46 | 86,260 | strip of 86.67 um sized for 1.32 times the synthesized cells at 45% (commit 55caebf); globally routed in the clean build of 43cbcd5 |
 
 One RTL change came after the freeze, with a report line as its reason: the
 squash address register loads an edge after the select (top run F1, -96 ps
@@ -101,43 +105,32 @@ Open, with figures in `signoff/pending` or the runs table:
   macro, a bank abstract that changed under it, and the RTL comparison of the
   old synthesis. The clean build carries the fixes for these and is in the
   top's stages (see below).
-- The top's strip is congested. On the clean build's global routes, nets
-  whose pins lie 28 um apart ran over 430 um of guides after an incremental
-  reroute, and the guides load M2 and M3 about four times as much as M6 and
-  M7 per track. The router left 46,508 markers after its first iteration
-  (run F1: 49,340), 12,808 after its second and 11,747 after its third. A
-  trial with lower global-routing capacity on M2 and M3 did not converge in
-  117 extra iterations (`runs/release_63283c8.rst`), so the strip has no
-  spare capacity there and the cure lies in placement or the netlist. A
-  placement density of 0.62 (0.70 now) cut the congestion peaks by about a
-  tenth at global routing, and routability-driven placement did nothing;
-  neither is adopted. The clock stage's 8,093 hold buffers are part of the
-  load: at least 3,679 of them drive scan inputs directly (2,329 in
-  `u_return`), and 2,778 more are links of longer chains, across a tree
-  whose latency spreads over 211 ps. The chains are stitched by location
-  alone, and 11,994 of the top's 14,321 chain links join flops on different
-  clock leaves.
-- The top's global-routing stage repairs, then routes the touched nets again
-  incrementally, in up to three rounds, and has no slew repair after the last
-  one. On the clean build the first round met setup and the next two lost it
-  (-287.9 and -328.5 ps). One round, a full reroute or a slew repair after
-  the last round are the candidates. `flow/lib/grt.tcl` is shared with the
-  bank, so any change there rebuilds the signed-off bank from global routing.
+- The top's routing. On 63283c8 the strip stalled detailed routing at
+  11,747 markers after three iterations, with its rows 60% full and 1.5
+  times the bank's wire per um2 of cells, and global routing's later repair
+  rounds lost setup on detoured reroutes. Commit 55caebf sizes the strip for
+  about 48% (86.67 um instead of 71.55, die 6.5% larger), and 43cbcd5 keeps
+  the trunk rule off the stubs to the bank clock pins, whose overflow among
+  the bank pins kept the first global route from converging
+  (`runs/release_43cbcd5.rst`). The clock stage then needed 4,055 hold
+  buffers instead of 8,093, and the global-routing stage's three rounds went
+  from -82.6 ps to +0.6 ps of setup, with +10.0 ps of hold. Detailed routing
+  of that database was running at the time of writing; its marker counts are
+  in the run record.
+- The chains are stitched by location alone: on 63283c8, 11,994 of the top's
+  14,321 chain links joined flops on different clock leaves, and at least
+  3,679 hold buffers drove scan inputs directly. A chain order that follows
+  the clock gates has not been tried; `flow/lib/scan.tcl` is shared with the
+  bank, so it would rebuild the signed-off bank.
 - The top's deepest paths (the `base_seq` select behind the banks'
   `werr_valid`, the `head_seq` resolution behind `checked_seq`, the steering
   read data and the return slot lookup) are 800 to 900 ps of logic and read
   about 100 ps worse on global routes than on placement parasitics
-  (`runs/top_trunk.rst`). Repair on global routes recovers them today, at the
-  cost of the reroutes above. Fewer levels there, or setup margin in the
-  clock stage's repair, would leave less to global routing.
+  (`runs/top_trunk.rst`). Repair on global routes recovers them today.
+  Fewer levels there, or setup margin in the clock stage's repair, would
+  leave less to global routing.
 - The banks' trunk is balanced to its global-routing delay; whether detailed
   routing and extraction keep that balance has not been measured.
-- A trial of the top on the new floorplan with bank run 11's timing views
-  (`runs/top_trial_f2.rst`) showed global routing without overflow after 9
-  of its extra iterations (45 in run F1), 640 hold buffers at the history
-  macros (2,065 in run F1), and about 2,800 hold buffers on scan links in
-  `u_return` between flops of different clock gates, which a chain order that
-  follows the clock leaves would save. That has not been tried.
 - Flat timing across both levels fails in three of four mode and corner runs
   on run F1 (func slow setup -204.9 ps, fast hold -24.1 ps).
 - The top's equivalence check found the banks' `scan_in` pins rewired by
@@ -192,10 +185,13 @@ minutes on 4 jobs. The top's stages took 58 s for synthesis, 80 s for the
 floorplan, 12 min for placement and 42 min for the clock tree. On commit 63283c8 the same clone redid the top's clock
 stage (37 min) and global routing (60 min), which stopped at the flow's -20 ps
 setup rule; detailed routing was then started from its database by hand
-(`runs/release_63283c8.rst`). The clone was moved forward during the runs to
-commits that change no file a stage reads, except the move to 63283c8, and
-its top global routing was once stopped by mistake and started again, as the
-records list. `make signoff` has not yet run to its end on the top, so there
+(`runs/release_63283c8.rst`). On commit 43cbcd5 it redid the top from
+synthesis: 40 s for synthesis, 62 s for the floorplan, 6 min for placement,
+20 min for the clock tree and 55 min for global routing, which passed into
+detailed routing (`runs/release_43cbcd5.rst`). The clone was moved forward
+during the runs to commits that change no file a stage reads, except the
+moves to 63283c8, 55caebf and 43cbcd5, and its top global routing was
+stopped and started again twice, as the records list. `make signoff` has not yet run to its end on the top, so there
 is no total time for both levels. `make views` gathers the hand-off set in
 `build/handoff`.
 
