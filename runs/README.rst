@@ -207,12 +207,12 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``release_43cbcd5.rst``
    * - 15
      - top, clean build of 43cbcd5 (``make signoff``, 12 threads)
-     - global routing passed; detailed routing running
+     - global routing passed; detailed routing stopped by the session's end in iteration 1
      - +0.6
      - 0
      - +10.0
      - 0
-     - running
+     - 36,762 after iteration 0
      - 11,727 (77.1%)
      - ``release_43cbcd5.rst``
 

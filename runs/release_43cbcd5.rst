@@ -197,7 +197,41 @@ Detailed routing
 Detailed routing started at 03:48 on 12 threads, from the stage's own
 database.
 
-It was in its first iteration when this record was written.
+Its first iteration took 24 minutes (62 on 63283c8) and left 36,762
+markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36762.
+   [INFO DRT-0267] cpu time = 04:40:54, elapsed time = 00:24:10, memory = 26647.60 (MB), peak = 29582.00 (MB)
+   Total wire length = 828570 um.
+
+Over the strip outside its SRAMs (86.67 x 346.14 - 3,317 = 26,683 um2) that
+is 31 um of wire and 1.4 markers per um2 after iteration 0, counting the
+top's few wires over the column and in the fabric strip too. The bank's
+figures on the same clean build are 27 um and 1.4 per um2 of core outside
+its macros, and its router went on from 16,256 markers to 2,619, 1,735, 60,
+6, 4, 4 and none. Most markers
+are still on M2 and M3 (end-of-line keep-out 10,101 on M2, spacing 3,510 on
+M3). The second iteration had run for 70 minutes without a figure in the log
+when this record was written, and the session's end stops the run, so the
+top's routing stage has to run again from this global-routing database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed routing, 12 threads
+     - 63283c8
+     - 43cbcd5
+   * - Iteration 0
+     - 46,508 markers, 62 min
+     - 36,762 markers, 24 min
+   * - Iteration 1
+     - 12,808 markers, 72 min
+     - not finished after 70 min
+   * - Wire after iteration 0 (mm)
+     - 879
+     - 829
 
 Not run yet
 -----------

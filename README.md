@@ -30,9 +30,10 @@ takes the trunk rule off the stubs to the bank clock pins, which had kept the
 first global route from converging (`runs/release_43cbcd5.rst`). On 43cbcd5
 the clean build's top needed half the hold buffers (4,055), and its
 global-routing stage ended at +0.6 ps of setup and +10.0 ps of hold and passed
-on to detailed routing with nothing done by hand. Detailed routing was still
-running when these figures were written, so there is no routed top of the
-clean build and no sign-off run on it yet. Figures come from commit 768b80e's
+on to detailed routing with nothing done by hand. Detailed routing left
+36,762 markers after its first iteration and had not finished its second when
+the session stopped it, so there is no routed top of the clean build and no
+sign-off run on it yet. Figures come from commit 768b80e's
 clean build for the bank, 63283c8's for the top's clock and global-routing
 stages, 43cbcd5's for the top's new strip, 57d8db2 for top run F1 (netlists synthesized before da57fe8), 7d3cf25
 for the testbench and mutants, and 2efe7cc for CI (`runs/ci_3fb8fd5.rst`),
@@ -115,8 +116,10 @@ Open, with figures in `signoff/pending` or the runs table:
   (`runs/release_43cbcd5.rst`). The clock stage then needed 4,055 hold
   buffers instead of 8,093, and the global-routing stage's three rounds went
   from -82.6 ps to +0.6 ps of setup, with +10.0 ps of hold. Detailed routing
-  of that database was running at the time of writing; its marker counts are
-  in the run record.
+  of that database left 36,762 markers after its first iteration (24 min,
+  against 46,508 in 62 min), as many per um2 as the bank's router, which
+  then went to none, and its second iteration had not ended after 70 minutes
+  when the session stopped it.
 - The chains are stitched by location alone: on 63283c8, 11,994 of the top's
   14,321 chain links joined flops on different clock leaves, and at least
   3,679 hold buffers drove scan inputs directly. A chain order that follows
