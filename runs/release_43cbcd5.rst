@@ -84,7 +84,8 @@ one net and started its iterations again:
    [INFO GRT-0102] Start extra iteration 43/100
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clkbuf_trunk_6
 
-It was stopped after 1 h 41 min and started again on two threads, where it
+It was stopped after 1 h 41 min and started again on two threads (``make
+grt-top THREADS=2``), where it
 dropped the rule from ``clkbuf_trunk_11`` and ``clkbuf_trunk_7`` and was
 still iterating after 30 minutes. Each of those nets is a 3 um stub from the
 trunk's last buffer to one bank's ``clk`` pin (``clkbuf_trunk_6`` to

@@ -185,8 +185,8 @@ build folder (`runs/release_768b80e.rst`), it built the bank from synthesis
 to its views in 2 h 5 min, 95 minutes of it in detailed routing while other
 runs shared the 15 cores, and the bank's sign-off run on that build took 25
 minutes on 4 jobs. The top's stages took 58 s for synthesis, 80 s for the
-floorplan, 12 min for placement and 42 min for the clock tree. On commit 63283c8 the same clone redid the top's clock
-stage (37 min) and global routing (60 min), which stopped at the flow's -20 ps
+floorplan, 12 min for placement and 42 min for the clock tree. On commit
+63283c8 the same clone redid the top's clock stage (37 min) and global routing (60 min), which stopped at the flow's -20 ps
 setup rule; detailed routing was then started from its database by hand
 (`runs/release_63283c8.rst`). On commit 43cbcd5 it redid the top from
 synthesis: 40 s for synthesis, 62 s for the floorplan, 6 min for placement,
@@ -194,8 +194,9 @@ synthesis: 40 s for synthesis, 62 s for the floorplan, 6 min for placement,
 detailed routing (`runs/release_43cbcd5.rst`). The clone was moved forward
 during the runs to commits that change no file a stage reads, except the
 moves to 63283c8, 55caebf and 43cbcd5, and its top global routing was
-stopped and started again twice, as the records list. `make signoff` has not yet run to its end on the top, so there
-is no total time for both levels. `make views` gathers the hand-off set in
+stopped and started again three times, as the records list. `make signoff`
+has not yet run to its end on the top, so there is no total time for both
+levels. `make views` gathers the hand-off set in
 `build/handoff`.
 
 Other targets: `make sim` and `make sim-seeds` (all testbench runs), `make
