@@ -111,7 +111,7 @@ clock-tree database, with the stage's constraints and settings:
    * - stubs with the trunk rule, constraints loaded (as the stage)
      - 2
      - over 16, not converged
-     - stopped after 8 min
+     - stopped after 10 min
    * - stubs with the default rule, constraints loaded
      - 2
      - 3
