@@ -6,11 +6,10 @@ The ordering and replay rules of the LSU are checked by two Murphi models in
 dispatch, the TLB, the banks and the fabric, with squash, restore and refetch,
 and abstracts away every pipeline. The second, ``lsu_bank.m``, is one bank
 cycle by cycle with all its tables, taken from the pipeline in the bank plan
-("Load-store queue bank", the version with the eleven-edge pipeline table,
-select-high and select-low stages, and the ``checked_seq`` clamp under
-"Squash and faults"). Both are checked by rumur with ``make model``, which
-writes the C verifiers and logs to ``build/model/``. The target is not part of
-CI.
+("Load-store queue bank") and from the bank RTL as built, in which the input
+buffer places are the ``disp_`` registers and entries free at once with owed
+credits. Both are checked by rumur with ``make model``, which writes the C
+verifiers and logs to ``build/model/``. The target is not part of CI.
 
 Each model runs with the rule changes proposed below switched on. Every change
 is a constant at the top of its model, so setting one to ``false`` (or
@@ -181,56 +180,95 @@ fault, ``l1_req_ready``, and one L1 response with or without an error.
      - Model
    * - Program
      - Four operations, two loads and two stores. Operation 0 is a store that
-       writes 1 to both words of line 0, and a second store at 1 or 2 writes
-       2 to word 0 or both words of line 0, or both words of line 1. The loads
-       read both words of line 0. That is 6 start states. Memory starts at 0,
-       so a word from the wrong store or from stale memory always shows.
+       writes 1 to both words of line 0. A second store writes 2 to word 0 of
+       line 0, as operation 1 or 2, or to both words of line 1, as operation
+       2. The loads read both words of line 0. That is 3 start states. Memory
+       starts at 0, so a word from the wrong store or from stale memory always
+       shows.
    * - Line
      - One beat of two words, both in one half of the store data buffer, so
        two stores behind one beat take a double read.
    * - Queues
-     - Two load entries and two store entries, one merge slot, a 2-place L1
-       request queue with the request register, a 2-place return queue and the
-       ``ret_`` register.
+     - Two load entries and two store entries with their owed-credit counts,
+       two merge slots, a 2-place L1 request queue with the request register,
+       one return-queue place and the ``ret_`` register. One merge slot is not
+       enough, because the load in select-low that holds it cannot move to the
+       read stage while the next load stalls in select-high for a slot, and
+       the bank hangs.
    * - Stages
-     - ``disp_`` register, input buffer (one place), allocate, match,
-       select-high, select-low, read or V1, V2, fault register.
+     - Input buffer (two places, which are the ``disp_`` registers), allocate,
+       match, select-high, select-low, then read and merge capture for a load
+       or V1 and V2 for a store, and the fault register. Also the bank's
+       ``head_seq`` and ``sent_seq`` registers, the squash-input register, the
+       three-stage drain pick, the drain engine and its write push.
    * - Top
      - Reservation in sequence order from the credit pulses, ``sent_seq``,
-       ``head_seq`` by the resolution rule, oldest-select and refetch. Squashed
+       ``head_seq`` by the resolution rule, oldest-select, and the refetch no
+       earlier than edge 6 of the fault, as ``lsu_squash`` has it. Squashed
        operations are sent again after the refetch.
    * - Faults
      - One TLB fault (of operation 0) or one L1 error response per run.
        Ordering violations are not limited.
 
-Stages and stalls are those of the bank plan: a stall from allocate to
-select-high when a reading load finds the request queue full or a forwarding
-load finds no merge slot, a hold from allocate to select-low during the first
-cycle of a double read, the drain engine kept off the buffer read port while a
-load reads, write pushes ahead of reads, and a read of a cleared entry dropped
-at the head of the request queue. There is no bypass. A load marks its words as
-read when its entry is written, store beats are checked at match, and
-``checked_seq`` comes from the oldest beat before the end of V2. While the
-squash is held every carried ``sent_seq`` is clamped to F.
+Stages and stalls are those of the bank RTL. One stall holds allocate to
+select-low. It is raised when the load in select-high has words to read and the
+request queue is full or takes a write push in that cycle, when that load
+forwards and no merge slot is free, and when a forwarding load in select-low
+meets the first cycle of a double read. A forwarding load leaves select-low for
+the read stage only in a cycle without a stall. The stall ignores the squash,
+so a beat in its kill cycle can still hold the stages, and a dying read still
+reads the store data buffer and keeps the drain engine off its read port. The
+drain engine reads only when the request queue will have a place for the write,
+counting a read pushed in the same cycle, and the write push goes ahead of
+reads. A read of a cleared entry is dropped at the head of the request queue.
+There is no bypass.
 
-Checks: one owner per entry, an L1 tag never presented twice, a forwarded store
-still in its entry when the load reads it, no response or return beat that the
-bank or the top does not expect, the returned words of every resolved load
-equal to the committed memory image, memory equal to that image once no store
-is pending, no fault older than ``head_seq``, and no squash of a draining store.
-Deadlock is checked by a drain rule. In every state where no reserved line is
-waiting to be sent, it runs the clock with a cooperative top and fabric (L1
-always ready, the oldest tag answered first, lines sent again at once after a
-rollback) and requires the program to finish within 63 cycles. The drain is one
-step of the checker, so it adds only finished states. States that still have
-lines to send are covered through the states they lead to, not by a drain of
-their own.
+A load marks its words as read when its entry is written at the end of
+allocate, and stores are checked in match. ``checked_seq`` comes from the
+oldest beat up to V2, the head of the input buffer included, or else from the
+bank's ``sent_seq``. Carried ``sent_seq`` values are clamped to F in the kill
+cycle, and ``checked_seq`` and the bank's ``sent_seq`` for as long as the
+squash is held. Every entry that can be freed is freed at the next edge, a
+cleared one an edge after the invalidation, and its credit goes out through the
+owed count at one pulse per cycle. Stores are freed in any order, and a drained
+store no longer forwards (``SKIP_DRAINED_STORES``), which is the other fix of
+finding 4. The candidate registers of select-high and select-low have no valid
+bit, so the stores they name are not freed until the registers load again.
+
+A merge slot that completes in the kill cycle is taken into the return queue
+without a squash compare and is not killed there, so its beat is loaded into
+``ret_`` at edge 5. With the refetch at edge 5 (``EARLIEST_REFETCH`` at 2) the
+top takes that beat at edge 6 as a live return, and the checker stops with
+"return not expected". The top holds ``squash_valid`` until its refetch at
+edge 6 and drops the beat, so the model runs with the refetch at edge 6.
+
+Checks: one owner per entry, an L1 tag never presented twice, no push into a
+full request queue, a forwarded store still in its entry when the load reads
+it, no response or return beat that the bank or the top does not expect, the
+returned words of every resolved load equal to the committed memory image,
+memory equal to that image once no store is pending, no fault older than
+``head_seq`` at the bank's fault register or at oldest-select, and no squash of
+a draining store. Deadlock is checked by a drain rule. In every state where no
+reserved line is waiting to be sent, it runs the clock with a cooperative top
+and fabric (L1 always ready, the oldest tag answered first, lines sent again at
+once after a rollback) and requires the program to finish within 63 cycles,
+with every entry free and every credit back at the top. The drain is one step
+of the checker, so it adds only finished states. States that still have lines
+to send are covered through the states they lead to, not by a drain of their
+own.
 
 Left out: wrapping sequence numbers (the message model has them), lines of more
 than one beat and the second half of the buffer, the 4-place input buffer and
-the ``disp_credit`` loop (one beat in the input register and one in the buffer),
-``ret_credit`` and ``l1_rsp_ready`` (the top always takes a return), the
-three-stage drain pick (one stage here), and the equal-distance tie breaks.
+the ``disp_credit`` loop (two places here, and the top sends whenever one is
+free), ``ret_credit`` and ``l1_rsp_ready`` (the top always takes a return, so
+one return-queue place is enough and ``l1_rsp_ready`` stays high), the
+``drain_seq`` stage and ``base_seq``, and the equal-distance tie breaks. To keep
+the run under five minutes, the programs in which the second store writes both
+words of line 0, or writes line 1 as operation 1, are left out as well. At this
+size no load waits for a merge slot, no beat is killed while it waits in the
+input buffer, and no freed store is held back for a load that still refers to
+it. The checks still pass with the ``sent_seq`` clamp or that hold removed, so
+neither is covered by this model.
 
 Results
 -------
@@ -251,10 +289,10 @@ Results
      - 169 s
      - no error, every cover point reached
    * - ``lsu_bank``
-     - 736 bits
-     - 1,155,619
-     - 5,160,471
-     - 184 s
+     - 681 bits
+     - 1,422,307
+     - 6,496,086
+     - 201 s on 2 threads
      - no error
 
 Times are on two threads of a busy machine. Before the two rule changes of
@@ -312,7 +350,9 @@ those constants set to ``false`` have not been made yet.
    older store entry of the bank is still live. (Another fix is that a store
    whose write L1 has taken no longer forwards, and the word is read from L1;
    this needs a write-before-read order at the port, which the request queue
-   already gives.) Constant ``FREE_STORES_IN_ORDER``, in both models.
+   already gives.) Constant ``FREE_STORES_IN_ORDER`` in the message model.
+   The bank RTL took the other fix, and the bank model follows it with
+   ``SKIP_DRAINED_STORES``.
 
 5. A refetch right after oldest-select lets a squashed load's return through.
    The oldest operation (seq 0) takes a TLB fault while load 2 is returning a
@@ -327,9 +367,11 @@ those constants set to ``false`` have not been made yet.
    still allows a ``ret_`` beat loaded at edge 4. Rule: the refetch is raised
    no earlier than edge 5 of the fault, so ``squash_valid`` is held for at
    least three cycles and every ``ret_`` beat a bank can raise up to edge 4
-   meets the squash at the top. Constant ``EARLIEST_REFETCH``, 2 for a refetch
-   at edge 5, in the bank model. The message model assumes the same rule
-   in its refetch guard.
+   meets the squash at the top. Constant ``EARLIEST_REFETCH`` in the bank
+   model, 2 for a refetch at edge 5. The message model assumes the same rule
+   in its refetch guard. The bank as built still loads a ``ret_`` beat at
+   edge 5 from a merge slot that completes in the kill cycle, so the bank
+   model runs with 3, a refetch at edge 6, as ``lsu_squash`` raises it.
 
 Testbench cases
 ---------------

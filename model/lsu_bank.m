@@ -5,14 +5,18 @@ const
   ENTRIES: 2;
   LINES: 2;
   WORDS: 2;
-  ROLLBACKS: 1;
+  PLACES: 2;
+  SLOTS: 2;
   DRAIN_CYCLES: 63;
 
-  -- Rule change found by the message model. Set to false to get its trace back.
-  FREE_STORES_IN_ORDER: true;
+  -- A drained store no longer forwards, because write responses return in
+  -- any order. Set to false to get the trace back.
+  SKIP_DRAINED_STORES: true;
 
-  -- Rule change found by this model: the refetch comes no earlier than edge 5.
-  EARLIEST_REFETCH: 2;
+  -- The refetch comes no earlier than edge 6 of the fault, as in the top. At 2
+  -- (edge 5) a merge slot that completes in the kill cycle reaches the top as
+  -- a live return, and at 0 a ret_ beat loaded at edge 3 does.
+  EARLIEST_REFETCH: 3;
 
 type
   seq_t: 0..OPS-1;
@@ -21,8 +25,11 @@ type
   line_t: 0..LINES-1;
   word_t: 0..WORDS-1;
   value_t: 0..2;
+  count_t: 0..ENTRIES;
+  slot_index_t: 0..SLOTS-1;
   words_t: array [word_t] of boolean;
   data_t: array [word_t] of value_t;
+  candidates_t: array [word_t] of array [entry_t] of boolean;
 
   op_state_t: enum { O_IDLE, O_RESERVED, O_SENT, O_FAULT };
 
@@ -36,7 +43,7 @@ type
     returned: boolean;
   end;
 
-  -- a beat in the pipeline, with the sent_seq it carries
+  -- a beat from the input buffer to select-low, with the sent_seq it carries
   beat_t: record
     valid: boolean;
     killed: boolean;
@@ -47,12 +54,39 @@ type
     value: value_t;
     snap: ptr_t;
     entry: entry_t;
-    candidate: array [word_t] of array [entry_t] of boolean;
+    hit: boolean;
+    victim: seq_t;
+    forwards: boolean;
+    slot: slot_index_t;
+  end;
+
+  places_t: array [0..PLACES-1] of beat_t;
+
+  -- V1 and V2
+  check_t: record
+    valid: boolean;
+    seq: seq_t;
+    hit: boolean;
+    victim: seq_t;
+    snap: ptr_t;
+  end;
+
+  read_t: record
+    valid: boolean;
+    second: boolean;
+    seq: seq_t;
+    slot: slot_index_t;
+    found: words_t;
     source: array [word_t] of entry_t;
     source_seq: array [word_t] of seq_t;
-    forwards: boolean;
-    reads: 0..2;
-    victim: seq_t;
+  end;
+
+  merge_t: record
+    valid: boolean;
+    slot: slot_index_t;
+    words: words_t;
+    last: boolean;
+    data: data_t;
   end;
 
   load_entry_t: record
@@ -67,6 +101,7 @@ type
 
   store_entry_t: record
     valid: boolean;
+    cleared: boolean;
     seq: seq_t;
     line: line_t;
     mask: words_t;
@@ -76,12 +111,18 @@ type
     writing: boolean;
   end;
 
-  slot_t: record
+  age_t: array [entry_t] of record
+    valid: boolean;
+    seq: seq_t;
+  end;
+
+  slot_entry_t: record
     valid: boolean;
     seq: seq_t;
     entry: entry_t;
-    from_l1: words_t;
-    have: words_t;
+    read_words: words_t;
+    forward_done: boolean;
+    read_done: boolean;
     data: data_t;
   end;
 
@@ -97,8 +138,8 @@ type
   return_t: record
     valid: boolean;
     seq: seq_t;
+    entry: entry_t;
     data: data_t;
-    mask: words_t;
   end;
 
   outstanding_t: record
@@ -124,39 +165,54 @@ var
   squash_age: 0..EARLIEST_REFETCH;
   tlb_fault: boolean;
   tlb_fault_seq: seq_t;
-  rollbacks: 0..ROLLBACKS;
   errors: 0..1;
   quiet: 0..2;
-  credit_load: 0..ENTRIES;
-  credit_store: 0..ENTRIES;
+  credit_load: count_t;
+  credit_store: count_t;
   arch_mem: array [line_t] of data_t;
 
-  -- bank
-  disp: beat_t;
-  buffer: beat_t;
+  -- bank pointer and squash-input registers
+  head_q: ptr_t;
+  sent_q: ptr_t;
+  squash_hold: boolean;
+  squash_first: seq_t;
+  squash_kill: boolean;
+
+  -- bank pipeline
+  place: places_t;
   allocate: beat_t;
   match: beat_t;
   select_high: beat_t;
   select_low: beat_t;
-  read_stage: beat_t;
-  violation: beat_t;
-  sent_held: ptr_t;
+  high_candidate: candidates_t;
+  low_candidate: candidates_t;
+  read_stage: read_t;
+  merge: merge_t;
+  sum: check_t;
+  violation: check_t;
   checked_seq: ptr_t;
+  fault_valid: boolean;
+  fault_seq: seq_t;
+
+  -- bank tables
   load: array [entry_t] of load_entry_t;
   store: array [entry_t] of store_entry_t;
-  slot: slot_t;
+  owed_load: count_t;
+  owed_store: count_t;
+  credit_load_pulse: boolean;
+  credit_store_pulse: boolean;
+  drain_age: age_t;
+  drain_high: age_t;
+  drain_pick: array [entry_t] of boolean;
+  drain_active: boolean;
+  drain_entry: entry_t;
+  drain_push: request_t;
+  slot: array [slot_index_t] of slot_entry_t;
   queue: array [0..1] of request_t;
   request: request_t;
   response_held: response_t;
-  return_queue: array [0..1] of return_t;
+  return_queue: return_t;
   return_out: return_t;
-  drain_read: boolean;
-  drain_entry: entry_t;
-  fault_valid: boolean;
-  fault_seq: seq_t;
-  squash_in_valid: boolean;
-  squash_in_seq: seq_t;
-  squash_in_new: boolean;
 
   -- fabric
   outstanding: array [boolean] of array [entry_t] of outstanding_t;
@@ -170,19 +226,47 @@ begin
   b.valid := false;
 end;
 
-function in_stage(b: beat_t): boolean;
+procedure idle_check(var c: check_t);
 begin
-  return b.valid & !b.killed;
+  undefine c;
+  c.valid := false;
+end;
+
+procedure idle_request(var r: request_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure idle_return(var r: return_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+function occupied(p: places_t): 0..PLACES;
+var n: 0..PLACES;
+begin
+  n := 0;
+  for i: 0..PLACES-1 do
+    if p[i].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function all_done(): boolean;
 begin
-  return head_seq = OPS & forall c: entry_t do !load[c].valid & !store[c].valid end;
+  return head_seq = OPS
+    & (forall c: entry_t do !load[c].valid & !store[c].valid end)
+    & owed_load = 0 & owed_store = 0 & !credit_load_pulse & !credit_store_pulse
+    & credit_load = ENTRIES & credit_store = ENTRIES;
 end;
 
 function drain_send(): ptr_t;
 begin
-  if disp.valid & buffer.valid then
+  if place[PLACES-1].valid then
     return OPS;
   end;
   for s: seq_t do
@@ -203,46 +287,30 @@ begin
   return 2*ENTRIES;
 end;
 
--- stores a load in M to R still reads from
-function store_referenced(e: entry_t): boolean;
-begin
-  return (in_stage(allocate) & !allocate.store & store[e].valid & store[e].line = allocate.line)
-    | (in_stage(match) & !match.store & store[e].valid & store[e].line = match.line)
-    | (in_stage(select_high) & !select_high.store
-       & exists w: word_t do select_high.candidate[w][e] end)
-    | (in_stage(select_low) & !select_low.store
-       & exists w: word_t do select_low.candidate[w][e] end)
-    | (in_stage(read_stage) & !read_stage.store
-       & exists w: word_t do !isundefined(read_stage.source[w]) & read_stage.source[w] = e end);
-end;
-
 -- The program: stores at 0 and at 1 or 2, loads at the rest. Loads read
--- both words of line 0. The older store writes both words with 1, the younger
--- writes 2 to word 0 or both words of line 0, or both words of line 1.
-ruleset second_store: 1..2; shape: 0..2 do
+-- both words of line 0. The older store writes both words with 1. The younger
+-- writes 2 to word 0 of line 0, at 1 or 2, or to both words of line 1, at 2.
+ruleset program: 0..2 do
   startstate
-  var first_store: seq_t;
+  var second_store: seq_t;
   var line: line_t;
-  var second_both: boolean;
   begin
-      first_store := 0;
-      line := shape = 2 ? 1 : 0;
-      second_both := shape != 0;
+      second_store := program = 0 ? 1 : 2;
+      line := program = 2 ? 1 : 0;
       undefine op;
       for s: seq_t do
         op[s].state := O_IDLE;
-        op[s].store := s = first_store | s = second_store;
+        op[s].store := s = 0 | s = second_store;
         op[s].returned := false;
         op[s].line := 0;
         op[s].mask[0] := true;
         op[s].mask[1] := true;
         if op[s].store then
-          op[s].value := s = first_store ? 1 : 2;
+          op[s].value := s = 0 ? 1 : 2;
         end;
       end;
       op[second_store].line := line;
-      op[first_store].mask[1] := true;
-      op[second_store].mask[1] := second_both;
+      op[second_store].mask[1] := line = 1;
       head_seq := 0;
       sent_seq := 0;
       squash_valid := false;
@@ -250,49 +318,69 @@ ruleset second_store: 1..2; shape: 0..2 do
       undefine squash_age;
       tlb_fault := false;
       undefine tlb_fault_seq;
-      rollbacks := 0;
       errors := 0;
       quiet := 0;
       credit_load := ENTRIES;
       credit_store := ENTRIES;
       clear arch_mem;
-      idle_beat(disp);
-      idle_beat(buffer);
+
+      head_q := 0;
+      sent_q := 0;
+      squash_hold := false;
+      undefine squash_first;
+      squash_kill := false;
+
+      for i: 0..PLACES-1 do
+        idle_beat(place[i]);
+      end;
       idle_beat(allocate);
       idle_beat(match);
       idle_beat(select_high);
       idle_beat(select_low);
-      idle_beat(read_stage);
-      idle_beat(violation);
-      sent_held := 0;
+      clear high_candidate;
+      clear low_candidate;
+      undefine read_stage;
+      read_stage.valid := false;
+      undefine merge;
+      merge.valid := false;
+      idle_check(sum);
+      idle_check(violation);
       checked_seq := 0;
+      fault_valid := false;
+      undefine fault_seq;
+
       undefine load;
       undefine store;
       for e: entry_t do
         load[e].valid := false;
         store[e].valid := false;
+        drain_pick[e] := false;
       end;
+      owed_load := 0;
+      owed_store := 0;
+      credit_load_pulse := false;
+      credit_store_pulse := false;
+      undefine drain_age;
+      undefine drain_high;
+      for e: entry_t do
+        drain_age[e].valid := false;
+        drain_high[e].valid := false;
+      end;
+      drain_active := false;
+      undefine drain_entry;
+      idle_request(drain_push);
       undefine slot;
-      slot.valid := false;
-      undefine queue;
-      queue[0].valid := false;
-      queue[1].valid := false;
-      undefine request;
-      request.valid := false;
+      for i: slot_index_t do
+        slot[i].valid := false;
+      end;
+      idle_request(queue[0]);
+      idle_request(queue[1]);
+      idle_request(request);
       undefine response_held;
       response_held.valid := false;
-      undefine return_queue;
-      return_queue[0].valid := false;
-      return_queue[1].valid := false;
-      undefine return_out;
-      return_out.valid := false;
-      drain_read := false;
-      undefine drain_entry;
-      fault_valid := false;
-      undefine fault_seq;
-      squash_in_valid := false;
-      undefine squash_in_seq;
-      squash_in_new := false;
+      idle_return(return_queue);
+      idle_return(return_out);
+
       undefine outstanding;
       for w: boolean do
         for e: entry_t do
@@ -303,38 +391,124 @@ ruleset second_store: 1..2; shape: 0..2 do
     end;
 end;
 
--- one clock edge: registers load from the values before the edge
--- one clock edge: registers load from the values before the edge
+-- One clock edge. Every register is loaded from the was_ copies, which hold
+-- the values before the edge.
 procedure clock_edge(send_seq: ptr_t; tlb_error: boolean; fabric_ready: boolean; respond: 0..2*ENTRIES;
                      failed: boolean);
-var stall: boolean;
-var read_hold: boolean;
-var found: boolean;
-var first: boolean;
-var pushed_write: boolean;
-var e: entry_t;
-var f: seq_t;
-var next_disp: beat_t;
-var next_buffer: beat_t;
-var next_allocate: beat_t;
-var next_match: beat_t;
-var next_select_high: beat_t;
-var next_select_low: beat_t;
-var next_read: beat_t;
-var next_violation: beat_t;
+var was_place: places_t;
+var was_allocate: beat_t;
+var was_match: beat_t;
+var was_high: beat_t;
+var was_low: beat_t;
+var was_high_candidate: candidates_t;
+var was_low_candidate: candidates_t;
+var was_read: read_t;
+var was_merge: merge_t;
+var was_sum: check_t;
+var was_violation: check_t;
+var was_load: array [entry_t] of load_entry_t;
+var was_store: array [entry_t] of store_entry_t;
+var was_slot: array [slot_index_t] of slot_entry_t;
+var was_queue: array [0..1] of request_t;
+var was_request: request_t;
+var held: response_t;
+var was_return_queue: return_t;
 var to_top: return_t;
+var was_drain_push: request_t;
+var was_drain_age: age_t;
+var was_drain_high: age_t;
+var was_drain_pick: array [entry_t] of boolean;
+var was_drain_active: boolean;
+var was_drain_entry: entry_t;
 var was_fault_valid: boolean;
 var was_fault_seq: seq_t;
 var was_checked: ptr_t;
+var was_hold: boolean;
+var was_first: seq_t;
+var was_kill: boolean;
+var was_sent_q: ptr_t;
+var was_head_q: ptr_t;
+var was_load_pulse: boolean;
+var was_store_pulse: boolean;
 var was_squash_valid: boolean;
 var was_squash_seq: seq_t;
 var was_sent: ptr_t;
+var was_head: ptr_t;
 var was_tlb_fault: boolean;
 var was_tlb_fault_seq: seq_t;
+
 var send: beat_t;
 var response: response_t;
 var tlb_pin: boolean;
 var tlb_pin_seq: seq_t;
+
+var count: 0..PLACES;
+var head_killed: boolean;
+var input_pop: boolean;
+var sent_view: ptr_t;
+var high_load: boolean;
+var high_dead: boolean;
+var high_live: boolean;
+var high_forward: words_t;
+var high_read_words: words_t;
+var needs_read: boolean;
+var needs_slot: boolean;
+var queued: 0..2;
+var read_push_ok: boolean;
+var double: boolean;
+var read_hold: boolean;
+var stall: boolean;
+var read_push: boolean;
+var read_space: boolean;
+var slot_take: boolean;
+var low_dead: boolean;
+var low_go: boolean;
+var read_active: boolean;
+var read_busy: boolean;
+var pick_valid: boolean;
+var pick_entry: entry_t;
+var take: boolean;
+var write_space: boolean;
+var drain_read: boolean;
+var head_drop: boolean;
+var present: boolean;
+var queue_pop: boolean;
+var keep: boolean;
+var violation_counts: boolean;
+var violation_wins: boolean;
+var best_valid: boolean;
+var best_seq: seq_t;
+var error_take: boolean;
+var error_seq: seq_t;
+var response_read: boolean;
+var slot_hit: array [slot_index_t] of boolean;
+var any_hit: boolean;
+var slot_free_found: boolean;
+var slot_free: slot_index_t;
+var out_found: boolean;
+var out_slot: slot_index_t;
+var entry_live: boolean;
+var slot_fill: boolean;
+var slot_drop: boolean;
+var direct: boolean;
+var merge_take: boolean;
+var ret_send: boolean;
+var load_free: array [entry_t] of boolean;
+var store_free: array [entry_t] of boolean;
+var referenced: boolean;
+var forwardable: array [entry_t] of boolean;
+var alloc_dead: boolean;
+var alloc_fire: boolean;
+var drop_credit: boolean;
+var alloc_entry: entry_t;
+var candidate: candidates_t;
+var oldest: ptr_t;
+var freed: 0..ENTRIES+1;
+var found: boolean;
+var first: boolean;
+var e: entry_t;
+var f: seq_t;
+var n: 0..PLACES;
 begin
   -- inputs on the pins
   idle_beat(send);
@@ -375,485 +549,654 @@ begin
     end;
   end;
 
+  -- values before the edge
+  was_place := place;
+  was_allocate := allocate;
+  was_match := match;
+  was_high := select_high;
+  was_low := select_low;
+  was_high_candidate := high_candidate;
+  was_low_candidate := low_candidate;
+  was_read := read_stage;
+  was_merge := merge;
+  was_sum := sum;
+  was_violation := violation;
+  was_load := load;
+  was_store := store;
+  was_slot := slot;
+  was_queue := queue;
+  was_request := request;
+  held := response_held;
+  was_return_queue := return_queue;
+  to_top := return_out;
+  was_drain_push := drain_push;
+  was_drain_age := drain_age;
+  was_drain_high := drain_high;
+  was_drain_pick := drain_pick;
+  was_drain_active := drain_active;
+  if drain_active then was_drain_entry := drain_entry; end;
   was_fault_valid := fault_valid;
   if fault_valid then was_fault_seq := fault_seq; end;
   was_checked := checked_seq;
+  was_hold := squash_hold;
+  if squash_hold then was_first := squash_first; end;
+  was_kill := squash_kill;
+  was_sent_q := sent_q;
+  was_head_q := head_q;
+  was_load_pulse := credit_load_pulse;
+  was_store_pulse := credit_store_pulse;
   was_squash_valid := squash_valid;
   if squash_valid then was_squash_seq := squash_seq; end;
   was_sent := sent_seq;
+  was_head := head_seq;
   was_tlb_fault := tlb_fault;
   if tlb_fault then was_tlb_fault_seq := tlb_fault_seq; end;
 
-  -- drain write push, reserved a cycle ahead
-  pushed_write := false;
-  if drain_read then
-    for i: 0..1 do
-      if !pushed_write & !queue[i].valid then
-        queue[i].valid := true;
-        queue[i].write := true;
-        queue[i].entry := drain_entry;
-        queue[i].line := store[drain_entry].line;
-        queue[i].mask := store[drain_entry].mask;
-        queue[i].data := store[drain_entry].data;
-        pushed_write := true;
-      end;
-    end;
-    assert pushed_write "drain push without a queue place";
-    store[drain_entry].writing := true;
-    store[drain_entry].drained := true;
-    undefine drain_entry;
-    drain_read := false;
-  end;
+  -- input buffer head
+  count := occupied(was_place);
+  head_killed := count > 0 & (was_place[0].killed | was_hold & was_place[0].seq >= was_first);
+  sent_view := (was_hold & was_sent_q > was_first) ? was_first : was_sent_q;
 
-  -- stalls
-  stall := false;
-  if in_stage(select_high) & !select_high.store then
-    first := exists w: word_t do select_high.mask[w]
-               & !exists c: entry_t do select_high.candidate[w][c] end end;
-    if first & (queue[1].valid | pushed_write) then
-      stall := true;
+  -- select-high decisions
+  high_load := was_high.valid & !was_high.store;
+  high_dead := was_kill & was_high.valid & was_high.seq >= was_first;
+  high_live := high_load & !high_dead;
+  needs_read := false;
+  needs_slot := false;
+  for w: word_t do
+    high_forward[w] := exists c: entry_t do was_high_candidate[w][c] end;
+    high_read_words[w] := high_load & was_high.mask[w] & !high_forward[w];
+    if high_read_words[w] then
+      needs_read := true;
     end;
-    if select_high.forwards & slot.valid then
-      stall := true;
+    if high_load & was_high.mask[w] & high_forward[w] then
+      needs_slot := true;
     end;
   end;
-  read_hold := in_stage(read_stage) & !read_stage.store & read_stage.reads = 2 & select_low.valid;
+  slot_free_found := false;
+  for i: slot_index_t do
+    if !slot_free_found & !was_slot[i].valid then
+      slot_free_found := true;
+      slot_free := i;
+    end;
+  end;
+  queued := (was_queue[0].valid ? 1 : 0) + (was_queue[1].valid ? 1 : 0);
+  read_push_ok := !was_drain_push.valid & queued < 2;
 
-  -- fault register: read error from the pins, violation from V2
+  -- global stall, which ignores the squash
+  double := was_read.valid & was_read.found[0] & was_read.found[1] & was_read.source[0] != was_read.source[1];
+  read_hold := was_read.valid & !was_read.second & double;
+  stall := (high_load & (needs_read & !read_push_ok | needs_slot & !slot_free_found))
+         | (was_low.valid & !was_low.store & was_low.forwards & read_hold);
+
+  read_push := high_live & needs_read & !stall;
+  read_space := high_load & needs_read & !stall;
+  slot_take := high_live & needs_slot & !stall;
+  low_dead := was_kill & was_low.valid & was_low.seq >= was_first;
+  low_go := was_low.valid & !was_low.store & was_low.forwards & !low_dead & !stall;
+  read_active := was_read.valid & !(was_kill & was_read.seq >= was_first);
+  read_busy := read_active & !was_read.second & double;
+
+  -- drain engine, from a pick three edges old
+  pick_valid := false;
+  for c: entry_t do
+    if was_drain_pick[c] & was_store[c].valid & !was_store[c].cleared & !was_store[c].started then
+      pick_valid := true;
+      pick_entry := c;
+    end;
+  end;
+  take := !was_drain_active & pick_valid;
+  write_space := queued + (was_drain_push.valid ? 1 : 0) + (read_space ? 1 : 0) < 2;
+  drain_read := was_drain_active & !was_read.valid & write_space;
+
+  -- request queue head
+  head_drop := queued > 0 & !was_queue[0].write
+               & was_load[was_queue[0].entry].valid & was_load[was_queue[0].entry].cleared;
+  present := queued > 0 & !head_drop & (!was_request.valid | fabric_ready);
+  queue_pop := head_drop | present;
+  assert !(queued = 2 & (was_drain_push.valid | read_push) & !queue_pop) "request queue overflow";
+
+  -- fault register inputs
+  keep := was_fault_valid & !(was_kill & was_fault_seq >= was_first);
+  violation_counts := was_violation.valid & was_violation.hit & !(was_hold & was_violation.victim >= was_first);
+  violation_wins := violation_counts & (!keep | was_violation.victim < was_fault_seq);
+  best_valid := keep | violation_counts;
+  if violation_wins then
+    best_seq := was_violation.victim;
+  elsif keep then
+    best_seq := was_fault_seq;
+  end;
+  error_take := false;
   if response.valid & !response.write & response.failed then
-    if load[response.entry].valid & !load[response.entry].cleared then
-      f := load[response.entry].seq;
-      if !(squash_in_valid & f >= squash_in_seq) & (!fault_valid | f < fault_seq) then
-        fault_valid := true;
-        fault_seq := f;
-      end;
+    e := response.entry;
+    if was_load[e].valid & !was_load[e].cleared & !(was_kill & was_load[e].seq >= was_first) then
+      error_take := !best_valid | was_load[e].seq < best_seq;
+      error_seq := was_load[e].seq;
     end;
-  end;
-  if in_stage(violation) & !isundefined(violation.victim) then
-    f := violation.victim;
-    if !(squash_in_valid & f >= squash_in_seq) & (!fault_valid | f < fault_seq) then
-      assert f >= head_seq "violation older than head_seq";
-      fault_valid := true;
-      fault_seq := f;
-    end;
-  end;
-
-  -- R and V1
-  idle_beat(next_violation);
-  idle_beat(next_read);
-  if in_stage(read_stage) then
-    if read_stage.store then
-      next_violation := read_stage;
-    elsif read_stage.reads = 2 then
-      next_read := read_stage;
-      next_read.reads := 1;
-    else
-      for w: word_t do
-        if !isundefined(read_stage.source[w]) then
-          assert store[read_stage.source[w]].valid & store[read_stage.source[w]].seq = read_stage.source_seq[w]
-            "store entry reused before the load read it";
-          assert slot.valid & slot.seq = read_stage.seq "merge slot lost";
-          slot.data[w] := store[read_stage.source[w]].data[w];
-          slot.have[w] := true;
-        end;
-      end;
-    end;
-  end;
-
-  -- SL to R or V1
-  next_select_low := select_low;
-  if !read_hold then
-    idle_beat(next_select_low);
-    if in_stage(select_low) then
-      next_read := select_low;
-      if !select_low.store then
-        next_read.reads := 1;
-        for w: word_t do
-          for v: word_t do
-            if !isundefined(select_low.source[w]) & !isundefined(select_low.source[v]) then
-              if select_low.source[w] != select_low.source[v] then
-                next_read.reads := 2;
-              end;
-            end;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  next_select_high := select_high;
-  next_match := match;
-  next_allocate := allocate;
-  if !stall & !read_hold then
-    -- SH to SL: youngest older store per word; read request and merge slot
-    idle_beat(next_select_high);
-    if in_stage(select_high) & !select_high.store then
-      for w: word_t do
-        found := false;
-        for c: entry_t do
-          if select_high.candidate[w][c] then
-            if !found | store[c].seq > select_high.source_seq[w] then
-              found := true;
-              select_high.source[w] := c;
-              select_high.source_seq[w] := store[c].seq;
-            end;
-          end;
-        end;
-      end;
-      if exists w: word_t do select_high.mask[w] & isundefined(select_high.source[w]) end then
-        e := queue[0].valid ? 1 : 0;
-        queue[e].valid := true;
-        queue[e].write := false;
-        queue[e].entry := select_high.entry;
-        queue[e].line := select_high.line;
-        for w: word_t do
-          queue[e].mask[w] := select_high.mask[w] & isundefined(select_high.source[w]);
-        end;
-        load[select_high.entry].reading := true;
-      end;
-      if select_high.forwards then
-        slot.valid := true;
-        slot.seq := select_high.seq;
-        slot.entry := select_high.entry;
-        for w: word_t do
-          slot.from_l1[w] := select_high.mask[w] & isundefined(select_high.source[w]);
-          slot.have[w] := !select_high.mask[w];
-        end;
-        clear slot.data;
-        next_select_low := select_high;
-      end;
-    elsif in_stage(select_high) then
-      next_select_low := select_high;
-    end;
-
-    -- M to SH
-    next_select_high := match;
-
-    -- A to M: entry fields, store data buffer write, match
-    idle_beat(next_match);
-    if in_stage(allocate) then
-      next_match := allocate;
-      if allocate.store then
-        store[allocate.entry].mask := allocate.mask;
-        for w: word_t do
-          store[allocate.entry].data[w] := allocate.mask[w] ? allocate.value : 0;
-        end;
-        -- oldest younger load that has read a word of the beat
-        for c: entry_t do
-          if load[c].valid & !load[c].cleared & load[c].line = allocate.line & load[c].seq > allocate.seq
-             & exists w: word_t do load[c].mask[w] & allocate.mask[w] end then
-            if isundefined(next_match.victim) | load[c].seq < next_match.victim then
-              next_match.victim := load[c].seq;
-            end;
-          end;
-        end;
-      else
-        load[allocate.entry].mask := allocate.mask;
-        next_match.forwards := false;
-        for w: word_t do
-          for c: entry_t do
-            next_match.candidate[w][c] := store[c].valid & store[c].line = allocate.line
-              & store[c].seq < allocate.seq & store[c].mask[w] & allocate.mask[w];
-            if next_match.candidate[w][c] then
-              next_match.forwards := true;
-            end;
-          end;
-        end;
-      end;
-    end;
-
-    -- I to A: lowest free entry; a killed first beat gives its credit back
-    idle_beat(next_allocate);
-    if buffer.valid & buffer.killed then
-      if buffer.store then
-        credit_store := credit_store + 1;
-      else
-        credit_load := credit_load + 1;
-      end;
-    elsif buffer.valid then
-      next_allocate := buffer;
-      found := false;
-      for c: entry_t do
-        if !found & (buffer.store & !store[c].valid | !buffer.store & !load[c].valid) then
-          found := true;
-          next_allocate.entry := c;
-        end;
-      end;
-      assert found "first beat without a free entry";
-      e := next_allocate.entry;
-      if buffer.store then
-        store[e].valid := true;
-        store[e].seq := buffer.seq;
-        store[e].line := buffer.line;
-        for w: word_t do
-          store[e].mask[w] := false;
-        end;
-        clear store[e].data;
-        store[e].started := false;
-        store[e].drained := false;
-        store[e].writing := false;
-      else
-        load[e].valid := true;
-        load[e].cleared := false;
-        load[e].seq := buffer.seq;
-        load[e].line := buffer.line;
-        for w: word_t do
-          load[e].mask[w] := false;
-        end;
-        load[e].reading := false;
-        load[e].returned := false;
-      end;
-    end;
-  end;
-
-  -- D to I, drop check against a held squash
-  if !buffer.valid | (!stall & !read_hold) then
-    next_buffer := disp;
-    if disp.valid & squash_in_valid & disp.seq >= squash_in_seq then
-      next_buffer.killed := true;
-    end;
-    idle_beat(next_disp);
-  else
-    next_buffer := buffer;
-    next_disp := disp;
-  end;
-
-  -- arrival
-  if send.valid then
-    assert !next_disp.valid "beat sent into a full input";
-    next_disp := send;
-    next_disp.snap := sent_held;
-  end;
-  idle_beat(send);
-
-  -- request register and fabric take
-  if request.valid & fabric_ready then
-    assert !outstanding[request.write][request.entry].valid "L1 tag reused while busy";
-    outstanding[request.write][request.entry].valid := true;
-    if request.write then
-      for w: word_t do
-        if request.mask[w] then
-          mem[request.line][w] := request.data[w];
-        end;
-      end;
-    else
-      outstanding[request.write][request.entry].data := mem[request.line];
-    end;
-    undefine request;
-    request.valid := false;
-  end;
-  if !request.valid & queue[0].valid then
-    if !queue[0].write & load[queue[0].entry].cleared then
-      load[queue[0].entry].reading := false;
-    else
-      request := queue[0];
-    end;
-    queue[0] := queue[1];
-    undefine queue[1];
-    queue[1].valid := false;
-  end;
-
-  -- ret_ register, taken by the top at the next edge
-  to_top := return_out;
-  undefine return_out;
-  return_out.valid := false;
-  if return_queue[0].valid then
-    return_out := return_queue[0];
-    return_queue[0] := return_queue[1];
-    undefine return_queue[1];
-    return_queue[1].valid := false;
   end;
 
   -- response decode, one edge after the pins
-  if response_held.valid then
-    e := response_held.entry;
-    if response_held.write then
-      assert store[e].valid & store[e].writing "write response not expected";
-      store[e].writing := false;
-    else
-      assert load[e].valid & load[e].reading "read response not expected";
-      load[e].reading := false;
-      if load[e].cleared then
-      elsif response_held.failed then
-        if slot.valid & slot.entry = e then
-          undefine slot;
-          slot.valid := false;
-        end;
-      elsif slot.valid & slot.entry = e then
-        for w: word_t do
-          if slot.from_l1[w] then
-            slot.data[w] := response_held.data[w];
-            slot.have[w] := true;
-          end;
-        end;
-      else
-        f := return_queue[0].valid ? 1 : 0;
-        assert !return_queue[f].valid "return queue overflow";
-        return_queue[f].valid := true;
-        return_queue[f].seq := load[e].seq;
-        return_queue[f].data := response_held.data;
-        load[e].returned := true;
-      end;
+  response_read := held.valid & !held.write;
+  any_hit := false;
+  for i: slot_index_t do
+    slot_hit[i] := response_read & was_slot[i].valid & !was_slot[i].read_done & was_slot[i].entry = held.entry
+                   & exists w: word_t do was_slot[i].read_words[w] end;
+    if slot_hit[i] then
+      any_hit := true;
     end;
   end;
-  response_held := response;
-  undefine response;
-  response.valid := false;
-
-  -- complete merge slot
-  if slot.valid & (forall w: word_t do slot.have[w] end) & !return_queue[1].valid then
-    f := return_queue[0].valid ? 1 : 0;
-    return_queue[f].valid := true;
-    return_queue[f].seq := slot.seq;
-    return_queue[f].data := slot.data;
-    load[slot.entry].returned := true;
-    undefine slot;
-    slot.valid := false;
+  entry_live := response_read & was_load[held.entry].valid & !was_load[held.entry].cleared;
+  slot_fill := any_hit & !held.failed & entry_live;
+  slot_drop := any_hit & held.failed;
+  direct := response_read & !held.failed & entry_live & !any_hit
+            & !(was_kill & was_load[held.entry].seq >= was_first);
+  if held.valid then
+    if held.write then
+      assert was_store[held.entry].valid & was_store[held.entry].writing "write response not expected";
+    else
+      assert was_load[held.entry].valid & was_load[held.entry].reading "read response not expected";
+    end;
   end;
 
-  -- drain engine: oldest resolved store, buffer read when the port and a queue place are free
-  if !drain_read & !(in_stage(read_stage) & !read_stage.store) & !queue[1].valid then
+  -- A complete slot is taken without a squash check, so a slot of a squashed
+  -- load that completes in the kill cycle still enters the return queue.
+  out_found := false;
+  for i: slot_index_t do
+    if !out_found & was_slot[i].valid & was_slot[i].forward_done
+       & (was_slot[i].read_done | !exists w: word_t do was_slot[i].read_words[w] end) then
+      out_found := true;
+      out_slot := i;
+    end;
+  end;
+  merge_take := out_found & !direct;
+
+  -- return queue head, with a ret_ credit always in hand
+  ret_send := was_return_queue.valid & !(was_kill & was_return_queue.seq >= was_first);
+
+  -- Entries that can be freed. The candidate registers have no valid bit, so
+  -- a store stays referenced while a stalled or dead beat's candidates name it.
+  for c: entry_t do
+    forwardable[c] := was_store[c].valid & !was_store[c].cleared & !(SKIP_DRAINED_STORES & was_store[c].drained);
+  end;
+  for c: entry_t do
+    load_free[c] := was_load[c].valid & !was_load[c].reading
+                    & (was_load[c].cleared | was_load[c].returned & was_checked > was_load[c].seq);
+    referenced := (was_match.valid & !was_match.store & forwardable[c]
+                   & was_store[c].line = was_match.line)
+                | (exists w: word_t do was_high_candidate[w][c] | was_low_candidate[w][c] end)
+                | (was_read.valid & exists w: word_t do was_read.found[w] & was_read.source[w] = c end);
+    store_free[c] := was_store[c].valid & !referenced
+                     & (was_store[c].cleared | was_store[c].drained & !was_store[c].writing);
+  end;
+
+  -- allocate
+  alloc_dead := was_allocate.valid & (was_allocate.killed | was_kill & was_allocate.seq >= was_first);
+  alloc_fire := was_allocate.valid & !alloc_dead & !stall;
+  drop_credit := was_allocate.valid & alloc_dead & !stall;
+  input_pop := count > 0 & (!was_allocate.valid | !stall);
+  if alloc_fire then
     found := false;
     for c: entry_t do
-      if store[c].valid & !store[c].started & store[c].seq < head_seq then
-        if !found | store[c].seq < store[e].seq then
-          found := true;
-          e := c;
-        end;
+      if !found & (was_allocate.store & !was_store[c].valid | !was_allocate.store & !was_load[c].valid) then
+        found := true;
+        alloc_entry := c;
       end;
     end;
-    if found then
-      store[e].started := true;
-      drain_read := true;
-      drain_entry := e;
+    assert found "first beat without a free entry";
+  end;
+
+  -- forwarding candidates of the beat in match
+  for w: word_t do
+    for c: entry_t do
+      candidate[w][c] := was_match.valid & !was_match.store & forwardable[c]
+                         & was_store[c].line = was_match.line & was_store[c].seq < was_match.seq
+                         & was_store[c].mask[w] & was_match.mask[w];
     end;
   end;
 
-  -- free one entry of each queue, the lowest-numbered
-  found := false;
+  -- fabric takes the request register
+  if was_request.valid & fabric_ready then
+    assert !outstanding[was_request.write][was_request.entry].valid "L1 tag reused while busy";
+    outstanding[was_request.write][was_request.entry].valid := true;
+    if was_request.write then
+      for w: word_t do
+        if was_request.mask[w] then
+          mem[was_request.line][w] := was_request.data[w];
+        end;
+      end;
+    else
+      outstanding[false][was_request.entry].data := mem[was_request.line];
+    end;
+  end;
+  if present then
+    request := was_queue[0];
+  elsif fabric_ready then
+    idle_request(request);
+  end;
+
+  -- request queue, write pushes first
+  if queue_pop then
+    queue[0] := was_queue[1];
+    idle_request(queue[1]);
+  end;
+  if was_drain_push.valid | read_push then
+    n := queue[0].valid ? 1 : 0;
+    if was_drain_push.valid then
+      queue[n] := was_drain_push;
+    else
+      queue[n].valid := true;
+      queue[n].write := false;
+      queue[n].entry := was_high.entry;
+      queue[n].line := was_high.line;
+      queue[n].mask := high_read_words;
+      undefine queue[n].data;
+    end;
+  end;
+
+  -- load entries
   for c: entry_t do
-    if !found & load[c].valid & !load[c].reading then
-      if load[c].cleared | (load[c].returned & was_checked > load[c].seq) then
-        found := true;
-        undefine load[c];
-        load[c].valid := false;
-        credit_load := credit_load + 1;
+    if alloc_fire & !was_allocate.store & c = alloc_entry then
+      load[c].valid := true;
+      load[c].cleared := false;
+      load[c].seq := was_allocate.seq;
+      load[c].line := was_allocate.line;
+      load[c].mask := was_allocate.mask;
+      load[c].reading := false;
+      load[c].returned := false;
+    elsif load_free[c] then
+      undefine load[c];
+      load[c].valid := false;
+    elsif was_load[c].valid then
+      if was_kill & was_load[c].seq >= was_first then
+        load[c].cleared := true;
+      end;
+      if read_push & was_high.entry = c then
+        load[c].reading := true;
+      end;
+      if response_read & held.entry = c | head_drop & was_queue[0].entry = c then
+        load[c].reading := false;
+      end;
+      if ret_send & was_return_queue.entry = c then
+        load[c].returned := true;
       end;
     end;
   end;
-  found := false;
+
+  -- store entries and store data buffer rows
   for c: entry_t do
-    if !found & store[c].valid & store[c].drained & !store[c].writing & !store_referenced(c)
-       & (FREE_STORES_IN_ORDER -> !exists o: entry_t do store[o].valid & store[o].seq < store[c].seq end) then
-      found := true;
+    if alloc_fire & was_allocate.store & c = alloc_entry then
+      store[c].valid := true;
+      store[c].cleared := false;
+      store[c].seq := was_allocate.seq;
+      store[c].line := was_allocate.line;
+      store[c].mask := was_allocate.mask;
+      for w: word_t do
+        store[c].data[w] := was_allocate.mask[w] ? was_allocate.value : 0;
+      end;
+      store[c].started := false;
+      store[c].drained := false;
+      store[c].writing := false;
+    elsif store_free[c] then
       undefine store[c];
       store[c].valid := false;
-      credit_store := credit_store + 1;
+    elsif was_store[c].valid then
+      if was_kill & was_store[c].seq >= was_first then
+        assert !was_store[c].started "squash of a draining store";
+        store[c].cleared := true;
+      end;
+      if take & pick_entry = c then
+        store[c].started := true;
+      end;
+      if drain_read & was_drain_entry = c then
+        store[c].drained := true;
+        store[c].writing := true;
+      end;
+      if held.valid & held.write & held.entry = c then
+        store[c].writing := false;
+      end;
     end;
   end;
 
-  -- checked_seq from the oldest beat not past the ordering check
-  if in_stage(violation) then
-    checked_seq := violation.snap;
-  elsif in_stage(read_stage) & read_stage.store then
-    checked_seq := read_stage.snap;
-  elsif in_stage(select_low) then
-    checked_seq := select_low.snap;
-  elsif in_stage(select_high) then
-    checked_seq := select_high.snap;
-  elsif in_stage(match) then
-    checked_seq := match.snap;
-  elsif in_stage(allocate) then
-    checked_seq := allocate.snap;
-  elsif buffer.valid then
-    checked_seq := buffer.snap;
-  elsif disp.valid then
-    checked_seq := disp.snap;
-  else
-    checked_seq := sent_held;
+  -- drain pick: candidates, bits 5 to 3 (all equal here), then the oldest
+  for c: entry_t do
+    drain_age[c].valid := was_store[c].valid & !was_store[c].cleared & !was_store[c].started
+                          & was_store[c].seq < was_head_q;
+    if drain_age[c].valid then
+      drain_age[c].seq := was_store[c].seq;
+    else
+      undefine drain_age[c].seq;
+    end;
+  end;
+  drain_high := was_drain_age;
+  found := false;
+  for c: entry_t do
+    drain_pick[c] := false;
+    if was_drain_high[c].valid & (!found | was_drain_high[c].seq < was_drain_high[e].seq) then
+      found := true;
+      e := c;
+    end;
+  end;
+  if found then
+    drain_pick[e] := true;
   end;
 
-  -- invalidation, one edge after the squash-input register takes a new F
-  if squash_in_new then
-    f := squash_in_seq;
-    for c: entry_t do
-      if load[c].valid & !load[c].cleared & load[c].seq >= f then
-        if load[c].reading then
-          load[c].cleared := true;
-        else
-          undefine load[c];
-          load[c].valid := false;
-          credit_load := credit_load + 1;
+  -- drain engine: one beat per store here
+  if take then
+    drain_active := true;
+    drain_entry := pick_entry;
+  elsif drain_read then
+    drain_active := false;
+    undefine drain_entry;
+  end;
+  idle_request(drain_push);
+  if drain_read then
+    drain_push.valid := true;
+    drain_push.write := true;
+    drain_push.entry := was_drain_entry;
+    drain_push.line := was_store[was_drain_entry].line;
+    drain_push.mask := was_store[was_drain_entry].mask;
+    drain_push.data := was_store[was_drain_entry].data;
+  end;
+
+  -- merge slots
+  for i: slot_index_t do
+    if slot_take & i = slot_free then
+      undefine slot[i];
+      slot[i].valid := true;
+      slot[i].seq := was_high.seq;
+      slot[i].entry := was_high.entry;
+      slot[i].read_words := high_read_words;
+      slot[i].forward_done := false;
+      slot[i].read_done := false;
+    elsif was_slot[i].valid & (was_kill & was_slot[i].seq >= was_first | merge_take & out_slot = i
+                               | slot_drop & slot_hit[i]) then
+      undefine slot[i];
+      slot[i].valid := false;
+    elsif was_slot[i].valid then
+      if was_merge.valid & was_merge.slot = i then
+        for w: word_t do
+          if was_merge.words[w] then
+            slot[i].data[w] := was_merge.data[w];
+          end;
+        end;
+        if was_merge.last then
+          slot[i].forward_done := true;
         end;
       end;
-      if store[c].valid & store[c].seq >= f then
-        assert !store[c].started "squash of a draining store";
-        undefine store[c];
-        store[c].valid := false;
-        credit_store := credit_store + 1;
+      if slot_fill & slot_hit[i] then
+        for w: word_t do
+          if was_slot[i].read_words[w] then
+            slot[i].data[w] := held.data[w];
+          end;
+        end;
+        slot[i].read_done := true;
       end;
-    end;
-    if fault_valid & fault_seq >= f then
-      fault_valid := false;
-      undefine fault_seq;
-    end;
-    if next_disp.valid & next_disp.seq >= f then next_disp.killed := true; end;
-    if next_buffer.valid & next_buffer.seq >= f then next_buffer.killed := true; end;
-    if next_allocate.valid & next_allocate.seq >= f then idle_beat(next_allocate); end;
-    if next_match.valid & next_match.seq >= f then idle_beat(next_match); end;
-    if next_select_high.valid & next_select_high.seq >= f then idle_beat(next_select_high); end;
-    if next_select_low.valid & next_select_low.seq >= f then idle_beat(next_select_low); end;
-    if next_read.valid & next_read.seq >= f then idle_beat(next_read); end;
-    if next_violation.valid & next_violation.seq >= f then idle_beat(next_violation); end;
-    if slot.valid & slot.seq >= f then
-      undefine slot;
-      slot.valid := false;
-    end;
-    if return_out.valid & return_out.seq >= f then
-      undefine return_out;
-      return_out.valid := false;
-    end;
-    for i: 0..1 do
-      if return_queue[i].valid & return_queue[i].seq >= f then
-        undefine return_queue[i];
-        return_queue[i].valid := false;
-      end;
-    end;
-    if return_queue[1].valid & !return_queue[0].valid then
-      return_queue[0] := return_queue[1];
-      undefine return_queue[1];
-      return_queue[1].valid := false;
     end;
   end;
 
-  -- carried sent_seq values are clamped to F while the squash is held
-  if squash_in_valid then
-    f := squash_in_seq;
-    if checked_seq > f then checked_seq := f; end;
-    if next_disp.valid & next_disp.snap > f then next_disp.snap := f; end;
-    if next_buffer.valid & next_buffer.snap > f then next_buffer.snap := f; end;
-    if next_allocate.valid & next_allocate.snap > f then next_allocate.snap := f; end;
-    if next_match.valid & next_match.snap > f then next_match.snap := f; end;
-    if next_select_high.valid & next_select_high.snap > f then next_select_high.snap := f; end;
-    if next_select_low.valid & next_select_low.snap > f then next_select_low.snap := f; end;
-    if next_read.valid & next_read.snap > f then next_read.snap := f; end;
-    if next_violation.valid & next_violation.snap > f then next_violation.snap := f; end;
+  -- macro read and merge capture. A read that dies in its kill cycle still
+  -- reads the buffer, but nothing is captured.
+  undefine merge;
+  merge.valid := false;
+  if read_active then
+    merge.valid := true;
+    merge.slot := was_read.slot;
+    merge.last := !read_busy;
+    for w: word_t do
+      merge.words[w] := false;
+    end;
+    if was_read.second then
+      merge.words[1] := true;
+    else
+      merge.words[0] := was_read.found[0];
+      merge.words[1] := was_read.found[1] & !double;
+    end;
+    for w: word_t do
+      if merge.words[w] then
+        e := was_read.source[w];
+        assert was_store[e].valid & was_store[e].seq = was_read.source_seq[w]
+          "store entry reused before the load read it";
+        merge.data[w] := was_store[e].data[w];
+      end;
+    end;
   end;
 
-  disp := next_disp;
-  buffer := next_buffer;
-  allocate := next_allocate;
-  match := next_match;
-  select_high := next_select_high;
-  select_low := next_select_low;
-  read_stage := next_read;
-  violation := next_violation;
+  -- read stage
+  if read_busy then
+    read_stage.second := true;
+  elsif low_go then
+    undefine read_stage;
+    read_stage.valid := true;
+    read_stage.second := false;
+    read_stage.seq := was_low.seq;
+    read_stage.slot := was_low.slot;
+    for w: word_t do
+      read_stage.found[w] := false;
+      for c: entry_t do
+        if was_low_candidate[w][c] then
+          if !read_stage.found[w] | was_store[c].seq > read_stage.source_seq[w] then
+            read_stage.found[w] := true;
+            read_stage.source[w] := c;
+            read_stage.source_seq[w] := was_store[c].seq;
+          end;
+        end;
+      end;
+    end;
+  else
+    undefine read_stage;
+    read_stage.valid := false;
+  end;
+
+  -- A, M, SH and SL move together. Carried values are clamped in the kill cycle.
+  if !stall then
+    idle_beat(match);
+    if alloc_fire then
+      match := was_allocate;
+      match.entry := alloc_entry;
+    end;
+
+    idle_beat(select_high);
+    if was_match.valid & !(was_kill & was_match.seq >= was_first) then
+      select_high := was_match;
+      select_high.hit := false;
+      if was_match.store then
+        for c: entry_t do
+          if was_load[c].valid & !was_load[c].cleared & was_load[c].line = was_match.line
+             & was_load[c].seq > was_match.seq
+             & exists w: word_t do was_load[c].mask[w] & was_match.mask[w] end then
+            if !select_high.hit | was_load[c].seq < select_high.victim then
+              select_high.hit := true;
+              select_high.victim := was_load[c].seq;
+            end;
+          end;
+        end;
+      end;
+    end;
+    high_candidate := candidate;
+
+    idle_beat(select_low);
+    if was_high.valid & !high_dead then
+      select_low := was_high;
+      select_low.forwards := needs_slot;
+      if needs_slot then
+        select_low.slot := slot_free;
+      end;
+    end;
+    low_candidate := was_high_candidate;
+  else
+    if was_match.valid & was_kill & was_match.seq >= was_first then
+      idle_beat(match);
+    end;
+    if high_dead then
+      idle_beat(select_high);
+    end;
+    if low_dead then
+      idle_beat(select_low);
+    end;
+  end;
+  if was_kill then
+    f := was_first;
+    if match.valid & match.snap > f then match.snap := f; end;
+    if select_high.valid & select_high.snap > f then select_high.snap := f; end;
+    if select_low.valid & select_low.snap > f then select_low.snap := f; end;
+  end;
+
+  -- V1 and V2
+  idle_check(sum);
+  if !stall & was_low.valid & was_low.store & !low_dead then
+    sum.valid := true;
+    sum.seq := was_low.seq;
+    sum.hit := was_low.hit;
+    if was_low.hit then
+      sum.victim := was_low.victim;
+    end;
+    sum.snap := was_low.snap;
+  end;
+  idle_check(violation);
+  if was_sum.valid & !(was_kill & was_sum.seq >= was_first) then
+    violation := was_sum;
+  end;
+  if was_kill then
+    f := was_first;
+    if sum.valid & sum.snap > f then sum.snap := f; end;
+    if violation.valid & violation.snap > f then violation.snap := f; end;
+  end;
+
+  -- allocate register. A beat popped in the kill cycle keeps its unclamped value.
+  if input_pop then
+    allocate := was_place[0];
+    allocate.killed := head_killed;
+  elsif !stall then
+    idle_beat(allocate);
+  elsif was_allocate.valid then
+    if alloc_dead then
+      allocate.killed := true;
+    end;
+    if was_kill & allocate.snap > was_first then
+      allocate.snap := was_first;
+    end;
+  end;
+
+  -- input buffer: every place checks its beat against a held F
+  for i: 0..PLACES-1 do
+    if was_place[i].valid then
+      if was_hold & was_place[i].seq >= was_first then
+        place[i].killed := true;
+      end;
+      if was_kill & was_place[i].snap > was_first then
+        place[i].snap := was_first;
+      end;
+    end;
+  end;
+  if input_pop then
+    for i: 0..PLACES-2 do
+      place[i] := place[i+1];
+    end;
+    idle_beat(place[PLACES-1]);
+  end;
+  if send.valid then
+    n := occupied(place);
+    assert n < PLACES "beat sent into a full input";
+    place[n] := send;
+    place[n].snap := sent_view;
+  end;
+
+  -- return queue and ret_ register
+  idle_return(return_out);
+  if ret_send then
+    return_out := was_return_queue;
+    undefine return_out.entry;
+  end;
+  idle_return(return_queue);
+  if direct then
+    return_queue.valid := true;
+    return_queue.seq := was_load[held.entry].seq;
+    return_queue.entry := held.entry;
+    return_queue.data := held.data;
+  elsif merge_take then
+    return_queue.valid := true;
+    return_queue.seq := was_slot[out_slot].seq;
+    return_queue.entry := was_slot[out_slot].entry;
+    return_queue.data := was_slot[out_slot].data;
+  end;
+
+  -- response registers
+  response_held := response;
+
+  -- fault register: read error from the pins, violation from V2
+  if error_take then
+    assert error_seq >= was_head_q "read error older than head_seq";
+    fault_valid := true;
+    fault_seq := error_seq;
+  elsif violation_wins then
+    assert was_violation.victim >= was_head_q "violation older than head_seq";
+    fault_valid := true;
+    fault_seq := was_violation.victim;
+  elsif !keep then
+    fault_valid := false;
+    undefine fault_seq;
+  end;
+
+  -- owed credits, one pulse per cycle
+  freed := 0;
+  for c: entry_t do
+    if load_free[c] then freed := freed + 1; end;
+  end;
+  if drop_credit & !was_allocate.store then freed := freed + 1; end;
+  credit_load_pulse := owed_load > 0 | freed > 0;
+  owed_load := owed_load + freed - (credit_load_pulse ? 1 : 0);
+  freed := 0;
+  for c: entry_t do
+    if store_free[c] then freed := freed + 1; end;
+  end;
+  if drop_credit & was_allocate.store then freed := freed + 1; end;
+  credit_store_pulse := owed_store > 0 | freed > 0;
+  owed_store := owed_store + freed - (credit_store_pulse ? 1 : 0);
+
+  -- checked_seq from the oldest beat not past the ordering check
+  if was_violation.valid then
+    oldest := was_violation.snap;
+  elsif was_sum.valid then
+    oldest := was_sum.snap;
+  elsif was_low.valid then
+    oldest := was_low.snap;
+  elsif was_high.valid then
+    oldest := was_high.snap;
+  elsif was_match.valid then
+    oldest := was_match.snap;
+  elsif was_allocate.valid then
+    oldest := was_allocate.snap;
+  elsif count > 0 then
+    oldest := was_place[0].snap;
+  else
+    oldest := sent_view;
+  end;
+  checked_seq := (was_hold & oldest > was_first) ? was_first : oldest;
+
+  -- squash-input and pointer registers
+  squash_hold := was_squash_valid;
+  squash_kill := was_squash_valid & (!was_hold | was_squash_seq != was_first);
+  if was_squash_valid then
+    squash_first := was_squash_seq;
+  else
+    undefine squash_first;
+  end;
+  sent_q := was_sent;
+  head_q := was_head;
 
   -- top: return beat into the register image
   if to_top.valid & !(was_squash_valid & to_top.seq >= was_squash_seq) then
     assert op[to_top.seq].state = O_SENT & !op[to_top.seq].store & !op[to_top.seq].returned "return not expected";
     op[to_top.seq].image := to_top.data;
     op[to_top.seq].returned := true;
+  end;
+
+  -- top: entry credits
+  if was_load_pulse then
+    credit_load := credit_load + 1;
+  end;
+  if was_store_pulse then
+    credit_store := credit_store + 1;
   end;
 
   -- top: head_seq over a resolved operation
@@ -928,9 +1271,6 @@ begin
     squash_valid := true;
     squash_seq := f;
     squash_age := 0;
-    if rollbacks < ROLLBACKS then
-      rollbacks := rollbacks + 1;
-    end;
   end;
 
   -- top: sent_seq, never past a held F
@@ -940,19 +1280,6 @@ begin
   end;
   if squash_valid & sent_seq > squash_seq then
     sent_seq := squash_seq;
-  end;
-
-  -- bank input registers
-  sent_held := was_sent;
-  if squash_in_valid & sent_held > squash_in_seq then
-    sent_held := squash_in_seq;
-  end;
-  squash_in_new := was_squash_valid & (!squash_in_valid | squash_in_seq != was_squash_seq);
-  squash_in_valid := was_squash_valid;
-  if was_squash_valid then
-    squash_in_seq := was_squash_seq;
-  else
-    undefine squash_in_seq;
   end;
 
   -- top: reserve entries for the next operation in sequence order
@@ -979,7 +1306,7 @@ ruleset send_seq: 0..OPS; tlb_error: boolean; fabric_ready: boolean; respond: 0.
 rule "clock"
   (send_seq < OPS -> op[send_seq].state = O_RESERVED & !(squash_valid & send_seq >= squash_seq)
                      & (tlb_error -> errors = 0 & send_seq = 0)
-                     & (!tlb_error -> !disp.valid | !buffer.valid))
+                     & (!tlb_error -> !place[PLACES-1].valid))
   & (send_seq = OPS -> !tlb_error)
   & (respond < 2*ENTRIES -> outstanding[respond >= ENTRIES][respond % ENTRIES].valid
                             & (failed -> errors = 0))
@@ -1013,7 +1340,7 @@ invariant "load entry owned once"
 
 invariant "store entry owned once"
   forall i: entry_t do forall j: entry_t do
-    (i != j & store[i].valid & store[j].valid) -> store[i].seq != store[j].seq
+    (i != j & store[i].valid & store[j].valid & !store[i].cleared & !store[j].cleared) -> store[i].seq != store[j].seq
   end end;
 
 invariant "memory in store order"
