@@ -100,7 +100,7 @@ for level in $(SIGNOFF_LEVELS); do
   start=$$SECONDS
   signoff run signoff/$$level.toml > "$$run/signoff-$$level.log" 2>&1
   verdict=$$(grep -E '^SIGNOFF [A-Z]+' "$$run/signoff-$$level.log" | tail -1)
-  if [ "$$verdict" = "SIGNOFF PASS" ]; then
+  if [ "$${verdict%%:*}" = "SIGNOFF PASS $$level" ] || [ "$$verdict" = "SIGNOFF PASS" ]; then
     record pass "signoff-$$level" "($$((SECONDS - start)) s)"
   else
     record FAIL "signoff-$$level" "($$((SECONDS - start)) s, $${verdict:-no verdict})"

@@ -215,6 +215,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 36,762 after iteration 0
      - 11,727 (77.1%)
      - ``release_43cbcd5.rst``
+   * - 16
+     - top, clean build of f3033c8 (``make signoff``, 12 threads)
+     - routed, final, GDS, sign-off of both levels (bank passes, top fails)
+     - -75.6
+     - -4,408
+     - +0.6
+     - 0
+     - 34 after 12 iterations
+     - 11,727
+     - ``release_f3033c8.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 
