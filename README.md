@@ -30,10 +30,13 @@ takes the trunk rule off the stubs to the bank clock pins, which had kept the
 first global route from converging (`runs/release_43cbcd5.rst`). On 43cbcd5
 the clean build's top needed half the hold buffers (4,055), and its
 global-routing stage ended at +0.6 ps of setup and +10.0 ps of hold and passed
-on to detailed routing with nothing done by hand. Detailed routing left
-36,762 markers after its first iteration and had not finished its second when
-the session stopped it, so there is no routed top of the clean build and no
-sign-off run on it yet. Figures come from commit 768b80e's
+on to detailed routing with nothing done by hand. On f3033c8 the clean
+build routed the top in 12 router iterations (3 h) to 34 markers, all on the
+double-width trunk nets, and ran both sign-off runs and every own check (39 of
+42 items, `runs/release_f3033c8.rst`): the bank passes, and the top fails on
+setup (-75.6 ps on 236 endpoints), 42 slew pins, the trunk markers and grid
+DRC, its size and a stale record; its LVS, IR drop, equivalence and clock
+items now pass. Figures come from commit 768b80e's
 clean build for the bank, 63283c8's for the top's clock and global-routing
 stages, 43cbcd5's for the top's new strip, 57d8db2 for top run F1 (netlists synthesized before da57fe8), 7d3cf25
 for the testbench and mutants, and 2efe7cc for CI (`runs/ci_3fb8fd5.rst`),
