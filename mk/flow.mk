@@ -6,9 +6,9 @@ OPENROAD ?= openroad -exit -no_init
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 .PHONY: platform check-withdrawn test-check-withdrawn \
-	synth-bank floorplan-bank place-bank report-bank cts-bank grt-bank route-bank final-bank \
+	synth-bank floorplan-bank place-bank report-bank cts-bank grt-bank route-bank eco-bank final-bank \
 	gds-bank views-bank \
-	synth-top floorplan-top place-top report-top cts-top grt-top route-top final-top gds-top \
+	synth-top floorplan-top place-top report-top cts-top grt-top route-top eco-top final-top gds-top \
 	views ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
 
 # Each stage depends on a signature of its source files' content (scripts/signature.sh),
@@ -68,7 +68,7 @@ $(SIG)/$(1)/grt: FORCE
 $(SIG)/$(1)/route: FORCE
 	@scripts/signature.sh $$@ flow/lib/route.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/eco: FORCE
-	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
+	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/lib/names.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/final: FORCE
 	@scripts/signature.sh $$@ flow/lib/final.tcl
 endef
@@ -118,11 +118,12 @@ build/%/5_2_eco.odb: build/%/5_route.odb $(SIG)/%/eco
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_2_eco.log flow/lib/eco.tcl
 
-# The final stage starts from the routed database. The bank's ECO stage crashed in the
+# The bank's final stage starts from its routed database: its ECO stage crashed in the
 # router on its partly routed database (runs/bank_eco.rst), so its fixes moved into the
-# global routing stage and the final stage does not read it.
+# global routing stage. The top's final stage starts from its ECO database, where the last
+# repair runs on extracted wires.
 FINAL_INPUT_lsu_bank = 5_route
-FINAL_INPUT_lsu_top = 5_route
+FINAL_INPUT_lsu_top = 5_2_eco
 
 build/lsu_bank/final.odb build/lsu_bank/final.def build/lsu_bank/final.v build/lsu_bank/final.spef: \
 		build/lsu_bank/$(FINAL_INPUT_lsu_bank).odb
@@ -204,6 +205,7 @@ report-top: build/lsu_top/reports/3_place_slow.rpt
 cts-top: build/lsu_top/4_cts.odb
 grt-top: build/lsu_top/5_1_grt.odb
 route-top: build/lsu_top/5_route.odb
+eco-top: build/lsu_top/5_2_eco.odb
 final-top: build/lsu_top/final.odb
 gds-top: build/lsu_top/final.gds
 

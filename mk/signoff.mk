@@ -29,7 +29,7 @@ SIGNOFF_RUN ?= build/signoff_run
 SIGNOFF_BANK_STAGES ?= synth-bank floorplan-bank place-bank scan-bank cts-bank grt-bank route-bank \
 	final-bank gds-bank views-bank
 SIGNOFF_TOP_STAGES ?= synth-top floorplan-top place-top scan-top cts-top grt-top route-top \
-	final-top gds-top
+	eco-top final-top gds-top
 SIGNOFF_LEVELS ?= lsu_bank lsu_top
 SIGNOFF_LAYOUT_CHECKS ?= check-floorplan-bank check-floorplan-bank-scan test-check-floorplan \
 	scan-sim-bank test-scan-sim-bank scan-sim-top test-scan-sim-top check-flat-timing \
