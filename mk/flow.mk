@@ -74,10 +74,17 @@ $(SIG)/$(1)/final: FORCE
 endef
 $(foreach block,lsu_bank lsu_top,$(eval $(call stage_signatures,$(block))))
 
+# A netlist equal to the one before keeps its date, and the signature takes that date, so
+# that a change to the shared synthesis script which leaves a block's netlist as it was
+# does not rebuild that block's later stages.
 build/%/synth.v: $(SIG)/%/synth $(PLATFORM_DIR)/.built
 	mkdir -p build/$*/logs
+	if [ -f $@ ]; then mv $@ $@.before; fi
 	TMPDIR=/tmp BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  yosys -q -l build/$*/logs/1_synth.log -c flow/lib/synth.tcl
+	if [ -f $@.before ] && cmp -s $@ $@.before; then \
+	  mv $@.before $@; touch -r $@ $(SIG)/$*/synth; echo "synth: $@ unchanged, later stages kept"; \
+	else rm -f $@.before; fi
 	./scripts/count_cells.sh build/$*/synth.v > build/$*/reports/synth_cells.txt
 	cat build/$*/reports/synth_cells.txt
 
