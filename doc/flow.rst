@@ -104,7 +104,10 @@ swapped one for one to ``SDFHx1``, which has the same ``D``, ``CLK`` and
 ``QN``. ``SE`` is tied to ``scan_en`` and ``SI`` low until stitching. Each flop
 is named after its register (``u_forward.read_same_high_reg``). ABC maps the
 logic for delay at 1176 ps onto LVT, RVT and SLVT cells at the slow corner,
-without the platform's weak ``x1p`` and ``xp`` cells.
+without the platform's weak ``x1p`` and ``xp`` cells. ABC sees only the logic
+between flops, so the top gives it 1000 ps instead (``abc_delay``), the period
+less the flop's clock-to-output, setup and uncertainty. That changes sizes and
+flavours, not the cells that ABC maps.
 ``scripts/count_cells.sh`` counts cells by flavour and fails when SLVT passes
 35% of them.
 

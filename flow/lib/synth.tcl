@@ -57,7 +57,8 @@ foreach cell {DFFHQNx2 DFFHQNx3 DFFHQx4 DFFLQNx1 DFFLQNx2 DFFLQNx3 DFFLQx4 DFFAS
 }
 dfflibmap -liberty $seq_lib {*}$flop_dont_use
 
-# logic mapping, timing driven at the core period
+# logic mapping, timing driven at the core period or at the block's abc_delay (ps)
+set abc_target [expr {[info exists abc_delay] ? $abc_delay : 1176}]
 set constr $out_dir/abc.constr
 set handle [open $constr w]
 puts $handle "set_driving_cell $port_buffer"
@@ -73,7 +74,7 @@ set abc_dont_use {}
 foreach cell $dont_use_cells {
   lappend abc_dont_use -dont_use $cell
 }
-abc -D 1176 -constr $constr {*}$abc_libs {*}$abc_dont_use
+abc -D $abc_target -constr $constr {*}$abc_libs {*}$abc_dont_use
 opt_clean -purge
 
 # Swap every DFFHQNx1 for SDFHx1 with the same D, CLK and QN. SE comes from scan_en and SI
