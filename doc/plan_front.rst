@@ -588,8 +588,11 @@ coming back in this cycle. A store beat read at edge t is sent at edge t+1,
 because nothing else of its queue can take the credit in between. For
 example, two store beats at the head of bank 2 with 3 credits are read at
 edges t and t+1 and sent at t+1 and t+2. The bank for the port is chosen
-without the squash compare, which only decides whether the read counts, so
-the compare stays off the data path.
+without the squash compare and without the bank's ``disp_credit`` pulse of
+that cycle. Both only decide whether the read counts, so neither is on the
+path through the slot and element selects. A read that does not count is
+made again, which costs the port a cycle during a squash, or when the bank
+has no credit left for the beat.
 
 Store data slots are 8 registers of 256 bits, written straight from
 ``issue_data`` at the issue edge through a clock gate. A slot stays taken as

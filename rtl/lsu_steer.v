@@ -341,6 +341,7 @@ module lsu_steer (
   reg [3:0] hole;
   reg [3:0] ready_to_send;
   reg [3:0] wants_read;
+  reg [3:0] read_credit;
   reg [3:0] read_doomed;
   reg [3:0] send;
   reg [3:0] pop;
@@ -372,8 +373,8 @@ module lsu_steer (
       hole[queue] = occupied[queue] & ~h_valid[queue];
       ready_to_send[queue] = occupied[queue] & h_valid[queue] & (send_credit[queue] != 3'd0) & ~head_doomed[queue];
       wants_read[queue] = t_valid[queue] & t_store[queue] &
-                          (advance[queue] ? (count[queue] >= 3'd2) & ((send_credit[queue] >= 3'd2) | disp_credit[queue]) :
-                                            send_credit[queue] != 3'd0);
+                          (advance[queue] ? count[queue] >= 3'd2 : send_credit[queue] != 3'd0);
+      read_credit[queue] = ~advance[queue] | (send_credit[queue] >= 3'd2) | disp_credit[queue];
       read_doomed[queue] = target_doomed[queue];
       send[queue] = ready_to_send[queue] & (~h_store[queue] | read_done[queue]);
       pop[queue] = hole[queue] | send[queue];
@@ -383,9 +384,11 @@ module lsu_steer (
   // Two read ports, port 0 for banks 0 and 2 and port 1 for banks 1 and 3,
   // so the two beats of a line pair, which go to neighbouring banks, never
   // wait on each other. A port takes its two banks in turn. A bank is chosen
-  // without the squash test, which only decides whether the read counts, so
-  // that the compare stays off the data path. A read lost this way costs a
-  // cycle during a squash.
+  // without the squash test and without the credit that the bank returns in
+  // this cycle, so that neither the compare nor the bank's disp_credit output
+  // is on the data path. Both only decide whether the read counts. A read
+  // lost this way costs the port a cycle during a squash, or when the bank
+  // has no credit left for the beat.
   reg [1:0] port_turn;
   reg [1:0] port_found;
   reg [1:0] port_high;
@@ -460,8 +463,8 @@ module lsu_steer (
       read_high <= 2'd0;
     end else begin
       port_turn <= port_turn ^ port_found;
-      read_valid[0] <= port_found[0] & ~read_doomed[port_bank[0]];
-      read_valid[1] <= port_found[1] & ~read_doomed[port_bank[1]];
+      read_valid[0] <= port_found[0] & ~read_doomed[port_bank[0]] & read_credit[port_bank[0]];
+      read_valid[1] <= port_found[1] & ~read_doomed[port_bank[1]] & read_credit[port_bank[1]];
       read_high <= port_high;
     end
   end
