@@ -94,13 +94,16 @@ every image bit, which costs more than the buffers from 7 slots up.
 
 The merge starts from registers. The slot and live flag of each head are
 kept in their own registers, and the port grants are registers too, chosen at
-the end of the cycle before from the heads that will be there after the edge,
-together with a one-hot select of the buffer place each port merges. In the
-merge cycle the port takes the data, mask and element numbers of that place
-with one 16-way AND-OR, aligns them and writes the image words, and no read
-pointer is on the path. The extra edge in front of the merge keeps the slot
-compare and the port choice off that path, and costs one cycle of slot life
-per load (0.01 beats per cycle in the ``workload`` run).
+the end of the cycle before from the heads that will be there after the edge.
+Each buffer also keeps its head place as a one-hot register, turned with
+every leave. In the merge cycle the four heads are read through these
+registers, each port takes the data, mask and element numbers of its granted
+head with a 4-way AND-OR, aligns them and writes the image words, and no read
+pointer is on the path. The head reads are shared by both ports, which saves
+about 900 cells against a 16-way select over the places in each port. The
+extra edge in front of the merge keeps the slot compare and the port choice
+off that path, and costs one cycle of slot life per load (0.01 beats per
+cycle in the ``workload`` run).
 
 A beat whose sequence number is at or after ``squash_seq`` while a squash is
 held enters its place dead. A buffered beat turns dead at the edge after its

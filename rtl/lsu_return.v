@@ -178,16 +178,39 @@ module lsu_return (
   reg  [1:0]           port_valid;
   reg  [1:0]           port_bank [0:1];
 
-  // For each port, the buffer place it merges, one-hot over the sixteen
-  // places and registered with the grant, so no read pointer is on the path.
-  reg  [15:0]          port_place [0:1];
+  // The head place of each buffer, one-hot, turned with every leave so that
+  // no read pointer is on the merge path. Both ports read the four heads
+  // through it, and each port then picks one head by its grant.
+  reg  [3:0]           head_place [0:3];
+  reg  [3:0]           head_mask [0:3];
+  reg  [11:0]          head_elem [0:3];
+  reg  [3:0]           head_splat;
+  reg  [127:0]         head_data [0:3];
+  integer              read_bank;
+  integer              read_place;
+
+  always @(*) begin
+    for (read_bank = 0; read_bank < 4; read_bank = read_bank + 1) begin
+      head_mask[read_bank] = 4'd0;
+      head_elem[read_bank] = 12'd0;
+      head_splat[read_bank] = 1'b0;
+      head_data[read_bank] = 128'd0;
+      for (read_place = 0; read_place < 4; read_place = read_place + 1) begin
+        head_mask[read_bank] = head_mask[read_bank] | ({4{head_place[read_bank][read_place]}} & place_mask[4 * read_bank + read_place]);
+        head_elem[read_bank] = head_elem[read_bank] | ({12{head_place[read_bank][read_place]}} & place_elem[4 * read_bank + read_place]);
+        head_splat[read_bank] = head_splat[read_bank] | (head_place[read_bank][read_place] & place_splat[4 * read_bank + read_place]);
+        head_data[read_bank] = head_data[read_bank] | ({128{head_place[read_bank][read_place]}} & place_data[4 * read_bank + read_place]);
+      end
+    end
+  end
 
   // A head leaves when it is merged or dead, and each leave returns one credit.
   wire [3:0]           merged = grant[0] | grant[1];
   wire [3:0]           pop = head_occupied & (merged | ~head_live);
 
-  // Port aligners. Each port takes the mask, element numbers and data of its
-  // place, and for each image element the word of the beat that carries it.
+  // Port aligners. Each port takes the mask, element numbers and data of the
+  // head it was granted, and for each image element the word of the beat
+  // that carries it.
   reg  [SLOT_BITS-1:0] port_slot [0:1];
   reg  [3:0]           port_mask [0:1];
   reg  [11:0]          port_elem [0:1];
@@ -198,7 +221,6 @@ module lsu_return (
   reg  [15:0]          element_hit;
   integer              align_port;
   integer              align_bank;
-  integer              align_place;
   integer              align_element;
   integer              align_word;
 
@@ -213,12 +235,10 @@ module lsu_return (
       port_data[align_port] = 128'd0;
       for (align_bank = 0; align_bank < 4; align_bank = align_bank + 1) begin
         port_slot[align_port] = port_slot[align_port] | ({SLOT_BITS{grant[align_port][align_bank]}} & head_slot[align_bank]);
-      end
-      for (align_place = 0; align_place < 16; align_place = align_place + 1) begin
-        port_mask[align_port] = port_mask[align_port] | ({4{port_place[align_port][align_place]}} & place_mask[align_place]);
-        port_elem[align_port] = port_elem[align_port] | ({12{port_place[align_port][align_place]}} & place_elem[align_place]);
-        port_splat[align_port] = port_splat[align_port] | (port_place[align_port][align_place] & place_splat[align_place]);
-        port_data[align_port] = port_data[align_port] | ({128{port_place[align_port][align_place]}} & place_data[align_place]);
+        port_mask[align_port] = port_mask[align_port] | ({4{grant[align_port][align_bank]}} & head_mask[align_bank]);
+        port_elem[align_port] = port_elem[align_port] | ({12{grant[align_port][align_bank]}} & head_elem[align_bank]);
+        port_splat[align_port] = port_splat[align_port] | (grant[align_port][align_bank] & head_splat[align_bank]);
+        port_data[align_port] = port_data[align_port] | ({128{grant[align_port][align_bank]}} & head_data[align_bank]);
       end
       for (align_element = 0; align_element < 8; align_element = align_element + 1) begin
         for (align_word = 0; align_word < 4; align_word = align_word + 1) begin
@@ -316,7 +336,6 @@ module lsu_return (
   reg  [3:0]           grant_next [0:1];
   reg  [1:0]           port_valid_next;
   reg  [1:0]           port_bank_next [0:1];
-  reg  [15:0]          place_next [0:1];
   reg  [1:0]           candidate_bank;
   integer              arbiter_port;
   integer              arbiter_step;
@@ -334,8 +353,6 @@ module lsu_return (
         end
       end
       grant_next[arbiter_port] = {3'd0, port_valid_next[arbiter_port]} << port_bank_next[arbiter_port];
-      place_next[arbiter_port] = {15'd0, port_valid_next[arbiter_port]} <<
-        {port_bank_next[arbiter_port], read_pointer[port_bank_next[arbiter_port]] + {1'b0, pop[port_bank_next[arbiter_port]]}};
     end
   end
 
@@ -351,6 +368,7 @@ module lsu_return (
       for (buffer_bank = 0; buffer_bank < 4; buffer_bank = buffer_bank + 1) begin
         write_pointer[buffer_bank] <= 2'd0;
         read_pointer[buffer_bank] <= 2'd0;
+        head_place[buffer_bank] <= 4'b0001;
         place_count[buffer_bank] <= 3'd0;
         head_slot[buffer_bank] <= {SLOT_BITS{1'b0}};
       end
@@ -361,8 +379,6 @@ module lsu_return (
       turn[1] <= 2'd0;
       grant[0] <= 4'd0;
       grant[1] <= 4'd0;
-      port_place[0] <= 16'd0;
-      port_place[1] <= 16'd0;
       port_valid <= 2'd0;
       port_bank[0] <= 2'd0;
       port_bank[1] <= 2'd0;
@@ -382,6 +398,7 @@ module lsu_return (
         end
         if (pop[buffer_bank]) begin
           read_pointer[buffer_bank] <= read_pointer[buffer_bank] + 2'd1;
+          head_place[buffer_bank] <= {head_place[buffer_bank][2:0], head_place[buffer_bank][3]};
         end
         place_count[buffer_bank] <= place_count[buffer_bank] + {2'd0, ret_valid[buffer_bank]} - {2'd0, pop[buffer_bank]};
         head_live[buffer_bank] <= next_live[buffer_bank];
@@ -390,7 +407,6 @@ module lsu_return (
       for (buffer_bank = 0; buffer_bank < 2; buffer_bank = buffer_bank + 1) begin
         turn[buffer_bank] <= turn_next[buffer_bank];
         grant[buffer_bank] <= grant_next[buffer_bank];
-        port_place[buffer_bank] <= place_next[buffer_bank];
         port_valid[buffer_bank] <= port_valid_next[buffer_bank];
         port_bank[buffer_bank] <= port_bank_next[buffer_bank];
       end
@@ -628,6 +644,7 @@ module lsu_return (
       assert (!(restore_valid && rf_rd_valid));
       assert (!(ret_alloc_valid && !free_found));
       for (check_bank = 0; check_bank < 4; check_bank = check_bank + 1) begin
+        assert (head_place[check_bank] == 4'b0001 << read_pointer[check_bank]);
         if (ret_valid[check_bank]) begin
           assert (place_count[check_bank] != 3'd4);
           if (!arrival_dropped[check_bank]) begin
