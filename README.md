@@ -39,14 +39,14 @@ another run.
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
 | Clock, top | the same | setup -75.6 ps at SS on 236 of 31,250 endpoints (worst `u_bank0/disp_credit` to the steering read data), hold +0.6 ps at FF, extracted, **missed**; on b58af8a after global routing: +3.5 ps at SS, hold +10.0 ps at FF, not yet routed | `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -80.0 ps, func fast hold -0.5 ps, both shift runs met, **missed** | `make check-flat-timing` on the clean build of f3033c8 |
-| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.75 | bank sign-off run, workload run |
+| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on a2877bf |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_3fb8fd5.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
-| Cells, top's own logic | about 15,000; size check 45,000 | 45,699 at synthesis as the size check counts, **missed** | `signoff/pending`, clean build of f3033c8 |
-| Cells, whole design | about 107,000 | 175,470 at synthesis (4 x 31,298 + 50,278), **missed** | bank run 12, top synthesis of 768b80e |
+| Cells, top's own logic | about 15,000; size check 45,000 | 43,089 at synthesis as the size check counts (45,699 on f3033c8) | `signoff run --only size` on the synthesis of a2877bf |
+| Cells, whole design | about 107,000 | 173,515 at synthesis (4 x 31,298 + 48,323), **missed** | bank run 12, top synthesis of a2877bf |
 | Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 52.2% after global routing in run F1, whose strip alone held about 64%; 38.5% after global routing on 43cbcd5, whose strip is sized for about 48% of its rows to carry its wire (die 6.5% larger) | `make check-utilization-bank` (run 12); `check-utilization-top` on run F1 and, with `CHECK_STAGE=5_1_grt`, on 43cbcd5 |
 | Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
 | SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
@@ -76,7 +76,12 @@ and return outputs moved to the pins through their budget, a constraint
 change with the same report as its reason. The return bypass that
 `runs/top_route.rst` also names was not changed: the workload's 1.75 beats per
 cycle sits close to its floor, and the faster `ret_seq` pins address the same
-path.
+path. Two more followed. The steering read port chooses its bank without the
+banks' `disp_credit` (commit 9f9223e), the worst path of the routed top on
+the clean build of f3033c8 at -75.6 ps. The return ports read the buffer
+heads through one shared select per bank (commit a2877bf), with the size
+check missed and 3,781 synthesized cells in front of the image words as its
+reason.
 
 ## What is closed and what is open
 
@@ -111,10 +116,11 @@ Open, with figures in `signoff/pending` or the runs table:
   a floorplan the kit's deck then finds no M6.W.2, M7.W.2 or V8.S.1-2 marker
   (1,152, 1,620 and 303 before). Their effect on IR drop and slew at sign-off
   has not been measured yet.
-- The top's own logic is 45,699 cells against the size check's 45,000. The
-  16 return images and two store data read ports are what hold the workload
-  at 1.75 beats per cycle, so cutting them costs the throughput requirement.
-  The whole design is about 175,000 cells against the planned 107,000.
+- The whole design is about 173,500 cells against the planned 107,000. The
+  top's own logic, 43,089 cells at synthesis since commits 4578f56 to
+  a2877bf, is within the size check's 45,000. The 16 return images and two
+  store data read ports are what hold the workload at 1.76 beats per cycle,
+  so cutting them costs the throughput requirement.
 - Sign-off's `record` item compares with run F1's figures in
   `runs/signoff.csv`. They are to be written again by `signoff run
   signoff/lsu_top.toml --record` on the next complete build of the top.
@@ -132,7 +138,7 @@ Open, with figures in `signoff/pending` or the runs table:
   rule of nothing new of a squashed operation from edge 5. The top drops the
   beat, since its refetch comes at edge 6 (`doc/model.rst`). The RTL was not
   changed.
-- The workload figure, 1.75, sits close to the 1.7 floor.
+- The workload figure, 1.76, sits close to the 1.7 floor.
 
 ## Building and testing
 
