@@ -102,19 +102,12 @@ box at the top. SRAMs come in as black boxes from their Liberty. Flops are
 legalized to plain rising-edge flops, mapped to ``DFFHQNx1`` in RVT and then
 swapped one for one to ``SDFHx1``, which has the same ``D``, ``CLK`` and
 ``QN``. ``SE`` is tied to ``scan_en`` and ``SI`` low until stitching. Each flop
-is named after its register (``u_forward.read_same_high_reg``). Because the
-flop has only an inverted output, each flop is followed by an inverter, which
-ABC merges into the logic that the flop feeds. At the top about 1,100 flops,
-among them the ``disp_`` registers into the banks, feed no logic at all, only
-ports, bank pins, clock gate enables or other flops. Their inverters would
-stay, so these flops take the inverter at ``D`` instead (``invert_at_d`` in
-the block's setup, ``flow/lib/flop_inverted.v``). Such a flop holds the
-complement of its register and its ``QN`` gives the register's value. ABC maps the logic for delay at 1176 ps
-onto LVT, RVT and SLVT cells at the slow corner, without the platform's weak
-``x1p`` and ``xp`` cells. ABC sees only the logic between flops, so the top
-gives it 1000 ps instead (``abc_delay``), the period less the flop's
-clock-to-output, setup and uncertainty. That changes sizes and flavours, not
-the cells that ABC maps.
+is named after its register (``u_forward.read_same_high_reg``). ABC maps the
+logic for delay at 1176 ps onto LVT, RVT and SLVT cells at the slow corner,
+without the platform's weak ``x1p`` and ``xp`` cells. ABC sees only the logic
+between flops, so the top gives it 1000 ps instead (``abc_delay``), the period
+less the flop's clock-to-output, setup and uncertainty. That changes sizes and
+flavours, not the cells that ABC maps.
 ``scripts/count_cells.sh`` counts cells by flavour and fails when SLVT passes
 35% of them.
 

@@ -45,8 +45,7 @@ BANK_RTL = rtl/lsu_bank.v $(wildcard rtl/bank_*.v) rtl/lsu_sram_128x64.v rtl/lsu
 TOP_RTL = $(wildcard rtl/lsu_*.v) $(wildcard rtl/bank_*.v) rtl/lsu_defs.vh
 
 BLOCK_SOURCES_lsu_bank = $(BANK_RTL)
-# The top's synthesis also maps some flops with flow/lib/flop_inverted.v.
-BLOCK_SOURCES_lsu_top = $(TOP_RTL) flow/lib/flop_inverted.v
+BLOCK_SOURCES_lsu_top = $(TOP_RTL)
 
 # source signatures of each block's stages
 define stage_signatures

@@ -50,24 +50,6 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # flops: plain positive-edge flops only, then DFFHQN, which maps one for one to SDFH
 dfflegalize -cell {$_DFF_P_} 01
-
-# DFFHQN has only an inverted output, so a mapped flop is followed by an inverter that ABC
-# merges into the logic it feeds. A flop that feeds no logic (only ports, macro and bank
-# pins, clock gate enables or other flops) would keep that inverter, so it takes the
-# inverter at D instead, where ABC merges it into the logic in front. A flop that feeds
-# such a flop directly keeps its output inverter, and the two inverters between them cancel.
-if {[info exists invert_at_d] && $invert_at_d} {
-  splitnets
-  select -set flops {t:$_DFF_P_}
-  select -set gates {t:$_*} @flops %d
-  select -set feeds_gates @gates {%ci1:+[A,B,C,D,S]} w:* %i {%ci1:+[Q]} @flops %i
-  select -set fed_by_gates @gates @flops %u {%co1:+[Y,Q]} w:* %i {%co1:+[D]} @flops %i
-  select -set chosen @flops @feeds_gates %d @fed_by_gates %i
-  select -set upstream @chosen {%ci1:+[D]} w:* %i {%ci1:+[Q]} @flops %i
-  select -set chosen @chosen @upstream %d
-  tee -o $out_dir/reports/invert_at_d.txt select -count @chosen
-  techmap -map flow/lib/flop_inverted.v @chosen
-}
 set flop_dont_use {}
 foreach cell {DFFHQNx2 DFFHQNx3 DFFHQx4 DFFLQNx1 DFFLQNx2 DFFLQNx3 DFFLQx4 DFFASRHQNx1
     SDFHx1 SDFHx2 SDFHx3 SDFHx4 SDFLx1 SDFLx2 SDFLx3 SDFLx4} {

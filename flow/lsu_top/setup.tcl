@@ -7,9 +7,6 @@ set rtl_files [concat [lsort [glob -nocomplain rtl/lsu_*.v]] [lsort [glob -nocom
 set black_boxes {lsu_bank}
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x25}
 set child_masters {fakeregfile_128x64}
-# About 1,100 flops feed only bank pins, ports, clock gate enables or other flops, each
-# through the inverter behind its QN, so they take that inverter at D instead.
-set invert_at_d 1
 # ABC times only the logic between flops, so its target is the 1176 ps period less the
 # flop's clock-to-output (about 100 ps at SS), its setup (about 40 ps) and the 35 ps
 # uncertainty. It changes sizes and flavours, not the cells that ABC maps.
