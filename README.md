@@ -39,14 +39,14 @@ another run.
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
 | Clock, top | the same | setup -75.6 ps at SS on 236 of 31,250 endpoints (worst `u_bank0/disp_credit` to the steering read data), hold +0.6 ps at FF, extracted, **missed**; on b58af8a after global routing: +3.5 ps at SS, hold +10.0 ps at FF, not yet routed | `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -80.0 ps, func fast hold -0.5 ps, both shift runs met, **missed** | `make check-flat-timing` on the clean build of f3033c8 |
-| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on a2877bf |
+| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on the RTL of a2877bf |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_3fb8fd5.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
-| Cells, top's own logic | about 15,000; size check 45,000 | 43,089 at synthesis as the size check counts (45,699 on f3033c8) | `signoff run --only size` on the synthesis of a2877bf |
-| Cells, whole design | about 107,000 | 173,515 at synthesis (4 x 31,298 + 48,323), **missed** | bank run 12, top synthesis of a2877bf |
+| Cells, top's own logic | about 15,000; size check 45,000 | 44,504 at synthesis as the size check counts (45,699 on f3033c8) | `signoff run --only size` on the synthesis of 3a09d8c, `runs/top_size_steer.rst` |
+| Cells, whole design | about 107,000 | 174,162 at synthesis (4 x 31,298 + 48,970), **missed** | bank run 12, top synthesis of 3a09d8c |
 | Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 52.2% after global routing in run F1, whose strip alone held about 64%; 38.5% after global routing on 43cbcd5, whose strip is sized for about 48% of its rows to carry its wire (die 6.5% larger) | `make check-utilization-bank` (run 12); `check-utilization-top` on run F1 and, with `CHECK_STAGE=5_1_grt`, on 43cbcd5 |
 | Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
 | SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
@@ -116,9 +116,10 @@ Open, with figures in `signoff/pending` or the runs table:
   a floorplan the kit's deck then finds no M6.W.2, M7.W.2 or V8.S.1-2 marker
   (1,152, 1,620 and 303 before). Their effect on IR drop and slew at sign-off
   has not been measured yet.
-- The whole design is about 173,500 cells against the planned 107,000. The
-  top's own logic, 43,089 cells at synthesis since commits 4578f56 to
-  a2877bf, is within the size check's 45,000. The 16 return images and two
+- The whole design is about 174,200 cells against the planned 107,000. The
+  top's own logic, 44,504 cells at synthesis of 3a09d8c (commits 4578f56 to
+  a2877bf, less the inverter-at-D mapping that sign-off's `rtl` check
+  rejected, `runs/top_size_steer.rst`), is within the size check's 45,000. The 16 return images and two
   store data read ports are what hold the workload at 1.76 beats per cycle,
   so cutting them costs the throughput requirement.
 - Sign-off's `record` item compares with run F1's figures in
