@@ -41,8 +41,9 @@ trunk rule at a legal width (b58af8a, ``runs/top_trunk_rule.rst``).
      - no overflow; setup +3.5 ps at slow, hold +13.1 ps at slow and +10.0 ps
        at fast, after three repair rounds; 68,610 cells, 11,760 um2
    * - top detailed routing
-     - started at 19:46
-     - running when this record was written
+     - first start stopped with its session; started again at 20:59 the next
+       day from the stage's database
+     - see below
 
 Bank sign-off
 -------------
@@ -173,11 +174,34 @@ The stage passed the -20 ps rule and detailed routing began on its own.
 ``top_b58af8a_grt.png`` is the stage's database drawn by ``make picture``
 (``PICTURE_BLOCK=lsu_top PICTURE_STAGE=5_1_grt``).
 
-Not done in this run
---------------------
+Detailed routing
+----------------
 
-Detailed routing, the final stage, GDS, both sign-off runs of ``make
-signoff`` and the own checks had not run when this record was written, so
-whether the wide trunk routes without markers, and what the new grid does to
-IR drop, is not known. The top's sign-off record figures in
-``runs/signoff.csv`` are still run F1's.
+The first start (19:46) ended with its session. In the next session
+``make signoff THREADS=12`` on the clone, moved to 1c5f1d3 (no stage input
+changed), found every earlier stage of both levels built from the same
+content and started the top's detailed routing at 20:59 from its global
+routing database:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 35938.   (iteration 0)
+   [INFO DRT-0267] cpu time = 10:12:29, elapsed time = 00:53:24, memory = 26422.99 (MB), peak = 29443.23 (MB)
+   [INFO DRT-0199]   Number of violations = 7462.    (iteration 1)
+   [INFO DRT-0267] cpu time = 17:12:26, elapsed time = 01:29:17, memory = 29088.17 (MB), peak = 33709.40 (MB)
+   [INFO DRT-0199]   Number of violations = 5932.    (iteration 2, about 85 minutes)
+
+The counts follow those of f3033c8 (36,762, 7,973, 6,590), but each
+iteration took about 2.5 times as long: iteration 0 used 10 h 12 min of
+processor time against 4 h 41 min on 43cbcd5 (``runs/release_43cbcd5.rst``),
+and the bank's sign-off run took 34 minutes on 4 jobs against 25 earlier.
+After iteration 1 the router counted 19 Rect Only markers on M4 and 24 on M5,
+the class that stayed on the double-width trunk nets of f3033c8; which nets
+carry them is known only from the stage's report at its end.
+
+At 01:20 the router was in its fourth iteration. At this rate its 12
+iterations end after the time left to the session, so the final stage, GDS,
+the top's sign-off run and its own checks were left to a script that starts
+them when the router ends (``FINAL_INPUT_lsu_top=5_route``, no ECO stage,
+since the ECO stage came after this build). Their figures are not in this
+record.
