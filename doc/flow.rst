@@ -209,15 +209,27 @@ threads, so the stage writes
 and sign-off's routing check fails on any of them.
 
 ECO (``flow/lib/eco.tcl``, edits in ``flow/<block>/eco.tcl``, ``make
-eco-bank``). The routed database is extracted and timed at both corners, the
-block's edits run, and the cells are legalized. Every net of a moved, resized
-or new cell and every net that carries one of the router's markers loses its
-wires, and the incremental global router and a detailed routing pass route
-them again into ``5_2_eco.odb``. On bank run 10 the router did not keep the
-other nets' wires, reported thousands of nets with pins off their wires and
-stopped on a segmentation fault (``runs/bank_eco.rst``). The bank's edits
-moved into the global routing stage, and the final stage reads
-``5_route.odb`` at both levels (``FINAL_INPUT_<block>`` in ``mk/flow.mk``).
+eco-bank``, ``make eco-top``). Nets named like an instance are renamed first
+(``flow/lib/names.tcl``), since their SPEF nodes would read as pins and the
+timer would drop them. The routed database is then extracted and timed at
+both corners, and the block's edits run: at the top, ``repair_design`` with
+the routing stage's slew margin, setup repair with a 10 ps margin for the
+nets the edits make, which have no extracted wire, and hold repair. Every
+cell that the edits did not add or resize is locked while the new ones are
+legalized, so that nothing moves out from under a wire that stays. Every net
+whose pins changed, every net of a moved, resized or new cell and every net
+that carries one of the router's markers loses its wires, and the
+incremental global router and a detailed routing pass route them again into
+``5_2_eco.odb``, which is extracted and timed once more. On bank run 10 an
+earlier form of the stage, which legalized the whole block, left thousands of
+nets with pins off their wires and the router stopped on a segmentation
+fault (``runs/bank_eco.rst``). The present form, tried on the routed bank of
+b58af8a with 3 threads, added 57 hold buffers, moved no other cell and sent
+114 nets back to the router, which kept the other wires (no marker at 10% of
+its first pass); that trial was stopped there, for memory, beside the top's
+detailed routing. The bank's final stage reads ``5_route.odb``, the top's
+``5_2_eco.odb`` (``FINAL_INPUT_<block>`` in ``mk/flow.mk``), since the top
+lost 76 ps of setup between global routes and sign-off on f3033c8.
 
 Final (``flow/lib/final.tcl``). Nets named like an instance are renamed, and
 so is a net that kept a port's name after the clock stage moved the port to a

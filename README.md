@@ -27,10 +27,16 @@ stale record of figures. Commit c42d624 changes the grid's via stacks and
 gives every constant net of the top its own tie cell, the causes of the grid
 DRC and of the worst slew pins, and b58af8a gives the clock trunk a rule of a
 width the kit allows. On their clean build from an empty folder the top
-reached global routing with no overflow, +3.5 ps of setup and +10.0 ps of hold
-(`runs/release_b58af8a.rst`), and its detailed routing was still running
-when this was written. Figures come from the clean build of f3033c8 unless a row names
-another run.
+reached global routing with no overflow, +3.5 ps of setup and +10.0 ps of hold,
+and its detailed routing was at 5,932 markers after three of its 12
+iterations, each about 2.5 times as long as on f3033c8, when this was written
+(`runs/release_b58af8a.rst`). Since then the top's size passes (44,504 logic
+cells at synthesis of 3a09d8c), the store data read port no longer waits on
+the banks' `disp_credit` (9f9223e), and the top's final stage reads an ECO
+stage that repairs setup, hold and slew on the extracted routes (4943263,
+`runs/top_size_steer.rst`, `doc/flow.rst`). The top of 3a09d8c has not been
+routed. Figures come from the clean build of f3033c8 unless a row names
+another run; the figures of this README come from commits up to 7478f7b.
 
 ## Targets and results
 
