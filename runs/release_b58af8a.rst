@@ -189,18 +189,30 @@ routing database:
    [INFO DRT-0267] cpu time = 10:12:29, elapsed time = 00:53:24, memory = 26422.99 (MB), peak = 29443.23 (MB)
    [INFO DRT-0199]   Number of violations = 7462.    (iteration 1)
    [INFO DRT-0267] cpu time = 17:12:26, elapsed time = 01:29:17, memory = 29088.17 (MB), peak = 33709.40 (MB)
-   [INFO DRT-0199]   Number of violations = 5932.    (iteration 2, about 85 minutes)
+   [INFO DRT-0199]   Number of violations = 5932.    (iteration 2, 01:25:18)
+   [INFO DRT-0199]   Number of violations = 386.     (iteration 3, 00:50:58)
+   [INFO DRT-0199]   Number of violations = 70.      (iteration 4, 00:10:05)
+   [INFO DRT-0199]   Number of violations = 36.      (iteration 5, 00:06:47)
+   Viol/Layer          M2     M3     M6
+   EOL                  1      0      0
+   Metal Spacing        9      3      0
+   Short                4      0      4
+   eolKeepOut           9      0      6
 
 The counts follow those of f3033c8 (36,762, 7,973, 6,590), but each
 iteration took about 2.5 times as long: iteration 0 used 10 h 12 min of
 processor time against 4 h 41 min on 43cbcd5 (``runs/release_43cbcd5.rst``),
 and the bank's sign-off run took 34 minutes on 4 jobs against 25 earlier.
 After iteration 1 the router counted 19 Rect Only markers on M4 and 24 on M5,
-the class that stayed on the double-width trunk nets of f3033c8; which nets
-carry them is known only from the stage's report at its end.
+the class that stayed on the double-width trunk nets of f3033c8 (33 of its 34
+last markers). After iteration 3 three were left, and after iteration 5 none:
+the 36 markers left then are spacing, short and end-of-line markers on M2,
+M3 and M6, and no marker lies on M4 or M5. So the trunk at the kit's own
+widths (b58af8a) routes where the double width did not. Which nets carry the
+36 is known only from the stage's report at its end.
 
-At 01:20 the router was in its fourth iteration. At this rate its 12
-iterations end after the time left to the session, so the final stage, GDS,
+At 02:00 the router was in its sixth iteration. Its last iterations end near
+the session's end, so the final stage, GDS,
 the top's sign-off run and its own checks were left to a script that starts
 them when the router ends (``FINAL_INPUT_lsu_top=5_route``, no ECO stage,
 since the ECO stage came after this build). Their figures are not in this
