@@ -237,14 +237,24 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``top_trunk_rule.rst``
    * - 18
      - top, clean build of b58af8a from an empty folder (``make signoff``, 12 threads)
-     - global routing passed; detailed routing running at the record's writing
+     - global routing passed; detailed routing restarted from its global routes, at its sixth iteration at the record's writing
      - +3.5
      - 0
      - +10.0
      - 0
-     - not yet
+     - 36 after 6 iterations, none Rect Only
      - 11,760 (77.2%)
      - ``release_b58af8a.rst``
+   * - 19
+     - top, build of 3a09d8c (size and steering changes) on the bank of run 18, 2 threads
+     - placement; clock tree running at the record's writing
+     - -20.3
+     - -251.2
+     - not read
+     - not run
+     - not run
+     - 10,773 (placement area)
+     - ``release_3a09d8c.rst``, ``top_size_steer.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

@@ -1,0 +1,46 @@
+Build of 3a09d8c: the top with the size and steering changes
+============================================================
+
+A second clone of the repository at 3a09d8c (``runs/top_size_steer.rst``)
+took the bank of the clean build of b58af8a, copied with its dates and stage
+signatures, and ran ``make grt-top THREADS=2`` beside the detailed routing of
+b58af8a, which held 12 threads and up to 34 GB. The change to the shared
+synthesis script resynthesized the bank, and its netlist came out equal to
+the one before, so the bank's later stages were kept (ceef0df):
+
+.. code-block:: text
+
+   synth: build/lsu_bank/synth.v unchanged, later stages kept
+
+An earlier start on 3521051, which still mapped flops with the inverter at D,
+was stopped at its floorplan when sign-off's ``rtl`` check rejected that
+mapping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - top synthesis
+     - 2 min
+     - 48,970 cells (44,141 RVT, 565 LVT, 4,264 SLVT), 14,314 scan flops, 214
+       clock gates; 44,504 logic cells as the size check counts them (pass)
+   * - top floorplan, placement, scan
+     - 26 min on 2 threads
+     - placement area 10,773 um2; 2,939 endpoints failing before the
+       placement's setup repair, -20.3 ps after it (worst
+       ``u_history.read_seq[2]_reg/D``, TNS -251.2 ps on 36 endpoints,
+       placement parasitics); eight chains of 1,789 or 1,790 flops
+   * - top clock tree
+     - started 00:43 on 2 threads
+     - before repair: setup -369.8 ps and hold -117.0 ps at slow; the banks
+       meet the register tree with 3 delay buffers on ``clk`` (slow -4.7 ps,
+       fast +8.6 ps after legalizing) and 16 on ``aclk``; 22 tie-low cells
+       and one tie-high; repair was running when this record was written
+
+The b58af8a top placed with +0.4 ps after the same placement repair. The
+placement trial of a2877bf read -2.9 ps there, so without the inverter at D
+the placed top stands 17 ps lower; the clock and routing stages' repairs come
+after it. The clock tree's repair, global routing and
+detailed routing of this build had not ended when this record was written.
