@@ -237,12 +237,12 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``top_trunk_rule.rst``
    * - 18
      - top, clean build of b58af8a from an empty folder (``make signoff``, 12 threads)
-     - global routing passed; detailed routing restarted from its global routes, at its sixth iteration at the record's writing
+     - detailed routing, restarted from its global routes (5 h 25 min); final stage and sign-off run started after it
      - +3.5
      - 0
      - +10.0
      - 0
-     - 36 after 6 iterations, none Rect Only
+     - 10 after 12 iterations, all on ``sent_seq[0]`` at a bank pin on M6
      - 11,760 (77.2%)
      - ``release_b58af8a.rst``
    * - 19

@@ -211,8 +211,22 @@ M3 and M6, and no marker lies on M4 or M5. So the trunk at the kit's own
 widths (b58af8a) routes where the double width did not. Which nets carry the
 36 is known only from the stage's report at its end.
 
-At 02:00 the router was in its sixth iteration. Its last iterations end near
-the session's end, so the final stage, GDS,
+The stage ended at 02:24 after 5 h 25 min (58 h 42 min of processor time):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17.      (iteration 8)
+   [INFO DRT-0199]   Number of violations = 10.      (iterations 9 to 12)
+   route: 10 router violations after 12 iterations
+
+All ten markers lie on one net, ``sent_seq[0]``, where it meets the pins of
+``u_bank2`` on M6 (x 88.9 um, y 212.8 and 224.5 um): four shorts, with the
+bank's obstruction and the nets ``disp_line[78]`` and ``disp_data[287]``,
+and six end-of-line keep-out markers with the same two nets. None lies on
+the clock trunk. Such a net is what the ECO stage sends back to the router
+with its wires destroyed.
+
+The final stage, GDS,
 the top's sign-off run and its own checks were left to a script that starts
 them when the router ends (``FINAL_INPUT_lsu_top=5_route``, no ECO stage,
 since the ECO stage came after this build). Their figures are not in this
