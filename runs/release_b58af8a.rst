@@ -226,8 +226,25 @@ and six end-of-line keep-out markers with the same two nets. None lies on
 the clock trunk. Such a net is what the ECO stage sends back to the router
 with its wires destroyed.
 
-The final stage, GDS,
-the top's sign-off run and its own checks were left to a script that starts
-them when the router ends (``FINAL_INPUT_lsu_top=5_route``, no ECO stage,
-since the ECO stage came after this build). Their figures are not in this
-record.
+The final stage (``make final-top FINAL_INPUT_lsu_top=5_route``, 10
+minutes) extracted the routed top and read, on its own timer:
+
+.. code-block:: text
+
+   slow   setup wns    -56.2 tns     -3103.5   hold wns    -3.8 tns      -9.2 ps
+   fast   setup wns    246.5 tns         0.0   hold wns    -7.6 tns    -420.4 ps
+   cells 68610, cell area 11760 um2, utilization 77.2%
+
+and 17 pins over the 320 ps slew limit at the slow corner, the worst
+``disp_data[41]_reg/D`` at 394.9 ps, on data nets of the dispatch and return
+buffers. On f3033c8 the same stage led to -75.6 ps of setup and +0.6 ps of
+hold at sign-off, and 42 slew pins up to 2.09 ns on the shared tie net; no
+tie net is on this list. Setup lost 60 ps and fast hold 18 ps between the
+global routing stage's repair and extraction, the gap the ECO stage (4943263)
+is there to close; this build ran without it.
+
+The GDS, the top's sign-off run (``signoff run signoff/lsu_top.toml -j 8``)
+and its own checks followed from a script, outside ``make signoff``, whose
+chain was stopped after the router so that the final stage would read the
+routed database and not the ECO stage, which came after this build. Their
+figures are not in this record unless a later section gives them.

@@ -43,7 +43,7 @@ another run; the figures of this README come from commits up to 7478f7b.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | setup -75.6 ps at SS on 236 of 31,250 endpoints (worst `u_bank0/disp_credit` to the steering read data), hold +0.6 ps at FF, extracted, **missed**; on b58af8a after global routing: +3.5 ps at SS, hold +10.0 ps at FF, not yet routed | `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
+| Clock, top | the same | setup -75.6 ps at SS on 236 of 31,250 endpoints (worst `u_bank0/disp_credit` to the steering read data), hold +0.6 ps at FF, extracted, **missed**; b58af8a routed, final stage's own extraction: setup -56.2 ps at SS, hold -7.6 ps at FF, without the ECO stage | `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -80.0 ps, func fast hold -0.5 ps, both shift runs met, **missed** | `make check-flat-timing` on the clean build of f3033c8 |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on the RTL of a2877bf |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
@@ -58,7 +58,7 @@ another run; the figures of this README come from commits up to 7478f7b.
 | SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
 | Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top within its 1.5% (sign-off's `ir` item passed on the clean build of f3033c8) | `runs/bank_run12.rst`, `runs/release_f3033c8.rst` |
 | DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top: LVS passes, 34 router markers on the clock trunk, and DRC fails on the trunk's double-width wires (M4 to M6 bend and width rules) and on the grid's via stacks (M6.W.2, M7.W.2, V7.M7.EN.1, V8.S.1-2), **missed**; b58af8a's top: 10 router markers after 12 iterations, all on the net `sent_seq[0]` at a `u_bank2` pin on M6, none on the clock trunk; its deck not yet run | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
-| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top: 42 pins over at SS, worst 2.09 ns at the AXI `bresp` and `rresp` port buffers on the shared tie net, **missed** | `runs/bank_run12.rst`, `runs/release_f3033c8.rst` |
+| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top: 42 pins over at SS, worst 2.09 ns at the AXI `bresp` and `rresp` port buffers on the shared tie net, **missed**; b58af8a's final stage: 17 pins over at SS, worst 394.9 ps, none on a tie net | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
 
 ## RTL freeze
