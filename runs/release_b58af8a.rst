@@ -248,3 +248,35 @@ and its own checks followed from a script, outside ``make signoff``, whose
 chain was stopped after the router so that the final stage would read the
 routed database and not the ECO stage, which came after this build. Their
 figures are not in this record unless a later section gives them.
+
+Top sign-off run
+----------------
+
+``signoff run signoff/lsu_top.toml -j 8`` on the routed database without
+the ECO stage, clone at 4943263 (whose ``signoff/pending`` still holds the
+size row of f3033c8), started at 02:38. Items that had ended at 03:35:
+
+.. code-block:: text
+
+   PASS  structure, placement, design, bench, coverage, crossings, equiv, grid,
+         parasitics, corners, gatesim, power, rtl, macros, ir
+   OPEN  size         fail cells: 45699 cells (at most 45000), buffers and ties aside
+   OPEN  electrical   fail slew/func/SS: 59 pins over; worst disp_data[41]_reg/D 0.3949 ns (at most 0.32)
+                      fail capacitance/func/FF: 1 pins over; worst _79105_/Y 23.23 fF (at most 23.04)
+   OPEN  slack        fail setup/func/SS: -0.056201 ns, u_bank0/werr_valid to base_seq[5]_reg/D;
+                           198 of 31250 endpoints miss, by 3.104 ns in all
+                      fail hold/func/FF: -0.005343 ns, l1_3_rsp_data[84] to u_bank3/l1_rsp_data[84];
+                           82 of 31250 endpoints miss, by 0.1797 ns in all
+   FAIL  lvs          fail shorts: 1 shorts: disp_data[287] to disp_line[78] to sent_seq[0]
+   OPEN  routing      fail rules/Lef58EolKeepOut/M6: 6, rules/Short/M6: 4 (the router's ten markers)
+                      fail shorts: 2 shorts: disp_line[78] to sent_seq[0] on V6 at 88.912 212.816 um,
+                           disp_data[287] to sent_seq[0] on M6 at 88.826 224.464 um
+
+Static IR drop, from the ``ir`` item's logs: 1.34% on VDD and 1.40% on VSS,
+within the top's 1.5%, with the grid's limited via stacks (c42d624). The
+grid item passes. Sign-off's setup figure equals the final stage's (-56.2 ps)
+to the tenth of a picosecond. The worst setup path now starts at a bank's
+``werr_valid`` (the ``base_seq`` select that the open list names), not at
+``disp_credit``. The one short, at a ``u_bank2`` pin on M6, also fails LVS.
+The size item counts b58af8a's RTL; 3a09d8c passes it
+(``runs/top_size_steer.rst``).
