@@ -247,13 +247,13 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``release_b58af8a.rst``
    * - 19
      - top, build of 3a09d8c (size and steering changes) on the bank of run 18, 2 threads
-     - placement; clock tree running at the record's writing
-     - -20.3
-     - -251.2
-     - not read
+     - clock tree (9,303 hold buffers); global routing running at the record's writing
+     - -88.1
+     - -452.0
+     - +7.8
      - not run
      - not run
-     - 10,773 (placement area)
+     - 11,308 (77.1%)
      - ``release_3a09d8c.rst``, ``top_size_steer.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:

@@ -33,14 +33,23 @@ mapping.
        ``u_history.read_seq[2]_reg/D``, TNS -251.2 ps on 36 endpoints,
        placement parasitics); eight chains of 1,789 or 1,790 flops
    * - top clock tree
-     - started 00:43 on 2 threads
+     - 2 h 7 min on 2 threads
      - before repair: setup -369.8 ps and hold -117.0 ps at slow; the banks
        meet the register tree with 3 delay buffers on ``clk`` (slow -4.7 ps,
        fast +8.6 ps after legalizing) and 16 on ``aclk``; 22 tie-low cells
-       and one tie-high; repair was running when this record was written
+       and one tie-high. Setup repair reached +0.1 ps; hold repair then found
+       7,294 endpoints and inserted 9,303 hold buffers (7,240 on b58af8a),
+       after which setup read -88.1 ps (TNS -452.0 ps) at slow and hold
+       +10.0 ps slow, +7.8 ps fast; 65,044 cells, 11,308 um2, 77.1%
+   * - top global routing
+     - started 02:50 on 2 threads
+     - running when this record was written
 
 The b58af8a top placed with +0.4 ps after the same placement repair. The
 placement trial of a2877bf read -2.9 ps there, so without the inverter at D
 the placed top stands 17 ps lower; the clock and routing stages' repairs come
-after it. The clock tree's repair, global routing and
-detailed routing of this build had not ended when this record was written.
+after it. The hold buffers cost the setup that the tree stage's repair had won: the
+last hold buffer lies on a scan input (``u_return.g_slot[15].g_element[3].word[27]_reg/SI``),
+and on b58af8a 3,848 of the chains ended on scan inputs. Global routing
+repairs setup again in up to three rounds. Global and detailed routing of
+this build had not ended when this record was written.
