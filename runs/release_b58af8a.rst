@@ -272,6 +272,21 @@ size row of f3033c8), started at 02:38. Items that had ended at 03:35:
                       fail shorts: 2 shorts: disp_line[78] to sent_seq[0] on V6 at 88.912 212.816 um,
                            disp_data[287] to sent_seq[0] on M6 at 88.826 224.464 um
 
+Later items:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4184 s
+   FAIL  drc          3 of 4 items passed, 4788 s
+         fail pending/*: nothing fails under the pending row lsu_top:drc: remove the row
+         note: the deck ran on 180 of the die's 900 windows; --seed draws others
+         note: 84962 markers lie in 19 rules that stock blocks break too, and are not judged
+
+So the kit's deck finds no judged marker in the windows it ran: the trunk's
+bend and width markers and the grid's via markers of f3033c8 are gone, and
+the pending ``lsu_top:drc`` row was removed. The deck ran on a fifth of the
+die's windows, so the rest of the die is not known to be clean.
+
 Static IR drop, from the ``ir`` item's logs: 1.34% on VDD and 1.40% on VSS,
 within the top's 1.5%, with the grid's limited via stacks (c42d624). The
 grid item passes. Sign-off's setup figure equals the final stage's (-56.2 ps)
@@ -280,3 +295,27 @@ to the tenth of a picosecond. The worst setup path now starts at a bank's
 ``disp_credit``. The one short, at a ``u_bank2`` pin on M6, also fails LVS.
 The size item counts b58af8a's RTL; 3a09d8c passes it
 (``runs/top_size_steer.rst``).
+
+ECO trial on this routed top
+----------------------------
+
+The ECO stage of 4943263 ran on a copy of this build's routed database (6
+threads, beside the sign-off run and the 3a09d8c build):
+
+.. code-block:: text
+
+   names: 1341 nets renamed apart from instances, 12 apart from ports
+   slow   setup wns    -56.2 tns     -3103.5   hold wns    -3.8 tns      -9.2 ps
+   fast   setup wns    246.5 tns         0.0   hold wns    -7.6 tns    -420.4 ps
+   [INFO RSZ-0038] Inserted 262 buffers in 218 nets.            (repair_design, 260 slew pins)
+       final |       0 |     520 |        1 |      5 |   134 |    +0.0% |   -8.353 | ...   (setup)
+   [INFO RSZ-0032] Inserted 945 hold buffers.
+   eco: 1213 cells added, 0 removed, 503 resized, 137 moved
+   eco: 4017 nets to route again, 3 of them with markers
+
+Its starting figures equal the final stage's and sign-off's. Setup repair on
+the extracted wires took the slow corner from -56.2 to -8.4 ps, short of its
+10 ps margin. The 137 moved cells are resized ones that legalization placed
+anew; no unchanged cell moved. A memory guard stopped the run at 03:07, as
+the router began its first pass, when free memory fell to 3 GB beside the
+sign-off run, so the ECO's routing and its extracted result are not known.

@@ -57,7 +57,7 @@ another run; the figures of this README come from commits up to 7478f7b.
 | Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
 | SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
 | Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top within its 1.5% (sign-off's `ir` item passed on the clean build of f3033c8); b58af8a's top, with the grid's limited via stacks: 1.34% on VDD, 1.40% on VSS | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
-| DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top: LVS passes, 34 router markers on the clock trunk, and DRC fails on the trunk's double-width wires (M4 to M6 bend and width rules) and on the grid's via stacks (M6.W.2, M7.W.2, V7.M7.EN.1, V8.S.1-2), **missed**; b58af8a's top: 10 router markers after 12 iterations, all on the net `sent_seq[0]` at a `u_bank2` pin on M6, none on the clock trunk, whose short also fails LVS; its deck not yet read | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
+| DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top: LVS passes, 34 router markers on the clock trunk, and DRC fails on the trunk's double-width wires (M4 to M6 bend and width rules) and on the grid's via stacks (M6.W.2, M7.W.2, V7.M7.EN.1, V8.S.1-2), **missed**; b58af8a's top: 10 router markers after 12 iterations, all on the net `sent_seq[0]` at a `u_bank2` pin on M6, none on the clock trunk, whose short also fails LVS; sign-off's deck found no judged marker on the 180 of 900 windows it ran | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top: 42 pins over at SS, worst 2.09 ns at the AXI `bresp` and `rresp` port buffers on the shared tie net, **missed**; b58af8a's final stage: 17 pins over at SS, worst 394.9 ps, none on a tie net | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
 
