@@ -36,7 +36,7 @@ the banks' `disp_credit` (9f9223e), and the top's final stage reads an ECO
 stage that repairs setup, hold and slew on the extracted routes (4943263,
 `runs/top_size_steer.rst`, `doc/flow.rst`). The top of 3a09d8c has not been
 routed. Figures come from the clean build of f3033c8 unless a row names
-another run; the figures of this README come from commits up to 7478f7b.
+another run. The b58af8a top was then routed (10 markers on one net), and its sign-off run passes IR, grid, DRC on the windows it ran, rtl and equiv, and misses setup (-56.2 ps), hold (-5.3 ps), slew and LVS (one short), without the ECO stage (`runs/release_b58af8a.rst`).
 
 ## Targets and results
 
