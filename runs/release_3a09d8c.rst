@@ -43,7 +43,10 @@ mapping.
        +10.0 ps slow, +7.8 ps fast; 65,044 cells, 11,308 um2, 77.1%
    * - top global routing
      - started 02:50 on 2 threads
-     - running when this record was written
+     - before repair: setup -109.3 ps at slow, hold +15.3 ps slow and +3.1 ps
+       fast; ``grt: round 1, setup WNS -10.8 ps, hold WNS 2.2 ps``, ``grt:
+       round 2, setup WNS -3.5 ps, hold WNS 5.8 ps``; its third round was
+       running when this record was written (04:20)
 
 The b58af8a top placed with +0.4 ps after the same placement repair. The
 placement trial of a2877bf read -2.9 ps there, so without the inverter at D
@@ -51,5 +54,5 @@ the placed top stands 17 ps lower; the clock and routing stages' repairs come
 after it. The hold buffers cost the setup that the tree stage's repair had won: the
 last hold buffer lies on a scan input (``u_return.g_slot[15].g_element[3].word[27]_reg/SI``),
 and on b58af8a 3,848 of the chains ended on scan inputs. Global routing
-repairs setup again in up to three rounds. Global and detailed routing of
-this build had not ended when this record was written.
+repairs setup again in up to three rounds. Its global routing had not ended, and its detailed routing had not
+started, when this record was written.
