@@ -214,13 +214,19 @@ eco-bank``, ``make eco-top``). Nets named like an instance are renamed first
 timer would drop them. The routed database is then extracted and timed at
 both corners, and the block's edits run: at the top, ``repair_design`` with
 the routing stage's slew margin, setup repair with a 10 ps margin for the
-nets the edits make, which have no extracted wire, and hold repair. Every
+nets the edits make, which have no extracted wire, and hold repair to 3 ps.
+The clock and global routing stages repair hold to 10 ps on estimated wires,
+but here only the new buffers' own short nets are estimated, and on the routed
+b58af8a top a 10 ps margin buffered 945 endpoints where 82 failed. Every
 cell that the edits did not add or resize is locked while the new ones are
 legalized, so that nothing moves out from under a wire that stays. Every net
 whose pins changed, every net of a moved, resized or new cell and every net
 that carries one of the router's markers loses its wires, and the
 incremental global router and a detailed routing pass route them again into
-``5_2_eco.odb``, which is extracted and timed once more. On bank run 10 an
+``5_2_eco.odb``, which is extracted and timed once more. Should the router
+stop with DRT-1231 (a pin without an access point) on a net that the edits did
+not touch, the nets of that pin's cell lose their wires as well and the pass
+starts again, at most three times. On bank run 10 an
 earlier form of the stage, which legalized the whole block, left thousands of
 nets with pins off their wires and the router stopped on a segmentation
 fault (``runs/bank_eco.rst``). The present form, tried on the routed bank of

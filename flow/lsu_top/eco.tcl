@@ -13,4 +13,10 @@ repair_design -slew_margin $slew_margin
 # until they are routed and extracted again, hence the setup margin (ps).
 set eco_setup_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is repaired here to a small margin (ps), not to the clock stage's 10 ps. Only the
+# new buffers' own short nets are timed on estimates, and every endpoint under 10 ps got a
+# buffer in the trial on the routed b58af8a top (945 of them, 82 endpoints failing), each
+# one more net to route again.
+set eco_hold_margin 3
+repair_timing -hold -hold_margin $eco_hold_margin
