@@ -217,7 +217,11 @@ the routing stage's slew margin, setup repair with a 10 ps margin for the
 nets the edits make, which have no extracted wire, and hold repair to 3 ps.
 The clock and global routing stages repair hold to 10 ps on estimated wires,
 but here only the new buffers' own short nets are estimated, and on the routed
-b58af8a top a 10 ps margin buffered 945 endpoints where 82 failed. Every
+b58af8a top a 10 ps margin buffered 945 endpoints where 82 failed. Checks
+into the banks are repaired with 20 ps of hold uncertainty at the bank clock
+pins instead of 8, because flat timing read them up to 11.3 ps worse than the
+bank's Liberty view on that top: the view holds the bank's own clock tree as a
+fixed delay, which flat timing derates by 5%. Every
 cell that the edits did not add or resize is locked while the new ones are
 legalized, so that nothing moves out from under a wire that stays. Every net
 whose pins changed, every net of a moved, resized or new cell and every net

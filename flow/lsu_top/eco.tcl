@@ -19,4 +19,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # buffer in the trial on the routed b58af8a top (945 of them, 82 endpoints failing), each
 # one more net to route again.
 set eco_hold_margin 3
+
+# Hold into the banks read 11.3 ps worse in flat timing than through the bank's Liberty
+# view on the routed b58af8a top at FF (disp_data[432]_reg into u_bank3: -3.6 ps flat,
+# +7.7 ps here). The view's hold arcs hold the bank's own clock tree as a fixed delay,
+# which flat timing derates. Those checks are repaired with 12 ps more uncertainty, which
+# is then taken off again.
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lsu_bank"] -filter "lib_pin_name == clk"]
+set_clock_uncertainty -hold 20 $bank_clock_pins
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_clock_uncertainty -hold $bank_clock_pins
