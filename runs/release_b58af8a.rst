@@ -319,3 +319,30 @@ the extracted wires took the slow corner from -56.2 to -8.4 ps, short of its
 anew; no unchanged cell moved. A memory guard stopped the run at 03:07, as
 the router began its first pass, when free memory fell to 3 GB beside the
 sign-off run, so the ECO's routing and its extracted result are not known.
+
+Flat timing of the routed top
+-----------------------------
+
+``make check-flat-timing FINAL_INPUT_lsu_top=5_route THREADS=4`` on this
+build's final netlists and SPEF of both levels (the top without the ECO
+stage), one sta session a mode and corner:
+
+.. code-block:: text
+
+   flat timing of lsu_top with lsu_bank at u_bank0 u_bank1 u_bank2 u_bank3
+     func   slow  FAIL  setup wns    -67.2 tns    -5357.6   hold wns     7.5 tns       0.0 ps
+     func   fast  FAIL  setup wns    197.7 tns        0.0   hold wns    -3.6 tns     -11.3 ps
+     shift  slow  pass  setup wns   4486.3 tns        0.0   hold wns    19.3 tns       0.0 ps
+     shift  fast  pass  setup wns   4803.8 tns        0.0   hold wns     6.1 tns       0.0 ps
+
+Setup ends at ``base_seq[5]_reg``, as in sign-off, 11 ps worse than
+sign-off's -56.2 ps through the bank's view. The hold miss is
+``disp_data[432]_reg`` into ``u_bank3/u_input.g_place[0].held_beat[65]_reg``.
+Through the bank's fast view, on the same extracted wires, that path reads
++7.7 ps (required 343.2 ps, of which 117.7 ps is the view's hold arc), so
+flat timing reads it 11.3 ps worse. The view's arc holds the bank's own clock
+tree as a fixed delay, and flat timing derates that tree by 5% (about 8.5 ps
+on 170 ps). At that corner only 2 bank input pins have less than 12 ps of
+hold slack through the view, and 23 less than 15 ps. The top's ECO stage
+(796b0a1) now repairs checks into the banks with 20 ps of hold uncertainty at
+their clock pins instead of 8.
