@@ -246,14 +246,14 @@ fill, and utilization counts cells, taps and macros over the core.
      - 11,760 (77.2%)
      - ``release_b58af8a.rst``
    * - 19
-     - top, build of 3a09d8c (size and steering changes) on the bank of run 18, 2 threads
-     - clock tree (9,303 hold buffers); global routing running at the record's writing
-     - -88.1
-     - -452.0
-     - +7.8
+     - top, build of 3a09d8c (size and steering changes) on the bank of run 18, 2 threads to the clock tree and 14 after
+     - global routing (three repair rounds, 74 min on 14 threads); detailed routing running at the record's writing
+     - +14.7
+     - 0
+     - +10.0
+     - 0
      - not run
-     - not run
-     - 11,308 (77.1%)
+     - 11,485 (77.3%)
      - ``release_3a09d8c.rst``, ``top_size_steer.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:

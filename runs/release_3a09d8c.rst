@@ -42,11 +42,17 @@ mapping.
        after which setup read -88.1 ps (TNS -452.0 ps) at slow and hold
        +10.0 ps slow, +7.8 ps fast; 65,044 cells, 11,308 um2, 77.1%
    * - top global routing
-     - started 02:50 on 2 threads
+     - 74 min on 14 threads, restarted from the clock tree's database
      - before repair: setup -109.3 ps at slow, hold +15.3 ps slow and +3.1 ps
-       fast; ``grt: round 1, setup WNS -10.8 ps, hold WNS 2.2 ps``, ``grt:
-       round 2, setup WNS -3.5 ps, hold WNS 5.8 ps``; its third round was
-       running when this record was written (04:20)
+       fast, no overflow; repair_design 708 buffers on 344 nets;
+       ``grt: round 1, setup WNS -10.8 ps, hold WNS 2.2 ps``, ``grt:
+       round 2, setup WNS -3.5 ps, hold WNS 5.8 ps``, ``grt: round 3, setup
+       WNS 14.7 ps, hold WNS 10.0 ps`` (243 hold buffers over the rounds);
+       no overflow after the last reroute (M3 at 41% of its resource, the
+       most used layer); 66,654 cells, 11,485 um2, 77.3%
+   * - top detailed routing
+     - started 06:22 on 14 threads
+     - running when this record was written
 
 The b58af8a top placed with +0.4 ps after the same placement repair. The
 placement trial of a2877bf read -2.9 ps there, so without the inverter at D
@@ -54,5 +60,8 @@ the placed top stands 17 ps lower; the clock and routing stages' repairs come
 after it. The hold buffers cost the setup that the tree stage's repair had won: the
 last hold buffer lies on a scan input (``u_return.g_slot[15].g_element[3].word[27]_reg/SI``),
 and on b58af8a 3,848 of the chains ended on scan inputs. Global routing
-repairs setup again in up to three rounds. Its global routing had not ended, and its detailed routing had not
-started, when this record was written.
+repaired setup again in three rounds and ended with +14.7 ps of setup and
++10.0 ps of hold on global-route parasitics, above the routing stage's
+-20 ps limit, so detailed routing started. The same rounds reached +3.5 ps on
+b58af8a. ``runs/top_hold_buffers.rst`` traces the clock stage's hold buffers
+to their causes.

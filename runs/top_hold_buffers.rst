@@ -1,0 +1,96 @@
+Hold buffers of the top's clock stage
+=====================================
+
+The top's clock stage inserts far more hold buffers than the bank's: 7,240 on
+the clean build of b58af8a and 9,303 on the build of 3a09d8c, where setup read
++0.1 ps before them and -88.1 ps after them (``release_3a09d8c.rst``). They
+sit in the strip, whose cells then fill 77% of it, and the first pass of the
+top's detailed routing leaves most of its markers there. This record reads
+the build of 3a09d8c to find which checks ask for them.
+
+Where the buffers go
+--------------------
+
+Every cell whose name begins with ``hold`` in ``4_cts.odb``, by the pins its
+output drives (scratch script on the database, one line a load):
+
+.. code-block:: text
+
+   hold buffers 9303
+   load: flop SI 4013
+   load: flop D 2272
+   load: logic BUFx2 1181
+   load: bank input 82
+
+So 43% of them feed a scan flop's SI pin, the chain's link from the flop
+before.
+
+Which checks ask for them
+-------------------------
+
+Hold checks on the database after the tree (``4_1_tree.odb``, the tree built
+and not yet repaired), placement parasitics, ``sdc/lsu_top.func.sdc``, one
+corner loaded at a time. The clock stage repairs hold to 10 ps over the SDC's
+8 ps (``hold_margin`` in ``flow/lsu_top/clock.tcl``), so every endpoint with
+less than 10 ps of slack gets a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - FF: slack under 0
+     - FF: under 18 ps
+     - SS: under 0
+   * - SI pins (14,314)
+     - 1,027
+     - 9,559
+     - 442
+   * - D pins (14,314)
+     - 2,425
+     - 
+     - 1,657
+   * - paths from input ports
+     - 
+     - 3,209
+     - 
+
+Slack of the SI checks at FF, by 2 ps bins (ps: endpoints):
+
+.. code-block:: text
+
+   under -10: 511   -8: 127   -6: 107   -4: 126   -2: 156
+   0: 170   2: 221   4: 384   6: 839   8: 1357   10: 1403   12: 1386   14: 1747   16: 1025
+
+Of the 9,559 SI checks under 18 ps at FF, 8,721 join two flops whose clock
+arrivals differ by less than 10 ps, so the scan order does not cause them. A
+link is the flop's QN straight into the next flop's SI: 36 ps of
+clock-to-output at FF against 5 to 7 ps of hold time, 8 ps of uncertainty
+and a few ps of derate on the unshared clock branches. That leaves most links
+between 4 and 18 ps, and the 10 ps margin buffers every one of them under
+10 ps: about 2,970 links with 0 to 10 ps and 1,027 below 0, which is the
+4,013 SI loads above.
+
+The paths from input ports come from the port budgets, which start input
+delays at 0 ps for hold from the registers' mean clock arrival.
+``issue_data`` alone is 2,048 of them (each bit into the eight store data
+slots of ``u_steer``, median -28.0 ps at FF), then ``l1_<n>_rsp_data`` 498
+(median +3.8 ps), ``rf_rd_data`` 256 (median -18.4 ps) and ``issue_pc``,
+``issue_base`` and ``issue_stride`` about 80 each. The budget's reference is
+the registers' mean arrival, 344.0 ps at FF in the stage's summary, and the
+late (derated) clock arrival at the ``issue_data`` slot registers is 347.5 to
+381.0 ps, so with a port buffer and a short wire between them these checks
+miss by up to the difference. The buffers on them are the budget's cost.
+
+Late clock arrivals of the registers at FF span 340 to 414 ps (mean 366.7 ps;
+flops under clock gates 345 to 383 ps, flops on the free tree up to 414 ps). The 109 ps of skew on the
+worst SI link (``u_dispatch.k_base[15]_reg`` at 305 ps into
+``entry_vpn[3]_reg`` at 414 ps, -74.4 ps) is at the edge of that spread.
+
+What follows
+------------
+
+The SI links need a smaller margin, not a new scan order. The routed
+database's ECO stage repairs hold on extracted wires at both corners, so a
+margin before routing only saves the ECO stage work. A trial of the clock
+stage with ``hold_margin`` 4 instead of 10 on the same stitched database is
+below.
