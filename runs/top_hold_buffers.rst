@@ -94,3 +94,48 @@ database's ECO stage repairs hold on extracted wires at both corners, so a
 margin before routing only saves the ECO stage work. A trial of the clock
 stage with ``hold_margin`` 4 instead of 10 on the same stitched database is
 below.
+
+Trial: a 4 ps margin
+--------------------
+
+The clock stage of the same build ran again from its stitched database
+(``3_scan.odb``) with ``hold_margin`` 4 in ``flow/lsu_top/clock.tcl`` and
+nothing else changed, in a second clone, one thread. The tree and the setup
+repair repeat exactly (setup +0.139 ps before the hold repair in both); only
+the hold repair differs:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4471 endpoints with hold violations.
+       final |       0 |    5349 |            0 |    +0.6% |   4.002 |   0.000 | u_squash.is_load[10]_reg/SI
+   [INFO RSZ-0032] Inserted 5349 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hold_margin``
+     - Endpoints repaired
+     - Hold buffers
+     - Setup at SS after the stage
+     - Hold (SS, FF)
+     - Cells, area
+   * - 10 ps (3a09d8c)
+     - 7,294
+     - 9,303
+     - -88.1 ps, TNS -452.0 ps
+     - +10.0, +7.8 ps
+     - 65,044, 11,308 um2
+   * - 4 ps (trial)
+     - 4,471
+     - 5,349
+     - -75.0 ps, TNS -341.1 ps
+     - +0.3, +2.5 ps
+     - 61,090, 11,020 um2
+
+The smaller margin saves 3,954 buffers and 288 um2 of the strip, and setup
+after the stage is 13 ps better. Most of the setup lost to hold repair stays,
+so it comes from endpoints whose short and long paths share a net, not from
+the number of buffers. Global routing's repair rounds won that back on the
+3a09d8c build (+14.7 ps after three rounds). The detailed routing of 3a09d8c,
+already running, keeps the 10 ps margin; a 4 ps margin is for the next build
+of the top, whose ECO stage then has more hold to repair on extracted wires.
