@@ -133,9 +133,15 @@ the hold repair differs:
      - 61,090, 11,020 um2
 
 The smaller margin saves 3,954 buffers and 288 um2 of the strip, and setup
-after the stage is 13 ps better. Most of the setup lost to hold repair stays,
-so it comes from endpoints whose short and long paths share a net, not from
-the number of buffers. Global routing's repair rounds won that back on the
+after the stage is 13 ps better. Most of the setup lost to hold repair stays.
+On the trial's database at SS (one corner loaded), 37 endpoints fail setup
+and the six worst, -109.8 to -78.8 ps, run from ``issue_valid`` into
+``entry_vpn[5]``, ``[8]``, ``[6]``, ``[17]``, ``[18]`` and ``[11]``, each
+through four hold buffers (``hold7781`` to ``hold7784`` on the worst) that
+the hold paths from the issue and TLB ports into the same registers asked
+for. Those registers are the latest of the top at FF (late arrival up to
+414 ps against a mean of 366.7 ps), so their port hold checks miss by up to
+67 ps before repair. Global routing's repair rounds won that back on the
 3a09d8c build (+14.7 ps after three rounds). The detailed routing of 3a09d8c,
 already running, keeps the 10 ps margin; a 4 ps margin is for the next build
 of the top, whose ECO stage then has more hold to repair on extracted wires.
