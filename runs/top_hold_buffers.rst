@@ -86,6 +86,29 @@ flops under clock gates 345 to 383 ps, flops on the free tree up to 414 ps). The
 worst SI link (``u_dispatch.k_base[15]_reg`` at 305 ps into
 ``entry_vpn[3]_reg`` at 414 ps, -74.4 ps) is at the edge of that spread.
 
+Why ``entry_vpn`` is late
+-------------------------
+
+The clock path of ``entry_vpn[3]_reg`` at FF on the database after the tree
+(``report_checks -format full_clock_expanded``) ends in two buffers that
+differ from its neighbours':
+
+.. code-block:: text
+
+     16   55.5   30.4  337.4 ^ clkbuf_3_4__f_clk_regs/Y (BUFx12_ASAP7_75t_R)
+      6   15.6   73.3  410.7 ^ clkbuf_split_0/Y (BUFx8_ASAP7_75t_R)
+                  3.6  414.3 ^ entry_vpn[3]_reg/CLK (SDFHx1_ASAP7_75t_R)
+
+``clkbuf_split_0`` is a copy of a leaf buffer that the clock stage adds when
+a leaf's flops spread over more than 50 um (``clock_leaf_span``), hung on the
+same parent net so that no level is added. The 28 copies of this build (18,
+9 and 1 in three passes) load their parents, and
+``clkbuf_3_4__f_clk_regs`` drives 16 buffers and 55.5 fF. Grouped by the
+buffer that drives their clock pin, the 19 leaves whose flops arrive more
+than 20 ps after the mean (365 flops) all hang on ``clkbuf_3_4__f_clk_regs``
+or ``clkbuf_3_6__f_clk_regs``, and 8 of them are copies. The 240 flops behind
+copies arrive at 379.4 ps on average, 12.7 ps after the mean.
+
 What follows
 ------------
 
@@ -93,7 +116,9 @@ The SI links need a smaller margin, not a new scan order. The routed
 database's ECO stage repairs hold on extracted wires at both corners, so a
 margin before routing only saves the ECO stage work. A trial of the clock
 stage with ``hold_margin`` 4 instead of 10 on the same stitched database is
-below.
+below. The leaf copies need their parents rebalanced, or the copies their
+own parent, before the stage's repair; that change is in
+``flow/lib/cts.tcl``, shared with the signed-off bank, and has not been made.
 
 Trial: a 4 ps margin
 --------------------
