@@ -17,34 +17,30 @@ SRAM release without the withdrawn `fakeram7_256x256`.
 **Status: not signed off.** The bank is signed off: the clean builds of
 commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8
 (`runs/release_f3033c8.rst`) and b58af8a, built from an empty folder
-(`runs/release_b58af8a.rst`), each end its `signoff run
-signoff/lsu_bank.toml` in `SIGNOFF PASS`. The top is not. The clean build of f3033c8 is the first
-`make signoff` to reach the end of both levels: 39 of its 42 items pass, and
-the top's sign-off run fails on setup (-75.6 ps on 236 of 31,250 endpoints),
-42 slew pins, 34 router markers on the clock trunk, DRC on the trunk's wires
-and the power grid's via stacks, its size (45,699 cells against 45,000) and a
-stale record of figures. Commit c42d624 changes the grid's via stacks and
-gives every constant net of the top its own tie cell, the causes of the grid
-DRC and of the worst slew pins, and b58af8a gives the clock trunk a rule of a
-width the kit allows. On their clean build from an empty folder the top
-reached global routing with no overflow, +3.5 ps of setup and +10.0 ps of hold,
-and its detailed routing was at 5,932 markers after three of its 12
-iterations, each about 2.5 times as long as on f3033c8, when this was written
-(`runs/release_b58af8a.rst`). Since then the top's size passes (44,504 logic
-cells at synthesis of 3a09d8c), the store data read port no longer waits on
-the banks' `disp_credit` (9f9223e), and the top's final stage reads an ECO
-stage that repairs setup, hold and slew on the extracted routes (4943263,
-`runs/top_size_steer.rst`, `doc/flow.rst`). The top of 3a09d8c has not been
-routed. Figures come from the clean build of f3033c8 unless a row names
-another run. The b58af8a top was then routed (10 markers on one net), and its sign-off run passes IR, grid, DRC on the windows it ran, rtl and equiv, and misses setup (-56.2 ps), hold (-5.3 ps), slew and LVS (one short), without the ECO stage (`runs/release_b58af8a.rst`).
+(`runs/release_b58af8a.rst`), each end their `signoff run
+signoff/lsu_bank.toml` in `SIGNOFF PASS`. The top is not. Its latest sign-off
+run, on the clean build of b58af8a routed without the ECO stage, passes IR
+drop (1.34% on VDD, 1.40% on VSS), the grid, DRC on the 180 of 900 windows
+its deck ran, rtl, equiv, gatesim, power and mutants. It misses setup
+(-56.2 ps at SS), hold (-5.3 ps at FF), slew (59 pins), routing (10 markers,
+all on one net) and LVS (that net's short), and flat timing of the same
+build misses setup by 67.2 ps and hold by 3.6 ps (`runs/release_b58af8a.rst`).
+The top of 3a09d8c, whose size passes and whose store data read port no
+longer waits on the banks' `disp_credit`, reached global routing with
++14.7 ps of setup, +10.0 ps of hold and no overflow, and its detailed routing
+was running when this was written (`runs/release_3a09d8c.rst`). The ECO stage,
+which repairs slew, setup and hold on the extracted routes before the top's
+final stage (`doc/flow.rst`), has not yet run to its end on a routed top.
+Figures in the table name their runs; those without a run named come from
+the clean build of f3033c8.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | setup -75.6 ps at SS on 236 of 31,250 endpoints (worst `u_bank0/disp_credit` to the steering read data), hold +0.6 ps at FF, extracted, **missed**; b58af8a routed, final stage's own extraction: setup -56.2 ps at SS, hold -7.6 ps at FF, without the ECO stage | `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
-| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -80.0 ps, func fast hold -0.5 ps, both shift runs met, **missed** | `make check-flat-timing` on the clean build of f3033c8 |
+| Clock, top | the same | b58af8a routed, without the ECO stage: setup -56.2 ps at SS on 198 of 31,250 endpoints (worst `u_bank0/werr_valid` to `base_seq[5]_reg`), hold -5.3 ps at FF on 82, **missed**; 3a09d8c after global routing: +14.7 ps, +10.0 ps on global-route parasitics | `runs/release_b58af8a.rst`, `runs/release_3a09d8c.rst` |
+| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -67.2 ps, func fast hold -3.6 ps (into `u_bank3`, 11.3 ps worse than through the bank's view), both shift runs met, **missed** | `make check-flat-timing` on b58af8a routed without the ECO stage |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on the RTL of a2877bf |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
@@ -103,25 +99,23 @@ through routing, GDS and views, and signed off (bank run 12).
 
 Open, with figures in `signoff/pending` or the runs table:
 
-- The top's setup at SS: -75.6 ps on 236 endpoints on the clean build of
-  f3033c8, worst from the bank's `disp_credit` output into the steering read
-  data, and -80.0 ps in flat timing, where fast-corner hold also misses by
-  0.5 ps. The deepest paths (the `base_seq` select behind the banks'
-  `werr_valid`, the `head_seq` resolution behind `checked_seq`, the steering
-  read data and the return slot lookup) are 800 to 900 ps of logic.
-- The banks' clock trunk. Its double-width rule left the 34 router markers
-  and the DRC on M4 to M6 of the clean build of f3033c8, since ASAP7 allows
-  each layer only the widths of its width table. Commit b58af8a gives the
-  rule the table's 0.12 um on M4 and M5 and 0.16 um on M6 and M7. On a trial
-  placement its global routes put the four bank pins within 0.7 ps of each
-  other, 20 ps earlier than estimated (`runs/top_trunk_rule.rst`). Whether
-  the router leaves those wires clean is not yet known.
-- The grid's via stacks and the tie net. Commit c42d624 limits the cut
-  arrays of the strip's M5 to M8 stacks and of the bank M6 to M9 stacks, and
-  gives each constant load of the top a tie cell of its own. On the grid of
-  a floorplan the kit's deck then finds no M6.W.2, M7.W.2 or V8.S.1-2 marker
-  (1,152, 1,620 and 303 before). Their effect on IR drop and slew at sign-off
-  has not been measured yet.
+- The top's setup at SS: -56.2 ps on 198 endpoints on the routed b58af8a top
+  without the ECO stage, worst from a bank's `werr_valid` into `base_seq`,
+  and -67.2 ps in flat timing, where fast-corner hold into the banks also
+  misses by 3.6 ps. The deepest paths (the `base_seq` select behind the
+  banks' `werr_valid`, the `head_seq` resolution behind `checked_seq`, the
+  steering read data and the return slot lookup) are 800 to 900 ps of logic.
+  The ECO stage tried on a copy of that database reached -8.4 ps before a
+  memory guard stopped it at its routing.
+- Routing and LVS of the top: the b58af8a top kept 10 router markers after
+  12 iterations, all on `sent_seq[0]` at a `u_bank2` pin on M6, and one short
+  there fails LVS. The clock trunk's wires and the grid's via stacks, which
+  failed on f3033c8, are clean on it. The ECO stage routes marker nets again.
+- The clock stage's hold buffers (9,303 on 3a09d8c). The 10 ps hold margin
+  buffers 4,013 scan links that meet hold with up to 10 ps to spare; a 4 ps
+  margin gave 5,349 buffers in a trial. The worst setup after the stage runs
+  into registers that a leaf copy of the free clock tree clocks 47 ps after
+  the mean at FF (`runs/top_hold_buffers.rst`). Neither change is made yet.
 - The whole design is about 174,200 cells against the planned 107,000. The
   top's own logic, 44,504 cells at synthesis of 3a09d8c (commits 4578f56 to
   a2877bf, less the inverter-at-D mapping that sign-off's `rtl` check
@@ -131,12 +125,12 @@ Open, with figures in `signoff/pending` or the runs table:
 - Sign-off's `record` item compares with run F1's figures in
   `runs/signoff.csv`. They are to be written again by `signoff run
   signoff/lsu_top.toml --record` on the next complete build of the top.
-- The chains are stitched by location alone: on 63283c8, 11,994 of the top's
-  14,321 chain links joined flops on different clock leaves. A chain order
-  that follows the clock gates has not been tried; `flow/lib/scan.tcl` is
-  shared with the bank, so it would rebuild the signed-off bank.
-- The bank's ECO stage crashed in the router (`runs/bank_eco.rst`); its
-  edits moved into global routing, and no ECO stage runs in `make signoff`.
+- The chains are stitched by location alone. 8,721 of the 9,559 scan links
+  with less than 18 ps of hold slack at FF on 3a09d8c join flops clocked
+  within 10 ps of each other, so a chain order by clock leaf would save
+  few hold buffers (`runs/top_hold_buffers.rst`).
+- The bank's ECO stage (`make eco-bank`) is not part of `make signoff`; the
+  bank's final stage reads its routed database.
 - Mutants that survive and are argued undetectable at the ports (bank 10, 20
   and 107; top 8, 92, 98 and 103) are listed as weaknesses in
   `doc/testbench.rst`.
