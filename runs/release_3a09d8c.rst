@@ -65,3 +65,31 @@ repaired setup again in three rounds and ended with +14.7 ps of setup and
 -20 ps limit, so detailed routing started. The same rounds reached +3.5 ps on
 b58af8a. ``runs/top_hold_buffers.rst`` traces the clock stage's hold buffers
 to their causes.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+``make signoff THREADS=14`` (sources e352226, the ECO stage's scripts pulled
+from 796b0a1) routed the top in 4 h 12 min, peak 31.8 GB. Markers after
+iterations 0 to 5: 26,010, 5,694, 4,768, 191, 40, 17, then 12, 12 and 0:
+
+.. code-block:: text
+
+   route: 0 router violations after 12 iterations
+
+The ECO stage then read setup -61.2 ps (TNS -2,012.2 ps) at SS and hold
+-9.1 ps at SS, -6.1 ps at FF on the extracted wires, 76 ps below the global
+routing stage's +14.7 ps, as on f3033c8. Its repairs reached setup +10.1 ps
+(203 slew buffers, 192 resized) and hold +3.1 ps (836 hold buffers, worst
+``u_bank0/l1_rsp_data[81]``): 1,045 cells added, 214 resized, 42 moved,
+2,668 nets to route again. The router then stopped while reading the design,
+after 3,830 s of the stage:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net rf_rd_data[179]
+   make[1]: *** [mk/flow.mk:125: build/lsu_top/5_2_eco.odb] Segmentation fault
+
+So a net whose wires were kept no longer reaches all its pins after the
+edits; its cause is not yet found. The routed ``5_route.odb`` is intact, and
+the final stage, GDS, sign-off and own checks did not run on this build.

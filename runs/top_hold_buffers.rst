@@ -170,3 +170,25 @@ for. Those registers are the latest of the top at FF (late arrival up to
 3a09d8c build (+14.7 ps after three rounds). The detailed routing of 3a09d8c,
 already running, keeps the 10 ps margin; a 4 ps margin is for the next build
 of the top, whose ECO stage then has more hold to repair on extracted wires.
+
+Trial: leaf copies' parents split
+---------------------------------
+
+On top of the 4 ps margin, a third clone split every parent net of the free
+tree that carries at least three leaf copies in two by location, the second
+half under a copy of the parent on the net above (``split_copied_parents``
+in that clone's ``flow/lsu_top/tree.tcl``, ``clock_copy_limit`` 3):
+
+.. code-block:: text
+
+   tree: clkbuf_3_4__f_clk_regs had 17 buffers, 8 of them leaf copies, now 8 and 9 under clkbuf_parent_2
+   tree: clkbuf_3_6__f_clk_regs had 15 buffers, 6 of them leaf copies, now 7 and 8 under clkbuf_parent_3
+
+Five parents were split. After the tree the latest register at FF moved from
+407.3 to 389.6 ps. After the stage: 4,503 endpoints repaired with 5,228 hold
+buffers, setup -7.1 ps (TNS -7.7 ps) at SS against -75.0 ps with the margin
+alone, hold +4.2 ps at SS and +2.5 ps at FF, 60,936 cells, 11,008 um2.
+Global routing of the 4 ps margin alone ended at +14.6 ps and +4.1 ps after
+two rounds (62,319 cells, 11,163 um2); this trial's was not run. Neither
+change is in the repository's flow yet, because the build of 3a09d8c that is
+to be signed off keeps the clock stage as it is.
