@@ -247,12 +247,12 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``release_b58af8a.rst``
    * - 19
      - top, build of 3a09d8c (size and steering changes) on the bank of run 18, 2 threads to the clock tree and 14 after
-     - global routing (three repair rounds, 74 min on 14 threads); detailed routing running at the record's writing
+     - detailed routing (4 h 12 min on 14 threads); the ECO stage stopped in its router; setup and hold are global routing's
      - +14.7
      - 0
      - +10.0
      - 0
-     - not run
+     - 0 after 12 iterations
      - 11,485 (77.3%)
      - ``release_3a09d8c.rst``, ``top_size_steer.rst``
 

@@ -27,8 +27,10 @@ all on one net) and LVS (that net's short), and flat timing of the same
 build misses setup by 67.2 ps and hold by 3.6 ps (`runs/release_b58af8a.rst`).
 The top of 3a09d8c, whose size passes and whose store data read port no
 longer waits on the banks' `disp_credit`, reached global routing with
-+14.7 ps of setup, +10.0 ps of hold and no overflow, and its detailed routing
-was running when this was written (`runs/release_3a09d8c.rst`). The ECO stage,
++14.7 ps of setup, +10.0 ps of hold and no overflow, and routed with no
+router marker; its ECO stage repaired the extracted wires to +10.1 ps of setup
+and +3.1 ps of hold, then stopped in the router on a broken kept net, so no
+final database or sign-off run of it exists yet (`runs/release_3a09d8c.rst`). The ECO stage,
 which repairs slew, setup and hold on the extracted routes before the top's
 final stage (`doc/flow.rst`), has not yet run to its end on a routed top.
 Figures in the table name their runs; those without a run named come from
