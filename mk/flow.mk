@@ -68,7 +68,8 @@ $(SIG)/$(1)/grt: FORCE
 $(SIG)/$(1)/route: FORCE
 	@scripts/signature.sh $$@ flow/lib/route.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/eco: FORCE
-	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/lib/names.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
+	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_retry.tcl \
+	  scripts/eco_route.sh flow/lib/names.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/final: FORCE
 	@scripts/signature.sh $$@ flow/lib/final.tcl
 endef
@@ -120,10 +121,11 @@ build/%/5_route.odb: build/%/5_1_grt.odb $(SIG)/%/route
 	BLOCK=$* BUILD_DIR=build/$* $(FLOW_ENV) \
 	  $(OPENROAD) -log build/$*/logs/5_route.log flow/lib/route.tcl
 
-# ECO on the routed database (flow/<block>/eco.tcl), with a routing pass over what it touched
+# ECO on the routed database (flow/<block>/eco.tcl), with a routing pass over what it
+# touched, passed again where the router stops on a broken net (scripts/eco_route.sh)
 build/%/5_2_eco.odb: build/%/5_route.odb $(SIG)/%/eco
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
-	  $(OPENROAD) -log build/$*/logs/5_2_eco.log flow/lib/eco.tcl
+	  scripts/eco_route.sh build/$* $(OPENROAD)
 
 # The bank's final stage starts from its routed database: its ECO stage crashed in the
 # router on its partly routed database (runs/bank_eco.rst), so its fixes moved into the

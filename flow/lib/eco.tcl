@@ -7,6 +7,9 @@
 # then moved cells beside the new buffers out from under wires that stayed, and the router
 # worked on the whole block (runs/bank_eco.rst). Here every cell the edits did not add or
 # resize is locked while the new ones are legalized, and each net is compared pin by pin.
+#
+# The edited database is written before the routing pass (flow/lib/eco_route.tcl), so that
+# a pass that stops on a broken net can start again from it (scripts/eco_route.sh).
 
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
@@ -57,14 +60,26 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
+# A net's global routing guides, by layer and box
+proc eco_net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $guides]
+}
+
 set cells_before [dict create]
 foreach inst [$block_db getInsts] {
   dict set cells_before [$inst getName] [eco_cell_key $inst]
 }
 set nets_before [dict create]
+set guides_before [dict create]
 foreach net [$block_db getNets] {
   if {![$net isSpecial]} {
     dict set nets_before [$net getName] [eco_net_pins $net]
+    dict set guides_before [$net getName] [eco_net_guides $net]
   }
 }
 
@@ -174,58 +189,40 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again, [llength $marked] of them with markers"
 global_route -end_incremental
 
-# The router can stop with DRT-1231 (a pin without an access point) on a pin of a net that
-# the edits did not touch. The nets on that pin's cell then lose their wires too, get new
-# guides, and the pass starts again, up to three times.
-set drc_report $out_dir/reports/5_2_eco_drc.rpt
-set route_log $out_dir/logs/5_2_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-    -droute_end_iter $route_iterations -verbose 1]} message]
-  if {!$failed} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt == 3} {
-    error "eco: detailed routing stopped with $message"
-  }
-  set handle [open $route_log]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} [read $handle]]
-  close $handle
-  global_route -start_incremental
-  set cleared 0
-  foreach {line pin} $pins {
-    set inst [$block_db findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin, whose cell is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  global_route -end_incremental
-  puts "eco: routing pass $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, $cleared more nets to route"
+# A kept wire must lie in its net's guides. Incremental global routing may route again a
+# net that the edits did not touch, to clear overflow, and the router cannot join a kept
+# wire outside the new guides to what it routes in them. Such nets lose their wires too.
+set guide_count 0
+foreach guides [dict values $guides_before] {
+  incr guide_count [llength $guides]
 }
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+if {$guide_count == 0} {
+  error "eco: the routed database holds no global routing guides to compare kept wires with"
 }
-puts "eco: $markers router violations after the ECO"
-write_db $out_dir/5_2_eco.odb
+set kept_wires 0
+set moved_guides 0
+foreach net [$block_db getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr kept_wires
+  set name [$net getName]
+  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne [eco_net_guides $net]} {
+    lappend guide_moved $net
+    incr moved_guides
+  }
+}
+# Guides rewritten for most nets would mean they are written differently, not moved, and
+# destroying those wires would route the block again from the start.
+if {$moved_guides > $kept_wires / 2} {
+  error "eco: $moved_guides of $kept_wires nets with kept wires have new guides"
+}
+foreach net [expr {$moved_guides ? $guide_moved : {}}] {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: $moved_guides of $kept_wires nets with kept wires had new guides and route again"
 
-# Slack on the routed result, extracted again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_2_eco.spef
-foreach name $corners {
-  if {[llength $corners] > 1} {
-    read_spef -corner $name $out_dir/5_2_eco.spef
-  } else {
-    read_spef $out_dir/5_2_eco.spef
-  }
-}
-stage_summary 5_2_eco
+# The edited database, from which a routing pass can start again (scripts/eco_route.sh)
+write_db $out_dir/5_2_eco_edit.odb
+source flow/lib/eco_route.tcl
+

@@ -12,6 +12,12 @@ set clock_tree_options {-sink_clustering_enable -sink_clustering_size 30
 set clock_gate_group 30
 set clock_leaf_span 50
 
+# A parent net that takes this many leaf copies is split in two (flow/lsu_top/tree.tcl). On
+# a trial of the clock stage of 3a09d8c, five parents were split, the latest register at FF
+# came 17.7 ps earlier, and setup after the stage's repair read -7.1 ps at SS against
+# -75.0 ps (runs/top_hold_buffers.rst).
+set clock_copy_limit 3
+
 # The SRAMs come off clk for the build and are hung on the register tree afterwards, as in
 # the bank. The banks come off too, and flow/lsu_top/tree.tcl gives them a trunk of their
 # own. Only leaves of clk's own tree may clock an SRAM, never one of aclk's.
@@ -59,5 +65,8 @@ set delay_trims {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASA
 # within the default reach.
 set detailed_placement_options {-max_displacement {2000 400}}
 
-# Hold is repaired to this margin (ps) over the SDC's 8 ps.
-set hold_margin 10
+# Hold is repaired to this margin (ps) over the SDC's 8 ps. At 10 ps, 4,013 of the 9,303
+# hold buffers of 3a09d8c lay on scan links, which the 4 ps trial repaired with 5,349 in
+# all and 13 ps more setup after the stage (runs/top_hold_buffers.rst). The ECO stage
+# repairs hold again on extracted wires at both corners.
+set hold_margin 4

@@ -184,6 +184,77 @@ proc fit_chain {name error_command} {
     $master [format_errors [{*}$error_command]]]
 }
 
+# Parents of leaf copies. The clock stage hangs each copy of a wide leaf on its leaf's
+# parent net (flow/lib/cts.tcl), so a parent that takes several copies drives more buffers
+# than the builder sized it for: on the clock stage of 3a09d8c, clkbuf_3_4__f_clk_regs drove
+# 16 buffers and 55.5 fF, and the 19 leaves whose flops came more than 20 ps after the
+# register mean at FF all hung on it or on clkbuf_3_6__f_clk_regs (runs/top_hold_buffers.rst).
+# Each parent with at least clock_copy_limit copies among its loads is split in two by
+# location, the second half under a copy of the parent on the net above it.
+proc split_copied_parents {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set parent [$driver getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} {
+      continue
+    }
+    set buffers {}
+    set copies 0
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set buffers {}
+        break
+      }
+      lappend buffers $iterm
+      if {[string match clkbuf_split_* [$inst getName]]} {
+        incr copies
+      }
+    }
+    if {$copies < $limit || [llength $buffers] < 2} {
+      continue
+    }
+    lassign [sink_box $buffers] x0 y0 x1 y1
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $buffers {
+      list $iterm [lindex [iterm_center $iterm] $axis]}]] {lindex $pair 0}]
+    set half [expr {[llength $sorted] / 2}]
+    set kept [lrange $sorted 0 [expr {$half - 1}]]
+    set moved [lrange $sorted $half end]
+    set name "clkbuf_parent_$count"
+    set copy [odb::dbInst_create $block [$parent getMaster] $name]
+    set copy_net [odb::dbNet_create $block "clknet_parent_$count"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$parent findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {inst group} [list $parent $kept $copy $moved] {
+      lassign [sink_box $group] gx0 gy0 gx1 gy1
+      $inst setLocation [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    puts "tree: [$parent getName] had [llength $buffers] buffers, $copies of them leaf copies,\
+      now [llength $kept] and [llength $moved] under $name"
+    incr count
+  }
+  puts "tree: $count parents of leaf copies split"
+}
+if {[info exists clock_copy_limit]} {
+  split_copied_parents $clock_copy_limit
+  legalize
+}
+
 # Trunk
 
 # The bank clk pins came off clk before the tree was built. They are sorted south to north.

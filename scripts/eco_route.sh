@@ -1,0 +1,38 @@
+#!/bin/bash
+# The ECO stage of one block (flow/lib/eco.tcl), with up to two new routing passes
+# (flow/lib/eco_retry.tcl) when the router stops on nets whose kept wires no longer reach
+# their pins. The router prints those names on standard output only, so each pass's
+# output is kept beside its log. Any other failure ends the stage.
+#   scripts/eco_route.sh BUILD_DIR OPENROAD...
+set -u
+dir=$1
+shift
+logs=$dir/logs
+mkdir -p "$logs"
+rm -f "$dir/5_2_eco_edit.odb" "$dir/5_2_eco.odb"
+
+# run NAME SCRIPT: one OpenROAD session, its output in NAME.out beside its log
+run() {
+  local name=$1 script=$2
+  "${openroad[@]}" -log "$logs/$name.log" "$script" > "$logs/$name.out" 2>&1
+  local status=$?
+  tail -n 5 "$logs/$name.out"
+  return $status
+}
+openroad=("$@")
+
+run 5_2_eco flow/lib/eco.tcl && exit 0
+last=5_2_eco
+for attempt in 1 2; do
+  broken=$dir/5_2_eco_broken_$attempt.txt
+  grep -oE 'checkConnectivity break, net \S+' "$logs/$last.out" | awk '{print $4}' | sort -u > "$broken"
+  if [ ! -s "$broken" ] || [ ! -f "$dir/5_2_eco_edit.odb" ]; then
+    echo "eco: $last failed without a broken net to route again (see $logs/$last.out)"
+    exit 1
+  fi
+  echo "eco: $last stopped on $(wc -l < "$broken") broken nets ($broken); routing pass $attempt again"
+  last=5_2_eco_retry_$attempt
+  ECO_BROKEN_NETS=$broken run "$last" flow/lib/eco_retry.tcl && exit 0
+done
+echo "eco: the router still stopped after two new passes (see $logs/$last.out)"
+exit 1
