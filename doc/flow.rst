@@ -175,9 +175,17 @@ register between, and with the macros clocked with the flops that path needed
 150 ps of hold buffering at slow in top run F1, 2,065 buffers in all. The SDC is then
 read again with ``clock_tree_built`` set, so that every port budget counts from
 the registers' mean arrival, and ``4_1_tree.odb`` is written. Setup and then
-hold are repaired at the slow and fast corners together, hold to a margin of
-10 ps over the SDC's 8 ps, because flat timing at the top reads hold inside a
-block a few ps worse than the block alone. Detailed placement follows.
+hold are repaired at the slow and fast corners together, hold to a margin
+(``hold_margin``) over the SDC's 8 ps, because flat timing at the top reads hold
+inside a block a few ps worse than the block alone: 10 ps in the bank, 4 ps at
+the top, whose ECO stage repairs hold again on extracted wires and where a
+10 ps margin put 4,013 of 9,303 hold buffers on scan links
+(``runs/top_hold_buffers.rst``). At the top, before the trunk, every parent net
+of the register tree that carries at least three leaf copies
+(``clock_copy_limit``) is split in two by location, the second half under a
+copy of the parent on the net above, because the copies loaded their parents
+and the latest registers at FF all hung on two such parents (17.7 ps earlier
+after the split, on a trial of the 3a09d8c clock stage). Detailed placement follows.
 
 Global routing (``flow/lib/grt.tcl``). M2 to M6 for signals and M4 to M6 for
 the clock, with the platform's 0.25 capacity adjustment. ``global_route``
@@ -227,10 +235,24 @@ legalized, so that nothing moves out from under a wire that stays. Every net
 whose pins changed, every net of a moved, resized or new cell and every net
 that carries one of the router's markers loses its wires, and the
 incremental global router and a detailed routing pass route them again into
-``5_2_eco.odb``, which is extracted and timed once more. Should the router
+``5_2_eco.odb``, which is extracted and timed once more. After the
+incremental global route, every net that kept its wires is compared with its
+guides from before the edits, and a net whose guides moved loses its wires
+too: the incremental router may reroute untouched nets to clear overflow, and
+the detailed router cannot join a kept wire that lies outside the new guides
+(the stage stops instead if more than half the kept nets show new guides, which
+would mean the guides are written differently, not moved). The edited
+database is written as ``5_2_eco_edit.odb`` before the routing pass
+(``flow/lib/eco_route.tcl``). Should the router
 stop with DRT-1231 (a pin without an access point) on a net that the edits did
 not touch, the nets of that pin's cell lose their wires as well and the pass
-starts again, at most three times. On bank run 10 an
+starts again, at most three times. Should it stop on ``checkConnectivity
+break, net NAME``, which it prints on standard output only before the process
+ends, ``scripts/eco_route.sh`` collects those names from the pass's output
+(``logs/5_2_eco.out``), destroys their wires in the edited database
+(``flow/lib/eco_retry.tcl``) and starts the pass again, at most twice. The
+routed top of 3a09d8c stopped so on ``rf_rd_data[179]``; which edit broke that
+net was not found, since the machine and its logs were lost with the build. On bank run 10 an
 earlier form of the stage, which legalized the whole block, left thousands of
 nets with pins off their wires and the router stopped on a segmentation
 fault (``runs/bank_eco.rst``). The present form, tried on the routed bank of
