@@ -68,7 +68,7 @@ $(SIG)/$(1)/grt: FORCE
 $(SIG)/$(1)/route: FORCE
 	@scripts/signature.sh $$@ flow/lib/route.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/eco: FORCE
-	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_retry.tcl \
+	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_route.tcl flow/lib/eco_retry.tcl \
 	  scripts/eco_route.sh flow/lib/names.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
 $(SIG)/$(1)/final: FORCE
 	@scripts/signature.sh $$@ flow/lib/final.tcl

@@ -1,5 +1,6 @@
 #!/bin/bash
-# The ECO stage of one block (flow/lib/eco.tcl), with up to two new routing passes
+# The ECO stage of one block: extraction (flow/lib/eco_extract.tcl), then the edits and a
+# routing pass (flow/lib/eco.tcl), with up to two new routing passes
 # (flow/lib/eco_retry.tcl) when the router stops on nets whose kept wires no longer reach
 # their pins. The router prints those names on standard output only, so each pass's
 # output is kept beside its log. Any other failure ends the stage.
@@ -9,7 +10,7 @@ dir=$1
 shift
 logs=$dir/logs
 mkdir -p "$logs"
-rm -f "$dir/5_2_eco_edit.odb" "$dir/5_2_eco.odb"
+rm -f "$dir/5_2_eco_edit.odb" "$dir/5_2_eco.odb" "$dir/5_2_eco_before.spef"
 
 # run NAME SCRIPT: one OpenROAD session, its output in NAME.out beside its log
 run() {
@@ -21,6 +22,8 @@ run() {
 }
 openroad=("$@")
 
+# Parasitics of the routed database, extracted apart from the session that edits it
+run 5_2_eco_extract flow/lib/eco_extract.tcl || exit 1
 run 5_2_eco flow/lib/eco.tcl && exit 0
 last=5_2_eco
 for attempt in 1 2; do

@@ -32,9 +32,12 @@ if {[info exists route_layer_adjustments]} {
   }
 }
 
-# Each corner reads the extracted SPEF itself, as in the final stage.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_2_eco_before.spef
+# Each corner reads the extracted SPEF itself, as in the final stage. The SPEF comes from a
+# session of its own (flow/lib/eco_extract.tcl), since extraction would rewrite the wires
+# that this session keeps.
+if {![file exists $out_dir/5_2_eco_before.spef]} {
+  error "eco: $out_dir/5_2_eco_before.spef is missing (flow/lib/eco_extract.tcl)"
+}
 foreach name $corners {
   if {[llength $corners] > 1} {
     read_spef -corner $name $out_dir/5_2_eco_before.spef
