@@ -29,10 +29,19 @@ The top of 3a09d8c, whose size passes and whose store data read port no
 longer waits on the banks' `disp_credit`, reached global routing with
 +14.7 ps of setup, +10.0 ps of hold and no overflow, and routed with no
 router marker; its ECO stage repaired the extracted wires to +10.1 ps of setup
-and +3.1 ps of hold, then stopped in the router on a broken kept net, so no
-final database or sign-off run of it exists yet (`runs/release_3a09d8c.rst`). The ECO stage,
-which repairs slew, setup and hold on the extracted routes before the top's
-final stage (`doc/flow.rst`), has not yet run to its end on a routed top.
+and +3.1 ps of hold, then stopped in the router on a broken kept net
+(`runs/release_3a09d8c.rst`). The cause was the ECO stage's own extraction,
+which rewrote the wires it kept; the stage now extracts in a session of its
+own (13bc1d2). The clean build of 12c7c11 (`runs/release_12c7c11.rst`) built
+the bank from an empty folder in 87 minutes on 10 threads and signed it off
+again, and took the top, with a 4 ps hold margin and the parents of leaf
+copies split in its clock stage, to global routing with +5.4 ps of setup,
++7.7 ps of hold at SS and +2.4 ps at FF on global-route parasitics and no
+overflow, with 3,788 hold buffers against 9,303. Its detailed routing was
+running when these figures were written, so no final database or sign-off run
+of a top with the ECO stage exists yet. The ECO stage, which repairs slew,
+setup and hold on the extracted routes before the top's final stage
+(`doc/flow.rst`), has not yet run to its end on a routed top.
 Figures in the table name their runs; those without a run named come from
 the clean build of f3033c8.
 
@@ -113,11 +122,11 @@ Open, with figures in `signoff/pending` or the runs table:
   12 iterations, all on `sent_seq[0]` at a `u_bank2` pin on M6, and one short
   there fails LVS. The clock trunk's wires and the grid's via stacks, which
   failed on f3033c8, are clean on it. The ECO stage routes marker nets again.
-- The clock stage's hold buffers (9,303 on 3a09d8c). The 10 ps hold margin
-  buffers 4,013 scan links that meet hold with up to 10 ps to spare; a 4 ps
-  margin gave 5,349 buffers in a trial. The worst setup after the stage runs
-  into registers that a leaf copy of the free clock tree clocks 47 ps after
-  the mean at FF (`runs/top_hold_buffers.rst`). Neither change is made yet.
+- The clock stage's hold buffers: 3,788 on 12c7c11 with a 4 ps margin and
+  the parents of leaf copies split, against 9,303 on 3a09d8c with 10 ps
+  (`runs/top_hold_buffers.rst`, `runs/release_12c7c11.rst`). The smaller margin
+  leaves more hold for the ECO stage to repair on extracted wires, which it
+  has not yet done on a routed top.
 - The whole design is about 174,200 cells against the planned 107,000. The
   top's own logic, 44,504 cells at synthesis of 3a09d8c (commits 4578f56 to
   a2877bf, less the inverter-at-D mapping that sign-off's `rtl` check
@@ -167,8 +176,15 @@ its final stage, GDS and sign-off run 44 minutes more. From an empty build
 folder, on a clean clone moved to b58af8a before the top's stages
 (`runs/release_b58af8a.rst`, `THREADS=12`), the bank took 2 h 24 min from
 synthesis to its views (102 minutes of it in detailed routing), and the top
-took 80 minutes from synthesis through its clock stage. No run from an empty
-folder has yet reached the end of both levels, so there is no total time.
+took 80 minutes from synthesis through its clock stage. On the clean build
+of 12c7c11 (`runs/release_12c7c11.rst`) the bank took 87 minutes from an empty
+folder to its views on 10 threads (64 of them in detailed routing), and the
+top 85 minutes from synthesis through global routing; the top's detailed
+routing took 4 h 12 min on 14 threads on 3a09d8c. No run from an empty
+folder has yet reached the end of both levels, so there is no total time;
+the stages above add up to more than eight hours on 14 threads. A stopped
+build resumes from the build folder's finished stages, since each stage is
+redone only when its sources' content changes.
 `make views` gathers the hand-off set in `build/handoff`.
 
 Other targets: `make sim` and `make sim-seeds` (all testbench runs), `make
