@@ -49,7 +49,11 @@ router had 14 threads; every earlier stage was up to date and was kept.
        setup +5.4 ps at SS, hold +7.7 ps at SS and +2.4 ps at FF; 62,432
        cells, 11,172 um2, 76.9%
    * - top detailed routing
-     - started 18:26 on 14 threads
+     - 8,992 s (2 h 30 min, 14 threads; 4 h 12 min on 3a09d8c)
+     - markers after iterations 0 to 8: 31,665, 6,178, 4,808, 281, 58, 17,
+       13, 13 and 0; ``route: 0 router violations after 12 iterations``
+   * - top ECO stage
+     - started 21:06 on 14 threads
      - running when this record was written
 
 The clock stage's tree lines:

@@ -37,9 +37,10 @@ the bank from an empty folder in 87 minutes on 10 threads and signed it off
 again, and took the top, with a 4 ps hold margin and the parents of leaf
 copies split in its clock stage, to global routing with +5.4 ps of setup,
 +7.7 ps of hold at SS and +2.4 ps at FF on global-route parasitics and no
-overflow, with 3,788 hold buffers against 9,303. Its detailed routing was
-running when these figures were written, so no final database or sign-off run
-of a top with the ECO stage exists yet. The ECO stage, which repairs slew,
+overflow, with 3,788 hold buffers against 9,303, and routed it with no
+router marker in 2 h 30 min on 14 threads. Its ECO stage was running when
+these figures were written, so no final database or sign-off run of a top
+with the ECO stage exists yet. The ECO stage, which repairs slew,
 setup and hold on the extracted routes before the top's final stage
 (`doc/flow.rst`), has not yet run to its end on a routed top.
 Figures in the table name their runs; those without a run named come from
@@ -179,8 +180,8 @@ synthesis to its views (102 minutes of it in detailed routing), and the top
 took 80 minutes from synthesis through its clock stage. On the clean build
 of 12c7c11 (`runs/release_12c7c11.rst`) the bank took 87 minutes from an empty
 folder to its views on 10 threads (64 of them in detailed routing), and the
-top 85 minutes from synthesis through global routing; the top's detailed
-routing took 4 h 12 min on 14 threads on 3a09d8c. No run from an empty
+top 85 minutes from synthesis through global routing and 2 h 30 min in
+detailed routing on 14 threads (4 h 12 min on 3a09d8c). No run from an empty
 folder has yet reached the end of both levels, so there is no total time;
 the stages above add up to more than eight hours on 14 threads. A stopped
 build resumes from the build folder's finished stages, since each stage is
