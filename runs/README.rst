@@ -255,6 +255,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 0 after 12 iterations
      - 11,485 (77.3%)
      - ``release_3a09d8c.rst``, ``top_size_steer.rst``
+   * - 20
+     - top, clean build of 12c7c11 from an empty folder (4 ps hold margin, leaf copies' parents split), 10 threads to global routing and 14 after
+     - detailed routing (2 h 30 min); the ECO stage running; setup and hold are global routing's
+     - +5.4
+     - 0
+     - +2.4
+     - 0
+     - 0 after 12 iterations
+     - 11,172 (76.9%)
+     - ``release_12c7c11.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 
