@@ -54,7 +54,15 @@ router had 14 threads; every earlier stage was up to date and was kept.
        13, 13 and 0; ``route: 0 router violations after 12 iterations``
    * - top ECO stage
      - started 21:06 on 14 threads
-     - running when this record was written
+     - extracted in its own session; before the edits setup -37.7 ps (TNS
+       -709.5 ps) at SS, hold -10.1 ps at SS and -14.4 ps at FF on the
+       extracted wires (43 ps of setup below global routing's +5.4 ps, 76 ps
+       on 3a09d8c); 238 slew buffers, setup repaired to +10.0 ps, 1,327 hold
+       buffers to +3.0 ps; 1,566 cells added, 123 resized, 32 moved, 3,311
+       nets to route again, no kept net with new guides; the first routing
+       pass stopped on DRT-1231 at ``u_tlb_port.response_ppn[10]_reg/SE`` and
+       the second, with 5 more nets, read 32,856 markers after its first
+       iteration, and was running when this record was written
 
 The clock stage's tree lines:
 
