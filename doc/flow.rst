@@ -269,6 +269,23 @@ detailed routing. The bank's final stage reads ``5_route.odb``, the top's
 ``5_2_eco.odb`` (``FINAL_INPUT_<block>`` in ``mk/flow.mk``), since the top
 lost 76 ps of setup between global routes and sign-off on f3033c8.
 
+Where estimates and extraction part is read off endpoint by endpoint.
+``scripts/correlate.tcl`` writes, for one stage's database, every endpoint's
+worst setup and hold path at each corner with its slack, its arrival at the
+start point (launch clock and clock-to-output, or the input delay) and its
+capture clock delay: ``4_cts`` on placement estimates, ``5_1_grt`` on the
+global routes the database holds, ``final`` on its SPEF. ``scripts/correlate.py``
+joins two such files and prints the mean change of each part by where the
+path starts and ends (a bank pin, a register, a port), with the worst
+endpoints. On the top of b76b95b it showed that the top's own paths moved
+little from global routes to extraction while every path across the bank
+boundary moved by about 33 ps on the mean, nearly all of it in the clock
+(``runs/release_b76b95b.rst``)::
+
+    BLOCK=lsu_top BUILD_DIR=build/lsu_top STAGE=5_1_grt CORNERS="slow fast" \
+      OUT=grt.tsv PLATFORM_DIR=build/platform/asap7 openroad -exit -no_init scripts/correlate.tcl
+    scripts/correlate.py grt.tsv final.tsv 15
+
 Final (``flow/lib/final.tcl``). Nets named like an instance are renamed, and
 so is a net that kept a port's name after the clock stage moved the port to a
 buffer's output: the netlist writer takes a port and a net of one name for one
@@ -442,8 +459,18 @@ within 0.7 ps of each other, where double width put them 35 to 40 ps later and
 a spacing rule alone 48 to 59 ps later, 11 ps apart
 (``runs/top_trunk_rule.rst``). The estimate takes the wide wires at the
 default width. The clock stage balances the banks to where the routed trunk
-will put them, less the register mean's own shift (``trunk_route_allowance``,
-25 ps earlier at slow and 28.5 ps at fast). The 3 um stubs from the last trunk
+will put them, less the register mean's own shift (``trunk_route_allowance``).
+Taken from global routes, that was 25 ps earlier at slow and 28.5 ps at fast.
+Extraction then told another story on the clean build of b76b95b: the trunk
+came within 7 ps of the clock stage's estimate, but the top's register tree
+came 22.5 ps faster at slow and 11.9 ps at fast, so the banks' registers ended
+39 to 47 ps after the top's, and the worst setup (from ``u_bank0/werr_valid``)
+and hold (into ``u_bank2``) paths of that build both cross the boundary
+(``runs/release_b76b95b.rst``). The allowance now comes from extraction:
+15.2 ps later at slow and 18.0 ps at fast. Global routing still reads the
+boundary about 33 ps off its extracted value, so repair on global routes
+cannot close these paths, and the ECO stage, which times extracted wires, has
+to. The 3 um stubs from the last trunk
 buffers to the bank pins keep the default rule: with the double rule they
 overflowed among the bank's own pins, and global routing spent over an hour
 before it dropped the rule on them itself (``runs/release_43cbcd5.rst``).

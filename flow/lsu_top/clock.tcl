@@ -46,13 +46,15 @@ set trunk_span 70.0
 set trunk_rule_width {Pad *1 M1 *1 M2 *1 M3 *1 M4 0.12 M5 0.12 M6 0.16 M7 0.16 M8 *1 M9 *1}
 set trunk_rule_spacing {*2}
 
-# Bank clk pins later on global routes than estimated, less the register mean's own shift
-# (ps). The placement estimate takes the wide trunk at the default width, so with this rule
-# the pins came 19.7 to 21.5 ps earlier on global routes at slow and 25.9 to 27.4 ps earlier
-# at fast, on a trial placement. The mean moved 4 ps later at slow and about 2 ps at fast
-# on the clean build of 43cbcd5. The banks are balanced to where their routed trunk will
-# put them.
-set trunk_route_allowance {slow -25.0 fast -28.5}
+# Bank clk pins later on extracted routes than estimated here, less the register mean's own
+# shift (ps), so that the banks are balanced to where their routed trunk will put them. On
+# the clean build of b76b95b the pins came 7.3 ps earlier than this stage's estimate at slow
+# and 6.1 ps later at fast, while the register mean came 22.5 ps and 11.9 ps earlier: the
+# wide trunk extracts close to its estimate, the register tree faster. With the -25.0 and
+# -28.5 ps that global routes had suggested, the banks' registers ended 39 to 47 ps after
+# the top's at both corners (setup -51.6 ps from u_bank0/werr_valid, hold -17.1 ps into
+# u_bank2 at FF, runs/release_b76b95b.rst).
+set trunk_route_allowance {slow 15.2 fast 18.0}
 
 # Delay chains line the trees up: in the trunk or ahead of clk's register tree, so that
 # the banks' registers meet the top's, and ahead of aclk's tree to meet clk's. The chain's

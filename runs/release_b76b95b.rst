@@ -1,0 +1,136 @@
+Build of b76b95b from an empty folder, without the top's ECO stage
+================================================================
+
+The machine came with an empty build folder again. A clean clone of b76b95b
+ran ``make signoff THREADS=14`` from 23:06. Every stage of the last record
+(``runs/release_12c7c11.rst``) with its ECO stage, final stage, GDS and
+sign-off run adds up to more than the eight hours a session allows, so this
+build left the top's ECO stage out, to reach a complete sign-off run of the
+current design:
+
+.. code-block:: text
+
+   make signoff THREADS=14 FINAL_INPUT_lsu_top=5_route SIGNOFF_LEVELS=lsu_top \
+     SIGNOFF_TOP_STAGES="synth-top floorplan-top place-top scan-top cts-top grt-top route-top final-top gds-top"
+
+The bank's sign-off run went beside the top's stages, and the top's with
+``--record`` after its GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - bank placement, scan, clock tree, global routing
+     - 381 s, 6 s, 258 s, 508 s
+     - setup +12.9 ps at SS and hold +5.4 ps on global routes, as before
+   * - bank detailed routing
+     - 3,124 s (52 min, 14 threads)
+     - markers 16,256, 2,619, 1,735, 60, 6, 4, 4 and 0 after iterations 0 to 7
+   * - bank final, GDS, views
+     - 124 s, 7 s, 149 s
+     - setup +6.3 ps at SS, hold +3.0 ps; the bank from an empty folder to its
+       views in about 84 minutes
+   * - top synthesis, floorplan, placement, scan
+     - 40 s, 64 s, 408 s, 9 s
+     - 48,970 cells at synthesis, 51,980 after placement, as on 12c7c11
+   * - top clock tree
+     - 1,560 s
+     - the same four parents split and 3,788 hold buffers as on 12c7c11;
+       setup -33.5 ps (TNS -38.4 ps) at SS, hold +4.2 ps at SS and +2.5 ps
+       at FF
+   * - top global routing
+     - 1,740 s
+     - no overflow; 688 slew buffers on 334 nets; ``grt: round 1, setup WNS
+       -9.3 ps, hold WNS -1.8 ps``, ``grt: round 2, setup WNS 10.7 ps, hold
+       WNS 3.7 ps``; setup +10.7 ps at SS, hold +8.8 ps at SS and +3.7 ps at
+       FF; 62,346 cells, 11,166 um2
+   * - top detailed routing
+     - 7,940 s (2 h 12 min, 14 threads; 2 h 30 min on 12c7c11)
+     - markers after iterations 0 to 7: 31,620, 6,163, 4,764, 216, 14, 8, 8
+       and 0; ``route: 0 router violations after 12 iterations``; 32 GB peak
+   * - top final, GDS
+     - 359 s, 31 s
+     - read the routed database (``FINAL_INPUT_lsu_top=5_route``); setup
+       -51.6 ps (TNS -1,003.9 ps) at SS, hold -11.2 ps at SS and -15.4 ps
+       (TNS -3,619.6 ps) at FF, on extracted wires
+
+Global routing ended 5.3 ps better than on 12c7c11 from the same clock-stage
+database. The two runs differ only in thread count for that stage (10 there,
+14 here), so global routing and its repair are repeatable only at a fixed
+thread count.
+
+Where the top lost its slack
+----------------------------
+
+Setup fell 62 ps and fast hold 19 ps between the global routing stage and
+extraction. ``scripts/correlate.tcl`` wrote every endpoint's worst path at
+both corners from the global routing database (on the global routes it holds)
+and from the final database (on its SPEF), and ``scripts/correlate.py``
+compared them. Mean changes, extracted minus global routes, in ps:
+
+.. code-block:: text
+
+   slow setup                         count   slack    data  launch  capture
+     block pin to register             2697   -32.5    +4.1    -3.1    -29.7
+     register to block pin              936   +19.5    +8.0   -32.8     -5.3
+     register to register             24162    -3.0    +7.9   -42.3    -34.7
+   fast hold
+     port to block pin                  556   -37.8    -0.5   -22.6    +14.7
+     register to block pin              936   -26.6    +5.4   -17.3    +14.7
+     block pin to register             2309   +33.4    +2.8   +11.5    -18.6
+     register to register             24625    +0.1    +0.3   -20.3    -21.6
+
+The top's own paths kept their slack on the mean: the register tree came
+about 38 ps faster at slow and 21 ps at fast on both ends. At the bank clk
+pins the trunk moved by only -4 ps at slow and +13 ps at fast, so every path
+across the boundary gained or lost about 33 ps, in the direction that a late
+bank gives. The worst setup path adds 49 ps of data delay to that:
+
+.. code-block:: text
+
+   slack GRT -> extracted   data  launch capture
+     +14.9 ->  -51.6        +49.3  -23.3  -40.4   u_bank0/werr_valid -> base_seq[4]_reg/D
+     +24.2 ->  -15.4         -0.8  -22.6  +16.1   l1_2_rsp_data[20] -> u_bank2/l1_rsp_data[20]   (fast hold)
+
+``scripts/clock_report.tcl`` on the final database, one corner a session, put
+the bank pins at 373.7 to 380.6 ps at slow and 222.0 to 226.6 ps at fast,
+against 383.7 and 217.5 ps in the clock stage's estimate, and the top's
+register mean at 632.5 and 353.8 ps against 655.0 and 365.7 ps. With the
+view's insertion (302.6 and 169.0 ps) the banks' registers came 46.5 ps after
+the top's at slow and 38.8 ps at fast. Taken from the clock stage's estimate
+to extraction, the allowance that ``flow/lsu_top/clock.tcl`` should carry is
+15.2 ps at slow and 18.0 ps at fast, not -25.0 and -28.5 ps: the values that
+global routes had given. The allowance is set to those values for the next
+build, which has not run yet. The same comparison from the clock stage's
+estimate to extraction read the mean boundary shift as 16 to 18 ps, which
+agrees.
+
+The bank, for comparison, lost 6.6 ps of setup from its global routing stage
+to extraction (+12.9 to +6.3 ps at SS); its own tree came 30 ps faster at
+slow on both ends, so its register-to-register slack stayed (+2.5 ps on the
+mean).
+
+Trial: margins on global routes
+-------------------------------
+
+A second clone ran the top's global routing stage alone, from this build's
+clock-tree database, with a setup margin of 40 ps (15 now), a hold margin of
+12 ps and 20 ps of hold uncertainty at the bank clk pins. Its first round's
+setup repair took 45 minutes to reach +18.3 ps (1,673 resized, 258 buffers),
+hold repair then inserted 4,635 buffers, and the round ended at -5.6 ps of
+setup and -5.5 ps of hold. The trial was stopped after 95 minutes in its
+second round. Margins on global routes cost more time and hold buffers than a
+build can carry, and the boundary error is not in the data wires they
+would cover.
+
+A probe that put a 33 ps clock latency on ``u_bank0/clk`` in a global-route
+session, to let repair there see the boundary as extraction does, ended in a
+segmentation fault in OpenROAD before its first report; it was not taken
+further.
+
+``top_b76b95b_final.png`` is the final database drawn by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_png.py`` (the recipe of
+``make picture``, run by hand so that make would not rebuild the ECO stage
+for the final database).
