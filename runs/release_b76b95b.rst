@@ -134,3 +134,56 @@ further.
 ``scripts/layout_boxes.tcl`` and ``scripts/layout_png.py`` (the recipe of
 ``make picture``, run by hand so that make would not rebuild the ECO stage
 for the final database).
+
+Top sign-off run
+----------------
+
+``signoff run signoff/lsu_top.toml --record -j 10`` started at 03:48 on the
+final database without the ECO stage, beside the project's own checks
+(``make signoff THREADS=4 FINAL_INPUT_lsu_top=5_route SIGNOFF_LEVELS=``,
+which found every stage up to date and ran only the checks). Items that had
+ended by 04:20:
+
+.. code-block:: text
+
+   PASS  size, structure, coverage, bench, design, crossings, equiv, placement,
+         grid, gatesim, parasitics, corners, power, macros, rtl, ir, mutants
+   OPEN  electrical   fail slew/func/SS: 45 pins over; worst output2277/A 0.3961 ns (at most 0.32)
+                      fail slew/shift/SS: the same 45 pins
+   OPEN  slack        fail setup/func/SS: -0.05161 ns, u_bank0/werr_valid to base_seq[4]_reg/D;
+                           82 of 31218 endpoints miss, by 1.004 ns in all
+                      fail hold/func/SS: -0.010039 ns, l1_0_rsp_tag[3] to u_bank0/l1_rsp_tag[3]; 33 miss
+                      fail hold/func/TT: -0.013422 ns, l1_2_rsp_data[50] to u_bank2/l1_rsp_data[50]; 209 miss
+                      fail hold/func/FF: -0.017102 ns, l1_2_rsp_data[20] to u_bank2/l1_rsp_data[20];
+                           543 of 31218 endpoints miss, by 4.53 ns in all
+                      (shift: the same hold figures)
+   FAIL  lvs          fail pending/*: nothing fails under the pending row lsu_top:lvs: remove the row
+   FAIL  routing      fail pending/*: nothing fails under the pending row lsu_top:routing: remove the row
+
+So the routed top of the current RTL is clean in routing and LVS: the router
+left no marker, and the pending rows of b58af8a's short were removed after
+this run. Static IR drop, from the ``ir`` item's logs: 1.34% on VDD and
+1.40% on VSS, as on b58af8a. Every timing miss lies at the bank boundary,
+where the clock analysis above puts the banks 39 to 47 ps late. The slew
+pins are what the ECO stage's ``repair_design`` on extracted wires is for.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   signoff: check-floorplan-bank pass, check-floorplan-bank-scan pass, test-check-floorplan pass
+   signoff: scan-sim-bank pass (63 s), test-scan-sim-bank pass (52 s)
+   signoff: scan-sim-top pass (758 s), test-scan-sim-top pass (721 s)
+   signoff: check-flat-timing FAIL (1017 s, 2 of 4 mode and corner runs)
+
+   flat func   slow  setup wns    -61.8 tns    -2379.5   hold wns     4.3 tns      0.0 ps
+   flat func   fast  setup wns    200.2 tns        0.0   hold wns    -9.8 tns    -39.3 ps
+   flat shift  slow  setup wns   4516.6 tns        0.0   hold wns    13.9 tns      0.0 ps
+   flat shift  fast  setup wns   4814.5 tns        0.0   hold wns     3.8 tns      0.0 ps
+
+Flat setup ends at ``base_seq[4]_reg`` from ``u_bank0/werr_valid_reg``,
+10.2 ps worse than sign-off through the bank's view. Flat fast hold ends in
+``u_bank0/u_load_queue.elem_by_beat[615]_reg`` from a return buffer register
+of the top, and reads 7.3 ps better than sign-off's worst, which is a port
+input into a bank pin.

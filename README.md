@@ -12,37 +12,29 @@ rolls the register file back and asks the core to refetch. The bank
 (`lsu_top`). The target is ASAP7 at 850 MHz at SS, 0.63 V, 100 C, on the kit's
 SRAM release without the withdrawn `fakeram7_256x256`.
 
-![Top of the clean build of b58af8a after global routing: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_b58af8a_grt.png)
+![Top of the clean build of b76b95b, routed: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_b76b95b_final.png)
 
 **Status: not signed off.** The bank is signed off: the clean builds of
-commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8
-(`runs/release_f3033c8.rst`) and b58af8a, built from an empty folder
-(`runs/release_b58af8a.rst`), each end their `signoff run
-signoff/lsu_bank.toml` in `SIGNOFF PASS`. The top is not. Its latest sign-off
-run, on the clean build of b58af8a routed without the ECO stage, passes IR
-drop (1.34% on VDD, 1.40% on VSS), the grid, DRC on the 180 of 900 windows
-its deck ran, rtl, equiv, gatesim, power and mutants. It misses setup
-(-56.2 ps at SS), hold (-5.3 ps at FF), slew (59 pins), routing (10 markers,
-all on one net) and LVS (that net's short), and flat timing of the same
-build misses setup by 67.2 ps and hold by 3.6 ps (`runs/release_b58af8a.rst`).
-The top of 3a09d8c, whose size passes and whose store data read port no
-longer waits on the banks' `disp_credit`, reached global routing with
-+14.7 ps of setup, +10.0 ps of hold and no overflow, and routed with no
-router marker; its ECO stage repaired the extracted wires to +10.1 ps of setup
-and +3.1 ps of hold, then stopped in the router on a broken kept net
-(`runs/release_3a09d8c.rst`). The cause was the ECO stage's own extraction,
-which rewrote the wires it kept; the stage now extracts in a session of its
-own (13bc1d2). The clean build of 12c7c11 (`runs/release_12c7c11.rst`) built
-the bank from an empty folder in 87 minutes on 10 threads and signed it off
-again, and took the top, with a 4 ps hold margin and the parents of leaf
-copies split in its clock stage, to global routing with +5.4 ps of setup,
-+7.7 ps of hold at SS and +2.4 ps at FF on global-route parasitics and no
-overflow, with 3,788 hold buffers against 9,303, and routed it with no
-router marker in 2 h 30 min on 14 threads. Its ECO stage was running when
-these figures were written, so no final database or sign-off run of a top
-with the ECO stage exists yet. The ECO stage, which repairs slew,
-setup and hold on the extracted routes before the top's final stage
-(`doc/flow.rst`), has not yet run to its end on a routed top.
+commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8, b58af8a,
+12c7c11 and b76b95b, the last three built from an empty folder, each end
+their `signoff run signoff/lsu_bank.toml` in `SIGNOFF PASS` with the same
+figures. The top is not. Its latest sign-off run is on the clean build of
+b76b95b (`runs/release_b76b95b.rst`), the first from an empty folder to reach
+the top's sign-off run on the current RTL. That build left the top's ECO
+stage out, since with it the build is longer than a working session, so its
+final stage read the routed database. Detailed routing ended with no marker,
+and sign-off's routing and LVS items pass. The run passes IR drop (1.34% on
+VDD, 1.40% on VSS), the grid, size, rtl, equiv, gatesim, power and mutants,
+and misses setup (-51.6 ps at SS) and hold (-17.1 ps at FF) and the slew
+limit (45 pins). An endpoint-by-endpoint comparison of global routes with the
+extracted wires (`scripts/correlate.tcl`) traced the misses to the clock at
+the bank boundary: the top's register tree extracts 22.5 ps faster than the
+clock stage's estimate at slow and 11.9 ps at fast, while the banks' trunk
+extracts close to it, so the banks' registers ended 39 to 47 ps after the
+top's. Commit 0a5d85a balances the banks to the extracted trunk instead; no
+build has run with it yet. The ECO stage, which repairs on extracted wires
+before the top's final stage (`doc/flow.rst`), has not yet run to its end on
+a routed top.
 Figures in the table name their runs; those without a run named come from
 the clean build of f3033c8.
 
@@ -51,8 +43,8 @@ the clean build of f3033c8.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | b58af8a routed, without the ECO stage: setup -56.2 ps at SS on 198 of 31,250 endpoints (worst `u_bank0/werr_valid` to `base_seq[5]_reg`), hold -5.3 ps at FF on 82, **missed**; 3a09d8c after global routing: +14.7 ps, +10.0 ps on global-route parasitics | `runs/release_b58af8a.rst`, `runs/release_3a09d8c.rst` |
-| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -67.2 ps, func fast hold -3.6 ps (into `u_bank3`, 11.3 ps worse than through the bank's view), both shift runs met, **missed** | `make check-flat-timing` on b58af8a routed without the ECO stage |
+| Clock, top | the same | b76b95b routed, without the ECO stage: setup -51.6 ps at SS on 82 of 31,218 endpoints (worst `u_bank0/werr_valid` to `base_seq[4]_reg`), hold -17.1 ps at FF on 543, **missed**; 39 to 47 ps of it is the banks' clock arriving late, which 0a5d85a allows for, not yet built | `runs/release_b76b95b.rst` |
+| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -61.8 ps (from `u_bank0/werr_valid_reg`, 10.2 ps worse than through the bank's view), func fast hold -9.8 ps (into `u_bank0`), both shift runs met, **missed** | `make check-flat-timing` on b76b95b routed without the ECO stage |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on the RTL of a2877bf |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
@@ -64,9 +56,9 @@ the clean build of f3033c8.
 | Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 52.2% after global routing in run F1, whose strip alone held about 64%; 38.5% after global routing on 43cbcd5, whose strip is sized for about 48% of its rows to carry its wire (die 6.5% larger) | `make check-utilization-bank` (run 12); `check-utilization-top` on run F1 and, with `CHECK_STAGE=5_1_grt`, on 43cbcd5 |
 | Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
 | SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
-| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top within its 1.5% (sign-off's `ir` item passed on the clean build of f3033c8); b58af8a's top, with the grid's limited via stacks: 1.34% on VDD, 1.40% on VSS | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
+| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 1.34% on VDD, 1.40% on VSS (b58af8a and b76b95b, the grid's limited via stacks) | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
 | DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top: LVS passes, 34 router markers on the clock trunk, and DRC fails on the trunk's double-width wires (M4 to M6 bend and width rules) and on the grid's via stacks (M6.W.2, M7.W.2, V7.M7.EN.1, V8.S.1-2), **missed**; b58af8a's top: 10 router markers after 12 iterations, all on the net `sent_seq[0]` at a `u_bank2` pin on M6, none on the clock trunk, whose short also fails LVS; sign-off's deck found no judged marker on the 180 of 900 windows it ran | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
-| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top: 42 pins over at SS, worst 2.09 ns at the AXI `bresp` and `rresp` port buffers on the shared tie net, **missed**; b58af8a's final stage: 17 pins over at SS, worst 394.9 ps, none on a tie net | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
+| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top of b76b95b without the ECO stage: 45 pins over the slew limit at SS, worst 396.1 ps, capacitance within its limits, **missed** | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
 
 ## RTL freeze
@@ -111,23 +103,24 @@ through routing, GDS and views, and signed off (bank run 12).
 
 Open, with figures in `signoff/pending` or the runs table:
 
-- The top's setup at SS: -56.2 ps on 198 endpoints on the routed b58af8a top
-  without the ECO stage, worst from a bank's `werr_valid` into `base_seq`,
-  and -67.2 ps in flat timing, where fast-corner hold into the banks also
-  misses by 3.6 ps. The deepest paths (the `base_seq` select behind the
-  banks' `werr_valid`, the `head_seq` resolution behind `checked_seq`, the
-  steering read data and the return slot lookup) are 800 to 900 ps of logic.
-  The ECO stage tried on a copy of that database reached -8.4 ps before a
-  memory guard stopped it at its routing.
-- Routing and LVS of the top: the b58af8a top kept 10 router markers after
-  12 iterations, all on `sent_seq[0]` at a `u_bank2` pin on M6, and one short
-  there fails LVS. The clock trunk's wires and the grid's via stacks, which
-  failed on f3033c8, are clean on it. The ECO stage routes marker nets again.
-- The clock stage's hold buffers: 3,788 on 12c7c11 with a 4 ps margin and
-  the parents of leaf copies split, against 9,303 on 3a09d8c with 10 ps
-  (`runs/top_hold_buffers.rst`, `runs/release_12c7c11.rst`). The smaller margin
-  leaves more hold for the ECO stage to repair on extracted wires, which it
-  has not yet done on a routed top.
+- The top's timing at the bank boundary. On the routed b76b95b top without
+  the ECO stage, setup misses by 51.6 ps at SS (worst from a bank's
+  `werr_valid` into `base_seq`, which also gained 49 ps of data delay on its
+  extracted wires) and hold by 17.1 ps at FF (top inputs into the banks).
+  The banks' registers ended 39 to 47 ps after the top's, because the top's
+  register tree extracts faster than the clock stage's estimate and the
+  banks' trunk does not. The allowance in 0a5d85a is taken from that build
+  and has not been built. Global routing reads the boundary about 33 ps off
+  its extracted value, so only the ECO stage, on extracted wires, can repair
+  what remains there.
+- The ECO stage has not run to its end on a routed top. On 12c7c11 its
+  routing pass met about as many markers in its first iteration as the full
+  detailed routing had (32,856), so with it the build is longer than a
+  working session. A trial of wider margins on global routes (40 ps setup,
+  12 ps hold) took 95 minutes and 4,635 hold buffers before it was stopped,
+  and is no substitute.
+- A build from an empty folder through the top's sign-off run takes about
+  7 hours without the ECO stage (`runs/release_b76b95b.rst`).
 - The whole design is about 174,200 cells against the planned 107,000. The
   top's own logic, 44,504 cells at synthesis of 3a09d8c (commits 4578f56 to
   a2877bf, less the inverter-at-D mapping that sign-off's `rtl` check
@@ -181,9 +174,15 @@ took 80 minutes from synthesis through its clock stage. On the clean build
 of 12c7c11 (`runs/release_12c7c11.rst`) the bank took 87 minutes from an empty
 folder to its views on 10 threads (64 of them in detailed routing), and the
 top 85 minutes from synthesis through global routing and 2 h 30 min in
-detailed routing on 14 threads (4 h 12 min on 3a09d8c). No run from an empty
-folder has yet reached the end of both levels, so there is no total time;
-the stages above add up to more than eight hours on 14 threads. A stopped
+detailed routing on 14 threads (4 h 12 min on 3a09d8c). The clean build of
+b76b95b (`runs/release_b76b95b.rst`, 14 threads) ran from an empty folder
+to the top's GDS in about 4 h 40 min without the top's ECO stage: the bank to its
+views in 84 minutes (52 in detailed routing), the top to global routing in
+64 and its detailed routing in 2 h 12 min. The top's sign-off run took about
+an hour and a half more (`-j 10`). With the ECO stage, whose routing pass
+took as long as the first detailed routing on 12c7c11, the total exceeds
+eight hours.
+A stopped
 build resumes from the build folder's finished stages, since each stage is
 redone only when its sources' content changes.
 `make views` gathers the hand-off set in `build/handoff`.
