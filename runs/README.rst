@@ -265,6 +265,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 0 after 12 iterations
      - 11,172 (76.9%)
      - ``release_12c7c11.rst``
+   * - 21
+     - top, clean build of b76b95b from an empty folder, 14 threads, final stage on the routed database without the ECO stage
+     - sign-off (slack, electrical open); setup, TNS and hold are sign-off's at SS and FF on extracted wires
+     - -51.6
+     - -1,004
+     - -17.1
+     - 0
+     - 0 after 12 iterations
+     - 11,166 (76.9%)
+     - ``release_b76b95b.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

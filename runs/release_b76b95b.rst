@@ -182,6 +182,11 @@ Own checks
    flat shift  slow  setup wns   4516.6 tns        0.0   hold wns    13.9 tns      0.0 ps
    flat shift  fast  setup wns   4814.5 tns        0.0   hold wns     3.8 tns      0.0 ps
 
+   signoff: check-utilization-bank pass (55.8%), check-utilization-top pass (37.2%)
+   signoff: check-channels pass (5.12 um), check-slvt-bank pass (7.0%), check-slvt-top pass (7.3%)
+   signoff: four-state, check-withdrawn and the bad-input cases of every check pass
+   signoff: 39 of 40 items passed
+
 Flat setup ends at ``base_seq[4]_reg`` from ``u_bank0/werr_valid_reg``,
 10.2 ps worse than sign-off through the bank's view. Flat fast hold ends in
 ``u_bank0/u_load_queue.elem_by_beat[615]_reg`` from a return buffer register

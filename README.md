@@ -53,9 +53,9 @@ the clean build of f3033c8.
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
 | Cells, top's own logic | about 15,000; size check 45,000 | 44,504 at synthesis as the size check counts (45,699 on f3033c8) | `signoff run --only size` on the synthesis of 3a09d8c, `runs/top_size_steer.rst` |
 | Cells, whole design | about 107,000 | 174,162 at synthesis (4 x 31,298 + 48,970), **missed** | bank run 12, top synthesis of 3a09d8c |
-| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 52.2% after global routing in run F1, whose strip alone held about 64%; 38.5% after global routing on 43cbcd5, whose strip is sized for about 48% of its rows to carry its wire (die 6.5% larger) | `make check-utilization-bank` (run 12); `check-utilization-top` on run F1 and, with `CHECK_STAGE=5_1_grt`, on 43cbcd5 |
-| Channels between banks | at most 10 um | 5.03 um | `make check-channels` on run F1 |
-| SLVT share | at most 35% per level | bank 7.0% routed; top 10.4% after global routing | `make check-slvt-bank` (run 12), `check-slvt-top` (run F1) |
+| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 37.2% on the routed b76b95b, whose strip is sized for about 48% of its rows to carry its wire | `make check-utilization-bank` and `check-utilization-top` on b76b95b |
+| Channels between banks | at most 10 um | 5.12 um | `make check-channels` on b76b95b |
+| SLVT share | at most 35% per level | bank 7.0% routed; top 7.3% routed | `make check-slvt-bank` and `check-slvt-top` on b76b95b |
 | Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 1.34% on VDD, 1.40% on VSS (b58af8a and b76b95b, the grid's limited via stacks) | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
 | DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top: LVS passes, 34 router markers on the clock trunk, and DRC fails on the trunk's double-width wires (M4 to M6 bend and width rules) and on the grid's via stacks (M6.W.2, M7.W.2, V7.M7.EN.1, V8.S.1-2), **missed**; b58af8a's top: 10 router markers after 12 iterations, all on the net `sent_seq[0]` at a `u_bank2` pin on M6, none on the clock trunk, whose short also fails LVS; sign-off's deck found no judged marker on the 180 of 900 windows it ran | `runs/bank_run12.rst`, `runs/release_f3033c8.rst`, `runs/release_b58af8a.rst` |
 | Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top of b76b95b without the ECO stage: 45 pins over the slew limit at SS, worst 396.1 ps, capacitance within its limits, **missed** | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
