@@ -142,7 +142,7 @@ Top sign-off run
 final database without the ECO stage, beside the project's own checks
 (``make signoff THREADS=4 FINAL_INPUT_lsu_top=5_route SIGNOFF_LEVELS=``,
 which found every stage up to date and ran only the checks). Items that had
-ended by 04:20:
+ended by 04:20 (mutants and DRC came later):
 
 .. code-block:: text
 
@@ -159,6 +159,21 @@ ended by 04:20:
                       (shift: the same hold figures)
    FAIL  lvs          fail pending/*: nothing fails under the pending row lsu_top:lvs: remove the row
    FAIL  routing      fail pending/*: nothing fails under the pending row lsu_top:routing: remove the row
+
+The run ended at 05:05 (1 h 17 min), after a timing audit of the functional
+slow corner that alone took 53 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2402 s
+         note: the deck ran on 180 of the die's 900 windows; --seed draws others
+         note: 81945 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels, goals
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=48970 die_area_um2=85786 core_area_um2=83234 cell_area_um2=11166
+            wire_length_um=7.7631e+05 power_mw=142.97 period_ns=1.176 setup_slack_ns=-0.05161
+            hold_slack_ns=-0.017102 timed_endpoints=64824 exceptions=4 excepted_endpoints=0
+   SIGNOFF FAIL lsu_top (not signed off): 24 passed; failed: routing, lvs; open: slack, electrical
 
 So the routed top of the current RTL is clean in routing and LVS: the router
 left no marker, and the pending rows of b58af8a's short were removed after

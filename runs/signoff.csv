@@ -14,18 +14,18 @@ lsu_bank,setup_slack_ns,0.006041
 lsu_bank,synth_cells,31298
 lsu_bank,timed_endpoints,31356
 lsu_bank,wire_length_um,306905
-lsu_top,bench_beats_per_cycle,1.75
-lsu_top,bench_cycles,3422
+lsu_top,bench_beats_per_cycle,1.76
+lsu_top,bench_cycles,3407
 lsu_top,bench_waw_beats_per_cycle,0.51
-lsu_top,cell_area_um2,11792.9
-lsu_top,core_area_um2,70567.3
-lsu_top,die_area_um2,72933.3
+lsu_top,cell_area_um2,11165.6
+lsu_top,core_area_um2,83233.5
+lsu_top,die_area_um2,85786.3
 lsu_top,excepted_endpoints,0
 lsu_top,exceptions,4
-lsu_top,hold_slack_ns,-0.030589
+lsu_top,hold_slack_ns,-0.017102
 lsu_top,period_ns,1.176
-lsu_top,power_mw,46.15
-lsu_top,setup_slack_ns,-0.187179
-lsu_top,synth_cells,50324
-lsu_top,timed_endpoints,64872
-lsu_top,wire_length_um,940992
+lsu_top,power_mw,142.968
+lsu_top,setup_slack_ns,-0.05161
+lsu_top,synth_cells,48970
+lsu_top,timed_endpoints,64824
+lsu_top,wire_length_um,776307
