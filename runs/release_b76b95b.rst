@@ -112,6 +112,50 @@ to extraction (+12.9 to +6.3 ps at SS); its own tree came 30 ps faster at
 slow on both ends, so its register-to-register slack stayed (+2.5 ps on the
 mean).
 
+Trial: the clock stage with the new allowance
+---------------------------------------------
+
+A second clone at 0913a29 ran the top's clock stage again on this build's
+scanned database, with the allowance taken from extraction (15.2 ps at slow,
+18.0 ps at fast), 14 threads:
+
+.. code-block:: text
+
+   tree: slow, bank clk pins 383.7 ps, allowance 15.2 ps, bank insertion 302.6 ps, top registers 552.7 ps
+   tree: clkbuf_delay_clk, 4 delay buffers, the first BUFx4_ASAP7_75t_R, slow -11.1, fast -20.4 ps after legalizing
+   tree: slow, registers of clk 689.4 ps, of aclk 707.3 ps, of the banks 699.9 ps routed
+   tree: fast, registers of clk 383.4 ps, of aclk 367.7 ps, of the banks 403.6 ps routed
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock stage
+     - This build (allowance -25.0, -28.5 ps)
+     - Trial (15.2, 18.0 ps)
+   * - Delay buffers ahead of clk's register tree
+     - 3
+     - 4
+   * - Banks' registers after the top's, in the stage's estimate
+     - +4.7 ps slow, -8.6 ps fast
+     - +10.5 ps slow, +20.2 ps fast
+   * - Hold buffers
+     - 3,788
+     - 2,541
+   * - Setup at SS (TNS)
+     - -33.5 ps (-38.4 ps)
+     - -3.3 ps (-14.4 ps)
+   * - Hold at SS, FF
+     - +4.2, +2.5 ps
+     - +6.0, +2.5 ps
+
+A chain of buffers ahead of the register tree delays the fast corner about
+half as much as the slow one, while the boundary error is about 40 ps at
+both, so the fit leaves the banks 10.5 ps late at slow and 20.2 ps at fast.
+If extraction moves the trunk and the tree as it did on this build, that is
+what the boundary would keep, against 46.5 and 38.8 ps here. The trial's
+global routing started at -76.7 ps of setup and -5.9 ps of hold before
+repair (this build: -71.1 and -4.6 ps); it was not routed.
+
 Trial: margins on global routes
 -------------------------------
 
