@@ -154,7 +154,11 @@ both, so the fit leaves the banks 10.5 ps late at slow and 20.2 ps at fast.
 If extraction moves the trunk and the tree as it did on this build, that is
 what the boundary would keep, against 46.5 and 38.8 ps here. The trial's
 global routing started at -76.7 ps of setup and -5.9 ps of hold before
-repair (this build: -71.1 and -4.6 ps); it was not routed.
+repair (this build: -71.1 and -4.6 ps) and, like this build, needed two
+repair rounds (209 and 122 hold buffers). It ended without overflow at
++5.6 ps of setup at SS and +6.9 and +3.0 ps of hold at SS and FF, with 62,380
+cells and 11,173 um2 (this build: +10.7 ps, +8.8 and +3.7 ps, 62,346 cells).
+It was not routed.
 
 Trial: margins on global routes
 -------------------------------
