@@ -27,7 +27,7 @@ The design's own assertions are switched on two cycles after the first reset
 ends. The netlist simulations start every flop at random, and before that
 reset a bound such as the steer's credit count can hold any value.
 
-On the RTL the twelve runs take about 9 s together on one thread, and the build
+On the RTL the twelve runs take about 12 s together on one thread, and the build
 about 2 minutes. Loop bounds in the bench are kept in variables because
 Verilator unrolls loops with constant bounds, which made the build take more
 than ten minutes.
@@ -86,14 +86,17 @@ Partner models
        the edge the request is taken, and a write changes memory at that edge.
        Each bank has random ``req_ready`` (or a stall until a given cycle),
        random response delays and one response per cycle picked among those
-       due, so the beats of one line return in any order. Read and write
-       errors are injected per beat. A write that answers with an error leaves
-       memory unchanged. A run can hold the responses to a beat, or give the
-       next write of a beat a late response.
+       due, so the beats of one line return in any order. A run can also set
+       a minimum number of cycles between the responses of a bank. Read and
+       write errors are injected per beat. A write that answers with an error
+       leaves memory unchanged. A run can hold the responses to a beat, or give
+       the next write of a beat a late response.
    * - AXI4-Lite master
      - On ``aclk``, one read and one write at a time, which may overlap. Address
        and data are offered together unless a run delays the data, and
-       ``bready`` and ``rready`` are random.
+       ``bready`` and ``rready`` are random. The master is reset by ``aresetn``
+       only, so an access that the slave has taken before ``rst_n`` is waited
+       for until it is answered.
 
 Reference model and checks
 --------------------------
@@ -164,8 +167,8 @@ as a difference.
      - Ready signals low during either reset, ``bvalid`` and ``rvalid`` low
        during ``aresetn``, ``awready`` and ``wready`` together and never for an
        address without data, no response without an accepted request, and
-       responses held with stable data until taken. Register values as listed
-       for each run.
+       responses held with stable data until taken, through ``rst_n`` too.
+       Register values as listed for each run.
    * - End of run
      - Once every operation has resolved and every store has its write
        response, the register file and every word of memory equal the
@@ -206,10 +209,13 @@ Runs
      - Stimulus
      - Checks and figures beyond the common ones
    * - ``workload``
-     - 3,000 unit-stride operations, 70% loads over all 32 registers and 30%
-       stores, four streams with bases aligned to 32 and at 16 mod 32,
-       ``tlb_req_ready`` high 94% of cycles, L1 always ready with 2 to 5 cycles
-       of latency. It is the activity run for power.
+     - 3,000 unit-stride operations, each drawn with equal chance from four
+       streams that advance by 32 bytes: loads and stores on bases that are
+       multiples of 16 bytes (two beats), loads on bases 4 bytes past a
+       multiple of 16 and stores on bases 8 bytes past one (three beats).
+       Loads rotate over all 32 registers. ``tlb_req_ready`` is high 94% of
+       cycles, TLB and L1 latencies are 2 to 5 cycles, and L1 is always ready.
+       It is the activity run for power.
      - ``FIGURE cycles`` and ``FIGURE beats_per_cycle``: beats touched divided
        by cycles from the first operation taken to the last resolved.
    * - ``strided``
@@ -285,30 +291,48 @@ Runs
    * - ``werr``
      - A TLB fault to fill the fault record, then a store in each bank whose
        writes answer with an error, held until 24 younger loads have resolved.
+       Then 96 stores in one bank whose writes all answer with an error, at
+       most one response every 1, 2, 3 or 4 cycles (a bank for each), with
+       ``STATUS.WERR`` cleared three times while the errors go on.
      - No refetch, ``STATUS.WERR`` set, ``WERR_INFO`` and ``WERR_PC_*`` of the
        store and bank, fault record and ``ROLLBACKS`` unchanged, W1C of each
-       bit alone.
+       bit alone. After each clear in the streams, ``STATUS.WERR`` is set
+       again within 8 cycles of the first error taken after the clear, and
+       ``WERR_INFO`` and ``WERR_PC_LO`` then name an error taken after it. On
+       the RTL an isolated error is recorded 5 cycles after its response is
+       taken.
    * - ``resets``
      - ``rst_n`` for 12 cycles in the middle of 300 random operations, with an
        operation offered in the first cycle after it and an AXI4-Lite write
        offered during it. ``aresetn`` for 8 cycles in the middle of more
        traffic, with a read offered during it. Then ``rst_n`` for 4 cycles, 0
        to 3 cycles after an L1 read error or a TLB fault at the pins, while the
-       fault registers still hold it.
+       fault registers still hold it. Last, a read and a write of ``OPS``
+       held across the start of a 6-cycle ``rst_n``, which the slave first
+       sees at edge -2, 0 or 1 of the reset, so that edge 0 falls both on and
+       between ``aclk`` edges.
      - Outputs low and AXI4-Lite ready low during each reset. The write is
        taken after ``rst_n`` and ``ROLLBACKS`` holds it. ``STATUS.FAULT``
        cleared by ``rst_n``. After ``aresetn``, ``CTRL`` reads 1, the fault
        record and ``STATUS`` are unchanged, and ``OPS`` counts from the reset.
-       No fault survives ``rst_n`` to cause a refetch of its own.
+       No fault survives ``rst_n`` to cause a refetch of its own. Ready low
+       from edge 2 of the reset until it ends. An access first seen at edge 0
+       or later is taken only after the reset, where the read gives 0 and the
+       written value holds and counts on. One taken at edge 0 is answered,
+       and its write is lost.
    * - ``axi``
      - Every register, byte strobes, unmapped addresses, address bits 1:0, a
        write with its data three cycles late, a read and a write together, and
-       a TLB fault and a bank fault.
+       a TLB fault and a bank fault. ``OPS`` written 30 times with no strobe
+       and 12 times with partial strobes while about one operation is taken
+       per cycle. ``ROLLBACKS`` written with no strobe and with partial
+       strobes at 16 consecutive edges around the refetch of a TLB fault.
      - ``ID``, ``CTRL`` and its strobe, W1C, read-only registers ignore writes,
        ``SLVERR`` with zero data, ``STATUS.ROLLBACK`` during a rollback,
        ``FAULT_*`` after each refetch (page VA for a TLB fault, line PA for a
        bank fault), ``OPS`` and ``ROLLBACKS``, nothing counted with ``COUNT_EN``
-       low.
+       low. A counter written while it counts equals its events, with only the
+       strobed bytes replaced.
    * - ``random``
      - 600 random operations in 8 KB with random ready signals on every link,
        TLB latency of 1 to 30 cycles, occasional long L1 delays and 6 injected
@@ -524,6 +548,10 @@ Where "Funicular-LSU interface" leaves a choice, the bench takes these readings:
 * The first operation after ``rst_n`` is offered in the first cycle after it.
   The run prints when it is taken but does not require the first edge.
 * An AXI4-Lite response raised in the cycle of its handshake is an error.
+* A counter write acts at one edge, where the unstrobed bytes keep the count of
+  that edge, including an event counted at it. That edge is not visible at the
+  ports, so while a counter counts the bench writes only strobes whose unwritten
+  low bytes cannot carry into a written byte during the write.
 * ``issue_ready`` cannot look at the address of the offered operation, so an
   operation may be taken before its bank has an entry for it and wait inside
   the LSU. The bench does not count entries against ``LSU_ENTRIES``. It probes

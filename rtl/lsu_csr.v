@@ -6,6 +6,7 @@
 module lsu_csr (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         pin_rst_n,
   input  wire         aclk,
   input  wire         aresetn,
 
@@ -79,10 +80,12 @@ module lsu_csr (
   reg  [3:0]  request_strobe;
 
   // While rst_n is low the slave takes nothing new, but a transfer already
-  // taken is still answered, because its master is not in reset.
+  // taken is still answered, because its master is not in reset. The readies
+  // also take the pin itself, since rst_n here is registered one clk edge
+  // after it and an aclk edge would otherwise raise a ready in the reset.
   wire        core_reset;
 
-  assign core_reset = !rst_n;
+  assign core_reset = !rst_n || !pin_rst_n;
 
   // write channel
   wire [9:0]  write_index;
@@ -219,9 +222,12 @@ module lsu_csr (
     end
   end
 
-  // Counters, written byte by byte. Each increment flips the bits up to the
-  // lowest zero, found by prefix ANDs, which synthesis keeps shallower than
-  // the carry chain of an adder.
+  // Counters, written byte by byte. A write replaces only the bytes whose
+  // strobe is set, and the others keep the count of that cycle. Each
+  // increment flips the bits up to the lowest zero, found by prefix ANDs,
+  // which synthesis keeps shallower than the carry chain of an adder.
+  wire [31:0] ops_counted;
+  wire [31:0] rollbacks_counted;
   wire [31:0] ops_written;
   wire [31:0] rollbacks_written;
   wire [31:0] ops_carry;
@@ -230,8 +236,8 @@ module lsu_csr (
   genvar byte_index;
   generate
     for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : g_byte
-      assign ops_written[8 * byte_index +: 8] = request_strobe[byte_index] ? request_data[8 * byte_index +: 8] : ops_count[8 * byte_index +: 8];
-      assign rollbacks_written[8 * byte_index +: 8] = request_strobe[byte_index] ? request_data[8 * byte_index +: 8] : rollback_count[8 * byte_index +: 8];
+      assign ops_written[8 * byte_index +: 8] = request_strobe[byte_index] ? request_data[8 * byte_index +: 8] : ops_counted[8 * byte_index +: 8];
+      assign rollbacks_written[8 * byte_index +: 8] = request_strobe[byte_index] ? request_data[8 * byte_index +: 8] : rollbacks_counted[8 * byte_index +: 8];
     end
   endgenerate
 
@@ -248,21 +254,16 @@ module lsu_csr (
     end
   endgenerate
 
+  assign ops_counted = (op_valid && count_enable) ? ops_count ^ ops_carry : ops_count;
+  assign rollbacks_counted = (fault_record_valid && count_enable) ? rollback_count ^ rollbacks_carry : rollback_count;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       ops_count <= 32'd0;
       rollback_count <= 32'd0;
     end else begin
-      if (ops_write) begin
-        ops_count <= ops_written;
-      end else if (op_valid && count_enable) begin
-        ops_count <= ops_count ^ ops_carry;
-      end
-      if (rollbacks_write) begin
-        rollback_count <= rollbacks_written;
-      end else if (fault_record_valid && count_enable) begin
-        rollback_count <= rollback_count ^ rollbacks_carry;
-      end
+      ops_count <= ops_write ? ops_written : ops_counted;
+      rollback_count <= rollbacks_write ? rollbacks_written : rollbacks_counted;
     end
   end
 

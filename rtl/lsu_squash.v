@@ -89,9 +89,11 @@ module lsu_squash (
   reg  [47:0] pc_value;
 
   reg         werr_pending;
-  reg         werr_need;
   reg  [7:0]  werr_pending_seq;
   reg  [1:0]  werr_pending_bank;
+  reg         werr_reading;
+  reg  [7:0]  werr_read_seq;
+  reg  [1:0]  werr_read_bank;
 
   // fault candidates: 0 TLB, 1 to 4 banks 0 to 3
   wire [4:0]  candidate_valid;
@@ -387,16 +389,18 @@ module lsu_squash (
   assign werr_bank_in = werr_valid[0] ? 2'd0 : werr_valid[1] ? 2'd1 : werr_valid[2] ? 2'd2 : 2'd3;
   assign werr_seq_in = werr_valid[0] ? werr_seq[7:0] : werr_valid[1] ? werr_seq[15:8] : werr_valid[2] ? werr_seq[23:16] : werr_seq[31:24];
 
-  // base_seq: oldest of head, drains and write errors, all pairs compared at
-  // once as in the oldest select
-  wire [6:0]  holder_valid;
-  wire [7:0]  holder_seq [0:6];
-  wire [6:0]  holder_onehot;
+  // base_seq: oldest of head, drains and write errors (taken, waiting for
+  // their PC read and being read), all pairs compared at once as in the
+  // oldest select
+  wire [7:0]  holder_valid;
+  wire [7:0]  holder_seq [0:7];
+  wire [7:0]  holder_onehot;
 
-  assign holder_valid = {werr_pending, werr_in, drain_valid, 1'b1};
+  assign holder_valid = {werr_reading, werr_pending, werr_in, drain_valid, 1'b1};
   assign holder_seq[0] = head_seq;
   assign holder_seq[5] = werr_seq_in;
   assign holder_seq[6] = werr_pending_seq;
+  assign holder_seq[7] = werr_read_seq;
 
   generate
     for (n = 0; n < 4; n = n + 1) begin : g_drain
@@ -407,10 +411,10 @@ module lsu_squash (
   genvar h;
   genvar o;
   generate
-    for (h = 0; h < 7; h = h + 1) begin : g_holder
-      wire [6:0] beaten;
+    for (h = 0; h < 8; h = h + 1) begin : g_holder
+      wire [7:0] beaten;
 
-      for (o = 0; o < 7; o = o + 1) begin : g_other
+      for (o = 0; o < 8; o = o + 1) begin : g_other
         if (o == h) begin : g_self
           assign beaten[o] = 1'b0;
         end else begin : g_pair
@@ -434,7 +438,7 @@ module lsu_squash (
 
   always @(*) begin
     oldest_seq = 8'd0;
-    for (holder_index = 0; holder_index < 7; holder_index = holder_index + 1) begin
+    for (holder_index = 0; holder_index < 8; holder_index = holder_index + 1) begin
       oldest_seq = oldest_seq | ({8{holder_onehot[holder_index]}} & holder_seq[holder_index]);
     end
   end
@@ -528,8 +532,8 @@ module lsu_squash (
   wire        werr_answer;
 
   assign read_for_refetch = pc_need && !pc_wait;
-  assign read_for_werr = werr_need && !pc_need && !pc_wait;
-  assign werr_answer = pc_rd_done && pc_for_werr && !werr_need && !werr_in;
+  assign read_for_werr = werr_pending && !pc_need && !pc_wait;
+  assign werr_answer = pc_rd_done && pc_for_werr;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -577,23 +581,28 @@ module lsu_squash (
     end
   end
 
-  // write errors
+  // Write errors. The newest error taken waits for a PC read, and the read
+  // in flight keeps its own sequence number and bank, so every answer writes
+  // a record even while newer errors keep arriving.
   always @(posedge clk) begin
     if (!rst_n) begin
       werr_pending <= 1'b0;
-      werr_need <= 1'b0;
       werr_pending_seq <= 8'd0;
       werr_pending_bank <= 2'd0;
+      werr_reading <= 1'b0;
+      werr_read_seq <= 8'd0;
+      werr_read_bank <= 2'd0;
     end else begin
       if (read_for_werr) begin
-        werr_need <= 1'b0;
-      end
-      if (werr_answer) begin
         werr_pending <= 1'b0;
+        werr_reading <= 1'b1;
+        werr_read_seq <= werr_pending_seq;
+        werr_read_bank <= werr_pending_bank;
+      end else if (werr_answer) begin
+        werr_reading <= 1'b0;
       end
       if (werr_in) begin
         werr_pending <= 1'b1;
-        werr_need <= 1'b1;
         werr_pending_seq <= werr_seq_in;
         werr_pending_bank <= werr_bank_in;
       end
@@ -601,8 +610,8 @@ module lsu_squash (
   end
 
   assign werr_record_valid = werr_answer;
-  assign werr_record_seq = werr_pending_seq;
-  assign werr_record_bank = werr_pending_bank;
+  assign werr_record_seq = werr_read_seq;
+  assign werr_record_bank = werr_read_bank;
   assign werr_record_pc = pc_rd_data;
 
   // checks

@@ -588,6 +588,7 @@ module lsu_top (
   lsu_csr u_csr (
     .clk(clk),
     .rst_n(csr_reset_n),
+    .pin_rst_n(rst_n),
     .aclk(aclk),
     .aresetn(aresetn),
     .axi_awvalid(axi_awvalid),

@@ -47,6 +47,7 @@ module lsu_tb;
   // clocks and resets
 
   real period_ns;
+  int  clk_edges;
   bit  clk;
   bit  drive_clk;
   bit  aclk;
@@ -56,14 +57,18 @@ module lsu_tb;
   // aclk is set in the same step as clk, so both domains see one edge. The bench drives
   // its inputs on drive_clk, a quarter period after the rising edge, because a flop behind
   // a clock gate sees its edge a few simulation steps after clk and would race them.
+  // clk_edges counts the edge before either clock rises, so the aclk master can name the
+  // clk edge of a handshake without racing the clk domain's own cycle count.
   initial begin
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_edges = 0;
     clk = 0;
     drive_clk = 0;
     aclk = 0;
     forever begin
       #(period_ns / 2.0);
+      clk_edges = clk_edges + 1;
       clk = 1;
       aclk = !aclk;
       #(period_ns / 4.0);
@@ -254,6 +259,7 @@ module lsu_tb;
   int l1_long_min;
   int l1_long_max;
   int l1_low_until [4];
+  int l1_rsp_gap [4];
 
   function automatic void knobs_default();
     core_gap_pct = 0;
@@ -266,6 +272,7 @@ module lsu_tb;
     for (int b = 0; b < 4; b++) begin
       l1_ready_pct[b] = 100;
       l1_low_until[b] = 0;
+      l1_rsp_gap[b] = 0;
     end
     l1_lat_min = 2;
     l1_lat_max = 5;
@@ -313,7 +320,16 @@ module lsu_tb;
   int low_cuts = 8;
   int werr_rounds = 4;
   int werr_loads = 24;
+  int werr_stream_stores = 96;
+  int werr_clears = 3;
+  // An isolated write error is recorded 5 edges after its response is taken, so the stream
+  // allows 8.
+  int werr_bound = 8;
   int random_blocks = 6;
+  int counter_writes = 30;
+  int counter_partial_writes = 12;
+  int counter_ops = 700;
+  int rollback_offsets = 16;
 
   // ---------------------------------------------------------------------------
   // program of the core
@@ -449,6 +465,9 @@ module lsu_tb;
   bit  [47:0]  last_fault_addr;
   bit          last_fault_addr_known;
   int          werr_count;
+  int          werr_log_edge [$];
+  int          werr_log_seq [$];
+  bit  [47:0]  werr_log_pc [$];
   int          last_werr_seq;
   int          last_werr_bank;
   bit  [47:0]  last_werr_pc;
@@ -629,6 +648,7 @@ module lsu_tb;
   bit [127:0]  l1_pend_data [4];
   bit [15:0]   l1_pend_mask [4];
   bit [7:0]    l1_pend_tag [4];
+  int          l1_rsp_next [4];
 
   bit [31:0]   l1_mem [bit [37:0]];
   bit          l1_rerr [bit [35:0]];
@@ -1352,6 +1372,9 @@ module lsu_tb;
       slot_rsp_left[s]--;
       if (error) begin
         werr_count++;
+        werr_log_edge.push_back(cycle);
+        werr_log_seq.push_back(s);
+        werr_log_pc.push_back(prog[slot_idx[s]].pc);
         last_werr_seq = s;
         last_werr_bank = b;
         last_werr_pc = prog[slot_idx[s]].pc;
@@ -1430,6 +1453,7 @@ module lsu_tb;
       int t;
       t = l1_present_tag[b];
       l1_presenting[b] = 0;
+      l1_rsp_next[b] = cycle + l1_rsp_gap[b];
       l1_busy[b][t] = 0;
       l1_count[b]--;
       if (l1_write_of[b][t])
@@ -1461,7 +1485,7 @@ module lsu_tb;
     l1_rsp_tag[b] <= 8'(rnd());
     l1_rsp_data[b] <= {rnd(), rnd(), rnd(), rnd()};
     l1_rsp_error[b] <= 1'(rnd());
-    if (n == 0)
+    if (n == 0 || cycle + 1 < l1_rsp_next[b])
       return;
     pick = rnd_below(n);
     for (int t = 0; t < 256; t++)
@@ -1576,6 +1600,7 @@ module lsu_tb;
   int          wr_w_delay;
   int          wr_w_count;
   bit [1:0]    wr_resp;
+  int          wr_taken_edge;
   bit          b_wait;
   bit [1:0]    b_prev;
   int          rd_state;
@@ -1585,6 +1610,7 @@ module lsu_tb;
   bit [11:0]   rd_addr_cmd;
   bit [31:0]   rd_data;
   bit [1:0]    rd_resp;
+  int          rd_taken_edge;
   bit          r_wait;
   bit [33:0]   r_prev;
   bit          axi_abort;
@@ -1611,7 +1637,7 @@ module lsu_tb;
     end
 
     // write channel
-    if (axi_checking && rst_n && aresetn) begin
+    if (axi_checking && aresetn) begin
       if (axi_bvalid && wr_state != 2)
         fail("bvalid with no write outstanding");
       if (b_wait && (!axi_bvalid || axi_bresp != b_prev))
@@ -1621,9 +1647,11 @@ module lsu_tb;
       if (axi_awvalid && !axi_wvalid && axi_awready)
         fail("write address taken without its data");
     end
-    b_wait = axi_bvalid && !axi_bready && rst_n && aresetn;
+    b_wait = axi_bvalid && !axi_bready && aresetn;
     b_prev = axi_bresp;
-    if ((!rst_n || !aresetn) && wr_state == 2) begin
+
+    // The master is reset with aresetn only. Through rst_n alone it waits for the answer.
+    if (!aresetn && wr_state == 2) begin
       wr_dropped = 1;
       wr_done = 1;
       wr_state = 0;
@@ -1649,6 +1677,7 @@ module lsu_tb;
       end
       1: begin
         if (axi_awvalid && axi_wvalid && axi_awready && axi_wready) begin
+          wr_taken_edge = clk_edges;
           axi_awvalid <= 0;
           axi_wvalid <= 0;
           axi_bready <= chance(60);
@@ -1673,15 +1702,15 @@ module lsu_tb;
     endcase
 
     // read channel
-    if (axi_checking && rst_n && aresetn) begin
+    if (axi_checking && aresetn) begin
       if (axi_rvalid && rd_state != 2)
         fail("rvalid with no read outstanding");
       if (r_wait && (!axi_rvalid || {axi_rresp, axi_rdata} != r_prev))
         fail("rvalid dropped or read data changed before rready");
     end
-    r_wait = axi_rvalid && !axi_rready && rst_n && aresetn;
+    r_wait = axi_rvalid && !axi_rready && aresetn;
     r_prev = {axi_rresp, axi_rdata};
-    if ((!rst_n || !aresetn) && rd_state == 2) begin
+    if (!aresetn && rd_state == 2) begin
       rd_dropped = 1;
       rd_done = 1;
       rd_state = 0;
@@ -1701,6 +1730,7 @@ module lsu_tb;
       end
       1: begin
         if (axi_arvalid && axi_arready) begin
+          rd_taken_edge = clk_edges;
           axi_arvalid <= 0;
           axi_rready <= chance(60);
           rd_state = 2;
@@ -1936,27 +1966,23 @@ module lsu_tb;
     tlb_lat_max = 5;
     l1_lat_min = 2;
     l1_lat_max = 5;
+    // loads on streams 0 and 1, stores on 2 and 3, with 1 and 3 off 16-byte alignment
     stream[0] = region(0);
-    stream[1] = region(1) + 48'h10;
+    stream[1] = region(1) + 48'h4;
     stream[2] = region(2);
-    stream[3] = region(3) + 48'h10;
+    stream[3] = region(3) + 48'h8;
     vreg = 0;
     start = prog.size();
     for (int i = 0; i < 3000; i++) begin
-      int k;
-      k = rnd_below(100);
-      if (k < 70) begin
-        int s;
-        s = (k < 35) ? 0 : 1;
+      int s;
+      s = rnd_below(4);
+      if (s < 2) begin
         void'(add_load(5'(vreg), stream[s]));
-        stream[s] += 48'd32;
         vreg = (vreg + 1) % 32;
       end else begin
-        int s;
-        s = (k < 85) ? 2 : 3;
         void'(add_store(stream[s]));
-        stream[s] += 48'd32;
       end
+      stream[s] += 48'd32;
     end
     run_program();
     first = prog_accept[start];
@@ -3529,9 +3555,168 @@ module lsu_tb;
     axi_write_ok(A_STATUS, 32'h1);
     axi_expect(A_STATUS, 32'h8, 32'hF);
     axi_expect(A_WERR_INFO, {22'h0, 2'(last_werr_bank), 8'(last_werr_seq)}, 32'h3FF);
+
+    // streams of write errors, one bank at a time, at most one response every gap cycles
+    l1_lat_min = 2;
+    l1_lat_max = 2;
+    for (int gap = 1; gap <= 4; gap++) begin
+      int bank;
+      int total;
+      bank = gap % 4;
+      werr_log_edge.delete();
+      werr_log_seq.delete();
+      werr_log_pc.delete();
+      for (int i = 0; i < werr_stream_stores; i++) begin
+        bit [47:0] va;
+        va = in_bank(region(41) + 48'(gap) * 48'h10_0000 + 48'(i) * 48'h100, bank);
+        void'(add_store(va, i == 0 ? 2 : 0));
+        l1_werr[beat_of(va)] = 1;
+        l1_werr[beat_of(va + 48'd16)] = 1;
+      end
+      total = 2 * werr_stream_stores;
+      l1_rsp_gap[bank] = gap;
+      fork
+        run_program();
+        werr_stream_clears(bank, gap, total);
+      join
+      l1_rsp_gap[bank] = 0;
+      if (werr_log_edge.size() != total)
+        fail($sformatf("%0d write errors in the stream, expected %0d", werr_log_edge.size(), total));
+    end
+  endtask
+
+  // first write error taken after the given edge, or -1
+  function automatic int werr_after(int edge_number);
+    foreach (werr_log_edge[i])
+      if (werr_log_edge[i] > edge_number)
+        return werr_log_edge[i];
+    return -1;
+  endfunction
+
+  // Clears STATUS.WERR while a stream of write errors goes on, and expects a record of an
+  // error taken after the clear within werr_bound edges of that error.
+  task automatic werr_stream_clears(int bank, int gap, int total);
+    int clears;
+    clears = 0;
+    while (werr_log_edge.size() < 8)
+      @(negedge clk);
+    while (clears < werr_clears && werr_log_edge.size() < total - 40) begin
+      int cleared;
+      int first;
+      int last_poll;
+      bit [31:0] status;
+      bit [31:0] info;
+      bit [31:0] pc_low;
+      bit named;
+
+      axi_write_ok(A_STATUS, 32'h2);
+      cleared = wr_taken_edge;
+      clears++;
+
+      // poll until WERR is set again
+      status = 0;
+      while (!status[1]) begin
+        axi_get(A_STATUS, status);
+        first = werr_after(cleared);
+        last_poll = rd_taken_edge;
+        if (!status[1] && first >= 0 && last_poll - 1 >= first + werr_bound) begin
+          fail($sformatf("gap %0d: STATUS.WERR still clear %0d edges after the first write error since the clear",
+                         gap, last_poll - 1 - first));
+          return;
+        end
+        if (!status[1] && werr_log_edge.size() == total) begin
+          fail($sformatf("gap %0d: STATUS.WERR never set again after the clear at edge %0d", gap, cleared));
+          return;
+        end
+      end
+
+      // once an error after the clear must have been recorded, the record names one
+      while (werr_after(cleared) < 0 || clk_edges <= werr_after(cleared) + werr_bound)
+        @(negedge clk);
+      axi_get(A_WERR_INFO, info);
+      named = 0;
+      foreach (werr_log_edge[i])
+        if (werr_log_edge[i] > cleared && werr_log_edge[i] < rd_taken_edge && 8'(werr_log_seq[i]) == info[7:0])
+          named = 1;
+      if (!named || info[9:8] != 2'(bank))
+        fail($sformatf("gap %0d: WERR_INFO %h names no write error of bank %0d taken after the clear at edge %0d",
+                       gap, info, bank, cleared));
+      axi_get(A_WERR_PCLO, pc_low);
+      named = 0;
+      foreach (werr_log_edge[i])
+        if (werr_log_edge[i] > cleared && werr_log_edge[i] < rd_taken_edge && werr_log_pc[i][31:0] == pc_low)
+          named = 1;
+      if (!named)
+        fail($sformatf("gap %0d: WERR_PC_LO %h names no write error taken after the clear at edge %0d",
+                       gap, pc_low, cleared));
+    end
+    if (clears == 0)
+      fail($sformatf("gap %0d: the stream of write errors ended before WERR could be cleared", gap));
+    note($sformatf("gap %0d: WERR cleared %0d times during %0d write errors", gap, clears, total));
+  endtask
+
+  // An access to OPS held across the start of rst_n. The slave first sees the valid at edge
+  // e + seen, where e is the first edge at which rst_n is sampled low.
+  task automatic axi_across_reset(bit write, int seen);
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [1:0] resp;
+    int e;
+    int taken;
+    string what;
+    value = 32'h3C00_0000 + 32'(seen + 2) * 32'h0001_0100;
+    what = $sformatf("%0s of OPS first seen at edge %0d of rst_n", write ? "write" : "read", seen);
+
+    // The master raises its valid at the aclk edge after this falling edge, and the slave
+    // sees it at the next one.
+    while (aclk)
+      @(negedge clk);
+    fork
+      begin
+        if (write)
+          axi_write(A_OPS, value, 4'hF, resp);
+        else
+          axi_read(A_OPS, data, resp);
+      end
+      begin
+        wait_cycles(2 - seen);
+        rst_n = 0;
+        e = cycle + 1;
+        // readies seen at a falling edge are sampled at the rising edge after it
+        for (int k = 0; k < 6; k++) begin
+          @(negedge clk);
+          if (cycle + 1 >= e + 2 && cycle + 1 < e + 6 && (axi_awready || axi_wready || axi_arready))
+            fail($sformatf("%0s: ready high at edge %0d of rst_n (awready %0d wready %0d arready %0d)", what,
+                           cycle + 1 - e, axi_awready, axi_wready, axi_arready));
+        end
+        rst_n = 1;
+      end
+    join
+
+    taken = write ? wr_taken_edge : rd_taken_edge;
+    if (resp != 2'b00)
+      fail($sformatf("%0s answered %0d", what, resp));
+    if (seen >= 0 && taken < e + 6)
+      fail($sformatf("%0s taken at edge %0d of rst_n, which lasts 6 edges", what, taken - e));
+    if (seen < 0 && taken >= e + 2)
+      fail($sformatf("%0s taken at edge %0d of rst_n, expected before edge 2", what, taken - e));
+    if (seen >= 0 && !write && data != 32'h0)
+      fail($sformatf("%0s gives %h, expected the reset value 0", what, data));
+
+    // a write answered during the reset is lost, one taken after it holds and counts on
+    if (seen < 0 && write)
+      axi_expect(A_OPS, 32'h0);
+    if (seen >= 0 && write) begin
+      axi_expect(A_OPS, value);
+      for (int i = 0; i < 6; i++)
+        void'(add_load(5'(i), region(40) + 48'(seen + 2) * 48'h1000 + 48'(i * 32)));
+      run_program();
+      axi_expect(A_OPS, value + 32'(ops_taken));
+    end
   endtask
 
   task automatic test_resets();
+    int seen_edges [3] = '{-2, 0, 1};
     int x;
     int y;
     int at_low;
@@ -3649,6 +3834,12 @@ module lsu_tb;
       join
     end
     note($sformatf("%0d operations since rst_n, %0d refetches", ops_taken, refetch_count));
+
+    // AXI4-Lite accesses held across the start of rst_n, whose first edge falls on and between aclk edges
+    foreach (seen_edges[i]) begin
+      axi_across_reset(0, seen_edges[i]);
+      axi_across_reset(1, seen_edges[i]);
+    end
   endtask
 
   task automatic test_axi();
@@ -3756,6 +3947,164 @@ module lsu_tb;
     axi_write_ok(A_STATUS, 32'h1);
     axi_expect(A_STATUS, 32'h8, 32'hF);
     note($sformatf("%0d operations, %0d refetches", ops_taken, refetch_count));
+
+    counter_writes_in_flow(0);
+    counter_writes_in_flow(1);
+    rollback_writes_at_refetch();
+  endtask
+
+  // A counter reads as the bench's own count plus an offset that only writes change. The
+  // bytes below the lowest strobe go on counting, so the result does not depend on the
+  // exact edge of the write as long as they do not carry into a written byte meanwhile.
+  function automatic bit [31:0] counter_offset(bit [31:0] offset, bit [31:0] count, bit [31:0] data,
+                                               bit [3:0] strobe);
+    bit [31:0] mask;
+    for (int k = 0; k < 4; k++)
+      mask[8*k +: 8] = {8{strobe[k]}};
+    return ((data & mask) | ((count + offset) & ~mask)) - count;
+  endfunction
+
+  // room left below the lowest strobed byte before the count carries into it
+  function automatic bit [31:0] carry_room(bit [31:0] value, bit [3:0] strobe);
+    bit [31:0] low;
+    low = 32'hFFFF_FFFF;
+    for (int k = 0; k < 4; k++)
+      if (strobe[k]) begin
+        low = (32'h1 << (8 * k)) - 32'h1;
+        break;
+      end
+    return low - (value & low);
+  endfunction
+
+  // OPS written while operations are taken about every cycle, with no strobe or with strobes
+  // that leave the low bytes counting
+  task automatic counter_writes_in_flow(bit partial);
+    bit [3:0] strobes [6] = '{4'b1110, 4'b1100, 4'b0110, 4'b1000, 4'b0010, 4'b1010};
+    bit [31:0] offset;
+    bit [31:0] value;
+    int target;
+    int done;
+    int start;
+    int vreg;
+
+    axi_write_ok(A_OPS, 32'h0);
+    offset = -32'(ops_taken);
+    start = prog.size();
+    vreg = 0;
+    for (int i = 0; i < counter_ops; i++)
+      if (i % 4 == 3) begin
+        void'(add_store(region(42) + 48'h80_0000 + 48'(i * 32)));
+      end else begin
+        void'(add_load(5'(vreg), region(42) + 48'(i * 32)));
+        vreg = (vreg + 1) % 32;
+      end
+
+    target = partial ? counter_partial_writes : counter_writes;
+    done = 0;
+    fork
+      run_program();
+      begin
+        wait_accept(start + 16);
+        while (done < target && prog_accept[prog.size() - 40] < 0) begin
+          bit [31:0] data;
+          bit [3:0] strobe;
+          int counted;
+          data = 32'hFFFF_FFFF;
+          strobe = 4'b0000;
+          if (partial) begin
+            strobe = strobes[done % 6];
+            data = (strobe == 4'b1110) ? 32'h0 : rnd();
+            if (carry_room(32'(ops_taken) + offset, strobe) < 128) begin
+              strobe = 4'b0000;
+              data = 32'hFFFF_FFFF;
+            end
+          end
+          counted = ops_taken;
+          axi_write_ok(A_OPS, data, strobe);
+          offset = counter_offset(offset, 32'(counted), data, strobe);
+          wait_cycles(2);
+          if (ops_taken - counted >= 4 && (strobe != 4'b0000) == partial)
+            done++;
+        end
+      end
+    join
+    if (done < target)
+      fail($sformatf("only %0d of %0d OPS writes landed while operations were taken", done, target));
+    axi_get(A_OPS, value);
+    if (value != 32'(ops_taken) + offset)
+      fail($sformatf("OPS %h after %0d writes %0s while counting, expected %h", value, done,
+                     partial ? "with partial strobes" : "with no strobe", 32'(ops_taken) + offset));
+    note($sformatf("OPS %h after %0d writes %0s while counting", value, done,
+                   partial ? "with partial strobes" : "with no strobe"));
+  endtask
+
+  // ROLLBACKS written at 16 consecutive edges around a refetch, with no strobe and then with
+  // partial strobes
+  task automatic rollback_writes_at_refetch();
+    bit [3:0] strobes [4] = '{4'b1110, 4'b1100, 4'b0110, 4'b1000};
+    bit [31:0] offset;
+    int earliest;
+    int latest;
+    earliest = FOREVER;
+    latest = -FOREVER;
+    axi_write_ok(A_ROLLBACKS, 32'h0);
+    offset = -32'(refetch_count);
+    for (int round = 0; round < 2 * rollback_offsets; round++) begin
+      int x;
+      int counted;
+      int place;
+      int distance;
+      bit [36:0] key;
+      bit [31:0] data;
+      bit [3:0] strobe;
+      bit [31:0] value;
+      place = round % rollback_offsets;
+      strobe = 4'b0000;
+      data = 32'hFFFF_FFFF;
+      if (round >= rollback_offsets) begin
+        strobe = strobes[place % 4];
+        data = (strobe == 4'b1110) ? 32'h0 : rnd();
+      end
+
+      x = add_load(5'(round % 32), region(43) + 48'(round) * 48'h1000 + 48'h40, 2);
+      key = {1'b0, prog[x].base[47:12]};
+      tlb_fault_page[key[35:0]] = 1;
+      tlb_hold[key] = 1;
+      fork
+        run_program();
+        begin
+          while (tlb_hold[key] != 2)
+            @(negedge clk);
+          wait_cycles(4);
+          while (aclk)
+            @(negedge clk);
+          fork
+            begin
+              wait_cycles(2 + place % 2);
+              tlb_hold.delete(key);
+            end
+            begin
+              wait_cycles(2 * (place / 2));
+              counted = refetch_count;
+              axi_write_ok(A_ROLLBACKS, data, strobe);
+            end
+          join
+        end
+      join
+      offset = counter_offset(offset, 32'(counted), data, strobe);
+      distance = wr_taken_edge - refetch_log_cycle[$];
+      if (distance < earliest)
+        earliest = distance;
+      if (distance > latest)
+        latest = distance;
+      axi_get(A_ROLLBACKS, value);
+      if (value != 32'(refetch_count) + offset) begin
+        fail($sformatf("ROLLBACKS %h after a write (strobe %b) taken %0d edges after refetch_valid, expected %h",
+                       value, strobe, distance, 32'(refetch_count) + offset));
+        offset = value - 32'(refetch_count);
+      end
+    end
+    note($sformatf("ROLLBACKS writes taken from %0d to %0d edges after refetch_valid", earliest, latest));
   endtask
 
   task automatic test_random();
@@ -3870,6 +4219,7 @@ module lsu_tb;
     for (int i = 0; i < 4; i++) begin
       refetch_by_cause[i] = 0;
       bank_squashes[i] = 0;
+      l1_rsp_next[i] = 0;
     end
     for (int s = 0; s < 256; s++) begin
       slot_state[s] = FREE;
@@ -3900,6 +4250,8 @@ module lsu_tb;
     rd_state = 0;
     rd_go = 0;
     rd_done = 0;
+    wr_taken_edge = -1;
+    rd_taken_edge = -1;
     b_wait = 0;
     r_wait = 0;
     axi_abort = 0;
