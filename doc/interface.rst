@@ -45,7 +45,8 @@ Clocks and resets
        edge of ``aclk``.
 
 ``rst_n`` resets everything in the ``clk`` domain: dispatch, translations,
-banks, the history buffer state, the fault record and the counters. The core's
+banks and the history buffer state. It clears the fault and write-error records,
+``STATUS.FAULT`` and ``STATUS.WERR``, and the counters, all to zero. The core's
 issue, register-file, TLB and L1 fabric partners are reset with it, so nothing
 outstanding survives on those links. The LSU registers ``rst_n`` once at the
 pin and resets its units from that register, because the pin's 470 ps budget
@@ -75,9 +76,10 @@ After ``rst_n`` the first operation accepted gets sequence number 0.
 Modes
 -----
 
-``scan_en`` selects scan shift; in functional mode it is low. ``scan_in[7:0]``
-and ``scan_out[7:0]`` are the eight chains. Before stitching, ``scan_out`` is
-tied low.
+``scan_en`` selects scan shift; in functional mode it is low. In shift,
+``clk`` and ``aclk`` both run at 100 MHz with their rising edges together.
+``scan_in[7:0]`` and ``scan_out[7:0]`` are the eight chains. Before stitching,
+``scan_out`` is tied low.
 
 Issue link (west)
 -----------------
@@ -415,8 +417,10 @@ field is ignored.
      - RO, W1C
      - bit 0 ``FAULT`` (W1C): the fault record holds a rollback. bit 1
        ``WERR`` (W1C): the write-error record holds an imprecise fault. bit 2
-       ``ROLLBACK`` (RO): a rollback is in progress. bit 3 ``IDLE`` (RO): no
-       operation is held.
+       ``ROLLBACK`` (RO): a rollback is in progress. bit 3 ``IDLE`` (RO): every
+       accepted operation has left the operation table (resolved, and for a
+       store all its write responses returned). Responses to squashed
+       operations may still be outstanding.
    * - 0x0C
      - ``FAULT_INFO``
      - RO
@@ -453,18 +457,25 @@ field is ignored.
    * - 0x2C
      - ``OPS``
      - RW
-     - Operations accepted while ``COUNT_EN``. A write sets it to the written
-       value.
+     - Operations accepted while ``COUNT_EN``. A write replaces the count
+       only in the bytes whose strobe is set.
    * - 0x30
      - ``ROLLBACKS``
      - RW
-     - Refetches raised while ``COUNT_EN``. A write sets it.
+     - Refetches raised while ``COUNT_EN``. A write replaces the count only
+       in the bytes whose strobe is set.
+
+Bits not listed read as zero, and writes to them are ignored. In ``OPS`` and
+``ROLLBACKS`` the bytes whose strobe is clear go on counting during a write,
+so a write with no strobe set changes nothing.
 
 The fault record is written at the refetch, so it holds the final F. The
-write-error record is written when the error response is taken. A later record
-overwrites an earlier one. A W1C write and a new record in the same cycle leave
-the bit set. The fault record and counters live in the ``clk`` domain and keep
-their values through ``aresetn``.
+write-error record is written, and ``WERR`` set, 5 cycles after the error
+response is taken, later while a refetch or an earlier error reads the PC
+table. A later record overwrites an earlier one. A W1C write and a new record
+in the same cycle leave the bit set. The records, ``STATUS.FAULT``,
+``STATUS.WERR`` and the counters live in the ``clk`` domain and keep their
+values through ``aresetn``.
 
 Rollback
 --------
@@ -496,19 +507,22 @@ squashed operation is newly raised at a port. A request already presented
 completes, and its response is dropped.
 
 Restore. The history buffer restores every register written by a load of F or
-younger, youngest load first, one register per cycle with no gap, on
-``rf_wr_*`` with ``rf_wr_restore`` high. The value restored is the one the
-register held before that load wrote it. The history read takes at most four
-cycles from its address register to the restore register, and the first
-restore is raised at edge 7 at the latest. While restores are due, no
-load writeback is raised.
+younger, youngest load first, one register per cycle, on ``rf_wr_*`` with
+``rf_wr_restore`` high. The value restored is the one the register held before
+that load wrote it. The history read takes at most four cycles from its address
+register to the restore register. Each replacement of F holds the restore for
+one cycle. The first restore is raised by edge 7 of the last fault that
+replaced F before it, and a replacement during the restore leaves one cycle
+without a restore. While restores are due, no load writeback is raised.
 
 Refetch. After the last restore, loads older than F complete and write back.
 ``refetch_valid`` is raised once ``refetch_head_seq`` has reached F, so every
 older operation is resolved and has written its register, and never before
 edge 5 of the fault, so the squash is held until every bank has dropped the
-return beats of squashed loads. The core then
-re-issues from ``refetch_pc``, and the next operation accepted gets F.
+return beats of squashed loads. The core then re-issues from ``refetch_pc``,
+and the next operation accepted gets F. At ``refetch_valid`` the issue stage
+drops any operation it is offering, the one exception to the valid rule, and
+offers again from ``refetch_pc``.
 
 Nested faults. A fault older than F that arrives before the refetch replaces F;
 the restore goes on down to the new F, and only one refetch is raised, for the

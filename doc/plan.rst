@@ -432,9 +432,11 @@ returned, a squashed load with a read out when that response comes back). A
 first beat dropped under a held squash returns its credit at once. The top takes
 a credit back itself only for a line that it flushes with no beat sent.
 
-So every reserved line is paid back exactly once. Whenever the block is idle
-(``STATUS.IDLE``), each entry counter in the top must be back at
-``LSU_ENTRIES`` and each beat counter at 4, and an assertion checks this.
+So every reserved line is paid back exactly once. ``STATUS.IDLE`` is set when
+every accepted operation has left the operation table. A squashed load with a
+read out holds its entry credit until its response returns, which may be after
+``STATUS.IDLE`` is set. Once no such response is outstanding, each entry
+counter of an idle block is back at ``LSU_ENTRIES`` and each beat counter at 4.
 
 
 Rollback
@@ -485,11 +487,12 @@ Restore
 The history buffer starts restoring at once. It restores the captured entries at
 or after F, youngest first, one per cycle, on ``rf_wr_*`` with ``rf_wr_restore``
 high. A captured flag per entry, held in flops, lets it find the next youngest
-captured entry every cycle. The read passes four registers: address register
-(loaded at edge 3), macro access, output register and restore register. The
-first restore is therefore on the port at edge 6, one edge inside the bound of
-edge 7, and the stages are pipelined, so one restore follows per cycle with no
-gap. While restores are due no load writeback is raised.
+captured entry every cycle. The read passes the address register, the macro
+access and the restore register, and the stages are pipelined. No pick is made
+in the first cycle of a new ``squash_seq``, so the first restore is on the port
+at edge 6 or 7 of the fault, and a fault that replaces F during the restore
+leaves one cycle without a restore. While restores are due no load writeback is
+raised.
 
 Refetch
 -------
@@ -515,23 +518,28 @@ Throughput
 ==========
 
 A unit-stride operation of 32 bytes is two beats when its base is a multiple of
-16 bytes and three otherwise. One operation and one translation per cycle, with
-the front end handing out two beats per cycle, bound the block at about 2.0
-beats per cycle, against 4 beats per cycle of bank capacity. Consecutive lines
-go to consecutive banks, so each bank is about half loaded, and a steering queue
-of four beats absorbs the two-beat bursts. The requirement is 1.7 beats per
-cycle, which leaves 15% of the bound for TLB tag stalls, page crossings and
-register-port conflicts.
+16 bytes and three when it is unaligned (not a multiple of 16 bytes). The front
+end takes one operation and one translation per cycle, and its expansion
+register hands out up to two beats per cycle, so a two-beat operation leaves it
+in one cycle and a three-beat operation holds it for two. That bounds the block
+at about 2.0 beats per cycle on two-beat operations, 1.5 on three-beat ones and
+1.67 on an even mix of the two, against 4 beats per cycle of bank capacity.
+Consecutive lines go to consecutive banks, so each bank is about half loaded,
+and a steering queue of four beats absorbs the two-beat bursts. The requirement
+is 1.7 beats per cycle, which the bound of the even mix does not reach. Meeting
+it there needs a front end that hands out the third beat of an operation in the
+same cycle as the next operation's beats.
 
-One translation per operation and page, rather than per line, is what makes
-this hold for unaligned streams. A stream based at 16 modulo 32 bytes crosses a
-line on every other operation, and with a translation per line it would need 1.5
+One translation per operation and page, rather than per line, keeps streams that
+cross lines at full rate. A stream based at 16 modulo 32 bytes crosses a line on
+every other operation, and with a translation per line it would need 1.5
 translations per operation, limiting it to 0.667 operations or 1.33 beats per
 cycle.
 
-The ``workload`` run is the sustained stream. It mixes aligned and unaligned
-bases and loads and stores, and rotates its load destinations over all 32
-registers as compiled code does, so the WAW interlock costs it nothing. A
+The ``workload`` run is the sustained stream. The workload run has equal
+shares of loads and stores, and of bases that are and are not a multiple of 16
+bytes. It rotates its load destinations over all 32 registers as compiled code
+does, so the WAW interlock costs it nothing. A
 stream that reuses a register within one load latency waits on the interlock,
 and "Funicular-LSU interface" (Issue link) states that cost.
 
@@ -704,8 +712,8 @@ logic behind it is in reset.
        issue, register-file, TLB and L1 fabric partners are reset with it, so
        nothing outstanding survives on those links. The AXI4-Lite slave holds
        its ready signals low for the duration, because the registers behind it
-       are in the ``clk`` domain, and drops an access in progress without a
-       response. ``CTRL`` keeps its value.
+       are in the ``clk`` domain, and answers an access it has already taken.
+       ``CTRL`` keeps its value.
    * - ``aresetn``
      - Resets the AXI4-Lite slave and ``CTRL``. Traffic goes on undisturbed,
        and the fault record and counters keep their values. The slave's ready
@@ -982,10 +990,10 @@ the top.
    * - Run
      - Stimulus and checks
    * - ``workload``
-     - Sustained unit-stride stream, aligned and unaligned bases, loads and
-       stores, destinations over all 32 registers, random ``tlb_req_ready``.
-       Prints ``FIGURE beats_per_cycle``, at least 1.7. Gives the activity for
-       power.
+     - Sustained unit-stride stream with the mix of Throughput above,
+       destinations over all 32 registers, random ``tlb_req_ready``. Prints
+       ``FIGURE beats_per_cycle`` against the 1.7 requirement. Gives the
+       activity for power.
    * - ``strided``
      - Strided operations, including negative strides, page crossings and
        stride zero.

@@ -191,7 +191,7 @@ The history buffer is addressed by the full 8-bit sequence number.
 
 The three macros share one address, enable and write strobe. A capture writes
 at edge a+2 with its control from the capture stage. A restore read goes
-through two registers, one restore per cycle with no gap:
+through two registers, one restore per cycle:
 
 .. list-table:: Restore read picked at edge t
    :header-rows: 1
@@ -215,10 +215,12 @@ one cycle when a writeback read was issued at the edge before, because that
 writeback's capture would meet the restore read on the macros. The address
 register is therefore loaded at edge 4 after a fault at the earliest, or 5
 when a writeback read was just issued, and the first restore is on
-``rf_wr_*`` at edge 6 or 7, inside the bound of edge 7. An assertion in
-``lsu_history`` checks the read age in the macro stage, a second that a
-capture and a restore read never present to the macros in one cycle, and a
-third that the sequence number read back from ``u_meta`` is the one addressed.
+``rf_wr_*`` at edge 6 or 7. A fault that replaces F makes a new
+``squash_seq``, so each replacement holds the restore for one cycle. An
+assertion in ``lsu_history`` checks the read age in the macro stage, a second
+that a capture and a restore read never present to the macros in one cycle,
+and a third that the sequence number read back from ``u_meta`` is the one
+addressed.
 
 Captured flags
 ~~~~~~~~~~~~~~
@@ -370,10 +372,13 @@ Write errors
 
 A ``werr_valid`` pulse of bank n (the lowest bank if several pulse together) is
 loaded into a pending register with its sequence number and bank. Its PC is read
-on ``pc_rd_*`` when no refetch read needs the port, and the record is then
-written into ``WERR_INFO`` and ``WERR_PC_*`` and ``STATUS.WERR`` is set. A
-newer write error replaces a pending one, since the later record overwrites the
-earlier one anyway.
+on ``pc_rd_*`` when no refetch read needs the port. The read takes the sequence
+number and bank along in registers of its own, and its answer always writes the
+record into ``WERR_INFO`` and ``WERR_PC_*`` and sets ``STATUS.WERR``. A newer
+write error replaces one still pending, since the later record overwrites the
+earlier one anyway, and gets a read of its own when the port is free. Both the
+pending and the reading sequence numbers hold ``base_seq`` back, so the PC slot
+being read is not reused.
 
 Registers
 ---------
@@ -405,8 +410,10 @@ is a synchronous path of one ``clk`` period and there are no synchronizers.
   on its rising edge only, so each write takes effect exactly once, one ``clk``
   edge after the handshake.
 
-A write to ``OPS`` or ``ROLLBACKS`` in the cycle of a count replaces the count.
-A W1C write to ``STATUS`` in the cycle of a new record leaves the bit set.
+A write to ``OPS`` or ``ROLLBACKS`` replaces the count only in the bytes whose
+strobe is set. The other bytes go on counting, so a write with no strobe set
+changes nothing. A W1C write to ``STATUS`` in the cycle of a new record leaves
+the bit set.
 
 Resets
 ~~~~~~
@@ -437,14 +444,16 @@ synthesis script passes on to their flops.
      - AXI4-Lite ready, response and request registers, ``CTRL`` (``COUNT_EN``
        back to 1)
      - Everything in the ``clk`` domain
-   * - ``core_reset_n`` seen at an ``aclk`` edge
+   * - ``core_reset_n`` or the ``rst_n`` pin low at an ``aclk`` edge
      - Nothing. No ready is raised at that edge, and no request to the
        ``clk`` domain is raised.
      - Responses already owed, ``CTRL``
 
-The slave samples ``core_reset_n`` at its own edges. The register is on
-``clk`` and every ``aclk`` edge is a ``clk`` edge, so this is an ordinary
-synchronous path. While the reset is low the slave raises no ready, but a
+The slave samples ``core_reset_n`` and the ``rst_n`` pin at its own edges.
+The register shows the reset one ``clk`` edge after the pin, so at an ``aclk``
+edge where the pin is first sampled low only the pin keeps a ready from rising.
+Both are timed on ``clk`` and every ``aclk`` edge is a ``clk`` edge, so these
+are ordinary synchronous paths. While the reset is low the slave raises no ready, but a
 transfer it has already taken is answered, because its master is not in reset.
 A write taken at an edge where the reset is low raises no request, so a write to
 ``STATUS``, ``OPS`` or ``ROLLBACKS`` is lost, while a write to ``CTRL`` takes

@@ -694,9 +694,8 @@ Sizes
    * - Store data read ports
      - 2
      - Store beats average up to one per cycle, in pairs. With one port the
-       ``workload`` run falls from 1.75 to 1.73 beats per cycle, and a
-       round robin of both ports over all four banks gives no more than the
-       split by bank parity.
+       ``workload`` run is slower, and a round robin of both ports over all
+       four banks gives no more than the split by bank parity.
    * - Credit counters
      - 6 bits
      - Cover ``LSU_ENTRIES`` up to 32.
