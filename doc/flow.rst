@@ -47,9 +47,16 @@ Running it
    * - ``make floorplan-top``, ``place-top``, ``report-top``, ``cts-top``,
        ``grt-top``, ``route-top``, ``final-top``, ``gds-top``
      - the same stages for the top, on the bank's views
+   * - ``make handoff-sdc``
+     - ``build/<block>/handoff/<block>.<mode>.<corner>.sdc``: static SDC of
+       each level, mode (func, shift) and corner, from the final database
+   * - ``make check-handoff-sdc``, ``make test-check-handoff-sdc``
+     - each static SDC read on its own must give the worst setup and hold
+       slacks of the project's SDC (all paths, from inputs, to outputs)
+       within 0.5 ps, and the check is seen to reject two spoiled files
    * - ``make views``
-     - ``build/handoff``: GDS, netlist and SPEF of both levels, their SDC,
-       and the bank's LEF and Liberty views
+     - ``build/handoff``: GDS, netlist and SPEF of both levels, their static
+       SDC, and the bank's LEF and Liberty views
    * - ``make ci-flow-bank``
      - the bank through global placement, with the flow checks below
    * - ``make check-floorplan-bank``
@@ -652,3 +659,19 @@ flops on them.
 ``make test-check-floorplan`` spoils a placed bank (one macro turned to ``R0``,
 one L1 pin moved west, by ``tests/cases/spoil_floorplan.tcl``) and passes only
 if the check rejects it.
+
+Hand-off SDC
+------------
+
+The project's SDC counts each port budget from the clock arrival at a
+reference register of the layout (``at_mean_arrival`` from the sign-off
+command's SDC library), which another timer cannot evaluate.
+``flow/lib/handoff_sdc.tcl`` therefore reads the final database, its SPEF and
+the project's SDC at one corner, writes the constraints with ``write_sdc``,
+and replaces every ``-reference_pin`` by its number. OpenSTA applies the late
+clock arrival at the reference pin to a ``-max`` delay and the early one to a
+``-min`` delay, for inputs and outputs alike, so an input delay gains that
+arrival and an output delay loses it. The clocks stay propagated. The budgets
+then differ by corner, hence one file per corner. The check reads each file
+alone on the same database and compares worst slacks with those of the
+project's SDC.

@@ -218,21 +218,65 @@ eco-top: build/lsu_top/5_2_eco.odb
 final-top: build/lsu_top/final.odb
 gds-top: build/lsu_top/final.gds
 
-# Hand-off set for chip integration, gathered in build/handoff: GDS, netlist, SPEF and SDC
-# of both levels, and the bank's LEF and Liberty views.
+# Static SDC of each level, mode and corner, written from the final database with the port
+# budgets as plain delays (flow/lib/handoff_sdc.tcl), and its check: it must read on its
+# own and give the worst slacks of the project's SDC.
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SDC = $(foreach block,lsu_bank lsu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	build/$(block)/handoff/$(block).$(mode).$(corner).sdc)))
+
+define handoff_sdc
+build/$(1)/handoff/$(1).$(2).$(3).sdc: build/$(1)/final.odb build/$(1)/final.spef \
+		flow/lib/handoff_sdc.tcl flow/lib/handoff_sdc_slack.tcl sdc/$(1).$(2).sdc sdc/lsu_common.sdc
+	BLOCK=$(1) BUILD_DIR=build/$(1) MODE=$(2) CORNER=$(3) $$(FLOW_ENV) \
+	  $$(OPENROAD) -log build/$(1)/logs/handoff_$(2)_$(3).log flow/lib/handoff_sdc.tcl
+endef
+$(foreach block,lsu_bank lsu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc,$(block),$(mode),$(corner))))))
+
+.PHONY: handoff-sdc check-handoff-sdc test-check-handoff-sdc
+handoff-sdc: $(HANDOFF_SDC)
+
+check-handoff-sdc: $(HANDOFF_SDC)
+	@fails=0; \
+	for file in $(HANDOFF_SDC); do \
+	  name=$$(basename $$file .sdc); block=$${name%%.*}; rest=$${name#*.}; \
+	  BLOCK=$$block BUILD_DIR=build/$$block MODE=$${rest%%.*} CORNER=$${rest#*.} $(FLOW_ENV) \
+	    $(OPENROAD) scripts/check_handoff_sdc.tcl > $$file.check.log 2>&1 || fails=$$((fails + 1)); \
+	  grep '^check-handoff-sdc' $$file.check.log || { echo "check-handoff-sdc: FAIL, no result for $$file"; fails=$$((fails + 1)); }; \
+	done; \
+	test $$fails -eq 0
+
+# The check must reject a hand-off SDC that sources another file, and one whose input hold
+# budgets are 30 ps short.
+test-check-handoff-sdc: build/lsu_bank/handoff/lsu_bank.func.slow.sdc
+	{ echo "source sdc/lsu_common.sdc"; cat $<; } > build/lsu_bank/handoff/spoiled_source.sdc
+	awk '$$1 == "set_input_delay" && / -min / { $$2 = $$2 - 30 } { print }' $< \
+	  > build/lsu_bank/handoff/spoiled_hold.sdc
+	@for spoiled in source hold; do \
+	  if BLOCK=lsu_bank BUILD_DIR=build/lsu_bank MODE=func CORNER=slow \
+	      SDC=build/lsu_bank/handoff/spoiled_$$spoiled.sdc $(FLOW_ENV) \
+	      $(OPENROAD) scripts/check_handoff_sdc.tcl | grep '^check-handoff-sdc: FAIL'; then \
+	    echo "test-check-handoff-sdc: PASS, the SDC spoiled by $$spoiled was rejected"; \
+	  else \
+	    echo "test-check-handoff-sdc: FAIL, the SDC spoiled by $$spoiled passed"; exit 1; \
+	  fi; \
+	done
+
+# Hand-off set for chip integration, gathered in build/handoff: GDS, netlist, SPEF and the
+# static SDC of both levels, and the bank's LEF and Liberty views.
 HANDOFF = build/handoff
-views: $(BANK_VIEWS) $(foreach block,lsu_bank lsu_top,build/$(block)/final.gds build/$(block)/final.v \
+views: $(BANK_VIEWS) $(HANDOFF_SDC) $(foreach block,lsu_bank lsu_top,build/$(block)/final.gds build/$(block)/final.v \
 		build/$(block)/final.spef)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BANK_VIEWS) $(HANDOFF)/
+	cp $(BANK_VIEWS) $(HANDOFF_SDC) $(HANDOFF)/
 	for block in lsu_bank lsu_top; do \
 	  for file in final.gds final.v final.spef; do \
 	    cp build/$$block/$$file $(HANDOFF)/$$block.$${file#final.}; \
 	  done; \
-	  cp sdc/$$block.func.sdc sdc/$$block.shift.sdc $(HANDOFF)/; \
 	done
-	cp sdc/lsu_common.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 # CI: the bank through global placement, stopping on an unconstrained endpoint, an SDC

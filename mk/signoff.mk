@@ -33,7 +33,8 @@ SIGNOFF_TOP_STAGES ?= synth-top floorplan-top place-top scan-top cts-top grt-top
 SIGNOFF_LEVELS ?= lsu_bank lsu_top
 SIGNOFF_LAYOUT_CHECKS ?= check-floorplan-bank check-floorplan-bank-scan test-check-floorplan \
 	scan-sim-bank test-scan-sim-bank scan-sim-top test-scan-sim-top check-flat-timing \
-	check-utilization-bank check-utilization-top check-channels check-slvt-bank check-slvt-top
+	check-utilization-bank check-utilization-top check-channels check-slvt-bank check-slvt-top \
+	check-handoff-sdc test-check-handoff-sdc
 SIGNOFF_OTHER_CHECKS ?= four-state test-four-state check-withdrawn test-check-withdrawn \
 	test-check-flat-timing test-check-utilization test-check-channels test-check-slvt
 
