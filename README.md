@@ -45,7 +45,7 @@ the clean build of f3033c8.
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
 | Clock, top | the same | b76b95b routed, without the ECO stage: setup -51.6 ps at SS on 82 of 31,218 endpoints (worst `u_bank0/werr_valid` to `base_seq[4]_reg`), hold -17.1 ps at FF on 543, **missed**; 39 to 47 ps of it is the banks' clock arriving late, which 0a5d85a allows for, not yet built | `runs/release_b76b95b.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -61.8 ps (from `u_bank0/werr_valid_reg`, 10.2 ps worse than through the bank's view), func fast hold -9.8 ps (into `u_bank0`), both shift runs met, **missed** | `make check-flat-timing` on b76b95b routed without the ECO stage |
-| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.76 (1.75 before commit 9f9223e) | workload run on the RTL of a2877bf |
+| Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.62 on equal shares of loads and stores and of bases that are and are not a multiple of 16 bytes, **missed**: a three-beat operation holds the expansion register for two cycles, which bounds the mix at 1.67 | workload run on the RTL of 9b4c8a3 |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
