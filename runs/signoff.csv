@@ -1,6 +1,6 @@
 name,figure,value
-lsu_bank,bench_beats_per_cycle,1.75
-lsu_bank,bench_cycles,3422
+lsu_bank,bench_beats_per_cycle,1.62
+lsu_bank,bench_cycles,4613
 lsu_bank,bench_waw_beats_per_cycle,0.51
 lsu_bank,cell_area_um2,5971.82
 lsu_bank,core_area_um2,11335.8
@@ -9,7 +9,7 @@ lsu_bank,excepted_endpoints,0
 lsu_bank,exceptions,2
 lsu_bank,hold_slack_ns,0.007801
 lsu_bank,period_ns,1.176
-lsu_bank,power_mw,24.6749
+lsu_bank,power_mw,24.2631
 lsu_bank,setup_slack_ns,0.006041
 lsu_bank,synth_cells,31298
 lsu_bank,timed_endpoints,31356
