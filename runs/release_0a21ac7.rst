@@ -1,0 +1,88 @@
+Build of 0a21ac7 from an empty folder: the repaired RTL, the bank signed off again
+==================================================================================
+
+The machine came with an empty build folder again. The RTL repairs of this
+round (commit 9b4c8a3: AXI4-Lite readies in core reset, the write-error record
+under a stream of errors, counter writes with partial strobes) touch only the
+top's units, so the bank's sources are those of b76b95b. A clean clone of
+8e81df6 started the bank's stages at 16:29 with ``THREADS=14``, one make call
+per stage; it was moved to 0a21ac7 before the top's stages, which ran the same
+way with ``FINAL_INPUT_lsu_top=5_route`` (the ECO stage left out, as on
+b76b95b). CI ran beside the bank's routing (``make ci`` on a clean clone of
+0a21ac7: 19 of 19 steps passed in 1,714 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - bank synthesis, floorplan, placement, scan
+     - 26 s, 29 s, 378 s, 6 s
+     - 31,298 cells, as on b76b95b
+   * - bank clock tree, global routing
+     - 284 s, 483 s
+     - setup +12.9 ps at SS, hold +5.4 ps at FF on global routes
+   * - bank detailed routing
+     - 3,599 s (14 threads, beside CI)
+     - markers 16,256, 2,619, 1,735, 60, 6, 4, 4 and 0 after iterations 0 to
+       7, the same as on b76b95b
+   * - bank final, GDS, views
+     - 128 s, 8 s, 173 s
+     - setup +6.3 ps at SS, hold +3.0 ps; 85 minutes from an empty folder to
+       the views
+   * - top synthesis, floorplan, placement, scan
+     - 44 s, 66 s, 481 s, 11 s
+     - 49,143 cells at synthesis (48,970 on b76b95b)
+   * - top clock tree
+     - 1,660 s
+     - 1,997 hold buffers (3,788 on b76b95b); setup -33.9 ps (TNS -34.3 ps)
+       at SS, hold +5.9 ps at SS and +2.5 ps at FF
+
+The clock stage is the first with the allowance that 0a5d85a took from the
+extracted b76b95b top (15.2 ps at slow, 18.0 ps at fast):
+
+.. code-block:: text
+
+   tree: slow, bank clk pins 382.8 ps, allowance 15.2 ps, bank insertion 302.6 ps, top registers 536.0 ps
+   tree: fast, bank clk pins 216.9 ps, allowance 18.0 ps, bank insertion 169.0 ps, top registers 304.7 ps
+   tree: slow, registers of clk 704.0 ps, of aclk 742.2 ps, of the banks 698.6 ps routed
+   tree: fast, registers of clk 391.5 ps, of aclk 384.8 ps, of the banks 402.9 ps routed
+
+Bank sign-off
+-------------
+
+``signoff run signoff/lsu_bank.toml -j 4`` on the bank of this build ended in
+``SIGNOFF FAIL`` with 26 items passed and only ``record`` failed: the bench
+figures it keeps in ``runs/signoff.csv`` came from the old workload mix
+(``fail bench_beats_per_cycle: 1.62, recorded as 1.75``, ``fail
+bench_cycles: 4613, recorded as 3422``). The same run with ``--record``
+wrote the new figures and ended in ``SIGNOFF PASS lsu_bank: 26 passed`` with
+setup +6.0 ps, hold +7.8 ps, 24.26 mW (24.67 mW with the old workload's
+activity) and 306,910 um of wire, the bank's figures of b76b95b.
+
+Hand-off SDC of the bank
+------------------------
+
+``flow/lib/handoff_sdc.tcl`` wrote the bank's static SDC for both modes at
+the slow, typical and fast corners from its final database, 1,596 port
+delays resolved in each. ``scripts/check_handoff_sdc.tcl`` read each alone
+and matched the worst slacks of the project's SDC within 0.001 ps, for
+example:
+
+.. code-block:: text
+
+   check-handoff-sdc: lsu_bank func slow, worst max all slack -3.271, with the project's SDC -3.272
+   check-handoff-sdc: lsu_bank func fast, worst min all slack 6.621, with the project's SDC 6.621
+   check-handoff-sdc: lsu_bank shift fast, worst min all slack 8.340, with the project's SDC 8.340
+
+``make test-check-handoff-sdc`` saw the check reject a copy with a
+``source`` line and a copy with its input hold budgets 30 ps short. The
+-3.3 ps of setup in this session against sign-off's +6.0 ps is the
+project's own timing session, not sign-off's; the two were not reconciled.
+
+A first version of the script added the reference arrival to output delays
+and took the early arrival for ``-max``; on the bank's clock-tree database it
+read -79.5 ps against -25.9 ps. The timer applies the late arrival to a
+``-max`` delay and the early one to a ``-min`` delay for inputs and outputs
+alike, and an output delay loses it.

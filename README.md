@@ -16,25 +16,30 @@ SRAM release without the withdrawn `fakeram7_256x256`.
 
 **Status: not signed off.** The bank is signed off: the clean builds of
 commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8, b58af8a,
-12c7c11 and b76b95b, the last three built from an empty folder, each end
-their `signoff run signoff/lsu_bank.toml` in `SIGNOFF PASS` with the same
-figures. The top is not. Its latest sign-off run is on the clean build of
-b76b95b (`runs/release_b76b95b.rst`), the first from an empty folder to reach
-the top's sign-off run on the current RTL. That build left the top's ECO
-stage out, since with it the build is longer than a working session, so its
-final stage read the routed database. Detailed routing ended with no marker,
-and sign-off's routing and LVS items pass. The run passes IR drop (1.34% on
+12c7c11, b76b95b and 0a21ac7, the last four built from an empty folder, each
+end their `signoff run signoff/lsu_bank.toml` in `SIGNOFF PASS` with the same
+timing (setup +6.0 ps, hold +7.8 ps); the run on 0a21ac7's bank
+(`runs/release_0a21ac7.rst`) recorded the bench figures of the restored
+workload. The top is not signed off, and its layout is behind its RTL. Commit
+9b4c8a3 mended three faults of the top's RTL (AXI4-Lite readies in core
+reset, the write-error record under a stream of errors, counter writes with
+clear strobes), each with a testbench case that fails on the RTL before it.
+The build of 0a21ac7 took that RTL through the top's clock stage; its global
+routing stage was still in its first slew repair after 95 minutes (29 minutes
+for the whole stage on b76b95b) when the session's runs ended, so no layout of
+the repaired top has been routed or judged. The top's latest sign-off run is
+on the clean build of b76b95b (`runs/release_b76b95b.rst`), before the RTL
+repairs and without the ECO stage. It passed routing, LVS, IR drop (1.34% on
 VDD, 1.40% on VSS), the grid, size, rtl, equiv, gatesim, power, mutants and
-DRC on the 180 of 900 windows its deck ran, and misses setup (-51.6 ps at SS) and hold (-17.1 ps at FF) and the slew
-limit (45 pins). An endpoint-by-endpoint comparison of global routes with the
-extracted wires (`scripts/correlate.tcl`) traced the misses to the clock at
-the bank boundary: the top's register tree extracts 22.5 ps faster than the
-clock stage's estimate at slow and 11.9 ps at fast, while the banks' trunk
-extracts close to it, so the banks' registers ended 39 to 47 ps after the
-top's. Commit 0a5d85a balances the banks to the extracted trunk instead; no
-build has run with it yet. The ECO stage, which repairs on extracted wires
-before the top's final stage (`doc/flow.rst`), has not yet run to its end on
-a routed top.
+DRC on the 180 of 900 windows its deck ran, and missed setup (-51.6 ps at SS),
+hold (-17.1 ps at FF) and the slew limit (45 pins). An endpoint-by-endpoint
+comparison of global routes with the extracted wires (`scripts/correlate.tcl`)
+traced the timing misses to the clock at the bank boundary, which the
+allowance of 0a5d85a corrects; 0a21ac7's clock stage is the first to carry
+it. The ECO stage, which repairs on extracted wires before the top's final
+stage (`doc/flow.rst`), has not yet run to its end on a routed top. The
+sustained throughput misses its target on the restored workload mix (1.62
+against 1.7 beats per cycle).
 Figures in the table name their runs; those without a run named come from
 the clean build of f3033c8.
 
@@ -43,11 +48,11 @@ the clean build of f3033c8.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | b76b95b routed, without the ECO stage: setup -51.6 ps at SS on 82 of 31,218 endpoints (worst `u_bank0/werr_valid` to `base_seq[4]_reg`), hold -17.1 ps at FF on 543, **missed**; 39 to 47 ps of it is the banks' clock arriving late, which 0a5d85a allows for, not yet built | `runs/release_b76b95b.rst` |
+| Clock, top | the same | b76b95b (RTL before 9b4c8a3) routed, without the ECO stage: setup -51.6 ps at SS on 82 of 31,218 endpoints (worst `u_bank0/werr_valid` to `base_seq[4]_reg`), hold -17.1 ps at FF on 543, **missed**; 39 to 47 ps of it is the banks' clock arriving late, which 0a5d85a allows for, not yet built | `runs/release_b76b95b.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -61.8 ps (from `u_bank0/werr_valid_reg`, 10.2 ps worse than through the bank's view), func fast hold -9.8 ps (into `u_bank0`), both shift runs met, **missed** | `make check-flat-timing` on b76b95b routed without the ECO stage |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.62 on equal shares of loads and stores and of bases that are and are not a multiple of 16 bytes, **missed**: a three-beat operation holds the expansion register for two cycles, which bounds the mix at 1.67 | workload run on the RTL of 9b4c8a3 |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
-| History read bound | 4 cycles, one restore per cycle | first restore at edge 6, no gaps | history run |
+| History read bound | 4 cycles, one restore per cycle | first restore at edge 6, then one per cycle; each replacement of F holds the restore for one cycle | history run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | `signoff run --only mutants` on 7d3cf25's bench |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_3fb8fd5.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
@@ -87,7 +92,11 @@ banks' `disp_credit` (commit 9f9223e), the worst path of the routed top on
 the clean build of f3033c8 at -75.6 ps. The return ports read the buffer
 heads through one shared select per bank (commit a2877bf), with the size
 check missed and 3,781 synthesized cells in front of the image words as its
-reason.
+reason. Commit 9b4c8a3 mended three functional faults, each with a
+testbench case that fails before it as its reason: the AXI4-Lite readies
+also take the `rst_n` pin, the PC read of a write error keeps its own
+sequence number and bank (an eighth holder of `base_seq`), and the counters
+keep counting in the bytes whose strobe is clear.
 
 ## What is closed and what is open
 
@@ -97,9 +106,10 @@ table, two Murphi models, the RTL of both levels at full size, the testbench
 both modes at both levels, scan stitching with a shift simulation of every
 chain, the run-time platform without the withdrawn shape and its check, the
 four-state check, the project's own checks (flat timing, utilization,
-channels, SLVT share), each seen to fail on a bad input, the landing checks in
-CI with coverage, and the bank: built from a clean checkout by `make signoff`
-through routing, GDS and views, and signed off (bank run 12).
+channels, SLVT share, hand-off SDC), each seen to fail on a bad input, the
+landing checks in CI with coverage, and the bank: built from a clean checkout
+through routing, GDS and views, signed off (bank run 12, and again on
+0a21ac7), with its static hand-off SDC checked.
 
 Open, with figures in `signoff/pending` or the runs table:
 
@@ -124,12 +134,14 @@ Open, with figures in `signoff/pending` or the runs table:
 - The whole design is about 174,200 cells against the planned 107,000. The
   top's own logic, 44,504 cells at synthesis of 3a09d8c (commits 4578f56 to
   a2877bf, less the inverter-at-D mapping that sign-off's `rtl` check
-  rejected, `runs/top_size_steer.rst`), is within the size check's 45,000. The 16 return images and two
-  store data read ports are what hold the workload at 1.76 beats per cycle,
-  so cutting them costs the throughput requirement.
+  rejected, `runs/top_size_steer.rst`), is within the size check's 45,000.
+  The 16 return images and two store data read ports serve the throughput
+  requirement, so cutting them costs throughput that is already short.
 - `runs/signoff.csv` holds the top's figures of the b76b95b sign-off run
   without the ECO stage (`--record`), among them 142.97 mW of power and
-  776,307 um of wire; the next complete build is compared with them.
+  776,307 um of wire, and the bank's of 0a21ac7; the top's bench figures
+  there are of the old workload mix, so the next top sign-off run fails its
+  `record` item until it records again.
 - The chains are stitched by location alone. 8,721 of the 9,559 scan links
   with less than 18 ps of hold slack at FF on 3a09d8c join flops clocked
   within 10 ps of each other, so a chain order by clock leaf would save
@@ -144,7 +156,18 @@ Open, with figures in `signoff/pending` or the runs table:
   rule of nothing new of a squashed operation from edge 5. The top drops the
   beat, since its refetch comes at edge 6 (`doc/model.rst`). The RTL was not
   changed.
-- The workload figure, 1.76, sits close to the 1.7 floor.
+- Throughput: the workload run, with equal shares of loads and stores and
+  of bases that are and are not a multiple of 16 bytes, gives 1.62 beats per
+  cycle against 1.7 (9b4c8a3). The front end's expansion register hands out
+  at most two beats per cycle, so a three-beat operation holds it for two
+  cycles and the even mix is bounded at 1.67 (`doc/plan.rst`, Throughput).
+  Meeting the target needs a front end that hands out the third beat with
+  the next operation's beats; no such change has been tried.
+- The repaired RTL of 9b4c8a3 has no routed layout yet: the top of 0a21ac7
+  stopped in global routing (`runs/release_0a21ac7.rst`), whose first slew
+  repair ran far longer than on b76b95b for a cause not yet found. The top's
+  static hand-off SDC has therefore not been written; the bank's has, and
+  its check passes.
 
 ## Building and testing
 
@@ -185,7 +208,11 @@ eight hours.
 A stopped
 build resumes from the build folder's finished stages, since each stage is
 redone only when its sources' content changes.
-`make views` gathers the hand-off set in `build/handoff`.
+`make views` gathers the hand-off set in `build/handoff`, with a static SDC
+for each level, mode and corner written from the final databases (`make
+handoff-sdc`); `make check-handoff-sdc` reads each alone and compares its
+worst slacks with those of the project's SDC, and `make
+test-check-handoff-sdc` sees the check reject two spoiled files.
 
 Other targets: `make sim` and `make sim-seeds` (all testbench runs), `make
 model` (the Murphi models, outside CI), `make synth-bank place-bank
