@@ -189,7 +189,7 @@ the first such fault of a rollback the bench checks:
 * the first restore is sampled at edge 8 at the latest (raised at edge 7) when
   there is a write to restore;
 * restores follow one per cycle with no gap while writes of loads at or after
-  the fault are still to be restored;
+  the F of the burst's first restore are still to be restored;
 * ``refetch_valid`` is first sampled at edge 6 of F's own fault at the earliest
   (raised at edge 5), when F's cause is a TLB fault or a read error.
 
@@ -624,3 +624,9 @@ dropped one cycle after it is raised is still taken, because the top selects a
 fault in the cycle it appears and then holds the squash itself. A killed beat in
 a bank's return queue that waits for a return credit before it is dropped only
 delays later beats, and the interface sets no bound on that delay.
+
+The restore gap check has a known weakness. The interface lets a fault that
+replaces F during the restore leave one cycle without a restore, but the check
+fails on a gap while writes at or after the F of the burst's first restore are
+still due, whatever replaced F since. No run has met that case, so the check
+has not failed on a legal gap. It has not been changed to allow one either.
