@@ -539,9 +539,9 @@ cycle.
 The ``workload`` run is the sustained stream. The workload run has equal
 shares of loads and stores, and of bases that are and are not a multiple of 16
 bytes. It rotates its load destinations over all 32 registers as compiled code
-does, so the WAW interlock costs it nothing. A
-stream that reuses a register within one load latency waits on the interlock,
-and "Funicular-LSU interface" (Issue link) states that cost.
+does, so the WAW interlock costs it nothing. A stream that reuses a register
+within one load latency waits on the interlock, and "Funicular-LSU interface"
+(Issue link) states that cost.
 
 
 .. include:: plan_front.rst

@@ -275,6 +275,26 @@ fill, and utilization counts cells, taps and macros over the core.
      - 0 after 12 iterations
      - 11,166 (76.9%)
      - ``release_b76b95b.rst``
+   * - 22
+     - bank, clean build of 8e81df6 (bank sources as 0a21ac7) from an empty folder, 14 threads
+     - sign-off, ``SIGNOFF PASS``; setup and hold are sign-off's
+     - +6.0
+     - 0
+     - +7.8
+     - 0
+     - 0 after 8 iterations
+     - 5,972
+     - ``release_0a21ac7.rst``
+   * - 23
+     - top, clean build of 0a21ac7 (RTL of 9b4c8a3), 14 threads
+     - clock tree; global routing still in its first slew repair after 95 minutes when the session's runs ended
+     - -33.9
+     - -34
+     - +2.5
+     - 0 (probe of its initial global route)
+     - not run
+     - not recorded
+     - ``release_0a21ac7.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 
