@@ -86,3 +86,43 @@ and took the early arrival for ``-max``; on the bank's clock-tree database it
 read -79.5 ps against -25.9 ps. The timer applies the late arrival to a
 ``-max`` delay and the early one to a ``-min`` delay for inputs and outputs
 alike, and an output delay loses it.
+
+The top's global routing stage
+------------------------------
+
+The stage started at 18:31. Its global route ended without overflow and wrote
+the before-repair summary by 18:40:
+
+.. code-block:: text
+
+   slow   setup wns   -293.7 tns    -32035.5   hold wns   -29.9 tns    -222.7 ps
+   fast   setup wns    164.6 tns         0.0   hold wns   -52.6 tns   -6968.7 ps
+
+(b76b95b: -71.1 ps of setup and -4.6 ps of hold before repair). A probe
+session on the same clock-stage database, with global parasitics, put the
+worst path on an unbuffered bank output:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+       11   54.1  282.5  476.5  861.0 ^ u_bank3/fault_seq[1] (lsu_bank)
+        5    5.7  238.2  458.2 1319.2 v _70483_/Y (INVx1_ASAP7_75t_R)
+   ...
+                             -293.7   slack (VIOLATED)
+
+which is slew repair's work, not a fault of the new RTL. The stage then sat in
+its slew repair: a stack sample at 95 minutes showed
+``rsz::RepairDesign::makeRepeater`` calling ``ensureWireParasitic``, which
+reroutes the dirty nets through ``grt::FastRouteCore::mazeRouteMSMD`` after
+every repeater. A second probe ran the stage's script up to its repairs with
+``repair_design -verbose`` from 20:16; the first repair (``scan_en``'s case
+taken off) passed 58,000 of its 64,525 drivers in eight minutes with 1,088
+buffers, then added nothing to its progress line for more than 25 minutes.
+The cause is not found. On b76b95b the whole stage took 29 minutes with 688
+slew buffers. A likely next step is to find the drivers repaired in that last
+stretch (``-verbose`` with a finer report) and to repair them on placement
+parasitics in the clock stage, where each repeater does not reroute.
+
+The session's runs ended with the stage unfinished, so the repaired top was
+not routed, its final stage, GDS, static hand-off SDC and sign-off run were
+not made, and the b76b95b top keeps the latest figures of the top.
