@@ -72,3 +72,9 @@ set detailed_placement_options {-max_displacement {2000 400}}
 # all and 13 ps more setup after the stage (runs/top_hold_buffers.rst). The ECO stage
 # repairs hold again on extracted wires at both corners.
 set hold_margin 4
+
+# The scan_en tree, held by case analysis, reached 1.83 ns of slew in run F1, since repair
+# skipped it, so repair takes the case off these ports in the clock and global routing
+# stages. Slew repair keeps a margin (%) below the Liberty limit, as in the bank.
+set case_repair_ports {scan_en}
+set slew_margin 25

@@ -481,3 +481,14 @@ foreach tie_master [list $tie_low $tie_high] {
   repair_tie_fanout -separation 0.5 $library/$tie_master/$port
 }
 legalize
+
+# Slew repair on placement parasitics, with the case taken off scan_en and then with it
+# held, so that the global routing stage has little left. There each repeater reroutes its
+# nets, and on 0a21ac7 its first repair, with the case off, had not ended after 95 minutes.
+# Here the same repair (463 slew violations) takes about a minute.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $case_repair_ports]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $case_repair_ports]
+repair_design -slew_margin $slew_margin
+legalize
