@@ -111,17 +111,52 @@ worst path on an unbuffered bank output:
                              -293.7   slack (VIOLATED)
 
 which is slew repair's work, not a fault of the new RTL. The stage then sat in
-its slew repair: a stack sample at 95 minutes showed
+its slew repair: stack samples at 80 and 92 minutes showed
 ``rsz::RepairDesign::makeRepeater`` calling ``ensureWireParasitic``, which
 reroutes the dirty nets through ``grt::FastRouteCore::mazeRouteMSMD`` after
 every repeater. A second probe ran the stage's script up to its repairs with
 ``repair_design -verbose`` from 20:16; the first repair (``scan_en``'s case
 taken off) passed 58,000 of its 64,525 drivers in eight minutes with 1,088
-buffers, then added nothing to its progress line for more than 25 minutes.
-The cause is not found. On b76b95b the whole stage took 29 minutes with 688
-slew buffers. A likely next step is to find the drivers repaired in that last
-stretch (``-verbose`` with a finer report) and to repair them on placement
-parasitics in the clock stage, where each repeater does not reroute.
+buffers, then added nothing to its progress line for more than 20 minutes, until it
+was stopped.
+On b76b95b the whole stage took 29 minutes with 688 slew buffers.
+
+The clock stage repairs slew only with the case held, so the nets that case
+analysis holds (``scan_en``'s tree) wait for the global routing stage, where
+every repeater reroutes. A probe on the clock-stage database repaired slew
+on placement parasitics as that stage's first repair does (case taken off,
+then held, 25% margin): 463 violations, 753 buffers in 359 nets, 55 s, and
+setup fell from -33.9 to -56.0 ps on placement parasitics. The global routing
+stage, run unchanged on that database with 8 threads, then started from
+-69.3 ps of setup and -17.3 ps of hold (against -293.7 and -52.6 ps), found
+174 and 2 slew violations (288 buffers) and was through its slew repair in
+about 8 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 174 slew violations.
+   [INFO RSZ-0038] Inserted 288 buffers in 160 nets.
+   [INFO RSZ-0034] Found 2 slew violations.
+       final |       0 |     673 |      117 |     10 |    47 |    +0.0% |  -28.948 | ...   (round 1, setup)
+
+Commit 4b38682 puts that repair at the end of the top's tree script, before
+the clock stage's own repairs. The probe's global routing stage went on to
+its repair rounds and stopped at its gate before detailed routing:
+
+.. code-block:: text
+
+   grt: round 1, setup WNS -44.7 ps, hold WNS -14.3 ps
+   grt: round 2, setup WNS -44.7 ps, hold WNS 4.0 ps
+   grt: round 3, setup WNS -44.7 ps, hold WNS 4.0 ps
+   Error: grt.tcl, 79 grt: setup WNS -44.7 ps is below the -20.0 ps allowed before detailed routing
+
+The whole stage took 38 minutes. Setup repair stalled on
+``u_bank3/l1_rsp_tag[3]``, a path from an L1 port into a bank pin, after
+round 1 had inserted 586 hold buffers (b76b95b: -9.3 ps and +10.7 ps after
+rounds 1 and 2). Whether the unchanged flow would do better there is not
+known, since its stage never finished. So the change mends the stage's run
+time, and the repaired top still needs a fix at the L1 port paths into the
+banks before it can be routed; that path has not been read yet.
 
 The session's runs ended with the stage unfinished, so the repaired top was
 not routed, its final stage, GDS, static hand-off SDC and sign-off run were
