@@ -287,11 +287,21 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``release_0a21ac7.rst``
    * - 23
      - top, clean build of 0a21ac7 (RTL of 9b4c8a3), 14 threads
-     - clock tree; global routing still in its first slew repair after 95 minutes when the session's runs ended
+     - clock tree; global routing still in slew repair after more than three hours when the session's runs ended
      - -33.9
      - -34
      - +2.5
      - 0 (probe of its initial global route)
+     - not run
+     - not recorded
+     - ``release_0a21ac7.rst``
+   * - 24
+     - top, probe of 4b38682's clock-stage slew repair on row 23's clock-stage database, 8 threads
+     - global routing, stopped at its gate (setup below -20 ps)
+     - -44.7
+     - -819
+     - +4.0
+     - 0
      - not run
      - not recorded
      - ``release_0a21ac7.rst``

@@ -156,7 +156,31 @@ round 1 had inserted 586 hold buffers (b76b95b: -9.3 ps and +10.7 ps after
 rounds 1 and 2). Whether the unchanged flow would do better there is not
 known, since its stage never finished. So the change mends the stage's run
 time, and the repaired top still needs a fix at the L1 port paths into the
-banks before it can be routed; that path has not been read yet.
+banks before it can be routed.
+
+The worst path, read on the probe's global routes at slow:
+
+.. code-block:: text
+
+                     754.2 ^ entry_vpn[26]_reg/CLK      (reference register of the port budgets)
+      590.0  1344.2 ^ input external delay
+       17.4  1366.4 ^ input1001/Y (BUFx6f_ASAP7_75t_SL)
+              1367.2 ^ u_bank3/l1_rsp_tag[3] (lsu_bank)
+             1494.9 ^ u_bank3/clk                       (318.9 ps after the clock edge)
+     -137.5  1322.4   library setup time                (the bank view's arc)
+              -44.7   slack (VIOLATED)
+
+The L1 budgets count from the mean arrival at the top's registers (754 ps
+here), while the bank captures at its own clk pin plus its insertion, which
+the view's 137.5 ps setup arc carries. A path from an L1 port straight into a
+bank therefore gains or loses whatever separates the banks' registers from
+the top's. On the extracted b76b95b the banks' registers came 39 to 47 ps
+after the top's, which these paths used and the hold paths at FF paid for.
+The allowance of 0a5d85a brings them together, so these paths now lose about
+that much. The next step is to decide between them: the two clocks cannot
+both hold 590 ps outside for these ports and meet hold with no margin
+outside, so the budget or the insertion of the banks has to give, by a
+reason written in the constraints.
 
 The session's runs ended with the stage unfinished, so the repaired top was
 not routed, its final stage, GDS, static hand-off SDC and sign-off run were

@@ -25,9 +25,10 @@ workload. The top is not signed off, and its layout is behind its RTL. Commit
 reset, the write-error record under a stream of errors, counter writes with
 clear strobes), each with a testbench case that fails on the RTL before it.
 The build of 0a21ac7 took that RTL through the top's clock stage; its global
-routing stage was still in its first slew repair after 95 minutes (29 minutes
-for the whole stage on b76b95b) when the session's runs ended, so no layout of
-the repaired top has been routed or judged. The top's latest sign-off run is
+routing stage sat in slew repair for hours (29 minutes for the whole stage on
+b76b95b), and a probe with that repair moved into the clock stage (4b38682)
+stopped before detailed routing at -44.7 ps of setup on L1 ports into the
+banks, so no layout of the repaired top has been routed or judged. The top's latest sign-off run is
 on the clean build of b76b95b (`runs/release_b76b95b.rst`), before the RTL
 repairs and without the ECO stage. It passed routing, LVS, IR drop (1.34% on
 VDD, 1.40% on VSS), the grid, size, rtl, equiv, gatesim, power, mutants and
@@ -163,11 +164,16 @@ Open, with figures in `signoff/pending` or the runs table:
   cycles and the even mix is bounded at 1.67 (`doc/plan.rst`, Throughput).
   Meeting the target needs a front end that hands out the third beat with
   the next operation's beats; no such change has been tried.
-- The repaired RTL of 9b4c8a3 has no routed layout yet: the top of 0a21ac7
-  stopped in global routing (`runs/release_0a21ac7.rst`), whose first slew
-  repair ran far longer than on b76b95b for a cause not yet found. The top's
-  static hand-off SDC has therefore not been written; the bank's has, and
-  its check passes.
+- The repaired RTL of 9b4c8a3 has no routed layout yet
+  (`runs/release_0a21ac7.rst`). On 0a21ac7 the top's global routing stage
+  sat for hours in slew repair of the case-held nets, which the clock stage
+  had left to it; 4b38682 repairs them in the clock stage. A probe of that
+  change got through global routing in 38 minutes but stopped at the gate
+  before detailed routing with setup at -44.7 ps, on L1 ports into the banks:
+  with the banks' clock balanced to the top's by 0a5d85a's allowance, those
+  paths no longer get the 40 ps that the late banks of b76b95b gave them. The
+  top's static hand-off SDC has therefore not been written; the bank's has,
+  and its check passes.
 
 ## Building and testing
 
