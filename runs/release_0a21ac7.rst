@@ -177,10 +177,9 @@ bank therefore gains or loses whatever separates the banks' registers from
 the top's. On the extracted b76b95b the banks' registers came 39 to 47 ps
 after the top's, which these paths used and the hold paths at FF paid for.
 The allowance of 0a5d85a brings them together, so these paths now lose about
-that much. The next step is to decide between them: the two clocks cannot
-both hold 590 ps outside for these ports and meet hold with no margin
-outside, so the budget or the insertion of the banks has to give, by a
-reason written in the constraints.
+that much. Either the banks' place in the clock tree or these ports' budget
+has to give, with its reason written in the constraints; which one, and what
+it costs the hold paths at FF, has not been worked out.
 
 The session's runs ended with the stage unfinished, so the repaired top was
 not routed, its final stage, GDS, static hand-off SDC and sign-off run were
