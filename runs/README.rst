@@ -305,6 +305,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - not run
      - not recorded
      - ``release_0a21ac7.rst``
+   * - 25
+     - top, clean clone of 0f2a05b (RTL of 9b4c8a3) from row 23's placement, 14 threads, without the ECO stage
+     - sign-off, ``SIGNOFF OPEN`` (slack, clocks, electrical, goals); setup, TNS and hold are sign-off's at SS and FF on extracted wires
+     - -62.5
+     - -3,124
+     - -10.4
+     - 0
+     - 0 after 8 iterations
+     - 11,275 (76.9%)
+     - ``release_0f2a05b.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

@@ -218,3 +218,24 @@ Two causes are measured here and neither is mended:
   global-route timing of the clock that agrees with extraction, or the ECO
   stage's repair on extracted wires; the global routing stage is shared with
   the bank, so a change there rebuilds the bank from that stage.
+
+Top sign-off run, recorded
+--------------------------
+
+With the bank's run in its place and ``signoff/pending`` carrying this
+build's rows (a66f382; the build's sources are those of 0f2a05b),
+``signoff run signoff/lsu_top.toml --record -j 10`` ran again from 03:13 to
+04:03 (3,020 s) and ended in
+
+.. code-block:: text
+
+   SIGNOFF OPEN lsu_top (not signed off): 24 passed; open: slack, clocks, electrical, goals
+
+with the same timing, slew and clock slew figures as the first run, ``levels``
+passed, and these figures written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   bench_cycles=4613 bench_beats_per_cycle=1.62 synth_cells=49143 die_area_um2=85862
+   cell_area_um2=11275 wire_length_um=7.8432e+05 power_mw=139.34
+   setup_slack_ns=-0.062488 hold_slack_ns=-0.010359 timed_endpoints=64864

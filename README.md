@@ -12,7 +12,7 @@ rolls the register file back and asks the core to refetch. The bank
 (`lsu_top`). The target is ASAP7 at 850 MHz at SS, 0.63 V, 100 C, on the kit's
 SRAM release without the withdrawn `fakeram7_256x256`.
 
-![Top of the clean build of b76b95b, routed: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_b76b95b_final.png)
+![Top of 0f2a05b, routed: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_0f2a05b_final.png)
 
 **Status: not signed off.** The bank is signed off: the clean builds of
 commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8, b58af8a,
@@ -20,27 +20,26 @@ commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8, b58af8a,
 end their `signoff run signoff/lsu_bank.toml` in `SIGNOFF PASS` with the same
 timing (setup +6.0 ps, hold +7.8 ps); the run on 0a21ac7's bank
 (`runs/release_0a21ac7.rst`) recorded the bench figures of the restored
-workload. The top is not signed off, and its layout is behind its RTL. Commit
-9b4c8a3 mended three faults of the top's RTL (AXI4-Lite readies in core
-reset, the write-error record under a stream of errors, counter writes with
-clear strobes), each with a testbench case that fails on the RTL before it.
-The build of 0a21ac7 took that RTL through the top's clock stage; its global
-routing stage sat in slew repair for hours (29 minutes for the whole stage on
-b76b95b), and a probe with that repair moved into the clock stage (4b38682)
-stopped before detailed routing at -44.7 ps of setup on L1 ports into the
-banks, so no layout of the repaired top has been routed or judged. The top's latest sign-off run is
-on the clean build of b76b95b (`runs/release_b76b95b.rst`), before the RTL
-repairs and without the ECO stage. It passed routing, LVS, IR drop (1.34% on
-VDD, 1.40% on VSS), the grid, size, rtl, equiv, gatesim, power, mutants and
-DRC on the 180 of 900 windows its deck ran, and missed setup (-51.6 ps at SS),
-hold (-17.1 ps at FF) and the slew limit (45 pins). An endpoint-by-endpoint
-comparison of global routes with the extracted wires (`scripts/correlate.tcl`)
-traced the timing misses to the clock at the bank boundary, which the
-allowance of 0a5d85a corrects; 0a21ac7's clock stage is the first to carry
-it. The ECO stage, which repairs on extracted wires before the top's final
-stage (`doc/flow.rst`), has not yet run to its end on a routed top. The
-sustained throughput misses its target on the restored workload mix (1.62
-against 1.7 beats per cycle).
+workload. The top is not signed off. Commit 9b4c8a3 mended three faults of
+the top's RTL (AXI4-Lite readies in core reset, the write-error record under
+a stream of errors, counter writes with clear strobes), each with a
+testbench case that fails on the RTL before it. The top of 0f2a05b carries
+that RTL, routed without the ECO stage (`runs/release_0f2a05b.rst`): its
+global routing stage now takes 40 minutes (the clock stage repairs slew,
+4b38682), detailed routing ended with no marker, and its
+`signoff run signoff/lsu_top.toml --record` ends in `SIGNOFF OPEN` (24
+passed; open: slack, clocks, electrical, goals).
+It misses setup by 62.5 ps at SS on 318 endpoints, all on the paths out of
+the banks (worst `u_bank0/werr_valid` into `base_seq`), hold by 10.4 ps at
+FF on 12 (TLB and L1 inputs; 543 endpoints on b76b95b) and the slew limit on
+11 pins (45 on b76b95b). Global routing sees the banks' clock about 60 ps
+earlier, against the top's registers, than extraction puts it, so its repair
+takes the paths out of the banks for met; and the clock stage balances late
+arrivals, which leaves the banks' registers 15 to 19 ps after the top's
+where the plan puts them level. Neither is mended yet. The ECO stage, which
+repairs on extracted wires before the top's final stage (`doc/flow.rst`), has
+not yet run to its end on a routed top. The sustained throughput misses its
+target on the restored workload mix (1.62 against 1.7 beats per cycle).
 Figures in the table name their runs; those without a run named come from
 the clean build of f3033c8.
 
@@ -49,8 +48,8 @@ the clean build of f3033c8.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | b76b95b (RTL before 9b4c8a3) routed, without the ECO stage: setup -51.6 ps at SS on 82 of 31,218 endpoints (worst `u_bank0/werr_valid` to `base_seq[4]_reg`), hold -17.1 ps at FF on 543, **missed**; 39 to 47 ps of it is the banks' clock arriving late, which 0a5d85a allows for, not yet built | `runs/release_b76b95b.rst` |
-| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -61.8 ps (from `u_bank0/werr_valid_reg`, 10.2 ps worse than through the bank's view), func fast hold -9.8 ps (into `u_bank0`), both shift runs met, **missed** | `make check-flat-timing` on b76b95b routed without the ECO stage |
+| Clock, top | the same | 0f2a05b (RTL of 9b4c8a3) routed, without the ECO stage: setup -62.5 ps at SS on 318 of 31,238 endpoints (worst `u_bank0/werr_valid` to `base_seq[5]_reg`, all misses on paths out of the banks), hold -10.4 ps at FF on 12 (TLB and L1 inputs), clock slew 60.4 ps at TT on 3 of 14,325 clock pins against 60 ps, **missed** | `runs/release_0f2a05b.rst` |
+| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -70.1 ps (from `u_bank0/werr_valid_reg`, 7.6 ps worse than through the bank's view); hold -9.6 and -8.6 ps in func, -3.1 and -4.4 ps in shift at slow and fast (`l1_2_rsp_data[59]` into `u_bank2/response_data[59]_reg`), **missed** | `make check-flat-timing` on 0f2a05b routed without the ECO stage |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.62 on equal shares of loads and stores and of bases that are and are not a multiple of 16 bytes, **missed**: a three-beat operation holds the expansion register for two cycles, which bounds the mix at 1.67 | workload run on the RTL of 9b4c8a3 |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, then one per cycle; each replacement of F holds the restore for one cycle | history run |
@@ -58,13 +57,13 @@ the clean build of f3033c8.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_3fb8fd5.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
 | Cells, top's own logic | about 15,000; size check 45,000 | 44,504 at synthesis as the size check counts (45,699 on f3033c8) | `signoff run --only size` on the synthesis of 3a09d8c, `runs/top_size_steer.rst` |
-| Cells, whole design | about 107,000 | 174,162 at synthesis (4 x 31,298 + 48,970), **missed** | bank run 12, top synthesis of 3a09d8c |
-| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 37.2% on the routed b76b95b, whose strip is sized for about 48% of its rows to carry its wire | `make check-utilization-bank` and `check-utilization-top` on b76b95b |
-| Channels between banks | at most 10 um | 5.12 um | `make check-channels` on b76b95b |
-| SLVT share | at most 35% per level | bank 7.0% routed; top 7.3% routed | `make check-slvt-bank` and `check-slvt-top` on b76b95b |
-| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 1.34% on VDD, 1.40% on VSS (b58af8a and b76b95b, the grid's limited via stacks) | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
-| DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top of b76b95b: no router marker after 12 iterations, sign-off's routing and LVS items pass, and its deck found no judged marker on the 180 of 900 windows it ran (the rest of the die not checked); earlier tops failed on the clock trunk's double width (f3033c8) and a short at a bank pin (b58af8a) | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
-| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top of b76b95b without the ECO stage: 45 pins over the slew limit at SS, worst 396.1 ps, capacitance within its limits, **missed** | `runs/bank_run12.rst`, `runs/release_b76b95b.rst` |
+| Cells, whole design | about 107,000 | 174,335 at synthesis (4 x 31,298 + 49,143), **missed** | bank run 12, top synthesis of 0a21ac7 |
+| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 37.5% on the routed 0f2a05b, whose strip is sized for about 48% of its rows to carry its wire | `make check-utilization-bank` and `check-utilization-top` on 0f2a05b |
+| Channels between banks | at most 10 um | 5.12 um | `make check-channels` on 0f2a05b |
+| SLVT share | at most 35% per level | bank 7.0% routed; top 6.8% routed | `make check-slvt-bank` and `check-slvt-top` on 0f2a05b |
+| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 1.34% on VDD, 1.40% on VSS (b58af8a, b76b95b and 0f2a05b, the grid's limited via stacks) | `runs/bank_run12.rst`, `runs/release_0f2a05b.rst` |
+| DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top of 0f2a05b: no router marker after 8 iterations, sign-off's routing and LVS items pass, and its deck found no judged marker on the 180 of 900 windows it ran (the rest of the die not checked); earlier tops failed on the clock trunk's double width (f3033c8) and a short at a bank pin (b58af8a) | `runs/bank_run12.rst`, `runs/release_0f2a05b.rst` |
+| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top of 0f2a05b without the ECO stage: 11 pins over the slew limit at SS, worst 334.5 ps (45 pins, worst 396.1 ps on b76b95b), capacitance within its limits, **missed** | `runs/bank_run12.rst`, `runs/release_0f2a05b.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
 
 ## RTL freeze
@@ -110,20 +109,29 @@ four-state check, the project's own checks (flat timing, utilization,
 channels, SLVT share, hand-off SDC), each seen to fail on a bad input, the
 landing checks in CI with coverage, and the bank: built from a clean checkout
 through routing, GDS and views, signed off (bank run 12, and again on
-0a21ac7), with its static hand-off SDC checked.
+0a21ac7 and beside the top of 0f2a05b), with its static hand-off SDC
+checked. The top of 0f2a05b is routed with no marker, passes sign-off's
+routing, LVS, DRC (on the windows its deck ran), IR and equivalence items,
+and its static hand-off SDC of both modes at three corners passes the same
+check; its timing and slew are open.
 
 Open, with figures in `signoff/pending` or the runs table:
 
-- The top's timing at the bank boundary. On the routed b76b95b top without
-  the ECO stage, setup misses by 51.6 ps at SS (worst from a bank's
-  `werr_valid` into `base_seq`, which also gained 49 ps of data delay on its
-  extracted wires) and hold by 17.1 ps at FF (top inputs into the banks).
-  The banks' registers ended 39 to 47 ps after the top's, because the top's
-  register tree extracts faster than the clock stage's estimate and the
-  banks' trunk does not. The allowance in 0a5d85a is taken from that build
-  and has not been built. Global routing reads the boundary about 33 ps off
-  its extracted value, so only the ECO stage, on extracted wires, can repair
-  what remains there.
+- The top's timing at the bank boundary. On the routed top of 0f2a05b
+  without the ECO stage, every path into a bank pin has at least 35.3 ps of
+  setup at SS, and the paths out of the banks miss by up to 62.5 ps (worst
+  `u_bank0/werr_valid` into `base_seq[5]`). Global routes time the banks'
+  trunk early and the register tree late: at slow the bank clk pins came
+  23.7 ps later once extracted and the register mean 37.8 ps earlier, so the
+  repair on global routes saw those paths about 60 ps better than they are
+  (b76b95b: +10.7 ps on global routes, -51.6 ps extracted). The clock stage
+  (`flow/lsu_top/tree.tcl`) balances late arrivals, in which the bank
+  clk pins carry the 5% derate and the bank's insertion does not; counted
+  as the budgets count, midway between early and late, it leaves the banks
+  about 5% of their insertion late (14.4 ps at slow), and they ended 14.7 ps
+  (slow) and 19 ps (fast) after the top's registers. Both are the next step
+  (`runs/release_0f2a05b.rst`); the gate before detailed routing is -50 ps at
+  the top for the first of them (0f2a05b).
 - The ECO stage has not run to its end on a routed top. On 12c7c11 its
   routing pass met about as many markers in its first iteration as the full
   detailed routing had (32,856), so with it the build is longer than a
@@ -138,11 +146,10 @@ Open, with figures in `signoff/pending` or the runs table:
   rejected, `runs/top_size_steer.rst`), is within the size check's 45,000.
   The 16 return images and two store data read ports serve the throughput
   requirement, so cutting them costs throughput that is already short.
-- `runs/signoff.csv` holds the top's figures of the b76b95b sign-off run
-  without the ECO stage (`--record`), among them 142.97 mW of power and
-  776,307 um of wire, and the bank's of 0a21ac7; the top's bench figures
-  there are of the old workload mix, so the next top sign-off run fails its
-  `record` item until it records again.
+- `runs/signoff.csv` holds the figures of the last `--record` runs: the
+  top's of 0f2a05b without the ECO stage (139.34 mW with the banks' own runs, 784,322 um
+  of wire) and the bank's of
+  0a21ac7.
 - The chains are stitched by location alone. 8,721 of the 9,559 scan links
   with less than 18 ps of hold slack at FF on 3a09d8c join flops clocked
   within 10 ps of each other, so a chain order by clock leaf would save
@@ -164,16 +171,6 @@ Open, with figures in `signoff/pending` or the runs table:
   cycles and the even mix is bounded at 1.67 (`doc/plan.rst`, Throughput).
   Meeting the target needs a front end that hands out the third beat with
   the next operation's beats; no such change has been tried.
-- The repaired RTL of 9b4c8a3 has no routed layout yet
-  (`runs/release_0a21ac7.rst`). On 0a21ac7 the top's global routing stage
-  sat for hours in slew repair of the case-held nets, which the clock stage
-  had left to it; 4b38682 repairs them in the clock stage. A probe of that
-  change got through global routing in 38 minutes but stopped at the gate
-  before detailed routing with setup at -44.7 ps, on L1 ports into the banks:
-  with the banks' clock balanced to the top's by 0a5d85a's allowance, those
-  paths no longer get the 40 ps that the late banks of b76b95b gave them. The
-  top's static hand-off SDC has therefore not been written; the bank's has,
-  and its check passes.
 
 ## Building and testing
 
@@ -211,7 +208,12 @@ views in 84 minutes (52 in detailed routing), the top to global routing in
 64 and its detailed routing in 2 h 12 min. The top's sign-off run took about
 an hour and a half more (`-j 10`). With the ECO stage, whose routing pass
 took as long as the first detailed routing on 12c7c11, the total exceeds
-eight hours.
+eight hours. On 0f2a05b the top took 3 h 39 min from its clock stage to its
+GDS (2 h 19 min of it in detailed routing) and its sign-off run 53 minutes
+(`runs/release_0f2a05b.rst`). `make signoff` includes the top's ECO stage;
+the checks alone, without it, run with `FINAL_INPUT_lsu_top=5_route
+SIGNOFF_LEVELS=` and `SIGNOFF_TOP_STAGES` set to the top's stages less
+`eco-top`.
 A stopped
 build resumes from the build folder's finished stages, since each stage is
 redone only when its sources' content changes.
