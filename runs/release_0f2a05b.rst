@@ -142,7 +142,8 @@ Top sign-off run
 Against b76b95b, hold misses fell from 543 endpoints at FF (-17.1 ps, L1
 inputs into the banks) to 12 (-10.4 ps, TLB inputs into the top's
 registers), slew from 45 pins to 11, and setup misses rose from 82
-endpoints (-51.6 ps) to 318 (-62.5 ps), all on paths out of the banks. The
+endpoints (-51.6 ps) to 318 (-62.5 ps), the worst of them on paths out of
+the banks; not every one of the 318 was read. The
 clock slew item is new: three clock pins at 60.4 ps at TT against 60 ps.
 
 ``levels`` failed because the bank's sign-off runs of the last session were

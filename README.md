@@ -29,9 +29,9 @@ global routing stage now takes 40 minutes (the clock stage repairs slew,
 4b38682), detailed routing ended with no marker, and its
 `signoff run signoff/lsu_top.toml --record` ends in `SIGNOFF OPEN` (24
 passed; open: slack, clocks, electrical, goals).
-It misses setup by 62.5 ps at SS on 318 endpoints, all on the paths out of
-the banks (worst `u_bank0/werr_valid` into `base_seq`), hold by 10.4 ps at
-FF on 12 (TLB and L1 inputs; 543 endpoints on b76b95b) and the slew limit on
+It misses setup by 62.5 ps at SS on 318 endpoints, the worst on the paths out
+of the banks (`u_bank0/werr_valid` into `base_seq`), hold by 10.4 ps at
+FF on 12 (worst a TLB input; 543 endpoints on b76b95b) and the slew limit on
 11 pins (45 on b76b95b). Global routing sees the banks' clock about 60 ps
 earlier, against the top's registers, than extraction puts it, so its repair
 takes the paths out of the banks for met; and the clock stage balances late
@@ -48,7 +48,7 @@ the clean build of f3033c8.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | 0f2a05b (RTL of 9b4c8a3) routed, without the ECO stage: setup -62.5 ps at SS on 318 of 31,238 endpoints (worst `u_bank0/werr_valid` to `base_seq[5]_reg`, all misses on paths out of the banks), hold -10.4 ps at FF on 12 (TLB and L1 inputs), clock slew 60.4 ps at TT on 3 of 14,325 clock pins against 60 ps, **missed** | `runs/release_0f2a05b.rst` |
+| Clock, top | the same | 0f2a05b (RTL of 9b4c8a3) routed, without the ECO stage: setup -62.5 ps at SS on 318 of 31,238 endpoints (worst `u_bank0/werr_valid` to `base_seq[5]_reg`, the worst paths out of the banks), hold -10.4 ps at FF on 12 (worst `tlb_rsp_ppn[16]`), clock slew 60.4 ps at TT on 3 of 14,325 clock pins against 60 ps, **missed** | `runs/release_0f2a05b.rst` |
 | Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -70.1 ps (from `u_bank0/werr_valid_reg`, 7.6 ps worse than through the bank's view); hold -9.6 and -8.6 ps in func, -3.1 and -4.4 ps in shift at slow and fast (`l1_2_rsp_data[59]` into `u_bank2/response_data[59]_reg`), **missed** | `make check-flat-timing` on 0f2a05b routed without the ECO stage |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.62 on equal shares of loads and stores and of bases that are and are not a multiple of 16 bytes, **missed**: a three-beat operation holds the expansion register for two cycles, which bounds the mix at 1.67 | workload run on the RTL of 9b4c8a3 |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
