@@ -362,10 +362,9 @@ the ``head_seq`` register itself.
 
 ``base_seq`` is loaded every cycle with the oldest of ``head_seq``, the
 ``drain_seq`` of every bank with ``drain_valid``, a ``werr_seq`` on the inputs
-this cycle and a write error still waiting for its PC, chosen by comparing
-all pairs as in the oldest select. Holding ``base_seq`` at a
-write error keeps the store's PC table slot from being reused before its PC is
-read.
+this cycle and ``werr_hold`` (see Write errors), chosen by comparing all seven
+pairs as in the oldest select. Holding ``base_seq`` at a write error keeps the
+store's PC table slot from being reused before its PC is read.
 
 Write errors
 ------------
@@ -376,9 +375,15 @@ on ``pc_rd_*`` when no refetch read needs the port. The read takes the sequence
 number and bank along in registers of its own, and its answer always writes the
 record into ``WERR_INFO`` and ``WERR_PC_*`` and sets ``STATUS.WERR``. A newer
 write error replaces one still pending, since the later record overwrites the
-earlier one anyway, and gets a read of its own when the port is free. Both the
-pending and the reading sequence numbers hold ``base_seq`` back, so the PC slot
-being read is not reused.
+earlier one anyway, and gets a read of its own when the port is free. The
+pending and the reading sequence numbers hold ``base_seq`` back through one
+register, ``werr_hold``, loaded every cycle with the oldest of the
+``werr_seq`` on the inputs, the pending one and the one being read. It covers
+both registers of the next cycle, so the PC slot being read is not reused,
+and the select fed from the bank pins keeps seven holders. The older of the
+pending and reading numbers is chosen from registers alone, and the inputs
+meet it in one compare; an assertion checks that ``werr_hold`` is no younger
+than either.
 
 Registers
 ---------

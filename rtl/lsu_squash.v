@@ -389,18 +389,45 @@ module lsu_squash (
   assign werr_bank_in = werr_valid[0] ? 2'd0 : werr_valid[1] ? 2'd1 : werr_valid[2] ? 2'd2 : 2'd3;
   assign werr_seq_in = werr_valid[0] ? werr_seq[7:0] : werr_valid[1] ? werr_seq[15:8] : werr_valid[2] ? werr_seq[23:16] : werr_seq[31:24];
 
-  // base_seq: oldest of head, drains and write errors (taken, waiting for
-  // their PC read and being read), all pairs compared at once as in the
-  // oldest select
-  wire [7:0]  holder_valid;
-  wire [7:0]  holder_seq [0:7];
-  wire [7:0]  holder_onehot;
+  // One holder for the pending error and the read in flight: werr_hold is
+  // loaded every cycle with the oldest of the error on the inputs, the
+  // pending one and the one being read, so it covers both registers of the
+  // next cycle. The pending and reading pair is chosen from registers alone,
+  // and the inputs meet it in one compare.
+  wire        werr_kept_valid;
+  wire [7:0]  werr_kept_seq;
+  wire [7:0]  werr_kept_difference;
+  wire [7:0]  werr_new_difference;
+  reg         werr_hold_valid;
+  reg  [7:0]  werr_hold_seq;
 
-  assign holder_valid = {werr_reading, werr_pending, werr_in, drain_valid, 1'b1};
+  assign werr_kept_difference = werr_read_seq - werr_pending_seq;
+  assign werr_kept_valid = werr_pending | werr_reading;
+  assign werr_kept_seq = (werr_reading && (!werr_pending || werr_kept_difference >= 8'd128)) ?
+                         werr_read_seq : werr_pending_seq;
+  assign werr_new_difference = werr_kept_seq - werr_seq_in;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      werr_hold_valid <= 1'b0;
+      werr_hold_seq <= 8'd0;
+    end else begin
+      werr_hold_valid <= werr_in | werr_kept_valid;
+      werr_hold_seq <= (werr_in && !(werr_kept_valid && werr_new_difference >= 8'd128)) ?
+                       werr_seq_in : werr_kept_seq;
+    end
+  end
+
+  // base_seq: oldest of head, drains, the write error on the inputs and
+  // werr_hold, all pairs compared at once as in the oldest select
+  wire [6:0]  holder_valid;
+  wire [7:0]  holder_seq [0:6];
+  wire [6:0]  holder_onehot;
+
+  assign holder_valid = {werr_hold_valid, werr_in, drain_valid, 1'b1};
   assign holder_seq[0] = head_seq;
   assign holder_seq[5] = werr_seq_in;
-  assign holder_seq[6] = werr_pending_seq;
-  assign holder_seq[7] = werr_read_seq;
+  assign holder_seq[6] = werr_hold_seq;
 
   generate
     for (n = 0; n < 4; n = n + 1) begin : g_drain
@@ -411,10 +438,10 @@ module lsu_squash (
   genvar h;
   genvar o;
   generate
-    for (h = 0; h < 8; h = h + 1) begin : g_holder
-      wire [7:0] beaten;
+    for (h = 0; h < 7; h = h + 1) begin : g_holder
+      wire [6:0] beaten;
 
-      for (o = 0; o < 8; o = o + 1) begin : g_other
+      for (o = 0; o < 7; o = o + 1) begin : g_other
         if (o == h) begin : g_self
           assign beaten[o] = 1'b0;
         end else begin : g_pair
@@ -438,7 +465,7 @@ module lsu_squash (
 
   always @(*) begin
     oldest_seq = 8'd0;
-    for (holder_index = 0; holder_index < 8; holder_index = holder_index + 1) begin
+    for (holder_index = 0; holder_index < 7; holder_index = holder_index + 1) begin
       oldest_seq = oldest_seq | ({8{holder_onehot[holder_index]}} & holder_seq[holder_index]);
     end
   end
@@ -626,6 +653,13 @@ module lsu_squash (
       end
       assert (!(refetch_now && select_valid));
       assert (!(pc_rd_done && !pc_wait));
+      // werr_hold is valid and no younger than a pending or reading error
+      if (werr_pending) begin
+        assert (werr_hold_valid && werr_pending_seq - werr_hold_seq < 8'd128);
+      end
+      if (werr_reading) begin
+        assert (werr_hold_valid && werr_read_seq - werr_hold_seq < 8'd128);
+      end
     end
   end
 
