@@ -1,14 +1,18 @@
 # lsu_top: trunk to the bank clk pins, and delay chains that line the trees up
 
-# Clock arrival (ps, latest rising edge) at one pin and corner
+# Clock arrival (ps) at one pin and corner: the midpoint of the early and late rising
+# edges. The clock pins carry the early and late derates and the bank insertion does not,
+# and sign-off and the budgets take the midpoint. Balanced on the late edge, the banks'
+# registers were put about 14 ps (slow) and 8 ps (fast) after the top's, and ended 14.7 and
+# 19 ps after them on extracted wires (runs/release_0f2a05b.rst).
 proc clock_arrival {pin corner} {
   global corners
   set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
   tee -quiet -variable text [list report_arrival {*}$scene -digits 3 $pin]
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "tree: no rising clock arrival at $pin, corner $corner"
   }
-  return $arrival
+  return [expr {($early + $late) / 2.0}]
 }
 
 proc iterm_name {iterm} {
