@@ -435,6 +435,15 @@ module lsu_squash (
     end
   endgenerate
 
+  // The lowest bank with werr_valid, whose error werr_seq_in takes. A pair with
+  // the error on the inputs is compared for each bank's werr_seq and the
+  // result then chosen by werr_first, so that the bank choice stands beside
+  // the compares rather than in front of them.
+  wire [3:0]  werr_first;
+
+  assign werr_first = {werr_valid[3] && !(|werr_valid[2:0]), werr_valid[2] && !(|werr_valid[1:0]),
+                       werr_valid[1] && !werr_valid[0], werr_valid[0]};
+
   genvar h;
   genvar o;
   generate
@@ -444,6 +453,24 @@ module lsu_squash (
       for (o = 0; o < 7; o = o + 1) begin : g_other
         if (o == h) begin : g_self
           assign beaten[o] = 1'b0;
+        end else if (o == 5 || h == 5) begin : g_werr
+          wire [3:0] bank_beats;
+
+          for (b = 0; b < 4; b = b + 1) begin : g_bank
+            wire [7:0] other_seq;
+            wire [7:0] own_seq;
+            wire [7:0] difference;
+
+            assign other_seq = (o == 5) ? werr_seq[8 * b +: 8] : holder_seq[o];
+            assign own_seq = (h == 5) ? werr_seq[8 * b +: 8] : holder_seq[h];
+            assign difference = other_seq - own_seq;
+            if (o < h) begin : g_lower
+              assign bank_beats[b] = werr_first[b] && (difference >= 8'd128 || difference == 8'd0);
+            end else begin : g_higher
+              assign bank_beats[b] = werr_first[b] && difference >= 8'd128;
+            end
+          end
+          assign beaten[o] = holder_valid[o] && (|bank_beats);
         end else begin : g_pair
           wire [7:0] difference;
 
