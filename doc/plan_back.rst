@@ -362,9 +362,12 @@ the ``head_seq`` register itself.
 
 ``base_seq`` is loaded every cycle with the oldest of ``head_seq``, the
 ``drain_seq`` of every bank with ``drain_valid``, a ``werr_seq`` on the inputs
-this cycle and ``werr_hold`` (see Write errors), chosen by comparing all seven
-pairs as in the oldest select. Holding ``base_seq`` at a write error keeps the
-store's PC table slot from being reused before its PC is read.
+this cycle and ``werr_hold`` (see Write errors), chosen by comparing all pairs
+of these seven holders as in the oldest select. A pair with the ``werr_seq`` on
+the inputs is compared for each bank's ``werr_seq``, and the bank taken chooses
+the result, so the choice of bank is not in front of the compares. Holding
+``base_seq`` at a write error keeps the store's PC table slot from being reused
+before its PC is read.
 
 Write errors
 ------------
