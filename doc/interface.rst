@@ -512,8 +512,10 @@ younger, youngest load first, one register per cycle, on ``rf_wr_*`` with
 that load wrote it. The history read takes at most four cycles from its address
 register to the restore register. Each replacement of F holds the restore for
 one cycle. The first restore is raised by edge 7 of the last fault that
-replaced F before it, and a replacement during the restore leaves one cycle
-without a restore. While restores are due, no load writeback is raised.
+replaced F before it. A register written by edge 3 of the first fault that
+squashes its load is due from edge 7 of that fault, and while a register is
+due a restore is raised in every cycle except one for each replacement of F.
+While restores are due, no load writeback is raised.
 
 Refetch. After the last restore, loads older than F complete and write back.
 ``refetch_valid`` is raised once ``refetch_head_seq`` has reached F, so every

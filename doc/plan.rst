@@ -490,9 +490,9 @@ high. A captured flag per entry, held in flops, lets it find the next youngest
 captured entry every cycle. The read passes the address register, the macro
 access and the restore register, and the stages are pipelined. No pick is made
 in the first cycle of a new ``squash_seq``, so the first restore is on the port
-at edge 6 or 7 of the fault, and a fault that replaces F during the restore
-leaves one cycle without a restore. While restores are due no load writeback is
-raised.
+at edge 6 or 7 of the fault. While a register is due ("Funicular-LSU
+interface", Rollback), a restore is raised in every cycle except one for each
+fault that replaces F. While restores are due no load writeback is raised.
 
 Refetch
 -------

@@ -625,8 +625,9 @@ fault in the cycle it appears and then holds the squash itself. A killed beat in
 a bank's return queue that waits for a return credit before it is dropped only
 delays later beats, and the interface sets no bound on that delay.
 
-The restore gap check has a known weakness. The interface lets a fault that
-replaces F during the restore leave one cycle without a restore, but the check
-fails on a gap while writes at or after the F of the burst's first restore are
-still due, whatever replaced F since. No run has met that case, so the check
+The restore gap check has a known weakness. The interface says when a
+register is due and lets each replacement of F leave one cycle without a
+restore while one is ("Funicular-LSU interface", Rollback), but the check
+fails on a gap while writes at or after the F of the burst's first restore
+are still due, whatever replaced F since. No run has met that case, so the check
 has not failed on a legal gap. It has not been changed to allow one either.

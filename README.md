@@ -85,9 +85,9 @@ squash address register loads an edge after the select (top run F1, -96 ps
 from the banks' `fault_seq` into `u_squash.squash_addr`). The bank's fault
 and return outputs moved to the pins through their budget, a constraint
 change with the same report as its reason. The return bypass that
-`runs/top_route.rst` also names was not changed: the workload's 1.75 beats per
-cycle sits close to its floor, and the faster `ret_seq` pins address the same
-path. Two more followed. The steering read port chooses its bank without the
+`runs/top_route.rst` also names was not changed: the workload's 1.62 beats
+per cycle sit close to the 1.67 that the expansion register allows for its
+mix, and the faster `ret_seq` pins address the same path. Two more followed. The steering read port chooses its bank without the
 banks' `disp_credit` (commit 9f9223e), the worst path of the routed top on
 the clean build of f3033c8 at -75.6 ps. The return ports read the buffer
 heads through one shared select per bank (commit a2877bf), with the size
