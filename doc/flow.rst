@@ -467,6 +467,9 @@ a spacing rule alone 48 to 59 ps later, 11 ps apart
 (``runs/top_trunk_rule.rst``). The estimate takes the wide wires at the
 default width. The clock stage balances the banks to where the routed trunk
 will put them, less the register mean's own shift (``trunk_route_allowance``).
+It counts every clock arrival midway between its early and late edges, as the
+budgets and sign-off do, since the top's clock pins carry the 5% derates and
+the bank's insertion does not.
 Taken from global routes, that was 25 ps earlier at slow and 28.5 ps at fast.
 Extraction then told another story on the clean build of b76b95b: the trunk
 came within 7 ps of the clock stage's estimate, but the top's register tree
