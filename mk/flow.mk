@@ -8,7 +8,7 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 .PHONY: platform check-withdrawn test-check-withdrawn \
 	synth-bank floorplan-bank place-bank report-bank cts-bank grt-bank route-bank eco-bank final-bank \
 	gds-bank views-bank \
-	synth-top floorplan-top place-top report-top cts-top grt-top route-top eco-top final-top gds-top \
+	synth-top floorplan-top place-top report-top cts-top grt-top route-top patch-top eco-top final-top gds-top \
 	views ci-flow-bank check-floorplan-bank check-floorplan-bank-scan test-check-floorplan picture
 
 # Each stage depends on a signature of its source files' content (scripts/signature.sh),
@@ -70,6 +70,8 @@ $(SIG)/$(1)/route: FORCE
 $(SIG)/$(1)/eco: FORCE
 	@scripts/signature.sh $$@ flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_route.tcl flow/lib/eco_retry.tcl \
 	  scripts/eco_route.sh flow/lib/names.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
+$(SIG)/$(1)/patch: FORCE
+	@scripts/signature.sh $$@ flow/lib/patch_rect.py
 $(SIG)/$(1)/final: FORCE
 	@scripts/signature.sh $$@ flow/lib/final.tcl
 endef
@@ -103,6 +105,7 @@ build/%/reports/3_place_slow.rpt: build/%/3_place.odb $(SIG)/%/report
 
 # Stage databases and the final files are kept, though make sees some as intermediate.
 .PRECIOUS: build/%/3_scan.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_2_eco.odb \
+	build/%/5_3_patch.odb \
 	build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef
 
 # Clock tree and routing, repaired at the slow and fast corners together. The tree stage
@@ -126,6 +129,17 @@ build/%/5_route.odb: build/%/5_1_grt.odb $(SIG)/%/route
 build/%/5_2_eco.odb: build/%/5_route.odb $(SIG)/%/eco
 	BLOCK=$* BUILD_DIR=build/$* $(REPAIR_ENV) $(FLOW_ENV) \
 	  scripts/eco_route.sh build/$* $(OPENROAD)
+
+# Rect-only patch of the routed database (flow/lib/patch_rect.py): router patch rectangles
+# that stand out of a wide wire by a nanometre or two, which the layer's RECTONLY rule
+# marks, are cut back to the wire. The top's final stage reads it when the ECO stage is
+# left out (FINAL_INPUT_lsu_top=5_3_patch).
+build/%/5_3_patch.odb: build/%/5_route.odb $(SIG)/%/patch
+	mkdir -p build/$*/logs
+	BUILD_DIR=build/$* PATCH_INPUT=5_route PATCH_OUTPUT=5_3_patch $(FLOW_ENV) \
+	  $(OPENROAD) -python flow/lib/patch_rect.py > build/$*/logs/5_3_patch.log 2>&1 \
+	  || (tail -5 build/$*/logs/5_3_patch.log; false)
+	grep '^patch:' build/$*/logs/5_3_patch.log
 
 # The bank's final stage starts from its routed database: its ECO stage crashed in the
 # router on its partly routed database (runs/bank_eco.rst), so its fixes moved into the
@@ -214,6 +228,7 @@ report-top: build/lsu_top/reports/3_place_slow.rpt
 cts-top: build/lsu_top/4_cts.odb
 grt-top: build/lsu_top/5_1_grt.odb
 route-top: build/lsu_top/5_route.odb
+patch-top: build/lsu_top/5_3_patch.odb
 eco-top: build/lsu_top/5_2_eco.odb
 final-top: build/lsu_top/final.odb
 gds-top: build/lsu_top/final.gds
