@@ -47,6 +47,8 @@ Running it
    * - ``make floorplan-top``, ``place-top``, ``report-top``, ``cts-top``,
        ``grt-top``, ``route-top``, ``final-top``, ``gds-top``
      - the same stages for the top, on the bank's views
+   * - ``make patch-top``
+     - ``5_3_patch.odb``: the routed top with the rect-only patch
    * - ``make handoff-sdc``
      - ``build/<block>/handoff/<block>.<mode>.<corner>.sdc``: static SDC of
        each level, mode (func, shift) and corner, from the final database
@@ -223,6 +225,18 @@ threads, so the stage writes
 ``5_route.odb`` with whatever markers remain in ``reports/5_route_drc.rpt``,
 and sign-off's routing check fails on any of them.
 
+Rect-only patch (``flow/lib/patch_rect.py``, ``make patch-top``). Where a
+``trunk_rule`` wire ends at a via stack, the router's patch rectangle on the
+taper can stand a nanometre out of the wide wire, and the layer's
+``RECTONLY`` rule marks the merged shape; on 51da0bc three such markers on
+one trunk net stayed through iterations 7 to 11. The stage reads the
+routing stage's markers and cuts back each patch rectangle of a marked net
+that touches a Rect Only marker and stands out of one wide wire of that net
+by at most 2 nm on one side. The wire is encoded again op for op and must
+decode the same but for that rectangle, and a marker that no rectangle
+explains stops the stage. It writes ``5_3_patch.odb``, which the top's final
+stage reads when the ECO stage is left out.
+
 ECO (``flow/lib/eco.tcl``, edits in ``flow/<block>/eco.tcl``, ``make
 eco-bank``, ``make eco-top``). Nets named like an instance are renamed first
 (``flow/lib/names.tcl``), since their SPEF nodes would read as pins and the
@@ -274,7 +288,9 @@ b58af8a with 3 threads, added 57 hold buffers, moved no other cell and sent
 its first pass); that trial was stopped there, for memory, beside the top's
 detailed routing. The bank's final stage reads ``5_route.odb``, the top's
 ``5_2_eco.odb`` (``FINAL_INPUT_<block>`` in ``mk/flow.mk``), since the top
-lost 76 ps of setup between global routes and sign-off on f3033c8.
+lost 76 ps of setup between global routes and sign-off on f3033c8; without
+the ECO stage the top's final stage reads ``5_3_patch.odb``
+(``FINAL_INPUT_lsu_top=5_3_patch``).
 
 Where estimates and extraction part is read off endpoint by endpoint.
 ``scripts/correlate.tcl`` writes, for one stage's database, every endpoint's

@@ -315,6 +315,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 0 after 8 iterations
      - 11,275 (76.9%)
      - ``release_0f2a05b.rst``
+   * - 26
+     - top, 51da0bc (``werr_hold`` and per-bank compares, clock stage balanced midway) from synthesis, 14 threads, without the ECO stage, with the rect-only patch stage
+     - sign-off, ``SIGNOFF FAIL`` (clocks on a pending row that no longer fails, levels on the bank's report from before ``lsu_squash.v`` changed; open: slack, electrical, goals); setup, TNS and hold are sign-off's at SS and FF on extracted wires
+     - -26.3
+     - -637
+     - -7.7
+     - 0
+     - 3 Rect Only after 12 iterations, 0 after the patch stage
+     - 11,212 (76.8%)
+     - ``release_51da0bc.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

@@ -17,15 +17,15 @@ lsu_bank,wire_length_um,306905
 lsu_top,bench_beats_per_cycle,1.62
 lsu_top,bench_cycles,4613
 lsu_top,bench_waw_beats_per_cycle,0.51
-lsu_top,cell_area_um2,11274.5
-lsu_top,core_area_um2,83308.3
-lsu_top,die_area_um2,85862
+lsu_top,cell_area_um2,11211.7
+lsu_top,core_area_um2,83420.4
+lsu_top,die_area_um2,85975.5
 lsu_top,excepted_endpoints,0
 lsu_top,exceptions,4
-lsu_top,hold_slack_ns,-0.010359
+lsu_top,hold_slack_ns,-0.007701
 lsu_top,period_ns,1.176
-lsu_top,power_mw,139.344
-lsu_top,setup_slack_ns,-0.062488
-lsu_top,synth_cells,49143
-lsu_top,timed_endpoints,64864
-lsu_top,wire_length_um,784322
+lsu_top,power_mw,139.246
+lsu_top,setup_slack_ns,-0.026292
+lsu_top,synth_cells,49439
+lsu_top,timed_endpoints,64900
+lsu_top,wire_length_um,787279

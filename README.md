@@ -12,7 +12,7 @@ rolls the register file back and asks the core to refetch. The bank
 (`lsu_top`). The target is ASAP7 at 850 MHz at SS, 0.63 V, 100 C, on the kit's
 SRAM release without the withdrawn `fakeram7_256x256`.
 
-![Top of 0f2a05b, routed: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_0f2a05b_final.png)
+![Top of 51da0bc, routed: four banks in a column on the east edge, the history buffer and PC macros in the strip to the west](runs/top_51da0bc_final.png)
 
 **Status: not signed off.** The bank is signed off: the clean builds of
 commits 768b80e (bank run 12, `runs/bank_run12.rst`), f3033c8, b58af8a,
@@ -23,23 +23,29 @@ timing (setup +6.0 ps, hold +7.8 ps); the run on 0a21ac7's bank
 workload. The top is not signed off. Commit 9b4c8a3 mended three faults of
 the top's RTL (AXI4-Lite readies in core reset, the write-error record under
 a stream of errors, counter writes with clear strobes), each with a
-testbench case that fails on the RTL before it. The top of 0f2a05b carries
-that RTL, routed without the ECO stage (`runs/release_0f2a05b.rst`): its
-global routing stage now takes 40 minutes (the clock stage repairs slew,
-4b38682), detailed routing ended with no marker, and its
-`signoff run signoff/lsu_top.toml --record` ends in `SIGNOFF OPEN` (24
-passed; open: slack, clocks, electrical, goals).
-It misses setup by 62.5 ps at SS on 318 endpoints, the worst on the paths out
-of the banks (`u_bank0/werr_valid` into `base_seq`), hold by 10.4 ps at
-FF on 12 (worst a TLB input; 543 endpoints on b76b95b) and the slew limit on
-11 pins (45 on b76b95b). Global routing sees the banks' clock about 60 ps
-earlier, against the top's registers, than extraction puts it, so its repair
-takes the paths out of the banks for met; and the clock stage balances late
-arrivals, which leaves the banks' registers 15 to 19 ps after the top's
-where the plan puts them level. Neither is mended yet. The ECO stage, which
-repairs on extracted wires before the top's final stage (`doc/flow.rst`), has
-not yet run to its end on a routed top. The sustained throughput misses its
-target on the restored workload mix (1.62 against 1.7 beats per cycle).
+testbench case that fails on the RTL before it; f48fe5c and 51da0bc then
+folded the write-error holders of `base_seq` into one register and took
+the bank choice off the compares, and f3015a3 balances the banks' clock on
+the midpoint of early and late arrivals. The top of 51da0bc, routed without
+the ECO stage and with the rect-only patch stage (e189b45) that cut one
+router patch rectangle back by 1 nm (`runs/release_51da0bc.rst`), ends its
+`signoff run signoff/lsu_top.toml --record` in `SIGNOFF FAIL` (23 passed;
+failed: clocks and levels; open: slack, electrical, goals). Clocks failed
+only on a pending row for the clock slew, which is now met, and levels on
+the bank's sign-off report, made before `rtl/lsu_squash.v` changed; the
+row is gone (9c71932), and the bank's run again on the same build ends in
+`SIGNOFF PASS` (27 passed). The top misses setup by 26.3 ps at SS on 85 endpoints, the worst on
+a path out of the banks (`u_bank3/checked_seq[0]` into
+`refetch_head_seq[6]`), hold by 7.7 ps at FF on 15 (worst a scan link in
+`u_steer`) and the slew limit on 13 pins. The worst path through the banks'
+write-error pins went from -62.5 ps to +10.3 ps; from `werr_seq` it is
+44 ps longer in the top's synthesis netlist than on 8e81df6, with seven
+holders, which is listed below. Global routing still sees the banks' clock early
+against the top's registers, so its repair takes the paths out of the
+banks for met. The ECO stage, which repairs on extracted wires before the
+top's final stage (`doc/flow.rst`), has not yet run to its end on a routed
+top. The sustained throughput misses its target on the restored workload
+mix (1.62 against 1.7 beats per cycle).
 Figures in the table name their runs; those without a run named come from
 the clean build of f3033c8.
 
@@ -48,8 +54,8 @@ the clean build of f3033c8.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 850 MHz (1176 ps) at SS 0.63 V 100 C | setup +6.0 ps at SS, hold +7.8 ps at FF, extracted, both modes | `runs/bank_run12.rst` |
-| Clock, top | the same | 0f2a05b (RTL of 9b4c8a3) routed, without the ECO stage: setup -62.5 ps at SS on 318 of 31,238 endpoints (worst `u_bank0/werr_valid` to `base_seq[5]_reg`, the worst paths out of the banks), hold -10.4 ps at FF on 12 (worst `tlb_rsp_ppn[16]`), clock slew 60.4 ps at TT on 3 of 14,325 clock pins against 60 ps, **missed** | `runs/release_0f2a05b.rst` |
-| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -70.1 ps (from `u_bank0/werr_valid_reg`, 7.6 ps worse than through the bank's view); hold -9.6 and -8.6 ps in func, -3.1 and -4.4 ps in shift at slow and fast (`l1_2_rsp_data[59]` into `u_bank2/response_data[59]_reg`), **missed** | `make check-flat-timing` on 0f2a05b routed without the ECO stage |
+| Clock, top | the same | 51da0bc routed, without the ECO stage, with the rect-only patch stage: setup -26.3 ps at SS on 85 of 31,256 endpoints (worst `u_bank3/checked_seq[0]` to `refetch_head_seq[6]_reg`, a path out of a bank), hold -7.7 ps at FF on 15 (worst `restore_valid_reg` to a scan input in `u_steer`), clock slew 48.4 ps against 60 ps, **missed** | `runs/release_51da0bc.rst` |
+| Flat timing, both levels | setup and hold met in both modes at slow and fast | func slow setup -40.9 ps (TNS -1,243.1 ps, from `u_bank3/checked_seq[0]_reg` into `refetch_head_seq[6]_reg`), func fast hold -7.7 ps (`restore_valid_reg` to a scan input in `u_steer`); both shift runs pass, **missed** | `make check-flat-timing` on 51da0bc routed without the ECO stage |
 | Sustained unit-stride throughput | at least 1.7 beats per cycle | 1.62 on equal shares of loads and stores and of bases that are and are not a multiple of 16 bytes, **missed**: a three-beat operation holds the expansion register for two cycles, which bounds the mix at 1.67 | workload run on the RTL of 9b4c8a3 |
 | Squash bound | invalidation within 5 cycles of the fault | edge 4 (bank assertion); nothing new of a squashed operation at the ports from edge 5 | squash run |
 | History read bound | 4 cycles, one restore per cycle | first restore at edge 6, then one per cycle; each replacement of F holds the restore for one cycle | history run |
@@ -57,13 +63,13 @@ the clean build of f3033c8.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, `runs/ci_3fb8fd5.rst` |
 | Cells, bank (`LSU_ENTRIES` 16) | about 23,000; size check 69,000 | 31,298 at synthesis, 36,783 routed | `runs/bank_run12.rst` |
 | Cells, top's own logic | about 15,000; size check 45,000 | 44,504 at synthesis as the size check counts (45,699 on f3033c8) | `signoff run --only size` on the synthesis of 3a09d8c, `runs/top_size_steer.rst` |
-| Cells, whole design | about 107,000 | 174,335 at synthesis (4 x 31,298 + 49,143), **missed** | bank run 12, top synthesis of 0a21ac7 |
-| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 37.5% on the routed 0f2a05b, whose strip is sized for about 48% of its rows to carry its wire | `make check-utilization-bank` and `check-utilization-top` on 0f2a05b |
-| Channels between banks | at most 10 um | 5.12 um | `make check-channels` on 0f2a05b |
-| SLVT share | at most 35% per level | bank 7.0% routed; top 6.8% routed | `make check-slvt-bank` and `check-slvt-top` on 0f2a05b |
-| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 1.34% on VDD, 1.40% on VSS (b58af8a, b76b95b and 0f2a05b, the grid's limited via stacks) | `runs/bank_run12.rst`, `runs/release_0f2a05b.rst` |
-| DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top of 0f2a05b: no router marker after 8 iterations, sign-off's routing and LVS items pass, and its deck found no judged marker on the 180 of 900 windows it ran (the rest of the die not checked); earlier tops failed on the clock trunk's double width (f3033c8) and a short at a bank pin (b58af8a) | `runs/bank_run12.rst`, `runs/release_0f2a05b.rst` |
-| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top of 0f2a05b without the ECO stage: 11 pins over the slew limit at SS, worst 334.5 ps (45 pins, worst 396.1 ps on b76b95b), capacitance within its limits, **missed** | `runs/bank_run12.rst`, `runs/release_0f2a05b.rst` |
+| Cells, whole design | about 107,000 | 174,631 at synthesis (4 x 31,298 + 49,439), **missed** | bank run 12, top synthesis of 51da0bc |
+| Utilization per partition | at most 56% | bank 55.8% of the core outside its macros after routing; top 37.1% on the routed 51da0bc, whose strip is sized for about 48% of its rows to carry its wire | `make check-utilization-bank` and `check-utilization-top` on 51da0bc |
+| Channels between banks | at most 10 um | 5.12 um | `make check-channels` on 51da0bc |
+| SLVT share | at most 35% per level | bank 7.0% routed; top 7.1% routed | `make check-slvt-bank` and `check-slvt-top` on 51da0bc |
+| Static IR drop | 2.5% (bank 1.0%, top 1.5%) | bank 0.79% on VDD, 0.83% on VSS, 24.7 mW; top 1.40% worst (b58af8a, b76b95b, 0f2a05b and 51da0bc, the grid's limited via stacks) | `runs/bank_run12.rst`, `runs/release_51da0bc.rst` |
+| DRC, LVS | clean | bank: no router marker, DRC and LVS pass; top of 51da0bc: three Rect Only router markers after 12 iterations, cut by the rect-only patch stage, then sign-off's routing and LVS items pass, and its deck found no judged marker on the 180 of 900 windows it ran (the rest of the die not checked); earlier tops failed on the clock trunk's double width (f3033c8) and a short at a bank pin (b58af8a) | `runs/bank_run12.rst`, `runs/release_51da0bc.rst` |
+| Slew, capacitance, fanout | within the Liberty limits | bank: none over at any corner; top of 51da0bc without the ECO stage: 13 pins over the slew limit at SS, worst 364 ps (11 pins, worst 334.5 ps on 0f2a05b), capacitance within its limits, **missed** | `runs/bank_run12.rst`, `runs/release_51da0bc.rst` |
 | Withdrawn shape | no reference in any netlist or database | none found | `make check-withdrawn` |
 
 ## RTL freeze
@@ -95,8 +101,15 @@ check missed and 3,781 synthesized cells in front of the image words as its
 reason. Commit 9b4c8a3 mended three functional faults, each with a
 testbench case that fails before it as its reason: the AXI4-Lite readies
 also take the `rst_n` pin, the PC read of a write error keeps its own
-sequence number and bank (an eighth holder of `base_seq`), and the counters
-keep counting in the bytes whose strobe is clear.
+sequence number and bank, and the counters keep counting in the bytes whose
+strobe is clear. That read in flight had become an eighth holder of
+`base_seq`, on the path from the banks' write-error pins, the worst setup
+path of the routed 0f2a05b (-62.5 ps): f48fe5c folds the pending and reading
+errors into one holder, `werr_hold`, and 51da0bc compares the inputs' error
+for each bank and chooses the result by bank beside the compares. Top
+synthesis, SS, no wires: 584.2 ps from `werr_valid` and 858.4 ps from
+`werr_seq` into `base_seq`, against 891.6 and 814.5 ps on 8e81df6 with
+seven holders (`runs/release_51da0bc.rst`).
 
 ## What is closed and what is open
 
@@ -109,29 +122,39 @@ four-state check, the project's own checks (flat timing, utilization,
 channels, SLVT share, hand-off SDC), each seen to fail on a bad input, the
 landing checks in CI with coverage, and the bank: built from a clean checkout
 through routing, GDS and views, signed off (bank run 12, and again on
-0a21ac7 and beside the top of 0f2a05b), with its static hand-off SDC
-checked. The top of 0f2a05b is routed with no marker, passes sign-off's
-routing, LVS, DRC (on the windows its deck ran), IR and equivalence items,
-and its static hand-off SDC of both modes at three corners passes the same
-check; its timing and slew are open.
+0a21ac7 and beside the tops of 0f2a05b and 51da0bc), with its static
+hand-off SDC checked. The top of 51da0bc is routed, with the rect-only
+patch stage after detailed routing; it passes sign-off's routing, LVS, DRC
+(on the windows its deck ran), IR, clocks and equivalence items, and its
+static hand-off SDC of both modes at three corners passes the same check;
+its timing and slew are open.
 
 Open, with figures in `signoff/pending` or the runs table:
 
-- The top's timing at the bank boundary. On the routed top of 0f2a05b
-  without the ECO stage, every path into a bank pin has at least 35.3 ps of
-  setup at SS, and the paths out of the banks miss by up to 62.5 ps (worst
-  `u_bank0/werr_valid` into `base_seq[5]`). Global routes time the banks'
-  trunk early and the register tree late: at slow the bank clk pins came
-  23.7 ps later once extracted and the register mean 37.8 ps earlier, so the
-  repair on global routes saw those paths about 60 ps better than they are
-  (b76b95b: +10.7 ps on global routes, -51.6 ps extracted). The clock stage
-  (`flow/lsu_top/tree.tcl`) balances late arrivals, in which the bank
-  clk pins carry the 5% derate and the bank's insertion does not; counted
-  as the budgets count, midway between early and late, it leaves the banks
-  about 5% of their insertion late (14.4 ps at slow), and they ended 14.7 ps
-  (slow) and 19 ps (fast) after the top's registers. Both are the next step
-  (`runs/release_0f2a05b.rst`); the gate before detailed routing is -50 ps at
-  the top for the first of them (0f2a05b).
+- The top's timing at the bank boundary. On the routed top of 51da0bc
+  without the ECO stage, setup misses by up to 26.3 ps at SS on 85
+  endpoints, the worst on paths out of the banks (`u_bank3/checked_seq[0]`
+  into `refetch_head_seq[6]`), and hold by 7.7 ps at FF on 15, scan links
+  among them. The clock stage now balances the banks on the midpoint of
+  early and late arrivals (f3015a3); extracted, the banks' registers came
+  22.7 ps (slow) and 5.7 ps (fast) before the top's, where they were 14.7
+  and 19 ps after them on 0f2a05b. Global routes still time the banks'
+  trunk early and the register tree late (about 60 ps between the two on
+  0f2a05b), so the repair on global routes takes the paths out of the banks
+  for met; mending that is the next step (`runs/release_0f2a05b.rst`); the
+  gate before detailed routing is -50 ps at the top for it (0f2a05b).
+- The path from the banks' `werr_seq` pins into `base_seq` is 44 ps longer
+  in the top's synthesis netlist than on 8e81df6 (858.4 against 814.5 ps),
+  though 14.5 ps shorter in `lsu_squash` synthesized alone (630.3 against
+  644.8 ps), and 80 ps longer on the routed top than on 0f2a05b, where it
+  meets (+10.3 ps): each pin now starts twelve compares. The path from
+  `werr_valid` is 307 ps shorter in the top's netlist
+  (`runs/release_51da0bc.rst`).
+- The rect-only patch stage (`make patch-top`) stands in for the router
+  where it leaves a patch rectangle a nanometre or two out of a wide wire;
+  it ran on one rectangle of 51da0bc. A bare `drt::check_drc` around it
+  reported no Rect Only marker before or after, so only sign-off's routing
+  check saw its effect.
 - The ECO stage has not run to its end on a routed top. On 12c7c11 its
   routing pass met about as many markers in its first iteration as the full
   detailed routing had (32,856), so with it the build is longer than a
@@ -147,9 +170,8 @@ Open, with figures in `signoff/pending` or the runs table:
   The 16 return images and two store data read ports serve the throughput
   requirement, so cutting them costs throughput that is already short.
 - `runs/signoff.csv` holds the figures of the last `--record` runs: the
-  top's of 0f2a05b without the ECO stage (139.34 mW with the banks' own runs, 784,322 um
-  of wire) and the bank's of
-  0a21ac7.
+  top's of 51da0bc without the ECO stage (139.25 mW with the banks' own
+  runs, 787,279 um of wire) and the bank's of 0a21ac7.
 - The chains are stitched by location alone. 8,721 of the 9,559 scan links
   with less than 18 ps of hold slack at FF on 3a09d8c join flops clocked
   within 10 ps of each other, so a chain order by clock leaf would save
@@ -208,12 +230,12 @@ views in 84 minutes (52 in detailed routing), the top to global routing in
 64 and its detailed routing in 2 h 12 min. The top's sign-off run took about
 an hour and a half more (`-j 10`). With the ECO stage, whose routing pass
 took as long as the first detailed routing on 12c7c11, the total exceeds
-eight hours. On 0f2a05b the top took 3 h 39 min from its clock stage to its
-GDS (2 h 19 min of it in detailed routing) and its sign-off run 53 minutes
-(`runs/release_0f2a05b.rst`). `make signoff` includes the top's ECO stage;
-the checks alone, without it, run with `FINAL_INPUT_lsu_top=5_route
-SIGNOFF_LEVELS=` and `SIGNOFF_TOP_STAGES` set to the top's stages less
-`eco-top`.
+eight hours. On 51da0bc the top took 3 h 3 min from synthesis to its GDS
+(1 h 56 min of it in detailed routing) and its sign-off run 57 minutes
+(`runs/release_51da0bc.rst`). `make signoff` includes the top's ECO stage;
+the checks alone, without it, run with `FINAL_INPUT_lsu_top=5_3_patch
+SIGNOFF_LEVELS=` and `SIGNOFF_TOP_STAGES` set to the top's stages with
+`patch-top` in place of `eco-top`.
 A stopped
 build resumes from the build folder's finished stages, since each stage is
 redone only when its sources' content changes.
