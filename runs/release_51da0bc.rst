@@ -51,11 +51,10 @@ from about 135 to 163 ps) and in ``lsu_squash`` alone
 
 The top's ``abc_delay`` (1000 ps) changes sizes and flavours, not the cells
 that ABC maps: at 750 and 850 ps the f48fe5c netlist had the same 48,796
-cells and 831.4 and 892.4 ps from ``werr_valid``. Below the target, ABC maps
-for area, so the three seven-holder netlists differ by up to 75 ps on the
-same logic depth. These figures differ from the ones of the issue that asked
-for the change (686.9 and 748.2 ps from ``werr_valid`` alone at 8e81df6 and
-e50f26a), which were made with another script.
+cells and 831.4 and 892.4 ps from ``werr_valid``. Below the target ABC maps
+for area, so netlists of much the same select differ by tens of ps: e50f26a,
+with eight holders, reads 65 ps shorter from ``werr_valid`` than 8e81df6 with
+seven.
 
 So from ``werr_valid`` the path is 307 ps shorter than with seven holders
 at 8e81df6, and from ``werr_seq`` it is 44 ps longer: each ``werr_seq`` bit
