@@ -263,6 +263,12 @@ at 09:58; its power item passed (each bank counted with the 24.26 mW of its
 own run), and its clocks and levels items had not ended when this record
 was written.
 
+A second ``--record`` run of the top, started at 09:58 to record the verdict
+with the new pending rows and the bank's new report, was stopped after 22
+minutes so that CI could run on the landing commit; it emptied the top's
+default sign-off folder, and the figures above are from the first run's log
+and ``runs/signoff.csv``.
+
 CI
 --
 
