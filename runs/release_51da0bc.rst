@@ -170,7 +170,10 @@ start at x = 84.909 um. A bare ``drt::check_drc`` on the 10 by 15 um box
 around it reported no Rect Only marker on either database (it did report 15
 markers at the bank pin edge at x = 87.8 um on both, of the kind sign-off's
 help calls false), so the stage's effect was seen only in sign-off's
-routing check.
+routing check. Given a marker report with one Rect Only marker on the same net
+moved to (10.0, 10.0) um, where no patch rectangle lies, the stage stopped
+with exit status 1 ("1 Rect Only markers not explained by a patch
+rectangle") and wrote no database.
 
 Top sign-off run
 ----------------
