@@ -279,3 +279,6 @@ CI
 top's clock and global routing stages: 19 of 19 steps passed in 1,369 s,
 among them ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels (the top's mutants 2 of 2 items) and the bench with four more seeds.
+The same on a clean clone of 617d690, with the patch stage and this
+record's first form, beside the top's second sign-off run and then its
+levels run: 19 of 19 steps in 1,485 s.

@@ -208,7 +208,8 @@ bad-input case of each of the project's own checks, and ends with a count of
 passed and failed steps. Clean clones of 3fb8fd5 and 2efe7cc passed all 19
 steps in 26 minutes each beside other runs (`runs/ci_3fb8fd5.rst`); one of
 da57fe8 took 18 on a quieter machine, and one of 0a21ac7 took 29 beside the
-bank's detailed routing.
+bank's detailed routing; one of 617d690 took 25 beside the top's sign-off
+runs (`runs/release_51da0bc.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and every own check, and prints one line per item.
