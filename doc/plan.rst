@@ -175,10 +175,12 @@ per cycle. Both lines of a unit-stride operation that crosses a line in one page
 share a request. Responses come back in any order, because a miss does not block
 later hits.
 
-Once a line is translated its beats enter the steering queue of its bank. Each
-queue takes up to two beats per cycle and hands one per cycle to its bank over
-the ``disp_`` link. Lines leave in translation order, not sequence order, so a
-younger operation's line can reach a bank before an older store's line. That is
+Once an operation's entry is translated, the expansion register takes it,
+round robin over the tags among the translated entries, and its beats enter the
+steering queue of their bank. Each queue takes up to two beats per cycle and
+hands one per cycle to its bank over the ``disp_`` link. Lines leave in that
+order, not in sequence or translation order, so a younger operation's line can
+reach a bank before an older store's line, even one translated first. That is
 where ordering violations come from.
 
 In the bank
