@@ -270,14 +270,15 @@ the detailed router cannot join a kept wire that lies outside the new guides
 (the stage stops instead if more than half the kept nets show new guides, which
 would mean the guides are written differently, not moved). The edited
 database is written as ``5_2_eco_edit.odb`` before the routing pass
-(``flow/lib/eco_route.tcl``). Should the router
-stop with DRT-1231 (a pin without an access point) on a net that the edits did
-not touch, the nets of that pin's cell lose their wires as well and the pass
-starts again, at most three times. Should it stop on ``checkConnectivity
-break, net NAME``, which it prints on standard output only before the process
-ends, ``scripts/eco_route.sh`` collects those names from the pass's output
-(``logs/5_2_eco.out``), destroys their wires in the edited database
-(``flow/lib/eco_retry.tcl``) and starts the pass again, at most twice. The
+(``flow/lib/eco_route.tcl``). Should the router stop with DRT-1231 (a pin
+without an access point) on a net that the edits did not touch, the pass writes
+the nets of that pin's cell to ``5_2_eco_access.txt`` and ends; should it stop
+on ``checkConnectivity break, net NAME``, which it prints on standard output
+only before the process ends, ``scripts/eco_route.sh`` collects those names
+from the pass's output (``logs/5_2_eco.out``). Either way the named nets lose
+their wires in the edited database (``flow/lib/eco_retry.tcl``) and the pass
+starts again in a session of its own, at most twice. A second
+``detailed_route`` call in the same session routes the whole block again. The
 routed top of 3a09d8c stopped so on ``rf_rd_data[179]``, after the editing
 session had extracted its routes, as the bank's trial did on 2,090 nets. On bank run 10 an
 earlier form of the stage, which legalized the whole block, left thousands of

@@ -1,9 +1,11 @@
-# A new routing pass of the ECO stage after the router stopped on broken nets. The router
-# checks each net's wires against its pins, and where a kept wire no longer reaches every
-# pin it prints "checkConnectivity break, net NAME" and the process ends (the routed top of
-# 3a09d8c, runs/release_3a09d8c.rst). scripts/eco_route.sh collects those names into
-# ECO_BROKEN_NETS (a file, one name a line); their wires are destroyed in the edited
-# database, which is written again, and the routing pass starts over.
+# A new routing pass of the ECO stage, in a session of its own, after the router stopped on
+# broken nets or on a pin without an access point. The router checks each net's wires
+# against its pins, and where a kept wire no longer reaches every pin it prints
+# "checkConnectivity break, net NAME" and the process ends (the routed top of 3a09d8c,
+# runs/release_3a09d8c.rst); on DRT-1231, flow/lib/eco_route.tcl writes the nets of the
+# pin's cell. scripts/eco_route.sh collects those names into ECO_BROKEN_NETS (a file, one
+# name a line); their wires are destroyed in the edited database, which is written again,
+# and the routing pass starts over.
 
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
@@ -42,6 +44,6 @@ foreach name $names {
     incr cleared
   }
 }
-puts "eco: [llength $names] nets broken in the last routing pass, $cleared of them had wires, now destroyed"
+puts "eco: [llength $names] nets named by the last routing pass, $cleared of them had wires, now destroyed"
 write_db $out_dir/5_2_eco_edit.odb
 source flow/lib/eco_route.tcl

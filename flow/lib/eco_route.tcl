@@ -3,24 +3,24 @@
 # flow/lib/eco_retry.tcl when a routing pass stopped with a broken net.
 
 # The router can stop with DRT-1231 (a pin without an access point) on a pin of a net that
-# the edits did not touch. The nets on that pin's cell then lose their wires too, get new
-# guides, and the pass starts again, up to three times.
+# the edits did not touch. The nets on that pin's cell are then written to
+# 5_2_eco_access.txt and the session ends, and scripts/eco_route.sh starts a new pass in a
+# new session (flow/lib/eco_retry.tcl) in which those nets lose their wires too. A second
+# detailed_route call in the same session routes the whole block again: on the routed top of
+# 51da0bc it read 37,085 markers after its first iteration, where the first call, with the
+# kept wires, read 9,945 (runs/release_51da0bc_eco.rst).
 set drc_report $out_dir/reports/5_2_eco_drc.rpt
 set route_log $out_dir/logs/5_2_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-    -droute_end_iter $route_iterations -verbose 1]} message]
-  if {!$failed} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt == 3} {
+set access_file $out_dir/5_2_eco_access.txt
+if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
+  -droute_end_iter $route_iterations -verbose 1]} message]} {
+  if {$message ne "DRT-1231"} {
     error "eco: detailed routing stopped with $message"
   }
   set handle [open $route_log]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} [read $handle]]
   close $handle
-  global_route -start_incremental
-  set cleared 0
+  set names {}
   foreach {line pin} $pins {
     set inst [$block_db findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
@@ -28,14 +28,18 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
       }
     }
   }
-  global_route -end_incremental
-  puts "eco: routing pass $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, $cleared more nets to route"
+  if {[llength $names] == 0} {
+    error "eco: detailed routing stopped with DRT-1231 on no pin named in $route_log"
+  }
+  set handle [open $access_file a]
+  puts $handle [join [lsort -unique $names] "\n"]
+  close $handle
+  error "eco: detailed routing stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, whose cells' nets are in $access_file"
 }
 set markers 0
 if {[file exists $drc_report]} {
