@@ -291,7 +291,11 @@ detailed routing. The bank's final stage reads ``5_route.odb``, the top's
 ``5_2_eco.odb`` (``FINAL_INPUT_<block>`` in ``mk/flow.mk``), since the top
 lost 76 ps of setup between global routes and sign-off on f3033c8; without
 the ECO stage the top's final stage reads ``5_3_patch.odb``
-(``FINAL_INPUT_lsu_top=5_3_patch``).
+(``FINAL_INPUT_lsu_top=5_3_patch``). On the routed top of 51da0bc the edits
+took setup to +7.7 ps and hold to +3.0 ps on the extracted wires, but about
+1,590 M1 and 2,400 M2 metal spacing markers stayed through both routing
+passes and the stage was stopped (``runs/release_51da0bc_eco.rst``), so no
+top has yet been built with it.
 
 Where estimates and extraction part is read off endpoint by endpoint.
 ``scripts/correlate.tcl`` writes, for one stage's database, every endpoint's

@@ -317,7 +317,7 @@ fill, and utilization counts cells, taps and macros over the core.
      - ``release_0f2a05b.rst``
    * - 26
      - top, 51da0bc (``werr_hold`` and per-bank compares, clock stage balanced midway) from synthesis, 14 threads, without the ECO stage, with the rect-only patch stage
-     - sign-off, ``SIGNOFF FAIL`` (clocks on a pending row that no longer fails, levels on the bank's report from before ``lsu_squash.v`` changed; open: slack, electrical, goals); setup, TNS and hold are sign-off's at SS and FF on extracted wires
+     - sign-off, ``SIGNOFF FAIL`` (clocks on a pending row that no longer fails, levels on the bank's report from before ``lsu_squash.v`` changed; open: slack, electrical, goals), then ``SIGNOFF OPEN`` (25 passed; open: slack, electrical, goals) with those mended; setup, TNS and hold are sign-off's at SS and FF on extracted wires
      - -26.3
      - -637
      - -7.7
@@ -325,6 +325,16 @@ fill, and utilization counts cells, taps and macros over the core.
      - 3 Rect Only after 12 iterations, 0 after the patch stage
      - 11,212 (76.8%)
      - ``release_51da0bc.rst``
+   * - 27
+     - top, the routed 51da0bc of run 26, ECO stage (bb32b67), 14 threads
+     - ECO stage's routing, stopped by hand in its second pass, markers not converging; setup and hold are the editing session's own after its edits, on extracted wires with the new nets estimated, before routing
+     - +7.7
+     - 0
+     - +3.0
+     - not reported
+     - 4,430 after iteration 3 of the second pass (1,589 M1 and 2,375 M2 metal spacing)
+     - not measured
+     - ``release_51da0bc_eco.rst``
 
 Cell counts at synthesis, with the SLVT share that must stay at or under 35%:
 

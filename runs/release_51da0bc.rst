@@ -282,3 +282,31 @@ levels (the top's mutants 2 of 2 items) and the bench with four more seeds.
 The same on a clean clone of 617d690, with the patch stage and this
 record's first form, beside the top's second sign-off run and then its
 levels run: 19 of 19 steps in 1,485 s.
+
+Recorded sign-off run with the new pending rows
+-----------------------------------------------
+
+In the next session the release clone, with the same build folder and the
+bank's report from the run above, was moved to 1c429ce (documents and the
+ECO stage's retry only) and ran ``signoff run signoff/lsu_top.toml --record
+-j 10`` from 14:40 (3,442 s; an earlier start at 11:25 was stopped after
+13 minutes to leave memory to the ECO trial of
+``runs/release_51da0bc_eco.rst``):
+
+.. code-block:: text
+
+   PASS  clocks      16 of 16 items passed
+   PASS  levels      1 of 1 items passed
+   OPEN  slack       33 of 36 items passed
+   OPEN  electrical  11 of 13 items passed
+   OPEN  goals       0 of 1 items passed
+   SIGNOFF OPEN lsu_top (not signed off): 25 passed; open: slack,
+         electrical, goals; not applicable: lock, frozen, antenna, rebuilt,
+         faults, record
+
+Slack, slew and the figures it wrote to ``runs/signoff.csv`` are those of
+the first run, to the last digit, so the file is unchanged. Routing, LVS,
+DRC, IR, equivalence and mutants passed again.
+
+CI on a clean clone of 1c429ce (``.ci/run``, empty ``HOME``), beside that
+run: 19 of 19 steps in 1,416 s.

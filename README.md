@@ -29,12 +29,12 @@ the bank choice off the compares, and f3015a3 balances the banks' clock on
 the midpoint of early and late arrivals. The top of 51da0bc, routed without
 the ECO stage and with the rect-only patch stage (e189b45) that cut one
 router patch rectangle back by 1 nm (`runs/release_51da0bc.rst`), ends its
-`signoff run signoff/lsu_top.toml --record` in `SIGNOFF FAIL` (23 passed;
-failed: clocks and levels; open: slack, electrical, goals). Clocks failed
-only on a pending row for the clock slew, which is now met, and levels on
-the bank's sign-off report, made before `rtl/lsu_squash.v` changed; the
-row is gone (9c71932), and the bank's run again on the same build ends in
-`SIGNOFF PASS` (27 passed). The top misses setup by 26.3 ps at SS on 85 endpoints, the worst on
+`signoff run signoff/lsu_top.toml --record` in `SIGNOFF OPEN` (25 passed;
+open: slack, electrical, goals), run at 1c429ce on that build after the
+bank's own run on it ended in `SIGNOFF PASS` (27 passed). The first
+recorded run on it failed clocks and levels, on a pending row for the clock
+slew, which is met, and on a bank report made before `rtl/lsu_squash.v`
+changed; both are mended. The top misses setup by 26.3 ps at SS on 85 endpoints, the worst on
 a path out of the banks (`u_bank3/checked_seq[0]` into
 `refetch_head_seq[6]`), hold by 7.7 ps at FF on 15 (worst a scan link in
 `u_steer`) and the slew limit on 13 pins. The worst path through the banks'
@@ -44,8 +44,11 @@ holders, which is listed below. Global routing still sees the banks' clock early
 against the top's registers, so its repair takes the paths out of the
 banks for met. The ECO stage, which repairs on extracted wires before the
 top's final stage (`doc/flow.rst`), has not yet run to its end on a routed
-top. The sustained throughput misses its target on the restored workload
-mix (1.62 against 1.7 beats per cycle).
+top: on 51da0bc its edits reached +7.7 ps of setup and +3.0 ps of hold on
+the extracted wires, but its routing pass left M1 and M2 spacing markers
+that did not clear and was stopped (`runs/release_51da0bc_eco.rst`). The
+sustained throughput misses its target on the restored workload mix (1.62
+against 1.7 beats per cycle).
 Figures in the table name their runs; those without a run named come from
 the clean build of f3033c8.
 
@@ -125,7 +128,7 @@ through routing, GDS and views, signed off (bank run 12, and again on
 0a21ac7 and beside the tops of 0f2a05b and 51da0bc), with its static
 hand-off SDC checked. The top of 51da0bc is routed, with the rect-only
 patch stage after detailed routing; it passes sign-off's routing, LVS, DRC
-(on the windows its deck ran), IR, clocks and equivalence items, and its
+(on the windows its deck ran), IR, clocks, levels and equivalence items, and its
 static hand-off SDC of both modes at three corners passes the same check;
 its timing and slew are open.
 
@@ -134,8 +137,11 @@ Open, with figures in `signoff/pending` or the runs table:
 - The top's timing at the bank boundary. On the routed top of 51da0bc
   without the ECO stage, setup misses by up to 26.3 ps at SS on 85
   endpoints, the worst on paths out of the banks (`u_bank3/checked_seq[0]`
-  into `refetch_head_seq[6]`), and hold by 7.7 ps at FF on 15, scan links
-  among them. The clock stage now balances the banks on the midpoint of
+  into `refetch_head_seq[6]`; the bank pin drives 34 fF with a 170 ps
+  slew), and hold by 7.7 ps at FF on 15, scan links among them. The worst
+  paths of 52 of the 85 start at one register,
+  `u_return.head_place[3][1]_reg`, and end at clock-gate enables in
+  `u_return` (-25.2 ps at worst), and 12 at `u_steer.head` registers. The clock stage now balances the banks on the midpoint of
   early and late arrivals (f3015a3); extracted, the banks' registers came
   22.7 ps (slow) and 5.7 ps (fast) before the top's, where they were 14.7
   and 19 ps after them on 0f2a05b. Global routes still time the banks'
@@ -155,10 +161,20 @@ Open, with figures in `signoff/pending` or the runs table:
   it ran on one rectangle of 51da0bc. A bare `drt::check_drc` around it
   reported no Rect Only marker before or after, so only sign-off's routing
   check saw its effect.
-- The ECO stage has not run to its end on a routed top. On 12c7c11 its
-  routing pass met about as many markers in its first iteration as the full
-  detailed routing had (32,856), so with it the build is longer than a
-  working session. A trial of wider margins on global routes (40 ps setup,
+- The ECO stage has not run to its end on a routed top. On the routed top
+  of 51da0bc its edits (278 cells added, 99 resized) took setup from
+  -26.3 ps to +7.7 ps and hold from -7.7 ps to +3.0 ps on the extracted
+  wires, the new nets estimated. Its routing pass read 9,945 markers after
+  its first iteration and stopped in its third on DRT-1231 at two
+  scan-enable pins that the edits did not touch; the second pass, then run
+  in the same session, routed the whole block again, and about 1,590 M1 and
+  2,400 M2 metal spacing markers stayed through both passes, where the full
+  routing clears them by its fourth iteration. The pass was stopped after
+  3 h 16 min, and the cause of those markers is open
+  (`runs/release_51da0bc_eco.rst`). A pass stopped by DRT-1231 now starts
+  again in a session of its own (1c429ce); that path has run only against a
+  mocked router. On 12c7c11 the second pass likewise met 32,856 markers
+  after its first iteration. A trial of wider margins on global routes (40 ps setup,
   12 ps hold) took 95 minutes and 4,635 hold buffers before it was stopped,
   and is no substitute.
 - A build from an empty folder through the top's sign-off run takes about
@@ -208,8 +224,8 @@ bad-input case of each of the project's own checks, and ends with a count of
 passed and failed steps. Clean clones of 3fb8fd5 and 2efe7cc passed all 19
 steps in 26 minutes each beside other runs (`runs/ci_3fb8fd5.rst`); one of
 da57fe8 took 18 on a quieter machine, and one of 0a21ac7 took 29 beside the
-bank's detailed routing; one of 617d690 took 25 beside the top's sign-off
-runs (`runs/release_51da0bc.rst`).
+bank's detailed routing; ones of 617d690 and 1c429ce took 25 and 24 beside
+the top's sign-off runs (`runs/release_51da0bc.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and every own check, and prints one line per item.
@@ -233,7 +249,9 @@ an hour and a half more (`-j 10`). With the ECO stage, whose routing pass
 took as long as the first detailed routing on 12c7c11, the total exceeds
 eight hours. On 51da0bc the top took 3 h 3 min from synthesis to its GDS
 (1 h 56 min of it in detailed routing) and its sign-off run 57 minutes
-(`runs/release_51da0bc.rst`). `make signoff` includes the top's ECO stage;
+(`runs/release_51da0bc.rst`). The ECO stage's routing on that top ran
+3 h 16 min without converging (`runs/release_51da0bc_eco.rst`).
+`make signoff` includes the top's ECO stage;
 the checks alone, without it, run with `FINAL_INPUT_lsu_top=5_3_patch
 SIGNOFF_LEVELS=` and `SIGNOFF_TOP_STAGES` set to the top's stages with
 `patch-top` in place of `eco-top`.
