@@ -1,10 +1,10 @@
 // Translation entries and the TLB port of the LSU top.
 //
 // Each of the 16 entries is one TLB tag: an operation's elements in one 4 KB
-// page. Requests leave in allocation order through a two-deep queue, and
-// responses come back in any order. A translated entry waits until the
-// expansion in lsu_steer takes it, picked round robin over the tags, and its
-// tag is free again once expansion is done with it.
+// page. Requests leave in allocation order through the tlb_req register and
+// three places behind it, and responses come back in any order. A translated
+// entry waits until the expansion in lsu_steer takes it, picked round robin
+// over the tags, and its tag is free again once expansion is done with it.
 module lsu_tlb_port (
   input  wire         clk,
   input  wire         rst_n,
