@@ -310,3 +310,9 @@ DRC, IR, equivalence and mutants passed again.
 
 CI on a clean clone of 1c429ce (``.ci/run``, empty ``HOME``), beside that
 run: 19 of 19 steps in 1,416 s.
+
+448b2d1 changes a comment in ``rtl/lsu_tlb_port.v``, which the bank's
+sign-off counts among its sources, so ``signoff run signoff/lsu_bank.toml
+-j 6`` ran again on the same bank build: ``SIGNOFF PASS lsu_bank: 27
+passed`` in 1,091 s. CI on a clean clone of 448b2d1: 19 of 19 steps in
+1,641 s, beside that run and a bank routing probe.

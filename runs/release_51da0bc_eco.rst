@@ -116,11 +116,30 @@ bring no marker that a bare check sees; the M1 and M2 spacing markers arise
 in the routing passes. The same check over the whole block in one call was
 stopped by the kernel for memory at 28.6 GB.
 
+The same markers without any edit
+---------------------------------
+
+A session on the bank's routed database of the same build (``5_route.odb``,
+no marker after its own routing) ran ``detailed_route -droute_end_iter 1``
+again on 8 threads, with no edit and no other command between reading the
+database and routing. Its first iteration read 1,348 markers, every one of
+them metal spacing on M1 (526) or M2 (822), in 19 min 49 s; its second
+read the same 1,348. The marker report names, among the sources of the
+1,348 markers, a clock net 1,368 times, ``VDD`` 612 times, ``VSS`` 559
+times and another signal net 79 times: nearly every marker lies between a
+clock net's wire or via and a power rail on M1 or M2. The clock nets are
+routed from M4 up (``set_routing_layers -clock M4-M6``) and reach their M1
+pins through stacked vias. So the detailed router, run again on its own
+finished routes, makes these markers itself, at the clock nets' pins: they
+come from reading the routed database back, not from the ECO stage's edits,
+and a routing pass over kept wires meets them wherever kept clock wires
+lie.
+
 What changed after this run
 ---------------------------
 
 1c429ce ends a routing pass that stops on DRT-1231 and starts the next pass
 in a session of its own (``flow/lib/eco_retry.tcl``), as it already did for
-broken nets, so that a new pass starts from the kept wires. The cause of the
-M1 and M2 spacing markers is open, and the stage is not yet a way to close
-the top.
+broken nets, so that a new pass starts from the kept wires. The M1 and M2
+spacing markers that the router makes on its own routes read back are open,
+and until they are mended the stage is not a way to close the top.

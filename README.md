@@ -170,8 +170,10 @@ Open, with figures in `signoff/pending` or the runs table:
   in the same session, routed the whole block again, and about 1,590 M1 and
   2,400 M2 metal spacing markers stayed through both passes, where the full
   routing clears them by its fourth iteration. The pass was stopped after
-  3 h 16 min, and the cause of those markers is open
-  (`runs/release_51da0bc_eco.rst`). A pass stopped by DRT-1231 now starts
+  3 h 16 min. A routing pass over the bank's finished routes with no edit
+  makes the same kind (1,348 markers, M1 and M2 spacing, nearly all between
+  clock nets and power rails), so the router makes them on its own routes
+  read back; how to avoid them is open (`runs/release_51da0bc_eco.rst`). A pass stopped by DRT-1231 now starts
   again in a session of its own (1c429ce); that path has run only against a
   mocked router. On 12c7c11 the second pass likewise met 32,856 markers
   after its first iteration. A trial of wider margins on global routes (40 ps setup,
