@@ -133,7 +133,10 @@ pins through stacked vias. So the detailed router, run again on its own
 finished routes, makes these markers itself, at the clock nets' pins: they
 come from reading the routed database back, not from the ECO stage's edits,
 and a routing pass over kept wires meets them wherever kept clock wires
-lie.
+lie. The same pass with the clock nets allowed from M2
+(``set_routing_layers -clock M2-M6``) read the same 1,348 markers, M1 526
+and M2 822, after its first iteration, so the clock nets' layer range is not
+their cause.
 
 What changed after this run
 ---------------------------
