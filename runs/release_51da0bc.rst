@@ -316,3 +316,7 @@ sign-off counts among its sources, so ``signoff run signoff/lsu_bank.toml
 -j 6`` ran again on the same bank build: ``SIGNOFF PASS lsu_bank: 27
 passed`` in 1,091 s. CI on a clean clone of 448b2d1: 19 of 19 steps in
 1,641 s, beside that run and a bank routing probe.
+``signoff run signoff/lsu_top.toml --record -j 10`` then ran again at
+448b2d1 on the same build (3,762 s, beside the bank routing probes of
+``runs/release_51da0bc_eco.rst``): ``SIGNOFF OPEN lsu_top``, 25 passed,
+open slack, electrical and goals, with the same figures.

@@ -30,8 +30,9 @@ the midpoint of early and late arrivals. The top of 51da0bc, routed without
 the ECO stage and with the rect-only patch stage (e189b45) that cut one
 router patch rectangle back by 1 nm (`runs/release_51da0bc.rst`), ends its
 `signoff run signoff/lsu_top.toml --record` in `SIGNOFF OPEN` (25 passed;
-open: slack, electrical, goals), run at 1c429ce on that build after the
-bank's own run on it ended in `SIGNOFF PASS` (27 passed). The first
+open: slack, electrical, goals), run at 1c429ce and again at 448b2d1 on
+that build after the bank's own run on it ended in `SIGNOFF PASS` (27
+passed). The first
 recorded run on it failed clocks and levels, on a pending row for the clock
 slew, which is met, and on a bank report made before `rtl/lsu_squash.v`
 changed; both are mended. The top misses setup by 26.3 ps at SS on 85 endpoints, the worst on
