@@ -286,7 +286,7 @@ levels run: 19 of 19 steps in 1,485 s.
 Recorded sign-off run with the new pending rows
 -----------------------------------------------
 
-In the next session the release clone, with the same build folder and the
+Later the release clone, with the same build folder and the
 bank's report from the run above, was moved to 1c429ce (documents and the
 ECO stage's retry only) and ran ``signoff run signoff/lsu_top.toml --record
 -j 10`` from 14:40 (3,442 s; an earlier start at 11:25 was stopped after
